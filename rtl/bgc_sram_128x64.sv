@@ -1,0 +1,25 @@
+// ----------------------------------------------------------------------------
+// bgc_sram_128x64.sv  Single-port 128x64 SRAM wrapper
+// ----------------------------------------------------------------------------
+
+module bgc_sram_128x64 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [6:0]   addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // rdata holds the word read by the previous enabled cycle, and is valid
+  // only in the cycle after that access.
+  fakeram7_128x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

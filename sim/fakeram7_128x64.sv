@@ -1,0 +1,27 @@
+// ----------------------------------------------------------------------------
+// fakeram7_128x64.sv  Behavioural model of the fakeram7_128x64 macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_128x64 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [6:0]       addr_in,
+  input  logic [63:0]     wd_in,
+  output logic [63:0]     rd_out
+);
+
+  logic [63:0] mem [128];
+
+  // Synchronous read of the old word, also in a write cycle; the output holds
+  // while the macro is disabled.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
