@@ -101,7 +101,9 @@ holds two beats; a source that keeps the spacing never finds it full.
 * while the state of the next pixel to be processed has not arrived from
   memory;
 * while the two-beat input buffer is full, which only a source that breaks
-  the spacing can cause.
+  the spacing, or a NoC slower than the service of section 9, can cause;
+* while the write-back path is full, which only a NoC slower than the
+  service of section 9 can cause.
 
 3.3 Frames
 ----------
@@ -131,7 +133,7 @@ Bit         Meaning
 ==========  ================================================================
 tuser[0]    Start of frame: set on the first beat of each frame
 tuser[1]    Model fallback: set on every beat of a frame that is not warped
-            by a model fitted in the previous frame (section 6.5)
+            by a model fitted in the previous frame (section 6.6)
 tuser[2]    Memory error: set on every beat output after an AXI error
             response reached the core domain, until the end of that frame
 ==========  ================================================================
@@ -173,10 +175,10 @@ core reset.
 =======  ===============  ==========  =====================================================
 Addr     Name             Reset       Fields
 =======  ===============  ==========  =====================================================
-0x01     FRAME_SIZE       0x438780    [11:0] width W, [23:12] height H
+0x01     FRAME_SIZE       0x870F00    [11:0] width W, [23:12] height H
 0x02     MEM_BASE         0x000       [11:0] address bits 39:28 of the memory region
 0x03     GRID_ORIGIN      0x0101      [7:0] x0, [15:8] y0, both in units of 16 pixels
-0x04     GRID_SIZE        0x041E10    [4:0] columns C, [9:5] rows R, [15:10] column step,
+0x04     GRID_SIZE        0x083E10    [4:0] columns C, [9:5] rows R, [15:10] column step,
                                       [21:16] row step, steps in units of 16 pixels
 0x05     FIT_CONTROL      0x100840    [7:0] hypotheses, [16:8] minimum inliers,
                                       [21:17] inlier threshold in quarter pixels
@@ -192,8 +194,8 @@ Addr     Name             Reset       Fields
 0x0B     CONTROL          0x000000    [0] model restart at the next start of frame
 =======  ===============  ==========  =====================================================
 
-The reset values give a 1920 x 1080 frame, a grid of 16 x 16 blocks with its
-first block at (16, 16) and steps of 112 and 64 pixels, 64 hypotheses, at
+The reset values give a 3840 x 2160 frame, a grid of 16 x 16 blocks with its
+first block at (16, 16) and steps of 240 and 128 pixels, 64 hypotheses, at
 least 8 inliers, a threshold of 2 pixels, and a matcher budget of 40,000
 cycles.
 
@@ -201,6 +203,8 @@ Field rules:
 
 * W is a multiple of 32 from 32 to 3840, and H a multiple of 16 from 16 to
   2160. Other values are not supported.
+* C and R above 16 are taken as 16, and a column or row step of 0 as 1.
+* MEM_BASE is at most 0xFFD, so that every buffer lies below 2^40.
 * Hypotheses 0 is taken as 1, and values above 128 as 128. A seed of 0 is
   taken as 0xACE1. Alpha and rho of 0 are taken as 1.
 * CONTROL bit 0 clears itself at the start of frame that applies it.
@@ -321,8 +325,8 @@ external luma buffers. A block is fetched only after every write response for
 its rows of the current frame has arrived. The matcher stops 16 x
 MATCH_BUDGET core cycles after the acceptance of the frame's last pixel beat,
 and a block whose search has not ended by then is not valid. Which blocks
-finish before the stop depends on memory timing; a grid that fits the budget
-always finishes.
+finish before the stop depends on memory timing, so a grid larger than the
+budget can cover gives a timing-dependent set of valid vectors.
 
 The matcher does not run in a restart frame (section 6.6). The valid vectors are
 numbered k = 0 to N-1 in raster order of their blocks. Vector k has the
@@ -453,14 +457,15 @@ Configuration registers keep their values.
 A read or write response other than OKAY sets the memory-error flag
 (``m_axis_tuser[2]``) from the next output beat after the response reaches
 the core domain until the end of that frame. Where no frame is being output,
-the flag is carried on the beats of the next frame. Processing continues
+the flag is carried on the beats of the next frame. Responses to transactions
+that a reset drains or discards do not set the flag. Processing continues
 with the data received; read data of an erroring beat is used as it is.
 
 9. Memory service
 =================
 
 The block assumes a NoC that accepts write bursts at the block's rate (at most
-18.7 GB/s) and returns read data within 256 NoC cycles of the read request.
+18.7 GB/s) and returns the first read data beat within 128 NoC cycles of the read request.
 Under that service the write-back path never fills, and ``s_axis_tready``
 falls only while state is missing. Read data is requested only against
 reserved space in the read-data buffer, so ``m_axi_rready`` is high whenever

@@ -1,0 +1,173 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Design review findings and their fixes
+.. ----------------------------------------------------------------------------
+
+============================
+Halloysite-BGC Design Review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed by reading before design work began, against the
+requirements alone. Each finding below was shown with a failing case worked
+through the plan, and each is fixed in the Halloysite-BGC Interface
+Specification or the Halloysite-BGC Design Plan. Findings R11 to R14 came
+from a second reading of the plan. A finding is High where data is lost or
+corrupted, Medium where the function degrades or a requirement is missed, and
+Low where a limit case or a check is wrong. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - R1
+     - Input bursts broke the 18-cycle latency bound. The input buffer took a
+       beat a cycle while the unpacker drains one every four cycles, so beat j
+       of a burst waited 3j cycles more (beat 2 left after 21 cycles), and a
+       burst of about 12 beats overflowed the buffer with ``s_axis_tready``
+       still high.
+     - High
+     - Pixel beats are at least four core cycles apart, a full two-beat input
+       buffer lowers ``s_axis_tready`` only as protection, and the budget is
+       15 cycles with 3 spare (Interface Specification, section 3.1, and
+       Design Plan, section 7.1).
+     - latency run at the minimum spacing with configuration packets inside
+       frames, largest latency at most 18. burst run with beats back to back,
+       nothing lost.
+   * - R2
+     - A reset of one domain left the crossing out of step. A core reset at
+       write pointer 40 against read pointer 33 changed four Gray bits at
+       once, the NoC side could read 95 entries from a 64-entry FIFO and send
+       stale beats, and after a NoC reset the read credits never returned, so
+       the lane waited forever.
+     - High
+     - Each domain's reset state is synchronized into the other. The crossing
+       is cleared only while both sides hold it in reset, neither side leaves
+       until the other acknowledges, and after a core reset alone the NoC side
+       drains first (Interface Specification, section 7.2, and Design Plan,
+       section 4.3).
+     - reset_core, reset_noc and reset_both runs: each reset alone in
+       mid-traffic and in blanking, both together at several phases of a
+       transfer between the clocks, at the minimum length, with a beat in the
+       first cycle after each reset. crossings check.
+   * - R3
+     - The crossing had no path for AXI commands or responses. The four macros
+       each way were full with 256-bit data, so addresses, lengths,
+       ``bresp`` and ``rresp`` could not reach the other clock.
+     - Medium
+     - Flip-flop command FIFOs of 8 entries, a Gray-coded write-response count
+       and sticky error flags, all on synchronizers and bounded by
+       ``set_max_delay``. The read rate is recomputed with the crossings
+       (Design Plan, sections 4.3 and 7.2).
+     - crossings check. workload run, at least 450 pixels a thousand cycles.
+   * - R4
+     - Handshake outputs stayed asserted into a reset. With synchronous
+       resets, ``s_axis_tready`` and the AXI valids held for up to a cycle
+       after the pin fell, so a beat was retired into logic in reset.
+     - Medium
+     - Each handshake output is gated by the raw reset pin of its domain
+       (Interface Specification, section 7.1).
+     - reset_core, reset_noc and reset_both runs with resets asserted between
+       clock edges, and testbench assertions that no transfer completes while
+       a reset pin is low.
+   * - R5
+     - The first frame pair after a reset or restart was matched against a
+       stale luma buffer. Flat or partly overwritten windows gave a consistent
+       false motion, the fit accepted it without fallback, and the next frame
+       was misregistered by 8 to 16 pixels.
+     - Medium
+     - After a reset, a restart, an aborted frame or a size change the
+       previous luma is invalid, matching is skipped, and the next frame uses
+       the identity model with the fallback flag (Interface Specification,
+       section 6.6).
+     - reset_core and reset_noc runs, with the identity model and fallback
+       flag after a mid-frame reset compared with the reference model.
+   * - R6
+     - Backpressure had causes outside the requirement. ``s_axis_tready`` fell
+       for a low output ready and for a full write-back path while no state
+       was missing.
+     - Medium
+     - The output stream has no ready, and a full write-back FIFO stalls the
+       lane only as protection, under a stated NoC service that never fills it
+       (Interface Specification, sections 4 and 9).
+     - workload run, with the assertion that ``s_axis_tready`` falls only
+       while state is missing. noc_stall run beyond the stated service.
+   * - R7
+     - The outline at 52% may be too short for two rows of tile-cache banks.
+       At 50,000 cells of 0.13 um2 the core is 276.8 x 184.5 um against the
+       182 um needed, so 11% less cell area leaves no room.
+     - Medium
+     - The core height is checked against 182 um at RTL freeze, with one row of
+       four facing pairs along the north-east edge as the fallback (Design
+       Plan, section 5.2).
+     - Floorplan check script in CI, on the placed design.
+   * - R8
+     - Write errors on the last pixels of a frame arrive after its last output
+       beat, so the memory-error flag could not be raised on that frame.
+     - Low
+     - The flag is set from the next output beat after the response reaches
+       the core domain, and carried on the next frame where none is being
+       output (Interface Specification, section 8).
+     - axi_error run, with an error on the last write burst of a frame.
+   * - R9
+     - A full 16 x 16 grid on a small frame overran the blanking. A 512 x 512
+       frame needed 405,504 matcher cycles against 362,144 of frame and
+       blanking.
+     - Low
+     - Blocks not searched by the stop are marked invalid, and the fitter takes
+       at most 60,000 cycles. The stop itself was moved by the fix of R12
+       (Interface Specification, section 6.4).
+     - full_grid run.
+   * - R10
+     - The stack script and the layer census left out V9 and Pad, which lie
+       above M9 and name it in via rules, so a V9 shape would pass the census.
+     - Low
+     - The script removes M8, M9, V7, V8, V9 and Pad with every via and rule
+       that names them, and the census covers all six (Design Plan, section
+       6.1).
+     - Stack script run from a clean checkout. GDS layer census, seen to fail
+       once on a GDS with an M8 shape.
+   * - R11
+     - After a NoC reset alone ``s_axis_tready`` was gated only by the core
+       reset, so pixels were accepted while the memory crossing was still in
+       reset. Their state writes were lost, and a later frame read stale
+       state.
+     - High
+     - ``s_axis_tready`` stays low until both halves of the crossing have left
+       reset. Pixel beats are then discarded up to the next start of frame,
+       where the model restarts (Interface Specification, sections 3.2 and
+       7.2).
+     - reset_noc run.
+   * - R12
+     - Stopping the matcher at the next frame's first line left the fitter no
+       time. At 640 x 480 a full grid needs 405,504 matcher cycles against
+       407,200 of frame and blanking, so the fit could not end before the next
+       frame.
+     - Medium
+     - The matcher stops 16 x MATCH_BUDGET cycles (40,000 by default) after
+       the last pixel, and the fitter then has 60,000 cycles (Interface
+       Specification, sections 3.3, 6.4 and 6.5).
+     - full_grid run. Cycle bound in the fitter's unit testbench.
+   * - R13
+     - A change of frame size kept the state of the old geometry, and the next
+       frame read it with the wrong stride.
+     - Medium
+     - A change of width or height makes the frame a restart frame (Interface
+       Specification, section 6.6).
+     - config run.
+   * - R14
+     - A reset asserted asynchronously reached the synchronous reset inputs of
+       the flip-flops untimed, and corrupted a command that was entering the
+       live crossing.
+     - High
+     - The reset is synchronized on assertion as well as release, and the raw
+       pin only gates the handshake outputs (Interface Specification, section
+       7.1). The reset nets are timed as ordinary paths.
+     - reset_core and reset_both runs, with resets at each phase of a transfer
+       between the clocks. Timing sign-off of the reset nets.

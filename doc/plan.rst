@@ -1,0 +1,462 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Design plan with floorplan and clocking
+.. ----------------------------------------------------------------------------
+
+==========================
+Halloysite-BGC Design Plan
+==========================
+
+1. Design
+=========
+
+Halloysite-BGC (top module ``bgc``) keeps a three-mode background model of each
+pixel for the PTZ camera of a surveillance SoC, held in external memory at 16
+bytes a pixel, and marks each luma pixel as background or foreground while the
+camera moves. Each frame is registered to the model by a similarity transform
+fitted from block motion vectors of the previous frame pair. The port behaviour
+is defined in the Halloysite-BGC Interface Specification. The block is one flat
+level on ASAP7 with seven metals, two asynchronous clocks and two modes, about
+50,000 cells and 22 macros.
+
+Frame n passes through the block as follows:
+
+1. The input stream is unpacked to one pixel a cycle, and the luma is packed
+   into 256-bit words and written to the luma buffer of frame n.
+2. The warp maps each pixel to its nearest source position in frame n-1 with
+   the model fitted during frame n-1.
+3. The state of the source pixel is read from the tile cache, which a
+   prefetcher fills ahead of the lane in 16-pixel row segments.
+4. The update lane runs the match test, learning, mode ordering and the
+   foreground decision, sends the code to the output stream, and writes the
+   new state to the state buffer of frame n.
+5. In parallel the block matcher searches each grid block of frame n in
+   frame n-1, and the motion fitter fits the next model from the vectors
+   during vertical blanking.
+
+2. Units and size
+=================
+
+Each unit is one module with its leaf modules in separate files. The cell
+counts below are the plan's estimates, and the counts of the first synthesis
+replace them in this table.
+
+=====================  ================================  ==============================================  ======
+Unit                   Module                            Function                                        Cells
+=====================  ================================  ==============================================  ======
+Stream input           ``bgc_stream_in``                 Input buffer, packet decode, unpack, luma        2,000
+Configuration          ``bgc_config``                    Registers and frame control                      1,500
+Block matcher          ``bgc_matcher``                   Fetch, queue, windows, SAD columns, minimum     22,000
+Motion fitter          ``bgc_fitter``                    Vector store, LFSR, hypotheses, refit            8,000
+Warp and tile cache    ``bgc_warp``, ``bgc_tile_cache``  DDA, prefetcher, segment ring, bank select       6,000
+Update lane            ``bgc_update_lane``               Match test, learning, ordering, write-back       5,000
+Stream output          ``bgc_stream_out``                Pack and output register                           500
+Memory port            ``bgc_mem_port``                  AXI4 master, arbitration, NoC crossing           5,000
+Total                                                                                                    50,000
+=====================  ================================  ==============================================  ======
+
+The size is set by ``SAD_COLUMNS`` in ``bgc_matcher`` (16 planned, 8 to 24
+accepted). After the first synthesis the parameter is set within its range to
+come nearest to 50,000 cells. If the count is still off, the planned size is
+corrected, and no logic is added or removed to reach it.
+
+3. Memories
+===========
+
+All 22 memories are ASAP7 fakeram macros behind project wrappers, as listed
+below. Pins are on the left edge on M4, and obstructions cover M1 to M4.
+
+================  =====  ============  =====================  ============  ========================  ==================================================
+Use               Count  Words x bits  Master                 Size (um)     Wrapper                   Macro instances
+================  =====  ============  =====================  ============  ========================  ==================================================
+Tile-cache banks  8      256 x 128     ``fakeram_256x128``    16.72 x 84.0  ``bgc_sram_256x128``      ``u_tile_cache.g_bank[0..7].u_bank.u_macro``
+Match windows     4      64 x 256      ``fakeram7_64x256``    33.25 x 46.8  ``bgc_sram_64x256``       ``u_matcher.g_window[0..1].g_half[0..1].u_ram.u_macro``
+Block queue       2      128 x 64      ``fakeram7_128x64``    16.72 x 21.6  ``bgc_sram_128x64``       ``u_matcher.g_queue[0..1].u_ram.u_macro``
+Read crossing     4      64 x 64       ``fakeregfile_64x64``  8.36 x 28.0   ``bgc_fifo_ram_64x64``    ``u_mem_port.g_rd_ram[0..3].u_ram.u_macro``
+Write crossing    4      64 x 64       ``fakeregfile_64x64``  8.36 x 28.0   ``bgc_fifo_ram_64x64``    ``u_mem_port.g_wr_ram[0..3].u_ram.u_macro``
+================  =====  ============  =====================  ============  ========================  ==================================================
+
+The macro area is 11,235.8 um2 for the banks, 6,224.4 um2 for the windows,
+722.3 um2 for the block queue and 1,872.6 um2 for the crossing, 20,055 um2 in
+all.
+
+The tile cache holds 2,048 pixels of state as a ring of 128 segment slots of 16
+pixels. A state word is one 128-bit bank word with three modes of 40 bits
+(16-bit weight, 12-bit mean, 12-bit variance) and 8 spare bits. Pixel k of the
+segment in slot s is held in bank k mod 8 at word 2s + (k div 8). The
+prefetcher runs the warp's DDA up to 128 segments ahead of the lane and fills
+slots in the order the lane will use them, so along an output row the lane only
+advances through the ring. A slot is refilled only after the lane has passed
+it, and source rows that a zoom revisits are fetched again.
+
+A fill beat of 256 bits carries two adjacent pixels, which lie in two different
+banks, and writes both in one cycle. A lane read uses one bank and has priority
+over the fill. Where the fill needs the bank that the lane reads, the fill
+holds its beat for a cycle and the lane goes on. The bank read and the bank
+select complete in one cycle.
+
+A window row is 64 pixels (512 bits) across a pair of 64x256 macros, of which
+48 pixels are searched. The two pairs form a double buffer, so one window is
+fetched while the other is searched. The block queue holds 8 current blocks of
+16 x 16 pixels, each 128-bit block row split over the two 128x64 macros. Each
+direction of the NoC crossing is a 64-entry FIFO of 256 bits in four two-clock
+macros. Reads are issued only against reserved space in the read-data FIFO, so
+``m_axi_rready`` is high whenever the NoC domain is out of reset.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+``clk_core`` (1.1 GHz) clocks every unit but the NoC side of the memory port,
+which runs on ``clk_noc`` (800 MHz). The two clocks are asynchronous and meet
+only in ``bgc_mem_port``. Both carry the 100 MHz tester clock in scan shift.
+Their periods and uncertainties are given with the constraints in section 8.
+
+4.2 Resets
+----------
+
+``rst_core_n`` and ``rst_noc_n`` are active low and asynchronous at the pin.
+Each is synchronized into its own domain through three flip-flops
+(``bgc_reset_sync``) on assertion and on release, and the synchronized reset
+drives the flip-flops of the domain synchronously. The ASAP7 scan flip-flop has
+no asynchronous reset. Synchronizing the assertion as well keeps a reset that
+falls between clock edges from reaching the synchronous reset inputs untimed,
+and the reset nets are timed as ordinary paths.
+
+The raw pin only gates the domain's handshake outputs: ``s_axis_tready`` and
+``m_axis_tvalid`` by ``rst_core_n``, and ``awvalid``, ``wvalid``, ``arvalid``,
+``bready`` and ``rready`` by ``rst_noc_n``. Each gate sits next to its output
+pin, so that the raw reset net, and not the gated signal, crosses the die. Each
+reset is held low for at least 32 cycles of each clock (40 ns with the
+functional clocks), which covers the synchronizer and the pixel pipeline. Where
+the crossing needs longer, its handshake holds it in reset after the pin is
+released.
+
+4.3 Memory crossing
+-------------------
+
+The signals that cross between the clocks are listed below with their schemes.
+The pointers and counts are Gray-coded on a two-stage ``bgc_sync``.
+
+=======================  ===========  ===========================================
+Signal                   Direction    Scheme
+=======================  ===========  ===========================================
+Write data               core to NoC  Four two-clock macros, Gray pointers
+Read data                NoC to core  Four two-clock macros, Gray pointers
+Read and write commands  core to NoC  Flip-flop FIFOs of 8 entries, Gray pointers
+Write responses          NoC to core  Gray-coded count
+Error responses          NoC to core  Sticky flags
+Reset state              both ways    Request and acknowledge
+=======================  ===========  ===========================================
+
+Each domain's reset state is synchronized into the other. The crossing (both
+halves of each FIFO, the read credits and the response counts) is cleared only
+while both sides hold it in reset, and neither side leaves that state until the
+other acknowledges. After a core reset alone the NoC side first completes each
+AXI transaction already issued, sending the remaining write beats with
+``wstrb`` zero and draining read data, and then joins the handshake. A NoC
+reset alone discards outstanding transactions at both ends and aborts the
+current frame. ``s_axis_tready`` stays low until both halves have left reset.
+Pixel beats are then discarded up to the next start of frame, where the model
+restarts.
+
+4.4 Modes, scan and clock gating
+--------------------------------
+
+In ``func`` mode ``test_mode`` and ``scan_en`` are 0. In ``shift`` mode both
+are 1 and the reset synchronizers are bypassed. Every flip-flop is replaced by
+its scan twin after the floorplan and stitched by location into 16 chains, 14
+on ``clk_core`` and 2 on ``clk_noc``, and no chain mixes clocks. Clock gates
+are instantiated in the RTL through ``bgc_clock_gate`` (``ICGx1_ASAP7_75t_R``)
+with the test-enable pin on ``scan_en``, so each gate is open in shift.
+Synthesis inserts no further clock gates.
+
+5. Floorplan
+============
+
+5.1 Regions
+-----------
+
+The core is a rectangle of 1.5:1 with the long side west to east, at a starting
+utilization of 52% (synthesized cells with scan flip-flops, plus macros, over
+the core area), with the size derived in section 7.4. The outline is fixed at
+RTL freeze from the measured area. The regions follow the pixel path from west
+to east and the memory traffic from the south, as listed below.
+
+=============  =======================================================  ============================================
+Region         Contents                                                 Reason
+=============  =======================================================  ============================================
+West edge      ``bgc_stream_in``, ``bgc_config``                        Next to the input pins
+North-west     Matcher, window macros in two columns of two with pins   512-bit window rows reach the SAD columns
+               facing the SAD array between them, block queue beside    without crossing the die
+Centre         Warp, prefetcher, fitter                                 Between input, cache and memory port
+South centre   Memory port, the eight two-clock macros in facing pairs  256-bit paths stay short on both clocks
+East           Tile cache, two rows of four banks in facing pairs,      One-cycle bank read and select, short path
+               with bank select and lane in the channels and gap        to the output pins
+East edge      ``bgc_stream_out``                                       Next to the output pins
+=============  =======================================================  ============================================
+
+Macros are placed by a script that finds them by master and hierarchical name.
+They sit on the placement grid in R0 or MY only. In each facing pair the west
+macro is MY, so both sets of pins face the channel between them. Rows shorter
+than 14 um beside a macro get no tap cells, so macros either abut or leave at
+least 14 um clear.
+
+Pins are placed by script from the port names, on M4 on the west and east edges
+and on M5 on the north and south edges. The south edge carries the 656 pins of
+``m_axi_*``, which take 63 um of its 276.8 um at two tracks (0.096 um) a pin,
+centred on the memory port. The west and east edges carry 37 pins each and the
+north edge 38. ``rst_core_n`` sits at the centre of the north edge, and
+``s_axis_tready`` and ``m_axis_tvalid`` at the north ends of their edges, to
+shorten the reset gating path of section 8.
+
+5.2 Tile-cache height
+---------------------
+
+The two bank rows take 2 x 84 = 168 um of the core height. The rows either abut
+or stand at least 14 um apart, and a strip of rows beside them must be at least
+14 um tall to get taps. The core must therefore be at least 168 + 14 = 182 um
+tall. The estimated core is 184.5 um tall, a margin of 2.5 um that is lost if
+the cells come out 11% under the estimate (section 7.4). The floorplan check
+script holds the outline fixed at RTL freeze to 182 um.
+
+If the core is shorter, the banks go in one row of four facing pairs along the
+north-east edge, about 4 x (2 x 16.72 + 14) = 190 um wide and 84 um tall, with
+the lane under its centre. That row leaves about 85 um of the north edge, too
+little for the matcher (two window columns of 66.5 um in all, the SAD array and
+the block queue, about 130 um), which then moves to the south-west beside the
+memory port.
+
+6. Power grid and stack
+=======================
+
+6.1 Stack
+---------
+
+The SoC drops M8 and M9. The stack script derives the technology LEF from the
+installed kit at build time by removing M8, M9, V7, V8, V9 and Pad, with every
+via and via rule that names them, and writes the result under ``build/``. It
+only removes layers, so the kit's DRC and LVS decks apply unchanged. Signals
+and clocks route on M1 to M7, and a layer census of the final GDS shows the six
+removed layers empty.
+
+6.2 Grid
+--------
+
+The grid uses the layers below. A strap of width w takes (w + s) / p routing
+tracks, where s is the minimum spacing and p the track pitch. The widths and
+pitches are the plan's starting values, the power-grid script holds the final
+ones, and the share is measured on the routed design.
+
+=====  ==========  ==========================  ==========  ===============  =====  =====
+Layer  Direction   Use                         Width (um)  Pair pitch (um)  Share  Limit
+=====  ==========  ==========================  ==========  ===============  =====  =====
+M1     horizontal  Rails on the cell rows      0.018       0.54
+M2     horizontal  Rails on the cell rows      0.018       0.54
+M5     vertical    Straps, macro M4 pins       0.12        2.16             13.3%
+M6     horizontal  Straps                      0.288       4.80             13.3%  15%
+M7     vertical    Straps, bump landing        0.544       5.12             22.5%  25%
+=====  ==========  ==========================  ==========  ===============  =====  =====
+
+On M6 and M7 (pitch 0.064 um, spacing 0.032 um) an M6 pair takes 2 x 5 of the
+75 tracks in 4.80 um, and an M7 pair 2 x 9 of the 80 tracks in 5.12 um. The
+macro supply pins are M4 bars across each macro, reached through V4 by the M5
+straps that pass over it and tied together on M6.
+
+6.3 Supply feed and IR drop
+---------------------------
+
+Power enters from the SoC bumps, one VDD and one VSS bump in each 50 um x 50 um
+cell, the VSS lattice offset by half a pitch in both directions. Each bump
+lands on the M7 straps of its net under a 15 um pad. With a strap of each net
+every 5.12 um, any pad position covers at least two straps of its net. The core
+holds about 51,068 / 2,500 = 20 cells, so about 20 bumps feed each net, and no
+point is more than 25 x sqrt(2) = 35 um from a bump of either net. These
+landing points are the sources of the IR analysis.
+
+The macro power figures for IR are 4 mW per 256x128, 3 mW per 64x256 and 1.5 mW
+for each other macro, 59 mW in all. The tile-cache cluster carries 32 mW of it
+in about a third of the core and is the region to watch. Static drop is at most
+2.5% on each rail, 15.8 mV at 0.63 V. This is the block's share, and the drop
+in the SoC grid up to the bumps is budgeted at the top level.
+
+7. Derived sizes and margins
+============================
+
+7.1 Latency
+-----------
+
+A pixel's code must leave at most 18 core cycles after its beat is accepted,
+without stalls. The planned stages are listed below.
+
+===================================================  ======
+Stage                                                Cycles
+===================================================  ======
+Input register                                            1
+Unpack and pack wait (pixel k waits k, then 3 - k)        3
+Warp DDA, rounding and bounds                             2
+Segment ring lookup                                       1
+Transport to the tile-cache cluster                       1
+Bank read and bank select                                 1
+Update lane                                               5
+Output register                                           1
+Total                                                    15
+===================================================  ======
+
+Pixel beats arrive at least four cycles apart and the unpacker takes four
+cycles a beat, so no beat waits behind another. The 3 cycles up to 18 are
+margin for stages added at timing closure.
+
+7.2 Throughput and bandwidth
+----------------------------
+
+A 4K60 stream carries 3840 x 2160 x 60 = 497.7 Mpixel/s, or 497.7e6 / 1.1e9 =
+0.45 pixel a core cycle. The lane and the input take one pixel a cycle, a
+margin of 2.2. Refetching during a zoom of 1.2 raises the state demand to about
+0.54 pixel a cycle.
+
+Each pixel reads and writes 16 bytes of state. At 4K60 this is 497.7e6 x 16 =
+7.96 GB/s each way, and at one pixel a cycle 1.1e9 x 16 = 17.6 GB/s. With 1
+byte of luma a pixel, the peak write rate is 1.1e9 x 17 = 18.7 GB/s, 73% of the
+32 B x 800 MHz = 25.6 GB/s of the AXI write channel. The matcher's 112 beats a
+block (48 window rows of two beats, 16 block rows of one) come to 55 MB/s for a
+full grid at 60 frames a second, under 1% of the state.
+
+Reads are bounded by the read-data FIFO, because a read is issued only against
+reserved space, 64 beats of 32 bytes or 2,048 bytes in flight. With the 128
+NoC-cycle read latency alone, a beat's space is held for 128 x 1.25 = 160 ns,
+which gives 2,048 / 160 ns = 12.8 GB/s. The command and data crossings and the
+spread of beats within a burst hold it 7 to 15 NoC cycles longer, 169 to 179 ns
+in all. This gives 11.5 to 12.1 GB/s, or 0.65 to 0.69 pixel a core cycle at 16
+bytes a pixel, against 0.54 at a zoom of 1.2, a margin of at least 20%. The
+9.56 GB/s of a zoom of 1.2 needs a turnover within 214 ns (171 NoC cycles), a
+read latency of about 160 NoC cycles, and 4K60 without zoom allows about 200.
+Beyond that the lane waits for state.
+
+7.3 Matcher and fitter time
+---------------------------
+
+Each horizontal pass of the matcher covers ``SAD_COLUMNS`` of the 33 horizontal
+offsets for 33 vertical offsets of 16 rows, so a block takes ceil(33 / columns)
+x 33 x 16 cycles. The time over the accepted range is given below.
+
+===========  ======  ============  ==========  =====================
+SAD_COLUMNS  Passes  Block cycles  256 blocks  Grid row of 16 blocks
+===========  ======  ============  ==========  =====================
+8            5       2,640         675,840     42,240
+9 to 10      4       2,112         540,672     33,792
+11 to 16     3       1,584         405,504     25,344
+17 to 24     2       1,056         270,336     16,896
+===========  ======  ============  ==========  =====================
+
+The matcher runs during the frame, fetching each block once its rows have been
+written and acknowledged, and stops 16 x MATCH_BUDGET cycles (40,000 by
+default) after the last pixel. The fitter then has 60,000 cycles, so the
+vertical blanking must be at least 100,000 cycles. A searchable block ends at
+least 16 lines above the bottom, and at 16 columns its grid row takes 25,344
+cycles, well inside the budget. At 8 columns a full grid row (42,240 cycles)
+would exceed it.
+
+At 3840 x 2160 with the default grid the matcher needs 405,504 of the
+8,294,400 cycles of a frame at one pixel a cycle, and the last grid row is
+ready 208 lines before the end. A small frame cannot hold a full grid. At 640 x 480 with steps
+of 32 and 16 pixels, the frame lasts 307,200 cycles and the first blocks are
+ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 40,000 =
+326,720 cycles, enough for about 206 blocks. The other 50 are marked invalid
+and the fit uses the rest. The fitter is planned at one inlier test a cycle. At
+128 hypotheses and 256 vectors this is 32,768 cycles of scoring, plus two
+divisions of about 45 cycles a hypothesis and about 540 cycles of loading and
+refit, 44,824 cycles against 60,000.
+
+7.4 Area and outline
+--------------------
+
+The standard cells take 50,000 x 0.13 = 6,500 um2 and the macros 20,055 um2,
+26,555 um2 in all. At 52% the core is 26,555 / 0.52 = 51,068 um2, and at 1.5:1
+it is sqrt(51,068 / 1.5) = 184.5 um tall and 276.8 um wide, about 281 x 189 um
+for the die with a 2.16 um margin. The macros take 39% of the core and the
+cells only 21% of the area between them, so the outline is set by the macros
+and the tile-cache height rather than by the cells. The core falls below 182 um
+when the total area is under 0.52 x 1.5 x 182^2 = 25,837 um2, that is under
+about 44,500 cells, 11% below the estimate.
+
+The figures below are replaced by measured ones at RTL freeze.
+
+==================================  ================  ===============
+Quantity                            Plan              At RTL freeze
+==================================  ================  ===============
+Standard cells (after scan swap)    50,000            to be measured
+Standard-cell area                  6,500 um2         to be measured
+Core outline                        276.8 x 184.5 um  to be measured
+==================================  ================  ===============
+
+8. Constraints
+==============
+
+Timing is signed off at SS, 0.63 V, 100 C with on-chip variation, and hold also
+at FF. There is one constraint file for each mode, arranged by clock and
+interface, and port delays are given against each clock's mean arrival at the
+registers. The values are listed below.
+
+===================================  ================  ================
+Item                                 ``func``          ``shift``
+===================================  ================  ================
+``clk_core`` period                  909 ps            10,000 ps
+``clk_noc`` period                   1,250 ps          10,000 ps
+Setup uncertainty, core / NoC        27 / 38 ps        27 / 38 ps
+Hold uncertainty                     8 ps              8 ps
+``s_axis_*`` input, max / min        365 / 0 ps        2,000 / 0 ps
+``s_axis_*``, ``m_axis_*`` output    455 / 0 ps        2,000 / 0 ps
+``m_axi_*`` input and output         500 / 0 ps        2,000 / 0 ps
+North ports, input / output          365 / 455 ps      2,000 / 2,000 ps
+Crossing bound                       0.9 ns            0.9 ns
+===================================  ================  ================
+
+The ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. Cells and
+nets are derated by 0.95 early and 1.05 late, and the fakeram macros by 0.90
+and 1.10 because their Liberty is typical only. Crossings between the clocks
+are bounded with ``set_max_delay`` and excluded from hold with
+``set_false_path -hold``, and no clock groups are used. The raw reset pins
+carry the north-port input budget on their paths into the synchronizers and
+through the gates to the handshake outputs. From ``rst_core_n`` to
+``s_axis_tready`` and ``m_axis_tvalid`` this leaves 909 - 365 - 455 - 27 =
+62 ps for a route from the north edge to the west and east edges, the tightest
+path of the block.
+From ``rst_noc_n`` to the AXI valids it leaves 1,250 - 365 - 500 - 38 = 347 ps.
+Case analysis holds ``test_mode`` and ``scan_en`` at the values of each mode.
+SLVT cells are at most 28% of the cells.
+
+9. Verification
+===============
+
+A bit-exact reference model written from the Interface Specification generates
+the test cases, each an input stream with resets and error injections and the
+expected output stream. The testbench is written from the specification alone.
+It drives each case through ``bgc`` against an AXI memory with a read latency
+of 128 NoC cycles, compares each output beat, and checks the port rules with
+assertions. Its runs are listed below.
+
+==========  ===================================================================
+Run         Purpose
+==========  ===================================================================
+workload    Panning, zooming and rolling scene at minimum spacing, pixel rate
+latency     Configuration packets between pixel beats, largest latency
+reset_core  Core reset alone in mid-frame and in blanking, a beat right after
+reset_noc   NoC reset alone, frame abort and restart at the next start of frame
+reset_both  Both resets at several phases of a transfer between the clocks
+config      Packets inside frames and a change of frame size
+axi_error   Read and write errors, one on the last write burst of a frame
+fallback    A fit that fails, with the kept model and the fallback flag
+limits      Largest zoom, roll and pan, with many sources outside the frame
+full_grid   Full 16 x 16 grid on a small frame, with invalid blocks
+burst       Pixel beats back to back, breaking the spacing, with nothing lost
+noc_stall   Write channel stalled beyond the stated service
+==========  ===================================================================
+
+Sign-off requires at least 450 pixels a thousand cycles in ``workload`` and
+at most 18 cycles of latency in ``latency``. The runs must also pass on the
+synthesized and the final netlists from random start states, reach 90% of
+the RTL's lines and branches, and catch at least 26 of 30 mutants drawn over
+all modules and 14 of 20 in control logic. Each unit also has a unit
+testbench, and the fitter's bench checks its cycle bound.
