@@ -79,7 +79,8 @@ functional mode it has no meaning.
 
 An input beat is accepted in a cycle in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. A beat with ``tuser[1]`` set is a
-configuration beat, and any other beat is a pixel beat.
+configuration beat, whatever its ``tuser[0]``, and any other beat is a pixel
+beat.
 
 Pixel beat j of a frame carries pixels 4j to 4j+3 in raster order, pixel k of
 the beat in ``tdata[8k+7:8k]``. The first pixel beat of a frame has
@@ -111,7 +112,8 @@ holds two beats; a source that keeps the spacing never finds it full.
 A frame starts with a pixel beat that has ``tuser[0]`` set, and holds exactly
 W x H pixels, where W and H are the frame size in force for that frame
 (section 5). Pixel beats after the last pixel of a frame and before the next
-start of frame are discarded. A start of frame that arrives before the
+start of frame are discarded, and so are pixel beats after a reset before the
+first start of frame. A start of frame that arrives before the
 previous frame's last pixel aborts the previous frame (section 6.6).
 
 The time from the acceptance of a frame's last pixel beat to the acceptance
@@ -394,7 +396,7 @@ A frame is a restart frame if any of the following holds:
 
 * it is the first frame after a reset of either domain;
 * CONTROL bit 0 was written before its start;
-* its width or height differs from the previous frame's;
+* its width, height or MEM_BASE differs from the previous frame's;
 * the previous frame was aborted, by a start of frame before its last pixel
   or by a NoC reset.
 
