@@ -386,8 +386,8 @@ least squares:
 
 The fit fails if M is less than 2 or less than the minimum inliers, or if
 den is 0. A successful fit gives the model for the next frame. After a failed
-fit the next frame keeps the model of the current frame and carries the
-fallback flag.
+fit, or a fit that has not ended at the next start of frame, the next frame
+keeps the model of the current frame and carries the fallback flag.
 
 6.6 Restarts and the first frames
 ---------------------------------
@@ -411,9 +411,10 @@ fit had not ended at their start of frame.
 6.7 Aborted frames
 ------------------
 
-When a frame is aborted by an early start of frame, the aborted frame's
-remaining output beats are not sent, and the new frame is a restart frame.
-Codes already output are unchanged.
+When a frame is aborted, by an early start of frame or by a reset, the new
+frame is a restart frame. The output of the aborted frame stops at a beat
+that depends on the state of the pipeline, so any prefix of its beats may
+appear, and every beat that appears is correct.
 
 7. Resets
 =========
