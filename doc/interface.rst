@@ -434,6 +434,14 @@ Each reset must be held low for at least 32 cycles of ``clk_core`` and 32
 cycles of ``clk_noc`` (40 ns with the functional clocks). Both may be
 asserted together, in either order, at any time.
 
+The reset handshake between the domains needs each side to see every step of
+the other side's handshake for at least two of its own cycles, so the two
+clock frequencies must lie within a ratio of 2 to 1. Both the functional
+clocks (1.1 GHz and 800 MHz) and the shift clocks (100 MHz each) meet this.
+After a core reset alone, the link returns only when the NoC side has
+finished its outstanding transactions, which can take longer than the reset
+itself; ``s_axis_tready`` stays low until then.
+
 7.2 One domain alone
 --------------------
 

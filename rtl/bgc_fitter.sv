@@ -1,0 +1,998 @@
+// ----------------------------------------------------------------------------
+// bgc_fitter.sv  RANSAC similarity fit over the block vectors
+// ----------------------------------------------------------------------------
+
+module bgc_fitter (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         frame_start,
+  input  logic         frame_abort,
+  input  logic [7:0]   fit_hypotheses,
+  input  logic [8:0]   fit_min_inliers,
+  input  logic [4:0]   fit_threshold,
+  input  logic [15:0]  fit_seed,
+  input  logic         vector_valid,
+  input  logic [11:0]  vector_x,
+  input  logic [11:0]  vector_y,
+  input  logic [5:0]   vector_dx,
+  input  logic [5:0]   vector_dy,
+  input  logic         vector_row_start,
+  input  logic         match_done,
+  output logic         fit_valid,
+  output logic [19:0]  fit_a,
+  output logic [19:0]  fit_b,
+  output logic [39:0]  fit_tx,
+  output logic [39:0]  fit_ty
+);
+
+  // Value ranges used for the widths below: block centres p are 24..3816 in
+  // x and 24..2136 in y, dx and dy are -16..16, so |p_i - p_j| <= 3792 and
+  // |q_i - q_j| <= 3824, and M <= 256.
+
+  // --------------------------------------------------------------------------
+  // Fit control
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    FIT_IDLE,
+    FIT_WAIT,
+    FIT_HYPOTHESES,
+    FIT_REFIT,
+    FIT_FINAL
+  } fit_state_t;
+
+  typedef enum logic [2:0] {
+    ROTATION_IDLE,
+    ROTATION_SCORE,
+    ROTATION_SUMS,
+    ROTATION_DOTS,
+    ROTATION_CROSS
+  } rotation_t;
+
+  fit_state_t fit_state;
+  logic       abort;
+  logic       fit_success;
+
+  assign abort = frame_start || frame_abort;
+
+  // --------------------------------------------------------------------------
+  // Vector store
+  // --------------------------------------------------------------------------
+  // The store is a ring that turns every cycle, with slot k at the output
+  // when phase = k. An entry keeps only the row-start flag, dx and dy: the
+  // centres follow the grid and are regenerated in step with the ring from
+  // the first centre and the two grid steps. The ring holds 256 entries while
+  // vectors arrive and is cut to the last 64 or 128 for a fit of few vectors,
+  // so a turn, and so a hypothesis, takes max(64, N rounded up) cycles.
+  logic [7:0]  phase;
+  logic [7:0]  ring_last;
+  logic [12:0] store [256];
+  logic [12:0] store_out;
+  logic [8:0]  vector_count;
+  logic        insert_pending;
+  logic [12:0] insert_entry;
+  logic        insert;
+  logic        ring_ready;
+  logic [11:0] first_x;
+  logic [11:0] first_y;
+  logic [11:0] step_x;
+  logic [11:0] step_y;
+  logic [11:0] last_x;
+  logic [11:0] last_y;
+
+  assign store_out  = ~store[255];
+  assign insert     = insert_pending && phase == vector_count[7:0] && ring_last == 8'd255;
+  assign ring_ready = !insert_pending && phase == 8'd255 && ring_last == 8'd255;
+
+  // Odd entries hold the complement, so each QN-only scan flip-flop drives
+  // the next entry without an inverter.
+  always_ff @(posedge clk) begin
+    store[0] <= insert ? insert_entry : store_out;
+    for (int k = 1; k < 256; k++) begin
+      store[k] <= ~store[k-1];
+    end
+    if (ring_last == 8'd127) begin
+      store[128] <= store_out;
+    end
+    if (ring_last == 8'd63) begin
+      store[192] <= store_out;
+    end
+  end
+
+  // The length changes only at the end of a full turn, when vector k sits
+  // at entry 254 - k and so inside every shorter ring.
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      phase     <= 8'd0;
+      ring_last <= 8'd255;
+    end else begin
+      phase <= (phase == ring_last) ? 8'd0 : phase + 8'd1;
+      if (fit_state == FIT_WAIT && ring_ready) begin
+        ring_last <= (vector_count <= 9'd64) ? 8'd63 : (vector_count <= 9'd128) ? 8'd127 : 8'd255;
+      end
+    end
+  end
+
+  // Vectors arrive at least 1,056 cycles apart, so one waiting entry is
+  // enough. Vectors past the 256th are dropped.
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      vector_count   <= 9'd0;
+      insert_pending <= 1'b0;
+    end else begin
+      if (insert) begin
+        insert_pending <= 1'b0;
+        vector_count   <= vector_count + 9'd1;
+      end else if (vector_valid && vector_count != 9'd256) begin
+        insert_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (vector_valid) begin
+      insert_entry <= {vector_row_start, vector_dx, vector_dy};
+      last_x       <= vector_x;
+      last_y       <= vector_y;
+      if (vector_count == 9'd0) begin
+        first_x <= vector_x;
+        first_y <= vector_y;
+      end else if (vector_row_start) begin
+        step_y <= vector_y - last_y;
+      end else begin
+        step_x <= vector_x - last_x;
+      end
+    end
+  end
+
+  // Centre generator
+  logic              ring_row_start;
+  logic signed [5:0] ring_dx;
+  logic signed [5:0] ring_dy;
+  logic [11:0]       ring_x;
+  logic [11:0]       ring_y;
+  logic [11:0]       held_x;
+  logic [11:0]       held_y;
+
+  assign {ring_row_start, ring_dx, ring_dy} = store_out;
+  assign ring_x = (phase == 8'd0 || ring_row_start) ? first_x : held_x + step_x;
+  assign ring_y = (phase == 8'd0) ? first_y : ring_row_start ? held_y + step_y : held_y;
+
+  always_ff @(posedge clk) begin
+    held_x <= ring_x;
+    held_y <= ring_y;
+  end
+
+  // --------------------------------------------------------------------------
+  // Models
+  // --------------------------------------------------------------------------
+  // A hypothesis is kept as (A, B, p_i, q_i): with TX and TY substituted, the
+  // residual of vector k is A*(p_k - p_i) - B*(...) - ((q_k - q_i) << 16),
+  // exactly the specification's value.
+  typedef struct packed {
+    logic [11:0]        px;
+    logic [11:0]        py;
+    logic [11:0]        qx;
+    logic [11:0]        qy;
+    logic signed [19:0] a;
+    logic signed [19:0] b;
+  } model_t;
+
+  rotation_t  rotation;
+  model_t     next_model;
+  logic       next_degenerate;
+  logic       model_degenerate;
+  logic       next_ready;
+  model_t     best_model;
+  logic [8:0] best_count;
+  model_t     model;          // points at stage 1, coefficients at stage 2
+  model_t     previous_model;
+  logic       boundary;       // last phase of a turn
+  logic       boundary_next;  // first phase of a turn
+  logic       boundary_late;  // second phase of a turn
+  logic [7:0] hypothesis_total;
+  logic [7:0] scored;
+  logic [1:0] refit_pass;
+
+  assign boundary      = phase == ring_last;
+  assign boundary_next = phase == 8'd0;
+  assign boundary_late = phase == 8'd1;
+  assign hypothesis_total = (fit_hypotheses == 8'd0) ? 8'd1
+                          : (fit_hypotheses > 8'd128) ? 8'd128 : fit_hypotheses;
+
+  // Stage 1 uses the points and stage 2 the coefficients, so the points
+  // change at the end of phase 0 and the coefficients one cycle later.
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      rotation <= ROTATION_IDLE;
+    end else if (boundary) begin
+      if (fit_state == FIT_HYPOTHESES && next_ready) begin
+        rotation <= ROTATION_SCORE;
+      end else if (fit_state == FIT_REFIT) begin
+        case (refit_pass)
+          2'd0:    rotation <= ROTATION_SUMS;
+          2'd1:    rotation <= ROTATION_DOTS;
+          2'd2:    rotation <= ROTATION_CROSS;
+          default: rotation <= ROTATION_IDLE;
+        endcase
+      end else begin
+        rotation <= ROTATION_IDLE;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (boundary) begin
+      model_degenerate <= (fit_state == FIT_REFIT) ? 1'b0 : next_degenerate;
+    end
+    if (boundary_next) begin
+      previous_model.px         <= model.px;
+      previous_model.py         <= model.py;
+      previous_model.qx         <= model.qx;
+      previous_model.qy         <= model.qy;
+      if (rotation != ROTATION_SCORE) begin
+        model.px         <= best_model.px;
+        model.py         <= best_model.py;
+        model.qx         <= best_model.qx;
+        model.qy         <= best_model.qy;
+      end else begin
+        model.px         <= next_model.px;
+        model.py         <= next_model.py;
+        model.qx         <= next_model.qx;
+        model.qy         <= next_model.qy;
+      end
+    end
+    if (boundary_late) begin
+      previous_model.a <= model.a;
+      previous_model.b <= model.b;
+      model.a          <= (rotation == ROTATION_SCORE) ? next_model.a : best_model.a;
+      model.b          <= (rotation == ROTATION_SCORE) ? next_model.b : best_model.b;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Residual pipeline, one vector a cycle
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    rotation_t         mode;
+    logic              valid;
+    logic              last;
+    logic [7:0]        index;
+    logic [11:0]       px;
+    logic [11:0]       py;
+    logic signed [5:0] dx;
+    logic signed [5:0] dy;
+  } vector_tag_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  vector_tag_t tag_1, tag_2, tag_3, tag_4, tag_5;
+  /* verilator lint_on UNUSEDSIGNAL */
+  rotation_t   mode_6;
+  logic        last_6;
+
+  // Stage 1: vector and centre
+  always_ff @(posedge clk) begin
+    tag_1.mode  <= rotation;
+    tag_1.valid <= rotation != ROTATION_IDLE && {1'b0, phase} < vector_count
+                   && !(rotation == ROTATION_SCORE && model_degenerate);
+    tag_1.last  <= boundary;
+    tag_1.index <= phase;
+    tag_1.px    <= ring_x;
+    tag_1.py    <= ring_y;
+    tag_1.dx    <= ring_dx;
+    tag_1.dy    <= ring_dy;
+  end
+
+  // Stage 2: offsets from p_i and q_i, 13 bits signed
+  logic signed [12:0] delta_px, delta_py, delta_qx, delta_qy;
+  logic [11:0]        qx_1, qy_1;
+
+  assign qx_1 = tag_1.px + 12'(tag_1.dx);
+  assign qy_1 = tag_1.py + 12'(tag_1.dy);
+
+  always_ff @(posedge clk) begin
+    tag_2    <= tag_1;
+    delta_px <= 13'(tag_1.px) - 13'(model.px);
+    delta_py <= 13'(tag_1.py) - 13'(model.py);
+    delta_qx <= 13'(qx_1) - 13'(model.qx);
+    delta_qy <= 13'(qy_1) - 13'(model.qy);
+  end
+
+  // Stage 3: partial products of the 20 x 13 multiplies, split at bit 6
+  logic signed [26:0] ax_high, ax_low, by_high, by_low, bx_high, bx_low, ay_high, ay_low;
+  logic signed [12:0] delta_qx_3, delta_qy_3;
+
+  function automatic logic signed [26:0] low_product(input logic signed [19:0] c,
+                                                     input logic [5:0] d);
+    return 27'(c) * 27'($signed({1'b0, d}));
+  endfunction
+
+  function automatic logic signed [26:0] high_product(input logic signed [19:0] c,
+                                                      input logic signed [6:0] d);
+    return 27'(c) * 27'(d);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    tag_3      <= tag_2;
+    ax_high    <= high_product(model.a, delta_px[12:6]);
+    ax_low     <= low_product(model.a, delta_px[5:0]);
+    by_high    <= high_product(model.b, delta_py[12:6]);
+    by_low     <= low_product(model.b, delta_py[5:0]);
+    bx_high    <= high_product(model.b, delta_px[12:6]);
+    bx_low     <= low_product(model.b, delta_px[5:0]);
+    ay_high    <= high_product(model.a, delta_py[12:6]);
+    ay_low     <= low_product(model.a, delta_py[5:0]);
+    delta_qx_3 <= delta_qx;
+    delta_qy_3 <= delta_qy;
+  end
+
+  // Stage 4: residuals, |value| < 2^19 x (3792 + 2112) + 3824 x 2^16 < 2^32
+  logic signed [32:0] residual_x, residual_y;
+
+  always_ff @(posedge clk) begin
+    tag_4      <= tag_3;
+    residual_x <= (33'(ax_high) <<< 6) + 33'(ax_low) - (33'(by_high) <<< 6) - 33'(by_low)
+                  - (33'(delta_qx_3) <<< 16);
+    residual_y <= (33'(bx_high) <<< 6) + 33'(bx_low) + (33'(ay_high) <<< 6) + 33'(ay_low)
+                  - (33'(delta_qy_3) <<< 16);
+  end
+
+  // Stage 5: inlier test against T << 14
+  logic signed [32:0] limit;
+  logic               inlier;
+
+  assign limit = 33'({fit_threshold, 14'd0});
+
+  always_ff @(posedge clk) begin
+    tag_5  <= tag_4;
+    inlier <= tag_4.valid && residual_x <= limit && residual_x >= -limit
+              && residual_y <= limit && residual_y >= -limit;
+  end
+
+  // --------------------------------------------------------------------------
+  // Hypothesis count and best
+  // --------------------------------------------------------------------------
+  logic [8:0] inlier_count;
+  logic [8:0] final_count;
+  logic       count_end;
+
+  assign final_count = ((tag_5.index == 8'd0) ? 9'd0 : inlier_count) + 9'(inlier);
+  assign count_end   = tag_5.mode == ROTATION_SCORE && tag_5.last;
+
+  always_ff @(posedge clk) begin
+    inlier_count <= final_count;
+  end
+
+  // Ties keep the earlier hypothesis.
+  always_ff @(posedge clk) begin
+    if (reset || fit_state == FIT_WAIT) begin
+      best_count <= 9'd0;
+      scored     <= 8'd0;
+    end else if (count_end) begin
+      scored <= scored + 8'd1;
+      if (final_count > best_count) begin
+        best_count <= final_count;
+        best_model <= previous_model;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Shared 13 x 13 multipliers
+  // --------------------------------------------------------------------------
+  logic signed [12:0] factor_a [2];
+  logic signed [12:0] factor_b [2];
+  logic signed [25:0] product  [2];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 2; m++) begin
+      product[m] <= 26'(factor_a[m]) * 26'(factor_b[m]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Draws
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    DRAW_IDLE,
+    DRAW_STEP,
+    DRAW_FIRST,
+    DRAW_SECOND,
+    DRAW_PICK,
+    DRAW_READY
+  } draw_state_t;
+
+  draw_state_t draw_state;
+  logic [15:0] lfsr;
+  logic [7:0]  draw_value;
+  logic [7:0]  draw_i;
+  logic [7:0]  draw_j;
+  logic [7:0]  drawn;
+  logic        draw_take;
+
+  function automatic logic [15:0] lfsr_steps(input logic [15:0] state);
+    logic [15:0] next;
+    next = state;
+    for (int k = 0; k < 16; k++) begin
+      next = {next[14:0], next[15] ^ next[13] ^ next[12] ^ next[10]};
+    end
+    return next;
+  endfunction
+
+  // (s * n) >> 16 with n <= 256 is below 256.
+  function automatic logic [7:0] draw_scale(input logic [15:0] state, input logic [8:0] count);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [23:0] scaled;
+    /* verilator lint_on UNUSEDSIGNAL */
+    scaled = 24'(state) * 24'(count);
+    return scaled[23:16];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      draw_state <= DRAW_IDLE;
+    end else begin
+      case (draw_state)
+        DRAW_IDLE: begin
+          if (fit_state == FIT_WAIT && ring_ready && vector_count >= 9'd2) begin
+            draw_state <= DRAW_STEP;
+            lfsr       <= (fit_seed == 16'd0) ? 16'hace1 : fit_seed;
+            drawn      <= 8'd0;
+          end
+        end
+        DRAW_STEP: begin
+          draw_state <= DRAW_FIRST;
+          lfsr       <= lfsr_steps(lfsr);
+        end
+        DRAW_FIRST: begin
+          draw_state   <= DRAW_SECOND;
+          draw_value   <= draw_scale(lfsr, vector_count);
+          lfsr         <= lfsr_steps(lfsr);
+        end
+        DRAW_SECOND: begin
+          draw_state   <= DRAW_PICK;
+          draw_i       <= draw_value;
+          draw_value   <= draw_scale(lfsr, vector_count - 9'd1);
+        end
+        DRAW_PICK: begin
+          draw_state <= DRAW_READY;
+          draw_j     <= (draw_value >= draw_i) ? draw_value + 8'd1 : draw_value;
+          drawn      <= drawn + 8'd1;
+        end
+        DRAW_READY: begin
+          if (draw_take) begin
+            draw_state <= (drawn == hypothesis_total) ? DRAW_IDLE : DRAW_STEP;
+          end
+        end
+        default: begin
+          draw_state <= DRAW_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Capture of the drawn pair
+  // --------------------------------------------------------------------------
+  // A capture window runs over one turn of stage-1 indices, from the end of
+  // phase 0 to the end of the next phase 0.
+  logic       capture_active;
+  logic [7:0] capture_i;
+  logic [7:0] capture_j;
+  logic [11:0] pair_pix, pair_piy, pair_qix, pair_qiy;
+  logic [11:0] pair_pjx, pair_pjy, pair_qjx, pair_qjy;
+  logic        hypothesis_go;
+
+  assign draw_take     = boundary_next && fit_state == FIT_HYPOTHESES && draw_state == DRAW_READY;
+  assign hypothesis_go = boundary_next && capture_active;
+
+  always_ff @(posedge clk) begin
+    if (reset || abort || fit_state != FIT_HYPOTHESES) begin
+      capture_active <= 1'b0;
+    end else if (boundary_next) begin
+      capture_active <= draw_take;
+    end
+    if (draw_take) begin
+      capture_i <= draw_i;
+      capture_j <= draw_j;
+    end
+    if (tag_1.index == capture_i) begin
+      pair_pix <= tag_1.px;
+      pair_piy <= tag_1.py;
+      pair_qix <= qx_1;
+      pair_qiy <= qy_1;
+    end
+    if (tag_1.index == capture_j) begin
+      pair_pjx <= tag_1.px;
+      pair_pjy <= tag_1.py;
+      pair_qjx <= qx_1;
+      pair_qjy <= qy_1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hypothesis from a pair
+  // --------------------------------------------------------------------------
+  typedef enum logic [3:0] {
+    HYP_IDLE,
+    HYP_DIFFERENCE,
+    HYP_SQUARES,
+    HYP_DOTS,
+    HYP_CROSSES,
+    HYP_SUM,
+    HYP_DIVIDE_A,
+    HYP_WAIT_A,
+    HYP_WAIT_B
+  } hypothesis_state_t;
+
+  hypothesis_state_t hypothesis_state;
+  logic signed [12:0] dpx, dpy, dqx, dqy;
+  logic [24:0]        norm;        // dp.x^2 + dp.y^2 < 2^25
+  logic signed [25:0] dot;         // |dp.dq| < 2^25
+  logic signed [25:0] wedge;
+  logic [25:0]        dot_magnitude;
+  logic [25:0]        cross_magnitude;
+
+  assign dot_magnitude   = dot[25] ? 26'(-dot) : 26'(dot);
+  assign cross_magnitude = wedge[25] ? 26'(-wedge) : 26'(wedge);
+
+  logic        divide_start;
+  logic        divide_wide;
+  logic [57:0] divide_dividend;
+  logic [41:0] divide_divisor;
+  logic        divide_done;
+  logic        divide_overflow;
+  logic [33:0] divide_quotient;
+  logic        divide_negative;
+
+  function automatic logic signed [19:0] clamp20(input logic negative, input logic overflow,
+                                                 input logic [33:0] magnitude);
+    if (overflow || magnitude[33:20] != 14'd0) begin
+      return negative ? -20'sd524288 : 20'sd524287;
+    end
+    if (!negative) begin
+      return magnitude[19] ? 20'sd524287 : $signed(magnitude[19:0]);
+    end
+    return (magnitude[19:0] > 20'h80000) ? -20'sd524288 : -$signed(magnitude[19:0]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset || abort || fit_state == FIT_WAIT) begin
+      hypothesis_state <= HYP_IDLE;
+      next_ready       <= 1'b0;
+    end else begin
+      if (boundary && fit_state == FIT_HYPOTHESES) begin
+        next_ready <= 1'b0;
+      end
+      case (hypothesis_state)
+        HYP_IDLE: begin
+          if (hypothesis_go) begin
+            hypothesis_state <= HYP_DIFFERENCE;
+          end
+        end
+        HYP_DIFFERENCE: begin
+          hypothesis_state <= HYP_SQUARES;
+          dpx              <= 13'(pair_pix) - 13'(pair_pjx);
+          dpy              <= 13'(pair_piy) - 13'(pair_pjy);
+          dqx              <= 13'(pair_qix) - 13'(pair_qjx);
+          dqy              <= 13'(pair_qiy) - 13'(pair_qjy);
+          next_model.px    <= pair_pix;
+          next_model.py    <= pair_piy;
+          next_model.qx    <= pair_qix;
+          next_model.qy    <= pair_qiy;
+        end
+        HYP_SQUARES: begin
+          hypothesis_state <= HYP_DOTS;
+        end
+        HYP_DOTS: begin
+          hypothesis_state <= HYP_CROSSES;
+          norm             <= 25'(product[0] + product[1]);
+        end
+        HYP_CROSSES: begin
+          hypothesis_state <= HYP_SUM;
+          dot              <= product[0] + product[1];
+        end
+        HYP_SUM: begin
+          hypothesis_state <= HYP_DIVIDE_A;
+          wedge            <= product[0] - product[1];
+        end
+        HYP_DIVIDE_A: begin
+          if (norm == 25'd0) begin
+            hypothesis_state      <= HYP_IDLE;
+            next_degenerate       <= 1'b1;
+            next_ready            <= 1'b1;
+          end else begin
+            hypothesis_state      <= HYP_WAIT_A;
+            next_degenerate       <= 1'b0;
+          end
+        end
+        HYP_WAIT_A: begin
+          if (divide_done) begin
+            hypothesis_state <= HYP_WAIT_B;
+            next_model.a     <= clamp20(divide_negative, divide_overflow, divide_quotient);
+          end
+        end
+        HYP_WAIT_B: begin
+          if (divide_done) begin
+            hypothesis_state <= HYP_IDLE;
+            next_model.b     <= clamp20(divide_negative, divide_overflow, divide_quotient);
+            next_ready       <= 1'b1;
+          end
+        end
+        default: begin
+          hypothesis_state <= HYP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Refit sums over the winner's inliers
+  // --------------------------------------------------------------------------
+  // Sums: x and y < 256 x 3816 < 2^20, dx and dy within +/-4096,
+  // sum(p.p) < 256 x (3816^2 + 2136^2) < 2^33, sum(p.d) and sum(p x d)
+  // within +/-256 x 16 x (3816 + 2136) < 2^25.
+  logic [19:0]        sum_x, sum_y;
+  logic signed [13:0] sum_dx, sum_dy;
+  logic [32:0]        sum_pp;
+  logic signed [25:0] sum_pd;
+  logic signed [25:0] sum_cross;
+  logic               refit_take;
+  rotation_t          refit_mode;
+  logic               sums_done;
+
+  always_comb begin
+    factor_a[0] = dpx;
+    factor_a[1] = dpy;
+    factor_b[0] = dpx;
+    factor_b[1] = dpy;
+    if (fit_state == FIT_HYPOTHESES) begin
+      case (hypothesis_state)
+        HYP_DOTS: begin
+          factor_b[0] = dqx;
+          factor_b[1] = dqy;
+        end
+        HYP_CROSSES: begin
+          factor_b[0] = dqy;
+          factor_b[1] = dqx;
+        end
+        default: begin
+        end
+      endcase
+    end else begin
+      factor_a[0] = 13'(tag_5.px);
+      factor_a[1] = 13'(tag_5.py);
+      case (tag_5.mode)
+        ROTATION_DOTS: begin
+          factor_b[0] = 13'(tag_5.dx);
+          factor_b[1] = 13'(tag_5.dy);
+        end
+        ROTATION_CROSS: begin
+          factor_b[0] = 13'(tag_5.dy);
+          factor_b[1] = 13'(tag_5.dx);
+        end
+        default: begin
+          factor_b[0] = 13'(tag_5.px);
+          factor_b[1] = 13'(tag_5.py);
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mode_6     <= tag_5.mode;
+    last_6     <= tag_5.last;
+    refit_take <= inlier && tag_5.mode != ROTATION_SCORE && tag_5.mode != ROTATION_IDLE;
+    refit_mode <= tag_5.mode;
+    if (fit_state == FIT_HYPOTHESES) begin
+      sum_x     <= 20'd0;
+      sum_y     <= 20'd0;
+      sum_dx    <= 14'sd0;
+      sum_dy    <= 14'sd0;
+      sum_pp    <= 33'd0;
+      sum_pd    <= 26'sd0;
+      sum_cross <= 26'sd0;
+    end else begin
+      if (inlier && tag_5.mode == ROTATION_SUMS) begin
+        sum_x  <= sum_x + 20'(tag_5.px);
+        sum_y  <= sum_y + 20'(tag_5.py);
+        sum_dx <= sum_dx + 14'(tag_5.dx);
+        sum_dy <= sum_dy + 14'(tag_5.dy);
+      end
+      if (refit_take) begin
+        case (refit_mode)
+          ROTATION_SUMS:  sum_pp    <= sum_pp + 33'(product[0]) + 33'(product[1]);
+          ROTATION_DOTS:  sum_pd    <= sum_pd + product[0] + product[1];
+          default:        sum_cross <= sum_cross + product[0] - product[1];
+        endcase
+      end
+    end
+  end
+
+  assign sums_done = mode_6 == ROTATION_CROSS && last_6;
+
+  // --------------------------------------------------------------------------
+  // Refit program
+  // --------------------------------------------------------------------------
+  // den = M*Spp - Sx*Sx - Sy*Sy, then the numerators of a and b, then those
+  // of tx and ty, one product at a time. Every partial sum stays below 2^42.
+  logic [3:0]         step;
+  logic               mac_start;
+  logic               mac_clear;
+  logic               mac_subtract;
+  logic signed [43:0] mac_multiplicand;
+  logic [19:0]        mac_multiplier;
+  logic               mac_done;
+  logic signed [43:0] mac_sum;
+  logic               mac_wait;
+  logic               divide_wait;
+  logic [40:0]        denominator;
+  logic [19:0]        upper_x, upper_y;
+  logic signed [33:0] sum_pq;
+  logic signed [19:0] refit_a, refit_b;
+  logic [41:0]        mac_magnitude;
+
+  assign upper_x       = sum_x + 20'(sum_dx);
+  assign upper_y       = sum_y + 20'(sum_dy);
+  assign sum_pq        = 34'(sum_pp) + 34'(sum_pd);
+  assign mac_magnitude = mac_sum[43] ? 42'(-mac_sum) : mac_sum[41:0];
+
+  always_comb begin
+    mac_clear        = 1'b0;
+    mac_subtract     = 1'b1;
+    mac_multiplicand = 44'(sum_x);
+    mac_multiplier   = sum_x;
+    case (step)
+      4'd0: begin
+        mac_clear        = 1'b1;
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(sum_pp);
+        mac_multiplier   = 20'(best_count);
+      end
+      4'd1: begin
+      end
+      4'd2: begin
+        mac_multiplicand = 44'(sum_y);
+        mac_multiplier   = sum_y;
+      end
+      4'd3: begin
+        mac_clear        = 1'b1;
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(sum_pq);
+        mac_multiplier   = 20'(best_count);
+      end
+      4'd4: begin
+        mac_multiplicand = 44'(upper_x);
+      end
+      4'd5: begin
+        mac_multiplicand = 44'(upper_y);
+        mac_multiplier   = sum_y;
+      end
+      4'd6: begin
+        mac_clear        = 1'b1;
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(sum_cross);
+        mac_multiplier   = 20'(best_count);
+      end
+      4'd7: begin
+        mac_multiplicand = 44'(upper_y);
+      end
+      4'd8: begin
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(upper_x);
+        mac_multiplier   = sum_y;
+      end
+      4'd9: begin
+        mac_clear        = 1'b1;
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(upper_x);
+        mac_multiplier   = 20'd65536;
+      end
+      4'd10: begin
+        mac_subtract   = !refit_a[19];
+        mac_multiplier = 20'(refit_a[19] ? -refit_a : refit_a);
+      end
+      4'd11: begin
+        mac_subtract     = refit_b[19];
+        mac_multiplicand = 44'(sum_y);
+        mac_multiplier   = 20'(refit_b[19] ? -refit_b : refit_b);
+      end
+      4'd12: begin
+        mac_clear        = 1'b1;
+        mac_subtract     = 1'b0;
+        mac_multiplicand = 44'(upper_y);
+        mac_multiplier   = 20'd65536;
+      end
+      4'd13: begin
+        mac_subtract   = !refit_b[19];
+        mac_multiplier = 20'(refit_b[19] ? -refit_b : refit_b);
+      end
+      default: begin
+        mac_subtract     = !refit_a[19];
+        mac_multiplicand = 44'(sum_y);
+        mac_multiplier   = 20'(refit_a[19] ? -refit_a : refit_a);
+      end
+    endcase
+  end
+
+  bgc_fit_mac u_mac (
+    .clk          (clk),
+    .reset        (reset || abort),
+    .start        (mac_start),
+    .clear        (mac_clear),
+    .subtract     (mac_subtract),
+    .multiplicand (mac_multiplicand),
+    .multiplier   (mac_multiplier),
+    .done         (mac_done),
+    .sum          (mac_sum)
+  );
+
+  // Divider inputs: a hypothesis divides (dot or wedge) << 16 by the norm,
+  // the refit divides its numerators << 16 by den and tx, ty by M.
+  always_comb begin
+    divide_start    = 1'b0;
+    divide_wide     = 1'b0;
+    divide_dividend = {16'd0, 1'b0, mac_magnitude[40:0]};
+    divide_divisor  = 42'(denominator);
+    if (fit_state == FIT_HYPOTHESES) begin
+      divide_divisor  = 42'(norm);
+      divide_start    = (hypothesis_state == HYP_DIVIDE_A && norm != 25'd0)
+                        || (hypothesis_state == HYP_WAIT_A && divide_done);
+      divide_dividend = (hypothesis_state == HYP_DIVIDE_A) ? 58'({dot_magnitude, 16'd0})
+                                                           : 58'({cross_magnitude, 16'd0});
+    end else if (fit_state == FIT_FINAL && mac_done) begin
+      if (step == 4'd5 || step == 4'd8) begin
+        divide_start    = 1'b1;
+        divide_dividend = {mac_magnitude[41:0], 16'd0};
+      end else if (step == 4'd11 || step == 4'd14) begin
+        divide_start   = 1'b1;
+        divide_wide    = 1'b1;
+        divide_divisor = 42'(best_count);
+      end
+    end
+  end
+
+  bgc_fit_divider u_divider (
+    .clk      (clk),
+    .reset    (reset || abort),
+    .start    (divide_start),
+    .wide     (divide_wide),
+    .dividend (divide_dividend),
+    .divisor  (divide_divisor),
+    .done     (divide_done),
+    .overflow (divide_overflow),
+    .quotient (divide_quotient)
+  );
+
+  always_ff @(posedge clk) begin
+    if (divide_start) begin
+      if (fit_state == FIT_HYPOTHESES) begin
+        divide_negative <= (hypothesis_state == HYP_DIVIDE_A) ? dot[25] : wedge[25];
+      end else begin
+        divide_negative <= mac_sum[43];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fit sequence
+  // --------------------------------------------------------------------------
+  logic [8:0] minimum_inliers;
+
+  assign minimum_inliers = (fit_min_inliers < 9'd2) ? 9'd2 : fit_min_inliers;
+
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      fit_state   <= FIT_IDLE;
+      mac_start   <= 1'b0;
+      mac_wait    <= 1'b0;
+      divide_wait <= 1'b0;
+      fit_success <= 1'b0;
+    end else begin
+      mac_start   <= 1'b0;
+      fit_success <= 1'b0;
+      case (fit_state)
+        FIT_IDLE: begin
+          if (match_done) begin
+            fit_state <= FIT_WAIT;
+          end
+        end
+
+        FIT_WAIT: begin
+          if (ring_ready) begin
+            if (vector_count < 9'd2) begin
+              fit_state   <= FIT_IDLE;
+            end else begin
+              fit_state <= FIT_HYPOTHESES;
+            end
+          end
+        end
+
+        FIT_HYPOTHESES: begin
+          if (scored == hypothesis_total) begin
+            if (best_count < minimum_inliers) begin
+              fit_state   <= FIT_IDLE;
+            end else begin
+              fit_state  <= FIT_REFIT;
+              refit_pass <= 2'd0;
+            end
+          end
+        end
+
+        FIT_REFIT: begin
+          if (boundary) begin
+            refit_pass <= (refit_pass == 2'd3) ? refit_pass : refit_pass + 2'd1;
+          end
+          if (sums_done) begin
+            fit_state <= FIT_FINAL;
+            step      <= 4'd0;
+            mac_start <= 1'b1;
+            mac_wait  <= 1'b1;
+          end
+        end
+
+        FIT_FINAL: begin
+          if (mac_wait && mac_done) begin
+            mac_wait <= 1'b0;
+            case (step)
+              4'd2: begin
+                denominator <= mac_sum[40:0];
+                if (mac_sum == 44'sd0) begin
+                  fit_state   <= FIT_IDLE;
+                    end else begin
+                  step      <= 4'd3;
+                  mac_start <= 1'b1;
+                  mac_wait  <= 1'b1;
+                end
+              end
+              4'd5, 4'd8, 4'd11, 4'd14: begin
+                divide_wait <= 1'b1;
+              end
+              default: begin
+                step      <= step + 4'd1;
+                mac_start <= 1'b1;
+                mac_wait  <= 1'b1;
+              end
+            endcase
+          end
+          if (divide_wait && divide_done) begin
+            divide_wait <= 1'b0;
+            case (step)
+              4'd5:    refit_a <= clamp20(divide_negative, divide_overflow, divide_quotient);
+              4'd8:    refit_b <= clamp20(divide_negative, divide_overflow, divide_quotient);
+              4'd11:   fit_tx  <= divide_negative ? -40'(divide_quotient) : 40'(divide_quotient);
+              default: fit_ty  <= divide_negative ? -40'(divide_quotient) : 40'(divide_quotient);
+            endcase
+            if (step == 4'd14) begin
+              fit_state   <= FIT_IDLE;
+              fit_success <= 1'b1;
+            end else begin
+              step      <= step + 4'd1;
+              mac_start <= 1'b1;
+              mac_wait  <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          fit_state <= FIT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      fit_valid <= 1'b0;
+    end else if (fit_success) begin
+      fit_valid <= 1'b1;
+    end
+    if (fit_success) begin
+      fit_a <= refit_a;
+      fit_b <= refit_b;
+    end
+  end
+
+endmodule

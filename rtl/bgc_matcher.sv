@@ -1,0 +1,547 @@
+// ----------------------------------------------------------------------------
+// bgc_matcher.sv  Block matcher: fetch, window buffers, SAD row
+// ----------------------------------------------------------------------------
+
+module bgc_matcher #(
+  parameter int SAD_COLUMNS = 16
+) (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         frame_start,
+  input  logic         match_enable,
+  input  logic         frame_abort,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0]  frame_width,
+  input  logic [11:0]  frame_height,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [11:0]  mem_base,
+  input  logic         frame_parity,
+  input  logic [7:0]   grid_x0,
+  input  logic [7:0]   grid_y0,
+  input  logic [4:0]   grid_columns,
+  input  logic [4:0]   grid_rows,
+  input  logic [5:0]   grid_column_step,
+  input  logic [5:0]   grid_row_step,
+  input  logic [15:0]  match_budget,
+  input  logic         frame_last_pixel,
+  input  logic [11:0]  luma_rows_done,
+  input  logic         link_up,
+  output logic         rd_req_valid,
+  input  logic         rd_req_ready,
+  output logic [34:0]  rd_req_addr,
+  output logic [2:0]   rd_req_len,
+  input  logic         rd_data_valid,
+  output logic         rd_data_ready,
+  input  logic [255:0] rd_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         rd_data_last,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         vector_valid,
+  output logic [11:0]  vector_x,
+  output logic [11:0]  vector_y,
+  output logic [5:0]   vector_dx,
+  output logic [5:0]   vector_dy,
+  output logic         vector_row_start,
+  output logic         match_done
+);
+
+  localparam int PASSES   = (33 + SAD_COLUMNS - 1) / SAD_COLUMNS;
+  localparam int SEGMENT  = SAD_COLUMNS + 15;
+  localparam int SPAN     = PASSES * SAD_COLUMNS + 31;
+  localparam int TAG_BITS = 10;
+
+  // --------------------------------------------------------------------------
+  // Frame control
+  // --------------------------------------------------------------------------
+  logic        running;
+  logic        frame_pending;
+  logic        last_pixel_seen;
+  logic [19:0] budget_count;
+  logic [8:0]  outstanding;
+  logic        all_done;
+  logic        finish;
+  logic        leave_run;
+  logic        enter_run;
+
+  assign finish    = last_pixel_seen && (budget_count == 20'd0 || all_done);
+  assign leave_run = running && (frame_start || frame_abort || finish);
+  assign enter_run = !running && frame_pending && outstanding == 9'd0
+                     && !frame_start && !frame_abort;
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      running       <= 1'b0;
+      frame_pending <= 1'b0;
+      match_done    <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        frame_pending <= match_enable;
+      end else if (frame_abort || enter_run) begin
+        frame_pending <= 1'b0;
+      end
+
+      if (leave_run) begin
+        running <= 1'b0;
+      end else if (enter_run) begin
+        running <= 1'b1;
+      end
+
+      match_done <= leave_run && !frame_start && !frame_abort;
+    end
+  end
+
+  // Budget after the last pixel
+  always_ff @(posedge clk) begin
+    if (reset || frame_start || frame_abort) begin
+      last_pixel_seen <= 1'b0;
+      budget_count    <= 20'd0;
+    end else if (frame_last_pixel) begin
+      last_pixel_seen <= 1'b1;
+      budget_count    <= {match_budget, 4'd0};
+    end else if (budget_count != 20'd0) begin
+      budget_count <= budget_count - 20'd1;
+    end
+  end
+
+  // Outstanding read beats
+  logic [3:0] request_beats;
+  logic       request_accepted;
+
+  assign request_accepted = rd_req_valid && rd_req_ready;
+  assign request_beats    = request_accepted ? 4'(rd_req_len) + 4'd1 : 4'd0;
+  assign rd_data_ready    = 1'b1;
+
+  // The memory port drops every outstanding read when the link goes down.
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      outstanding <= 9'd0;
+    end else begin
+      outstanding <= outstanding + 9'(request_beats) - 9'(rd_data_valid);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Grid walk and read requests
+  // --------------------------------------------------------------------------
+  typedef enum logic [2:0] {
+    FETCH_WALK,
+    FETCH_WAIT,
+    FETCH_BLOCK,
+    FETCH_WINDOW,
+    FETCH_END
+  } fetch_state_t;
+
+  fetch_state_t fetch_state;
+  logic [4:0]   walk_column;
+  logic [4:0]   walk_row;
+  logic [11:0]  block_x;        // block origin / 16, at most 255 + 31 x 63
+  logic [11:0]  block_y;
+  logic         row_open;
+  logic         block_row_start;
+  logic [17:0]  row_base;       // beat offset of the block's top row
+  logic [17:0]  request_beat;
+  logic [5:0]   request_count;
+  logic         request_half;
+  logic         request_split;
+  logic [2:0]   issue_seq;
+  logic [2:0]   data_seq;
+  logic [2:0]   search_seq;
+  logic [2:0]   emit_seq;
+  logic [11:0]  luma_base;
+  logic [6:0]   row_pitch;      // beats per frame row
+  logic         searchable;
+  logic         rows_ready;
+  logic         buffer_free;
+  logic         walk_last_column;
+
+  // Block descriptors
+  logic [7:0]   slot_x         [8];
+  logic [7:0]   slot_y         [8];
+  logic         slot_row_start [8];
+
+  assign luma_base        = mem_base + 12'd2;
+  assign row_pitch        = frame_width[11:5];
+  assign searchable       = block_x != 12'd0 && block_y != 12'd0
+                            && block_x + 12'd2 <= 12'(frame_width[11:4])
+                            && block_y + 12'd2 <= 12'(frame_height[11:4]);
+  assign rows_ready       = luma_rows_done >= {block_y[7:0], 4'd0} + 12'd16;
+  assign buffer_free      = 3'(issue_seq - search_seq) < 3'd2;
+  assign walk_last_column = walk_column == grid_columns - 5'd1;
+
+  // A window row is split where its second beat would start a new 4 KiB page.
+  assign request_split = !request_half && request_beat[6:0] == 7'h7f;
+
+  assign rd_req_valid = running && (fetch_state == FETCH_BLOCK || fetch_state == FETCH_WINDOW);
+  assign rd_req_len   = (fetch_state == FETCH_WINDOW && !request_half && !request_split) ? 3'd1 : 3'd0;
+  assign rd_req_addr  = {luma_base, 3'b000, frame_parity ^ (fetch_state == FETCH_WINDOW), 1'b0,
+                         request_beat + 18'(request_half)};
+
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      fetch_state <= FETCH_WALK;
+      issue_seq   <= 3'd0;
+      walk_column <= 5'd0;
+      walk_row    <= 5'd0;
+      row_open    <= 1'b1;
+      block_x     <= 12'(grid_x0);
+      block_y     <= 12'(grid_y0);
+    end else begin
+      case (fetch_state)
+        FETCH_WALK: begin
+          if (walk_row == grid_rows || grid_columns == 5'd0) begin
+            fetch_state <= FETCH_END;
+          end else if (searchable) begin
+            fetch_state     <= FETCH_WAIT;
+            row_base        <= 18'(block_y[7:0]) * 18'(frame_width[11:1]);
+            block_row_start <= row_open;
+            row_open        <= 1'b0;
+          end else begin
+            walk_column <= walk_last_column ? 5'd0 : walk_column + 5'd1;
+            walk_row    <= walk_last_column ? walk_row + 5'd1 : walk_row;
+            block_x     <= walk_last_column ? 12'(grid_x0) : block_x + 12'(grid_column_step);
+            block_y     <= walk_last_column ? block_y + 12'(grid_row_step) : block_y;
+            row_open    <= walk_last_column ? 1'b1 : row_open;
+          end
+        end
+
+        FETCH_WAIT: begin
+          if (rows_ready && buffer_free) begin
+            fetch_state                <= FETCH_BLOCK;
+            slot_x[issue_seq]          <= block_x[7:0];
+            slot_y[issue_seq]          <= block_y[7:0];
+            slot_row_start[issue_seq]  <= block_row_start;
+            request_beat               <= row_base + 18'(block_x[7:1]);
+            request_count              <= 6'd0;
+            request_half               <= 1'b0;
+          end
+        end
+
+        FETCH_BLOCK: begin
+          if (request_accepted) begin
+            request_count <= request_count + 6'd1;
+            if (request_count == 6'd15) begin
+              fetch_state   <= FETCH_WINDOW;
+              request_count <= 6'd0;
+              request_beat  <= row_base - 18'(frame_width[11:1]) + 18'(8'(block_x[7:0] - 8'd1) >> 1);
+            end else begin
+              request_beat <= request_beat + 18'(row_pitch);
+            end
+          end
+        end
+
+        FETCH_WINDOW: begin
+          if (request_accepted) begin
+            if (request_split) begin
+              request_half <= 1'b1;
+            end else begin
+              request_half  <= 1'b0;
+              request_beat  <= request_beat + 18'(row_pitch);
+              request_count <= request_count + 6'd1;
+              if (request_count == 6'd47) begin
+                fetch_state <= FETCH_WALK;
+                issue_seq   <= issue_seq + 3'd1;
+                walk_column <= walk_last_column ? 5'd0 : walk_column + 5'd1;
+                walk_row    <= walk_last_column ? walk_row + 5'd1 : walk_row;
+                block_x     <= walk_last_column ? 12'(grid_x0) : block_x + 12'(grid_column_step);
+                block_y     <= walk_last_column ? block_y + 12'(grid_row_step) : block_y;
+                row_open    <= walk_last_column ? 1'b1 : row_open;
+              end
+            end
+          end
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data into the block queue and window buffers
+  // --------------------------------------------------------------------------
+  // Beats 0 to 15 of a block are its rows, beats 16 to 111 its window rows.
+  logic         beat_valid;
+  logic [255:0] beat_data;
+  logic [6:0]   data_count;
+  logic [6:0]   window_beat;
+  logic         queue_write;
+  logic         window_write;
+  logic [127:0] queue_wdata;
+
+  // The beat is registered because it comes from the memory port in the south.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= running && rd_data_valid;
+    end
+    beat_data <= rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      data_count <= 7'd0;
+      data_seq   <= 3'd0;
+    end else if (beat_valid) begin
+      data_count <= (data_count == 7'd111) ? 7'd0 : data_count + 7'd1;
+      data_seq   <= (data_count == 7'd111) ? data_seq + 3'd1 : data_seq;
+    end
+  end
+
+  assign queue_write  = beat_valid && data_count < 7'd16;
+  assign window_write = beat_valid && data_count >= 7'd16;
+  assign window_beat  = data_count - 7'd16;
+  assign queue_wdata  = slot_x[data_seq][0] ? beat_data[255:128] : beat_data[127:0];
+
+  // --------------------------------------------------------------------------
+  // Search sequencer
+  // --------------------------------------------------------------------------
+  // Passes outer, vertical offsets, then block rows. A queue write takes the
+  // single port, so the search issues a bubble in that cycle.
+  logic       search_active;
+  logic [2:0] search_pass;
+  logic [5:0] search_oy;
+  logic [3:0] search_row;
+  logic       search_buffer;
+  logic       search_offset;
+  logic       issue;
+  logic       issue_last;
+
+  assign issue      = search_active && !queue_write;
+  assign issue_last = issue && search_row == 4'd15 && search_oy == 6'd32
+                      && search_pass == 3'(PASSES - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      search_active <= 1'b0;
+      search_seq    <= 3'd0;
+    end else if (!search_active) begin
+      if (search_seq != data_seq) begin
+        search_active <= 1'b1;
+        search_pass   <= 3'd0;
+        search_oy     <= 6'd0;
+        search_row    <= 4'd0;
+        search_buffer <= search_seq[0];
+        search_offset <= !slot_x[search_seq][0];
+      end
+    end else if (issue) begin
+      search_row <= search_row + 4'd1;
+      if (search_row == 4'd15) begin
+        search_oy <= (search_oy == 6'd32) ? 6'd0 : search_oy + 6'd1;
+        if (search_oy == 6'd32) begin
+          search_pass <= search_pass + 3'd1;
+        end
+      end
+      if (issue_last) begin
+        search_active <= 1'b0;
+        search_seq    <= search_seq + 3'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Memories
+  // --------------------------------------------------------------------------
+  logic [255:0] window_rdata [2][2];
+  logic [63:0]  queue_rdata  [2];
+
+  for (genvar w = 0; w < 2; w++) begin : g_window
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic write_here;
+      logic read_here;
+
+      assign write_here = window_write && data_seq[0] == 1'(w) && window_beat[0] == 1'(h);
+      assign read_here  = issue && search_buffer == 1'(w);
+
+      bgc_sram_64x256 u_ram (
+        .clk    (clk),
+        .enable (write_here || read_here),
+        .write  (write_here),
+        .addr   (write_here ? window_beat[6:1] : search_oy + 6'(search_row)),
+        .wdata  (beat_data),
+        .rdata  (window_rdata[w][h])
+      );
+    end
+  end
+
+  for (genvar h = 0; h < 2; h++) begin : g_queue
+    bgc_sram_128x64 u_ram (
+      .clk    (clk),
+      .enable (queue_write || issue),
+      .write  (queue_write),
+      .addr   (queue_write ? {data_seq, data_count[3:0]} : {search_seq, search_row}),
+      .wdata  (queue_wdata[64*h +: 64]),
+      .rdata  (queue_rdata[h])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Row pipeline tags
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic       first;
+    logic       last;
+    logic [2:0] pass;
+    logic [5:0] oy;
+    logic       block_end;
+    logic       buffer;
+    logic       offset;
+  } row_tag_t;
+
+  // Stage read is the macro output, stage 1 the selected rows, stages 2 and
+  // 3 the column adders and stage 4 the accumulated SAD.
+  logic     valid_read, valid_1, valid_2, valid_3, valid_4;
+  /* verilator lint_off UNUSEDSIGNAL */
+  row_tag_t tag_read, tag_1, tag_2, tag_3, tag_4;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      valid_read <= 1'b0;
+      valid_1    <= 1'b0;
+      valid_2    <= 1'b0;
+      valid_3    <= 1'b0;
+      valid_4    <= 1'b0;
+    end else begin
+      valid_read <= issue;
+      valid_1    <= valid_read;
+      valid_2    <= valid_1;
+      valid_3    <= valid_2;
+      valid_4    <= valid_3;
+    end
+    tag_read <= '{first:     search_row == 4'd0,
+                  last:      search_row == 4'd15,
+                  pass:      search_pass,
+                  oy:        search_oy,
+                  block_end: issue_last,
+                  buffer:    search_buffer,
+                  offset:    search_offset};
+    tag_1 <= tag_read;
+    tag_2 <= tag_1;
+    tag_3 <= tag_2;
+    tag_4 <= tag_3;
+  end
+
+  // --------------------------------------------------------------------------
+  // Window segment and block row
+  // --------------------------------------------------------------------------
+  // The 512-bit window row is cut down to the pixels of this pass next to the
+  // macros, and the register feeds every column.
+  logic [511:0]       window_row;
+  logic [SPAN*8-1:0]  window_span;
+  logic [SEGMENT*8-1:0] segment_next;
+  logic [SEGMENT*8-1:0] segment;
+  logic [127:0]       block_row;
+
+  assign window_row  = tag_read.buffer ? {window_rdata[1][1], window_rdata[1][0]}
+                                       : {window_rdata[0][1], window_rdata[0][0]};
+  assign window_span = (SPAN*8)'(window_row);
+
+  always_comb begin
+    segment_next = '0;
+    for (int p = 0; p < PASSES; p++) begin
+      if (tag_read.pass == 3'(p)) begin
+        segment_next = tag_read.offset ? window_span[(16 + p*SAD_COLUMNS)*8 +: SEGMENT*8]
+                                       : window_span[p*SAD_COLUMNS*8 +: SEGMENT*8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    segment   <= segment_next;
+    block_row <= {queue_rdata[1], queue_rdata[0]};
+  end
+
+  // --------------------------------------------------------------------------
+  // SAD columns
+  // --------------------------------------------------------------------------
+  logic [15:0]            column_sad   [SAD_COLUMNS];
+  logic [SAD_COLUMNS-1:0] column_final;
+
+  for (genvar c = 0; c < SAD_COLUMNS; c++) begin : g_column
+    bgc_match_column u_column (
+      .clk        (clk),
+      .block_row  (block_row),
+      .window_row (segment[8*c +: 128]),
+      .accumulate (valid_3),
+      .restart    (tag_3.first),
+      .sad        (column_sad[c])
+    );
+
+    // Columns past dx = 16 in the last pass take no part.
+    assign column_final[c] = valid_4 && tag_4.last
+                             && 6'(tag_4.pass) * 6'(SAD_COLUMNS) + 6'(c) <= 6'd32;
+  end
+
+  // --------------------------------------------------------------------------
+  // Minimum over the columns, then over offsets
+  // --------------------------------------------------------------------------
+  logic                tree_valid;
+  logic [TAG_BITS-1:0] tree_tag;
+  logic [15:0]         tree_sad;
+  logic [4:0]          tree_column;
+  logic [2:0]          tree_pass;
+  logic [5:0]          tree_oy;
+  logic                tree_block_end;
+
+  bgc_match_min #(
+    .COLUMNS  (SAD_COLUMNS),
+    .TAG_BITS (TAG_BITS)
+  ) u_min (
+    .clk        (clk),
+    .reset      (reset || !running),
+    .leaf_valid (column_final),
+    .leaf_sad   (column_sad),
+    .in_valid   (valid_4 && tag_4.last),
+    .in_tag     ({tag_4.pass, tag_4.oy, tag_4.block_end}),
+    .out_valid  (tree_valid),
+    .out_tag    (tree_tag),
+    .out_sad    (tree_sad),
+    .out_column (tree_column)
+  );
+
+  assign {tree_pass, tree_oy, tree_block_end} = tree_tag;
+
+  // Key order is SAD, then dy, then dx. Equal SAD and dy can only come from
+  // a later pass, whose dx is larger, so the held candidate stays.
+  logic [15:0] best_sad;
+  logic [5:0]  best_oy;
+  logic [5:0]  best_ox;
+  logic        emit;
+  logic        take;
+
+  assign take = tree_valid && ((tree_pass == 3'd0 && tree_oy == 6'd0)
+                               || tree_sad < best_sad
+                               || (tree_sad == best_sad && tree_oy < best_oy));
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      best_sad <= tree_sad;
+      best_oy  <= tree_oy;
+      best_ox  <= 6'(tree_pass) * 6'(SAD_COLUMNS) + 6'(tree_column);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Vectors to the fitter
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      emit         <= 1'b0;
+      vector_valid <= 1'b0;
+      emit_seq     <= 3'd0;
+    end else begin
+      emit         <= tree_valid && tree_block_end;
+      vector_valid <= emit && !leave_run;
+      emit_seq     <= emit ? emit_seq + 3'd1 : emit_seq;
+    end
+    vector_x         <= {slot_x[emit_seq], 4'd8};
+    vector_y         <= {slot_y[emit_seq], 4'd8};
+    vector_dx        <= best_ox - 6'd16;
+    vector_dy        <= best_oy - 6'd16;
+    vector_row_start <= slot_row_start[emit_seq];
+  end
+
+  assign all_done = fetch_state == FETCH_END && emit_seq == issue_seq && !emit;
+
+endmodule

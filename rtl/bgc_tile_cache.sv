@@ -1,0 +1,470 @@
+// ----------------------------------------------------------------------------
+// bgc_tile_cache.sv  State prefetcher, segment ring and bank read
+// ----------------------------------------------------------------------------
+
+module bgc_tile_cache #(
+  parameter int TAG_WIDTH = 15
+) (
+  input  logic                  clk,
+  input  logic                  reset,
+
+  // frame control
+  input  logic                  frame_start,
+  input  logic                  frame_abort,
+  input  logic                  frame_restart,
+  input  logic                  link_up,
+  input  logic                  write_idle,
+  input  logic [11:0]           frame_width,
+  input  logic [11:0]           frame_height,
+  input  logic [11:0]           mem_base,
+  input  logic                  frame_parity,
+  input  logic signed [19:0]    model_a,
+  input  logic signed [19:0]    model_b,
+  input  logic signed [39:0]    model_tx,
+  input  logic signed [39:0]    model_ty,
+
+  // source positions from the warp, in pixel order
+  input  logic                  pixel_valid,
+  input  logic                  pixel_inside,
+  input  logic [11:0]           pixel_sx,
+  input  logic [11:0]           pixel_sy,
+  input  logic                  pixel_first,
+  input  logic [TAG_WIDTH-1:0]  pixel_tag,
+  output logic                  pixel_advance,
+
+  // pixels with their state, to the update lane
+  input  logic                  lane_ready,
+  output logic                  lane_valid,
+  output logic                  lane_has_state,
+  output logic [119:0]          lane_state,
+  output logic [TAG_WIDTH-1:0]  lane_tag,
+  output logic                  busy,
+
+  // read client 0
+  output logic                  rd_req_valid,
+  input  logic                  rd_req_ready,
+  output logic [34:0]           rd_req_addr,
+  output logic [2:0]            rd_req_len,
+  input  logic                  rd_data_valid,
+  output logic                  rd_data_ready,
+  input  logic [255:0]          rd_data,
+  input  logic                  rd_data_last
+);
+
+  // Segments are counted from 0 in each frame, in the order of the source
+  // segment changes seen by the lane and the prefetcher alike. Segment n is
+  // held in ring slot n mod 128. The 8-bit counts below never differ by more
+  // than 128, so their differences are exact.
+
+  // --------------------------------------------------------------------------
+  // Lookup stage
+  // --------------------------------------------------------------------------
+  logic                 lookup_valid;
+  logic                 lookup_read;
+  logic [7:0]           lookup_segment;
+  logic [3:0]           lookup_offset;
+  logic [TAG_WIDTH-1:0] lookup_tag;
+
+  logic [19:0]          lane_last_segment;
+  logic [7:0]           lane_segment;
+  logic [19:0]          pixel_segment;
+  logic [19:0]          pixel_previous;
+  logic [7:0]           pixel_count;
+  logic [7:0]           pixel_count_next;
+  logic                 pixel_change;
+
+  logic [7:0]           filled;
+  logic [7:0]           released;
+  logic                 present;
+  logic                 admit;
+  logic                 stall;
+
+  // A source row never reaches 4095, so all ones marks no previous segment.
+  assign pixel_segment    = {pixel_sy, pixel_sx[11:4]};
+  assign pixel_previous   = pixel_first ? '1 : lane_last_segment;
+  assign pixel_count      = pixel_first ? 8'hFF : lane_segment;
+  assign pixel_count_next = pixel_count + 8'd1;
+  assign pixel_change     = pixel_inside && (pixel_segment != pixel_previous);
+
+  assign present       = filled != lookup_segment;
+  assign admit         = lookup_valid && (!lookup_read || present) && lane_ready;
+  assign stall         = lookup_valid && !admit && !frame_abort;
+  assign pixel_advance = !stall;
+
+  always_ff @(posedge clk) begin
+    if (pixel_advance) begin
+      lookup_read    <= pixel_inside && !frame_restart;
+      lookup_offset  <= pixel_sx[3:0];
+      lookup_tag     <= pixel_tag;
+      lookup_segment <= pixel_change ? pixel_count_next : pixel_count;
+    end
+    if (pixel_advance && pixel_valid) begin
+      lane_last_segment <= pixel_change ? pixel_segment : pixel_previous;
+      lane_segment      <= pixel_change ? pixel_count_next : pixel_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lookup_valid <= 1'b0;
+    end else if (frame_abort) begin
+      lookup_valid <= 1'b0;
+    end else if (pixel_advance) begin
+      lookup_valid <= pixel_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Transport stage
+  // --------------------------------------------------------------------------
+  logic                 transport_valid;
+  logic                 transport_read;
+  logic [2:0]           transport_bank;
+  logic [7:0]           transport_addr;
+  logic [TAG_WIDTH-1:0] transport_tag;
+
+  always_ff @(posedge clk) begin
+    transport_read <= lookup_read;
+    transport_bank <= lookup_offset[2:0];
+    transport_addr <= {lookup_segment[6:0], lookup_offset[3]};
+    transport_tag  <= lookup_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      transport_valid <= 1'b0;
+      released        <= 8'd0;
+    end else begin
+      transport_valid <= admit && !frame_abort;
+      if (frame_start) begin
+        released <= 8'd0;
+      end else if (admit && lookup_read) begin
+        released <= lookup_segment;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+  // Pixel k of a segment is in bank k mod 8 at word 2*slot + k/8. A lane
+  // read owns its bank for the cycle, and a fill beat for that bank pair
+  // waits in the fill register.
+  logic           fill_valid;
+  logic [255:0]   fill_data;
+  logic [2:0]     fill_beat;
+  logic [6:0]     fill_slot;
+  logic           fill_conflict;
+  logic           fill_retire;
+
+  logic [7:0]     lane_read_bank;
+  logic [7:0]     fill_write_bank;
+  logic [127:0]   bank_rdata [8];
+
+  assign fill_conflict = transport_valid && transport_read && (transport_bank[2:1] == fill_beat[1:0]);
+  assign fill_retire   = fill_valid && !fill_conflict;
+
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    assign lane_read_bank[k]  = transport_valid && transport_read && (transport_bank == 3'(k));
+    assign fill_write_bank[k] = fill_retire && (fill_beat[1:0] == 2'(k / 2));
+
+    bgc_sram_256x128 u_bank (
+      .clk   (clk),
+      .enable(lane_read_bank[k] || fill_write_bank[k]),
+      .write (!lane_read_bank[k]),
+      .addr  (lane_read_bank[k] ? transport_addr : {fill_slot, fill_beat[2]}),
+      .wdata (fill_data[128*(k%2) +: 128]),
+      .rdata (bank_rdata[k])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank select
+  // --------------------------------------------------------------------------
+  logic                 read_valid;
+  logic                 read_state;
+  logic [7:0]           read_select;
+  logic [TAG_WIDTH-1:0] read_tag;
+  logic [119:0]         selected;
+
+  always_ff @(posedge clk) begin
+    read_state  <= transport_read;
+    read_select <= lane_read_bank;
+    read_tag    <= transport_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= transport_valid && !frame_abort;
+    end
+  end
+
+  always_comb begin
+    selected = '0;
+    for (int k = 0; k < 8; k++) begin
+      selected = selected | ({120{read_select[k]}} & bank_rdata[k][119:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_has_state <= read_state;
+    lane_state     <= selected;
+    lane_tag       <= read_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_valid <= 1'b0;
+    end else begin
+      lane_valid <= read_valid && !frame_abort;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Prefetch position
+  // --------------------------------------------------------------------------
+  // The prefetcher runs the lane's warp sequence from the start of frame and
+  // stops at its last pixel, ahead of the lane by at most 128 segments.
+  logic        prefetch_active;
+  logic        prefetch_first;
+  logic [11:0] prefetch_x;
+  logic [11:0] prefetch_y;
+  logic        prefetch_advance;
+  logic        prefetch_kill;
+  logic        prefetch_step;
+  logic        prefetch_row_last;
+  logic        prefetch_last;
+
+  assign prefetch_kill     = frame_start || !link_up;
+  assign prefetch_step     = prefetch_active && !prefetch_kill;
+  assign prefetch_row_last = prefetch_x == frame_width - 12'd1;
+  assign prefetch_last     = prefetch_row_last && (prefetch_y == frame_height - 12'd1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_active <= 1'b0;
+      prefetch_first  <= 1'b0;
+      prefetch_x      <= 12'd0;
+      prefetch_y      <= 12'd0;
+    end else if (prefetch_kill) begin
+      prefetch_active <= frame_start && !frame_restart && link_up;
+      prefetch_first  <= 1'b1;
+      prefetch_x      <= 12'd0;
+      prefetch_y      <= 12'd0;
+    end else if (prefetch_step && prefetch_advance) begin
+      prefetch_first <= 1'b0;
+      if (prefetch_last) begin
+        prefetch_active <= 1'b0;
+      end
+      prefetch_x <= prefetch_row_last ? 12'd0 : prefetch_x + 12'd1;
+      if (prefetch_row_last) begin
+        prefetch_y <= prefetch_y + 12'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Prefetch warp
+  // --------------------------------------------------------------------------
+  logic        warp_valid;
+  logic        warp_inside;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] warp_sx;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0] warp_sy;
+  logic        warp_first;
+  logic        warp_busy;
+
+  bgc_warp #(
+    .TAG_WIDTH(1)
+  ) u_prefetch_warp (
+    .clk         (clk),
+    .reset       (reset),
+    .advance     (prefetch_advance),
+    .kill        (prefetch_kill),
+    .model_a     (model_a),
+    .model_b     (model_b),
+    .model_tx    (model_tx),
+    .model_ty    (model_ty),
+    .frame_width (frame_width),
+    .frame_height(frame_height),
+    .in_valid    (prefetch_step),
+    .in_first    (prefetch_first),
+    .in_row_first(prefetch_x == 12'd0),
+    .in_tag      (prefetch_first),
+    .out_valid   (warp_valid),
+    .out_inside  (warp_inside),
+    .out_sx      (warp_sx),
+    .out_sy      (warp_sy),
+    .out_tag     (warp_first),
+    .busy        (warp_busy)
+  );
+
+  // --------------------------------------------------------------------------
+  // Prefetch segment changes and addresses
+  // --------------------------------------------------------------------------
+  // Byte address of state (sx, sy) is BASE + set*2^28 + (sy*W + sx)*16, so
+  // the beat address of a segment is {base + set, sy*(W/32)*16 + (sx/16)*8}.
+  logic [19:0] prefetch_last_segment;
+  logic [19:0] warp_segment;
+  logic [19:0] warp_previous;
+  logic        warp_change;
+
+  logic        change_valid;
+  logic [11:0] change_sy;
+  logic [7:0]  change_column;
+
+  logic        row_valid;
+  logic [18:0] row_offset;
+  logic [7:0]  row_column;
+
+  logic [11:0] read_base;
+
+  assign warp_segment = {warp_sy, warp_sx[11:4]};
+  assign warp_previous = warp_first ? '1 : prefetch_last_segment;
+  assign warp_change   = warp_valid && warp_inside && (warp_segment != warp_previous);
+
+  always_ff @(posedge clk) begin
+    read_base <= mem_base + {11'd0, !frame_parity};
+    if (prefetch_advance) begin
+      change_sy     <= warp_sy;
+      change_column <= warp_sx[11:4];
+      row_offset    <= change_sy * frame_width[11:5];
+      row_column    <= change_column;
+    end
+    if (prefetch_advance && warp_valid) begin
+      prefetch_last_segment <= warp_change ? warp_segment : warp_previous;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      change_valid <= 1'b0;
+      row_valid    <= 1'b0;
+    end else if (prefetch_kill) begin
+      change_valid <= 1'b0;
+      row_valid    <= 1'b0;
+    end else if (prefetch_advance) begin
+      change_valid <= warp_change;
+      row_valid    <= change_valid;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request queue
+  // --------------------------------------------------------------------------
+  // Four entries with a registered almost-full stop keep rd_req_ready off
+  // the prefetch pipeline enables. The first read of a frame waits until the
+  // previous frame's state writes are acknowledged, because AXI does not
+  // order a read behind a write to the same address.
+  logic [34:0] request_entry [4];
+  logic [1:0]  request_read;
+  logic [1:0]  request_write;
+  logic [2:0]  request_count;
+  logic        request_push;
+  logic        request_pop;
+  logic [7:0]  issued;
+  logic        ring_space;
+  logic        write_wait;
+
+  assign prefetch_advance = request_count <= 3'd2;
+  assign request_push     = prefetch_advance && row_valid && !prefetch_kill;
+  assign ring_space       = !(issued - released == 8'd128);
+  assign rd_req_valid     = (request_count != 3'd0) && ring_space && !write_wait && link_up;
+  assign rd_req_addr      = request_entry[request_read];
+  assign rd_req_len       = 3'd7;
+  assign request_pop      = rd_req_valid && rd_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (request_push) begin
+      request_entry[request_write] <= {read_base, {row_offset, 4'd0} + {12'd0, row_column, 3'd0}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_read  <= 2'd0;
+      request_write <= 2'd0;
+      request_count <= 3'd0;
+      issued        <= 8'd0;
+      write_wait    <= 1'b0;
+    end else if (prefetch_kill) begin
+      write_wait    <= frame_start;
+      request_read  <= 2'd0;
+      request_write <= 2'd0;
+      request_count <= 3'd0;
+      issued        <= 8'd0;
+    end else begin
+      if (request_push) begin
+        request_write <= request_write + 2'd1;
+      end
+      if (request_pop) begin
+        request_read <= request_read + 2'd1;
+        issued       <= issued + 8'd1;
+      end
+      request_count <= request_count + {2'd0, request_push} - {2'd0, request_pop};
+      if (write_idle) begin
+        write_wait <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill
+  // --------------------------------------------------------------------------
+  // Data returns in request order, so the segment being received is always
+  // the next one to fill. Beats of a frame cut short by an early start of
+  // frame still arrive and fill the ring, which is harmless because the
+  // following restart frame reads nothing and lasts longer than the read
+  // latency.
+  logic [2:0]  receive_beat;
+  logic [6:0]  receive_slot;
+  logic        receive;
+
+  assign rd_data_ready = !fill_valid || fill_retire;
+  assign receive       = rd_data_valid && rd_data_ready;
+
+  always_ff @(posedge clk) begin
+    if (receive) begin
+      fill_data <= rd_data;
+      fill_beat <= receive_beat;
+      fill_slot <= receive_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      fill_valid   <= 1'b0;
+      receive_beat <= 3'd0;
+      receive_slot <= 7'd0;
+      filled       <= 8'd0;
+    end else begin
+      if (receive) begin
+        fill_valid <= 1'b1;
+      end else if (fill_retire) begin
+        fill_valid <= 1'b0;
+      end
+
+      if (frame_start) begin
+        receive_beat <= 3'd0;
+        receive_slot <= 7'd0;
+      end else if (receive) begin
+        receive_beat <= receive_beat + 3'd1;
+        if (rd_data_last) begin
+          receive_slot <= receive_slot + 7'd1;
+        end
+      end
+
+      if (frame_start) begin
+        filled <= 8'd0;
+      end else if (fill_retire && (fill_beat == 3'd7)) begin
+        filled <= filled + 8'd1;
+      end
+    end
+  end
+
+  assign busy = lookup_valid || transport_valid || read_valid || lane_valid || warp_busy;
+
+endmodule

@@ -1,0 +1,497 @@
+// ----------------------------------------------------------------------------
+// bgc_update_lane.sv  Mixture update and state write-back
+// ----------------------------------------------------------------------------
+
+module bgc_update_lane (
+  input  logic           clk,
+  input  logic           reset,
+  input  logic           kill,
+  input  logic           link_up,
+
+  // settings in force
+  input  logic [3:0]     alpha,
+  input  logic [3:0]     rho,
+  input  logic [7:0]     match_factor,
+  input  logic [7:0]     new_variance,
+  input  logic [15:0]    new_weight,
+  input  logic [15:0]    background_weight,
+  input  logic [7:0]     min_variance,
+  input  logic [11:0]    mem_base,
+  input  logic           frame_parity,
+
+  // pixel with its state
+  input  logic           in_valid,
+  input  logic           in_has_state,
+  input  logic [119:0]   in_state,
+  input  logic [7:0]     in_pixel,
+  input  logic           in_first,
+  input  logic           in_row_last,
+  input  logic           in_frame_last,
+  input  logic [3:0]     in_x_low,
+  output logic           in_ready,
+
+  // pixel code
+  output logic           code_valid,
+  output logic [2:0]     code,
+  output logic           code_first,
+  output logic           code_row_last,
+  output logic           code_frame_last,
+  output logic [1:0]     code_lane,
+
+  // write client 1
+  output logic           wr_req_valid,
+  input  logic           wr_req_ready,
+  output logic [34:0]    wr_req_addr,
+  output logic [2:0]     wr_req_len,
+  output logic           wr_data_valid,
+  input  logic           wr_data_ready,
+  output logic [255:0]   wr_data,
+  input  logic           wr_done,
+  output logic           write_idle,
+  output logic           busy
+);
+
+  // Flags that travel with a pixel: {x_low, frame_last, row_last, first}.
+  localparam int FLAGS = 7;
+
+  // --------------------------------------------------------------------------
+  // Stage 1: differences, weight steps, variance products
+  // --------------------------------------------------------------------------
+  logic              s1_valid;
+  logic              s1_new;
+  logic [FLAGS-1:0]  s1_flags;
+  logic [11:0]       s1_level;
+  logic [11:0]       s1_distance   [3];
+  logic signed [12:0] s1_difference [3];
+  logic [11:0]       s1_mean       [3];
+  logic [11:0]       s1_variance   [3];
+  logic [15:0]       s1_weight_up  [3];
+  logic [15:0]       s1_weight_down[3];
+  logic [13:0]       s1_product_high[3];
+  logic [13:0]       s1_product_low [3];
+  logic              s1_occupied   [3];
+
+  logic [11:0]       level;
+
+  assign level = {in_pixel, 4'd0};
+
+  always_ff @(posedge clk) begin
+    s1_new   <= !in_has_state;
+    s1_flags <= {in_x_low, in_frame_last, in_row_last, in_first};
+    s1_level <= level;
+    for (int i = 0; i < 3; i++) begin
+      logic [15:0]        weight;
+      logic [11:0]        mean;
+      logic [11:0]        variance;
+      logic signed [12:0] difference;
+      weight     = in_state[40*i+24 +: 16];
+      mean       = in_state[40*i+12 +: 12];
+      variance   = in_state[40*i    +: 12];
+      difference = $signed({1'b0, level}) - $signed({1'b0, mean});
+      s1_difference[i]   <= difference;
+      s1_distance[i]     <= difference[12] ? mean - level : level - mean;
+      s1_mean[i]         <= mean;
+      s1_variance[i]     <= variance;
+      s1_weight_up[i]    <= weight + ((~weight) >> alpha);
+      s1_weight_down[i]  <= weight - (weight >> alpha);
+      s1_product_high[i] <= variance[11:6] * match_factor;
+      s1_product_low[i]  <= variance[5:0] * match_factor;
+      s1_occupied[i]     <= weight != 16'd0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: distance squares by halves, new means
+  // --------------------------------------------------------------------------
+  // D*D = Dh*Dh*4096 + Dh*Dl*128 + Dl*Dl with D = 64*Dh + Dl, and v*K is
+  // formed the same way, so no stage holds more than a 6x8 multiply.
+  logic              s2_valid;
+  logic              s2_new;
+  logic [FLAGS-1:0]  s2_flags;
+  logic [11:0]       s2_level;
+  logic [11:0]       s2_square_high [3];
+  logic [11:0]       s2_square_cross[3];
+  logic [11:0]       s2_square_low  [3];
+  logic [19:0]       s2_limit       [3];
+  logic [11:0]       s2_mean        [3];
+  logic [11:0]       s2_mean_new    [3];
+  logic [11:0]       s2_variance    [3];
+  logic [15:0]       s2_weight_up   [3];
+  logic [15:0]       s2_weight_down [3];
+  logic              s2_occupied    [3];
+  logic              s2_weak        [3];
+  logic [1:0]        s2_rank_matched[3];
+
+  always_ff @(posedge clk) begin
+    s2_new   <= s1_new;
+    s2_flags <= s1_flags;
+    s2_level <= s1_level;
+    for (int i = 0; i < 3; i++) begin
+      logic [11:0] step;
+      step = 12'(s1_difference[i] >>> rho);
+      s2_square_high[i]  <= s1_distance[i][11:6] * s1_distance[i][11:6];
+      s2_square_cross[i] <= s1_distance[i][11:6] * s1_distance[i][5:0];
+      s2_square_low[i]   <= s1_distance[i][5:0] * s1_distance[i][5:0];
+      s2_limit[i]        <= {s1_product_high[i], 6'd0} + {6'd0, s1_product_low[i]};
+      s2_mean[i]         <= s1_mean[i];
+      s2_mean_new[i]     <= s1_mean[i] + step;
+      s2_variance[i]     <= s1_variance[i];
+      s2_weight_up[i]    <= s1_weight_up[i];
+      s2_weight_down[i]  <= s1_weight_down[i];
+      s2_occupied[i]     <= s1_occupied[i];
+      s2_weak[i]         <= s1_weight_up[i] < background_weight;
+    end
+    // Position of mode i after the sort, were it the matched mode: earlier
+    // modes go ahead on equal weight, later ones only on a larger weight.
+    s2_rank_matched[0] <= {1'b0, s1_weight_down[1] > s1_weight_up[0]} + {1'b0, s1_weight_down[2] > s1_weight_up[0]};
+    s2_rank_matched[1] <= {1'b0, s1_weight_down[0] >= s1_weight_up[1]} + {1'b0, s1_weight_down[2] > s1_weight_up[1]};
+    s2_rank_matched[2] <= {1'b0, s1_weight_down[0] >= s1_weight_up[2]} + {1'b0, s1_weight_down[1] >= s1_weight_up[2]};
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 3: match test and code
+  // --------------------------------------------------------------------------
+  logic              s3_valid;
+  logic              s3_new;
+  logic              s3_first;
+  logic [3:0]        s3_x_low;
+  logic [11:0]       s3_level;
+  logic [23:0]       s3_square      [3];
+  logic              s3_match       [3];
+  logic [11:0]       s3_mean        [3];
+  logic [11:0]       s3_mean_new    [3];
+  logic [11:0]       s3_variance    [3];
+  logic [15:0]       s3_weight_up   [3];
+  logic [15:0]       s3_weight_down [3];
+
+  logic [23:0]       square         [3];
+  logic [2:0]        match;
+  logic [2:0]        code_next;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      square[i] = {s2_square_high[i], 12'd0} + {5'd0, s2_square_cross[i], 7'd0} + {12'd0, s2_square_low[i]};
+      match[i]  = s2_occupied[i] && ({2'd0, square[i]} <= {s2_limit[i], 6'd0});
+    end
+    if (s2_new) begin
+      code_next = 3'b110;
+    end else if (match[0]) begin
+      code_next = {s2_rank_matched[0], s2_weak[0]};
+    end else if (match[1]) begin
+      code_next = {s2_rank_matched[1], s2_weak[1]};
+    end else if (match[2]) begin
+      code_next = {s2_rank_matched[2], s2_weak[2]};
+    end else begin
+      code_next = 3'b111;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_new   <= s2_new;
+    s3_first <= s2_flags[0];
+    s3_x_low <= s2_flags[6:3];
+    s3_level <= s2_level;
+    code            <= code_next;
+    code_first      <= s2_flags[0];
+    code_row_last   <= s2_flags[1];
+    code_frame_last <= s2_flags[2];
+    code_lane       <= s2_flags[4:3];
+    for (int i = 0; i < 3; i++) begin
+      s3_square[i]      <= square[i];
+      s3_match[i]       <= match[i];
+      s3_mean[i]        <= s2_mean[i];
+      s3_mean_new[i]    <= s2_mean_new[i];
+      s3_variance[i]    <= s2_variance[i];
+      s3_weight_up[i]   <= s2_weight_up[i];
+      s3_weight_down[i] <= s2_weight_down[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 4: mode selection and order
+  // --------------------------------------------------------------------------
+  localparam logic [1:0] VARIANCE_KEEP   = 2'd0;
+  localparam logic [1:0] VARIANCE_UPDATE = 2'd1;
+  localparam logic [1:0] VARIANCE_NEW    = 2'd2;
+  localparam logic [1:0] VARIANCE_ZERO   = 2'd3;
+
+  logic              s4_valid;
+  logic              s4_first;
+  logic [3:0]        s4_x_low;
+  logic [15:0]       s4_weight      [3];
+  logic [11:0]       s4_mean        [3];
+  logic [11:0]       s4_variance    [3];
+  logic [11:0]       s4_step        [3];
+  logic [1:0]        s4_variance_op [3];
+  logic [1:0]        s4_rank        [3];
+
+  logic [2:0]        selected;
+  logic              no_match;
+  logic [15:0]       weight         [3];
+  logic [11:0]       mean           [3];
+  logic [1:0]        variance_op    [3];
+  logic [1:0]        rank           [3];
+  logic              order_01;
+  logic              order_02;
+  logic              order_12;
+
+  assign selected[0] = s3_match[0];
+  assign selected[1] = !s3_match[0] && s3_match[1];
+  assign selected[2] = !s3_match[0] && !s3_match[1] && s3_match[2];
+  assign no_match    = !(s3_match[0] || s3_match[1] || s3_match[2]);
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      weight[i]      = selected[i] ? s3_weight_up[i] : s3_weight_down[i];
+      mean[i]        = selected[i] ? s3_mean_new[i] : s3_mean[i];
+      variance_op[i] = selected[i] ? VARIANCE_UPDATE : VARIANCE_KEEP;
+    end
+    if (no_match) begin
+      weight[2]      = new_weight;
+      mean[2]        = s3_level;
+      variance_op[2] = VARIANCE_NEW;
+    end
+    if (s3_new) begin
+      weight[0]      = new_weight;
+      mean[0]        = s3_level;
+      variance_op[0] = VARIANCE_NEW;
+      for (int i = 1; i < 3; i++) begin
+        weight[i]      = 16'd0;
+        mean[i]        = 12'd0;
+        variance_op[i] = VARIANCE_ZERO;
+      end
+    end
+  end
+
+  // Stable descending order: position = number of modes placed ahead.
+  // The code takes the same order one stage earlier.
+  assign order_01 = weight[0] >= weight[1];
+  assign order_02 = weight[0] >= weight[2];
+  assign order_12 = weight[1] >= weight[2];
+  assign rank[0]  = {1'b0, !order_01} + {1'b0, !order_02};
+  assign rank[1]  = {1'b0, order_01} + {1'b0, !order_12};
+  assign rank[2]  = {1'b0, order_02} + {1'b0, order_12};
+
+  always_ff @(posedge clk) begin
+    s4_first <= s3_first;
+    s4_x_low <= s3_x_low;
+    for (int i = 0; i < 3; i++) begin
+      logic signed [12:0] spread;
+      spread = $signed({1'b0, (s3_square[i][23:20] != 4'd0) ? 12'hFFF : s3_square[i][19:8]})
+             - $signed({1'b0, s3_variance[i]});
+      s4_weight[i]      <= weight[i];
+      s4_mean[i]        <= mean[i];
+      s4_variance[i]    <= s3_variance[i];
+      s4_step[i]        <= 12'(spread >>> rho);
+      s4_variance_op[i] <= variance_op[i];
+      s4_rank[i]        <= rank[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 5: new variances and sorted state word
+  // --------------------------------------------------------------------------
+  logic              s5_valid;
+  logic              s5_first;
+  logic [3:0]        s5_x_low;
+  logic [119:0]      s5_state;
+
+  logic [39:0]       mode [3];
+  logic [119:0]      state_next;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      logic [11:0] updated;
+      logic [11:0] variance;
+      updated = s4_variance[i] + s4_step[i];
+      case (s4_variance_op[i])
+        VARIANCE_UPDATE: variance = (updated < {4'd0, min_variance}) ? {4'd0, min_variance} : updated;
+        VARIANCE_NEW:    variance = {4'd0, new_variance};
+        VARIANCE_ZERO:   variance = 12'd0;
+        default:         variance = s4_variance[i];
+      endcase
+      mode[i] = {s4_weight[i], s4_mean[i], variance};
+    end
+    state_next = '0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (s4_rank[i] == 2'(j)) begin
+          state_next[40*j +: 40] = state_next[40*j +: 40] | mode[i];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s5_first <= s4_first;
+    s5_x_low <= s4_x_low;
+    s5_state <= state_next;
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage valids
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s1_valid   <= 1'b0;
+      s2_valid   <= 1'b0;
+      s3_valid   <= 1'b0;
+      s4_valid   <= 1'b0;
+      s5_valid   <= 1'b0;
+    end else begin
+      s1_valid   <= in_valid && !kill;
+      s2_valid   <= s1_valid && !kill;
+      s3_valid   <= s2_valid && !kill;
+      s4_valid   <= s3_valid && !kill;
+      s5_valid   <= s4_valid && !kill;
+    end
+  end
+
+  assign code_valid = s3_valid;
+  assign busy       = s1_valid || s2_valid || s3_valid || s4_valid || s5_valid;
+
+  // --------------------------------------------------------------------------
+  // Write-back
+  // --------------------------------------------------------------------------
+  // A segment's request is queued with its first beat and its eight beats
+  // follow. A segment cut short by an abort is padded to eight beats,
+  // because its request may already be accepted.
+  logic [239:0] fifo_entry [8];
+  logic [2:0]   fifo_read;
+  logic [2:0]   fifo_write;
+  logic [3:0]   fifo_count;
+  logic         fifo_push;
+  logic         fifo_pop;
+
+  logic [119:0] pair_state;
+  logic         pair_valid;
+  logic [11:0]  base;
+  logic [19:0]  segment;
+  logic         segment_open;
+  logic [2:0]   segment_beat;
+  logic [3:0]   pad;
+
+  logic [34:0]  request_entry [2];
+  logic         request_read;
+  logic         request_write;
+  logic [1:0]   request_count;
+  logic         request_push;
+  logic         request_pop;
+  logic [4:0]   data_credit;
+
+  logic         pixel_in;
+  logic         beat_in;
+  logic         pad_in;
+  logic [2:0]   beat_index;
+  logic [4:0]   occupancy;
+  logic         open_now;
+  logic [2:0]   beat_now;
+  logic [5:0]   bursts_outstanding;
+
+  assign pixel_in   = s5_valid;
+  assign beat_in    = pixel_in && s5_x_low[0];
+  assign beat_index = s5_x_low[3:1];
+  assign pad_in     = (pad != 4'd0) && (fifo_count != 4'd8);
+  assign fifo_push  = beat_in || pad_in;
+  assign request_push = beat_in && (beat_index == 3'd0);
+  assign open_now     = beat_in ? (beat_index != 3'd7) : segment_open;
+  assign beat_now     = beat_in ? beat_index + 3'd1 : segment_beat;
+
+  assign wr_req_valid  = (request_count != 2'd0) && link_up;
+  assign wr_req_addr   = request_entry[request_read];
+  assign wr_req_len    = 3'd7;
+  assign request_pop   = wr_req_valid && wr_req_ready;
+  assign wr_data_valid = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_up;
+  assign wr_data       = {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
+  assign fifo_pop      = wr_data_valid && wr_data_ready;
+
+  always_ff @(posedge clk) begin
+    if (fifo_push) begin
+      fifo_entry[fifo_write] <= {s5_state, pair_state};
+    end
+    if (pixel_in && !s5_x_low[0]) begin
+      pair_state <= s5_state;
+    end
+    if (pixel_in && s5_first) begin
+      base <= mem_base + {11'd0, frame_parity};
+    end
+    if (request_push) begin
+      request_entry[request_write] <= {base, segment, 3'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !link_up) begin
+      fifo_read     <= 3'd0;
+      fifo_write    <= 3'd0;
+      fifo_count    <= 4'd0;
+      pair_valid    <= 1'b0;
+      segment       <= 20'd0;
+      segment_open  <= 1'b0;
+      segment_beat  <= 3'd0;
+      pad           <= 4'd0;
+      bursts_outstanding <= 6'd0;
+      request_read  <= 1'b0;
+      request_write <= 1'b0;
+      request_count <= 2'd0;
+      data_credit   <= 5'd0;
+    end else begin
+      if (fifo_push) begin
+        fifo_write <= fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= fifo_read + 3'd1;
+      end
+      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
+
+      if (kill) begin
+        pair_valid <= 1'b0;
+      end else if (pixel_in) begin
+        pair_valid <= !s5_x_low[0];
+      end
+
+      // segment counter, reset by the first pixel of a frame
+      if (pixel_in && s5_first) begin
+        segment <= 20'd0;
+      end else if (request_push) begin
+        segment <= segment + 20'd1;
+      end
+
+      if (kill) begin
+        pad          <= pad - {3'd0, pad_in} + (open_now ? 4'd8 - {1'b0, beat_now} : 4'd0);
+        segment_open <= 1'b0;
+      end else begin
+        pad          <= pad - {3'd0, pad_in};
+        segment_open <= open_now;
+      end
+      segment_beat <= beat_now;
+
+      bursts_outstanding <= bursts_outstanding + {5'd0, request_pop} - {5'd0, wr_done};
+
+      if (request_push) begin
+        request_write <= !request_write;
+      end
+      if (request_pop) begin
+        request_read <= !request_read;
+      end
+      request_count <= request_count + {1'b0, request_push} - {1'b0, request_pop};
+      data_credit   <= data_credit + (request_pop ? 5'd8 : 5'd0) - {4'd0, fifo_pop};
+    end
+  end
+
+  assign write_idle = (request_count == 2'd0) && (fifo_count == 4'd0) && !segment_open && (pad == 4'd0)
+                      && (bursts_outstanding == 6'd0);
+
+  // Admission counts every pixel the lane may still deliver: up to eight in
+  // flight behind the tile cache, plus the one admitted in this cycle.
+  assign occupancy = {fifo_count, 1'b0} + {pad, 1'b0} + {4'd0, pair_valid};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= occupancy <= 5'd6;
+    end
+  end
+
+endmodule
