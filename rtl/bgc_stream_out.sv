@@ -36,7 +36,12 @@ module bgc_stream_out (
 
   always_ff @(posedge clk) begin
     if (code_valid) begin
-      m_axis_tdata[8*code_lane +: 8] <= {5'd0, code};
+      case (code_lane)
+        2'd0:    m_axis_tdata[7:0]   <= {5'd0, code};
+        2'd1:    m_axis_tdata[15:8]  <= {5'd0, code};
+        2'd2:    m_axis_tdata[23:16] <= {5'd0, code};
+        default: m_axis_tdata[31:24] <= {5'd0, code};
+      endcase
     end
     if (code_valid && (code_lane == 2'd0)) begin
       beat_first <= code_first;
