@@ -118,18 +118,28 @@ module bgc_mem_core (
   // ------------------------------------------------------------------------
   // Read request arbitration
   // ------------------------------------------------------------------------
-  logic       rd_priority;
-  logic       rd_credit_ok;
+  // State reads go first, because a missing state word stops the input
+  // stream, while the matcher has the blanking and its budget. A luma request
+  // that has waited 255 cycles goes ahead of state, so the matcher keeps at
+  // least one burst in about 256 cycles while state reads fill the port.
+  logic [7:0] rd_room;
+  logic [7:0] rd_luma_wait;
+  logic       rd_luma_due;
   logic       rd_tag_full;
   logic       rd_accept_any;
+  logic       rd_fit0;
+  logic       rd_fit1;
   logic       rd_grant0;
   logic       rd_grant1;
   logic       rd_grant;
   logic [2:0] rd_grant_len;
 
-  assign rd_accept_any = run & ~rd_cmd_full & ~rd_tag_full & rd_credit_ok;
-  assign rd_grant0     = rd_accept_any & rd0_req_valid & (~rd1_req_valid | ~rd_priority);
-  assign rd_grant1     = rd_accept_any & rd1_req_valid & (~rd0_req_valid | rd_priority);
+  assign rd_luma_due   = &rd_luma_wait;
+  assign rd_accept_any = run & ~rd_cmd_full & ~rd_tag_full;
+  assign rd_fit0       = rd_room[rd0_req_len];
+  assign rd_fit1       = rd_room[rd1_req_len];
+  assign rd_grant0     = rd_accept_any & rd0_req_valid & rd_fit0 & ~(rd1_req_valid & rd_luma_due);
+  assign rd_grant1     = rd_accept_any & rd1_req_valid & rd_fit1 & (~rd0_req_valid | rd_luma_due);
   assign rd_grant      = rd_grant0 | rd_grant1;
   assign rd_grant_len  = rd_grant1 ? rd1_req_len : rd0_req_len;
 
@@ -139,14 +149,15 @@ module bgc_mem_core (
   assign rd_cmd_data   = rd_grant1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      rd_priority <= 1'b0;
-    end else if (rd_grant) begin
-      rd_priority <= rd_grant0;
+    if (reset | rd_grant1 | ~rd1_req_valid) begin
+      rd_luma_wait <= 8'd0;
+    end else if (~rd_luma_due) begin
+      rd_luma_wait <= rd_luma_wait + 8'd1;
     end
   end
 
-  // Read tags: client and length of each burst in flight
+  // Read tags: client and length of each burst in flight. 32 entries let
+  // short luma bursts fill at least half of the read data RAM.
   logic       rd_issue;
   logic       rd_issue_last;
   logic       rd_tag_valid;
@@ -155,7 +166,7 @@ module bgc_mem_core (
 
   bgc_tag_fifo #(
     .WIDTH      (4),
-    .DEPTH_LOG2 (4)
+    .DEPTH_LOG2 (5)
   ) u_rd_tag (
     .clk       (clk),
     .clear     (clear),
@@ -168,8 +179,8 @@ module bgc_mem_core (
   );
 
   // Read credits: free entries of the read data RAM. A burst is accepted
-  // only with eight credits, so every beat that arrives has room and rready
-  // never falls.
+  // only with a credit for each of its beats, so every beat that arrives has
+  // room and rready never falls. rd_room[n] is set while n + 1 are free.
   logic [6:0] rd_credit;
   logic [6:0] rd_credit_next;
 
@@ -179,11 +190,13 @@ module bgc_mem_core (
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      rd_credit    <= 7'd64;
-      rd_credit_ok <= 1'b1;
+      rd_credit <= 7'd64;
+      rd_room   <= 8'hFF;
     end else begin
-      rd_credit    <= rd_credit_next;
-      rd_credit_ok <= rd_credit_next >= 7'd8;
+      rd_credit <= rd_credit_next;
+      for (int n = 0; n < 8; n++) begin
+        rd_room[n] <= rd_credit_next > 7'(n);
+      end
     end
   end
 

@@ -68,7 +68,7 @@ module bgc_mem_noc (
   logic       run;
   logic       draining;
   logic       idle;
-  logic [4:0] pending_reads;
+  logic [5:0] pending_reads;
   logic [5:0] pending_writes;
 
   bgc_link_state u_link (
@@ -84,7 +84,7 @@ module bgc_mem_noc (
 
   // A core reset alone holds the link down only after every issued burst
   // has ended on the bus.
-  assign idle = (pending_reads == 5'd0) & (pending_writes == 6'd0);
+  assign idle = (pending_reads == 6'd0) & (pending_writes == 6'd0);
 
   // Responses are always taken out of reset
   assign m_axi_rready = rst_n & ~reset;
@@ -127,9 +127,9 @@ module bgc_mem_noc (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending_reads <= 5'd0;
+      pending_reads <= 6'd0;
     end else begin
-      pending_reads <= pending_reads + {4'd0, ar_load} - {4'd0, r_valid & r_last};
+      pending_reads <= pending_reads + {5'd0, ar_load} - {5'd0, r_valid & r_last};
     end
   end
 

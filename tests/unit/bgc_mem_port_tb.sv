@@ -125,6 +125,8 @@ module bgc_mem_port_tb;
   int           strobe_zero_beats = 0;
   bit           stall_mode = 1'b0;
   bit           reader_stall = 1'b0;
+  bit           luma_flood = 1'b0;
+  int           read_rate [2] = '{20, 10};
 
   // previous-cycle handshake state for the stability rules
   logic         prev_awvalid, prev_awready, prev_wvalid, prev_wready, prev_arvalid, prev_arready;
@@ -411,10 +413,10 @@ module bgc_mem_port_tb;
         rd_req_pending[c] <= 1'b0;
         wr_req_pending[c] <= 1'b0;
       end else if (traffic_on) begin
-        if ((!rd_req_pending[c] || rd_req_ready[c]) && chance(c == 0 ? 20 : 10)) begin
+        if ((!rd_req_pending[c] || rd_req_ready[c]) && chance(read_rate[c])) begin
           rd_req_pending[c] <= 1'b1;
           rd_req_addr[c] <= READ_BASE + 35'($urandom % 4096);
-          rd_req_len[c] <= c == 0 ? 3'd7 : 3'($urandom % 8);
+          rd_req_len[c] <= c == 0 ? 3'd7 : luma_flood ? 3'd0 : 3'($urandom % 8);
         end
         if ((!wr_req_pending[c] || wr_req_ready[c]) && chance(c == 0 ? 8 : 20)) begin
           wr_req_pending[c] <= 1'b1;
@@ -439,6 +441,54 @@ module bgc_mem_port_tb;
       end
     end
 
+  end
+
+  // ==========================================================================
+  // Read arbitration: state first, luma ahead once it has waited LUMA_AGE
+  // cycles, and every burst reserves exactly its own beats
+  // ==========================================================================
+  localparam int LUMA_AGE   = 255;
+  localparam int LUMA_BOUND = LUMA_AGE + 400;
+
+  int luma_wait = 0;
+  int luma_wait_max = 0;
+  int luma_aged_grants = 0;
+  int short_room_grants = 0;
+  int bursts_in_flight_max = 0;
+
+  always @(posedge clk_core) begin
+    if (rd_req_valid[1] && rd_req_ready[1] && rd_req_valid[0] && luma_wait < LUMA_AGE) begin
+      fail($sformatf("luma read granted ahead of a state read after %0d cycles of waiting", luma_wait));
+    end
+    if (rd_req_valid[0] && rd_req_ready[0] && rd_req_valid[1] && luma_wait >= LUMA_AGE) begin
+      fail($sformatf("state read granted while a luma read has waited %0d cycles", luma_wait));
+    end
+    if (rd_req_valid[1] && rd_req_ready[1] && rd_req_valid[0]) begin
+      luma_aged_grants++;
+    end
+    if (rd_req_ready[0] || rd_req_ready[1]) begin
+      if (dut.u_core.rd_credit < 7'(rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 7'd1) begin
+        fail($sformatf("read burst of %0d beats granted with %0d free entries",
+                       (rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 1, dut.u_core.rd_credit));
+      end
+      if (dut.u_core.rd_credit < 7'd8) begin
+        short_room_grants++;
+      end
+    end
+    if (rd_outstanding[0].size() + rd_outstanding[1].size() > bursts_in_flight_max) begin
+      bursts_in_flight_max = rd_outstanding[0].size() + rd_outstanding[1].size();
+    end
+    if (rd_req_valid[1] && !rd_req_ready[1]) begin
+      luma_wait++;
+      if (luma_wait > luma_wait_max) begin
+        luma_wait_max = luma_wait;
+      end
+      if (luma_wait == LUMA_BOUND) begin
+        fail($sformatf("luma read waited %0d cycles", LUMA_BOUND));
+      end
+    end else begin
+      luma_wait = 0;
+    end
   end
 
   // status checks
@@ -636,6 +686,30 @@ module bgc_mem_port_tb;
       fail($sformatf("mem_error pulses %0d against %0d error responses", error_pulses, errors_sent));
     end
     $display("phase 1: %0d reads, %0d writes, %0d error responses", reads_done, writes_done, errors_sent);
+
+    // phase 1b: state reads back to back, luma reads of every length
+    read_rate = '{100, 30};
+    traffic_on = 1'b1;
+    repeat (20000) @(posedge clk_core);
+    drain_and_check("state flood");
+    $display("phase 1b: luma waited at most %0d cycles, %0d luma grants ahead of state, %0d grants with fewer than 8 free entries",
+             luma_wait_max, luma_aged_grants, short_room_grants);
+    if (luma_aged_grants == 0 || short_room_grants == 0) begin
+      fail("the luma age limit or a short reservation was never exercised");
+    end
+
+    // phase 1c: single-beat luma reads back to back, more than 24 bursts in flight
+    luma_flood = 1'b1;
+    read_rate = '{0, 100};
+    traffic_on = 1'b1;
+    repeat (4000) @(posedge clk_core);
+    drain_and_check("luma flood");
+    luma_flood = 1'b0;
+    read_rate = '{20, 10};
+    $display("phase 1c: at most %0d read bursts in flight", bursts_in_flight_max);
+    if (bursts_in_flight_max <= 24) begin
+      fail("no more than 24 read bursts were in flight");
+    end
 
     // phase 2: each reset kind swept over a transfer between the clocks
     for (int kind = 0; kind < 3; kind++) begin
