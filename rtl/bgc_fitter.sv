@@ -28,6 +28,9 @@ module bgc_fitter (
   // Value ranges used for the widths below: block centres p are 24..3816 in
   // x and 24..2136 in y, dx and dy are -16..16, so |p_i - p_j| <= 3792 and
   // |q_i - q_j| <= 3824, and M <= 256.
+  // Value ranges used for the widths below: block centres p are 24..3816 in
+  // x and 24..2136 in y, dx and dy are -16..16, so |p_i - p_j| <= 3792 and
+  // |q_i - q_j| <= 3824, and M <= 256.
 
   // --------------------------------------------------------------------------
   // Fit control
@@ -36,6 +39,7 @@ module bgc_fitter (
     FIT_IDLE,
     FIT_WAIT,
     FIT_HYPOTHESES,
+    FIT_BEST,
     FIT_REFIT,
     FIT_FINAL
   } fit_state_t;
@@ -58,24 +62,28 @@ module bgc_fitter (
   // Vector store
   // --------------------------------------------------------------------------
   // The store is a ring that turns every cycle, with slot k at the output
-  // when phase = k. An entry keeps only the row-start flag, dx and dy: the
-  // centres follow the grid and are regenerated in step with the ring from
-  // the first centre and the two grid steps. The ring holds 256 entries while
-  // vectors arrive and is cut to the last 64 or 128 for a fit of few vectors,
-  // so a turn, and so a hypothesis, takes max(64, N rounded up) cycles.
+  // when phase = k. An entry keeps only dx and dy: the centres and row starts
+  // follow the grid and are regenerated in step with the ring from the first
+  // centre, the two grid steps and the length of the first row. The ring
+  // holds 256 entries while vectors arrive and is cut to the last 128 for a
+  // fit of few vectors, so a turn, and so a hypothesis, takes 128 or 256
+  // cycles.
   logic [7:0]  phase;
   logic [7:0]  ring_last;
-  logic [12:0] store [256];
-  logic [12:0] store_out;
+  logic [11:0] store [256];
+  logic [11:0] store_out;
   logic [8:0]  vector_count;
   logic        insert_pending;
-  logic [12:0] insert_entry;
+  logic [11:0] insert_entry;
   logic        insert;
   logic        ring_ready;
   logic [11:0] first_x;
   logic [11:0] first_y;
   logic [11:0] step_x;
   logic [11:0] step_y;
+  logic [7:0]  row_width;
+  logic [3:0]  row_last;
+  logic        row_closed;
   logic [11:0] last_x;
   logic [11:0] last_y;
 
@@ -93,13 +101,10 @@ module bgc_fitter (
     if (ring_last == 8'd127) begin
       store[128] <= store_out;
     end
-    if (ring_last == 8'd63) begin
-      store[192] <= store_out;
-    end
   end
 
   // The length changes only at the end of a full turn, when vector k sits
-  // at entry 254 - k and so inside every shorter ring.
+  // at entry 254 - k and so inside the shorter ring.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       phase     <= 8'd0;
@@ -107,7 +112,7 @@ module bgc_fitter (
     end else begin
       phase <= (phase == ring_last) ? 8'd0 : phase + 8'd1;
       if (fit_state == FIT_WAIT && ring_ready) begin
-        ring_last <= (vector_count <= 9'd64) ? 8'd63 : (vector_count <= 9'd128) ? 8'd127 : 8'd255;
+        ring_last <= (vector_count <= 9'd128) ? 8'd127 : 8'd255;
       end
     end
   end
@@ -128,18 +133,28 @@ module bgc_fitter (
     end
   end
 
+  // Every row of valid blocks starts in the same grid column, and every row
+  // but the last is full, so the first row gives the row length and the jump
+  // back to the row start.
   always_ff @(posedge clk) begin
     if (vector_valid) begin
-      insert_entry <= {vector_row_start, vector_dx, vector_dy};
+      insert_entry <= {vector_dx, vector_dy};
       last_x       <= vector_x;
       last_y       <= vector_y;
       if (vector_count == 9'd0) begin
-        first_x <= vector_x;
-        first_y <= vector_y;
+        first_x    <= vector_x;
+        first_y    <= vector_y;
+        row_last   <= 4'd0;
+        row_closed <= 1'b0;
       end else if (vector_row_start) begin
-        step_y <= vector_y - last_y;
+        step_y     <= vector_y - last_y;
+        row_width  <= last_x[11:4] - first_x[11:4];
+        row_closed <= 1'b1;
       end else begin
         step_x <= vector_x - last_x;
+        if (!row_closed) begin
+          row_last <= row_last + 4'd1;
+        end
       end
     end
   end
@@ -148,66 +163,51 @@ module bgc_fitter (
   logic              ring_row_start;
   logic signed [5:0] ring_dx;
   logic signed [5:0] ring_dy;
+  logic [3:0]        ring_column;
   logic [11:0]       ring_x;
   logic [11:0]       ring_y;
+  logic [3:0]        held_column;
   logic [11:0]       held_x;
   logic [11:0]       held_y;
 
-  assign {ring_row_start, ring_dx, ring_dy} = store_out;
+  assign {ring_dx, ring_dy} = store_out;
+  assign ring_column    = (phase == 8'd0 || held_column == row_last) ? 4'd0 : held_column + 4'd1;
+  assign ring_row_start = ring_column == 4'd0;
   assign ring_x = (phase == 8'd0 || ring_row_start) ? first_x : held_x + step_x;
   assign ring_y = (phase == 8'd0) ? first_y : ring_row_start ? held_y + step_y : held_y;
 
   always_ff @(posedge clk) begin
-    held_x <= ring_x;
-    held_y <= ring_y;
+    held_column <= ring_column;
+    held_x      <= ring_x;
+    held_y      <= ring_y;
   end
 
   // --------------------------------------------------------------------------
-  // Models
+  // Turns
   // --------------------------------------------------------------------------
-  // A hypothesis is kept as (A, B, p_i, q_i): with TX and TY substituted, the
-  // residual of vector k is A*(p_k - p_i) - B*(...) - ((q_k - q_i) << 16),
-  // exactly the specification's value.
-  typedef struct packed {
-    logic [11:0]        px;
-    logic [11:0]        py;
-    logic [11:0]        qx;
-    logic [11:0]        qy;
-    logic signed [19:0] a;
-    logic signed [19:0] b;
-  } model_t;
-
   rotation_t  rotation;
-  model_t     next_model;
   logic       next_degenerate;
   logic       model_degenerate;
   logic       next_ready;
-  model_t     best_model;
   logic [8:0] best_count;
-  model_t     model;          // points at stage 1, coefficients at stage 2
-  model_t     previous_model;
   logic       boundary;       // last phase of a turn
   logic       boundary_next;  // first phase of a turn
-  logic       boundary_late;  // second phase of a turn
   logic [7:0] hypothesis_total;
   logic [7:0] scored;
   logic [1:0] refit_pass;
 
   assign boundary      = phase == ring_last;
   assign boundary_next = phase == 8'd0;
-  assign boundary_late = phase == 8'd1;
   assign hypothesis_total = (fit_hypotheses == 8'd0) ? 8'd1
                           : (fit_hypotheses > 8'd128) ? 8'd128 : fit_hypotheses;
 
-  // Stage 1 uses the points and stage 2 the coefficients, so the points
-  // change at the end of phase 0 and the coefficients one cycle later.
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       rotation <= ROTATION_IDLE;
     end else if (boundary) begin
       if (fit_state == FIT_HYPOTHESES && next_ready) begin
         rotation <= ROTATION_SCORE;
-      end else if (fit_state == FIT_REFIT) begin
+      end else if (fit_state == FIT_REFIT && (next_ready || refit_pass != 2'd0)) begin
         case (refit_pass)
           2'd0:    rotation <= ROTATION_SUMS;
           2'd1:    rotation <= ROTATION_DOTS;
@@ -224,38 +224,20 @@ module bgc_fitter (
     if (boundary) begin
       model_degenerate <= (fit_state == FIT_REFIT) ? 1'b0 : next_degenerate;
     end
-    if (boundary_next) begin
-      previous_model.px         <= model.px;
-      previous_model.py         <= model.py;
-      previous_model.qx         <= model.qx;
-      previous_model.qy         <= model.qy;
-      if (rotation != ROTATION_SCORE) begin
-        model.px         <= best_model.px;
-        model.py         <= best_model.py;
-        model.qx         <= best_model.qx;
-        model.qy         <= best_model.qy;
-      end else begin
-        model.px         <= next_model.px;
-        model.py         <= next_model.py;
-        model.qx         <= next_model.qx;
-        model.qy         <= next_model.qy;
-      end
-    end
-    if (boundary_late) begin
-      previous_model.a <= model.a;
-      previous_model.b <= model.b;
-      model.a          <= (rotation == ROTATION_SCORE) ? next_model.a : best_model.a;
-      model.b          <= (rotation == ROTATION_SCORE) ? next_model.b : best_model.b;
-    end
   end
 
   // --------------------------------------------------------------------------
   // Residual pipeline, one vector a cycle
   // --------------------------------------------------------------------------
+  // Along the grid the residuals change by fixed steps, so they are
+  // accumulated: the column step adds the increment and a row start adds the
+  // wrap, both set up with the model. Every term is a multiple of 16, so the
+  // sums are kept in units of 16, and a residual below 2^32 fits 29 bits.
   typedef struct packed {
     rotation_t         mode;
     logic              valid;
     logic              last;
+    logic              row_start;
     logic [7:0]        index;
     logic [11:0]       px;
     logic [11:0]       py;
@@ -264,102 +246,97 @@ module bgc_fitter (
   } vector_tag_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  vector_tag_t tag_1, tag_2, tag_3, tag_4, tag_5;
+  vector_tag_t tag_1, tag_2, tag_3, tag_4;
   /* verilator lint_on UNUSEDSIGNAL */
-  rotation_t   mode_6;
-  logic        last_6;
+  rotation_t   mode_5;
+  logic        last_5;
+
+  logic signed [28:0] next_increment_x, next_increment_y;
+  logic signed [28:0] next_wrap_x, next_wrap_y;
+  logic signed [28:0] next_start_x, next_start_y;
+  logic signed [28:0] increment_x, increment_y;
+  logic signed [28:0] wrap_x, wrap_y;
+  logic signed [28:0] sum_x_residual, sum_y_residual;
 
   // Stage 1: vector and centre
   always_ff @(posedge clk) begin
-    tag_1.mode  <= rotation;
-    tag_1.valid <= rotation != ROTATION_IDLE && {1'b0, phase} < vector_count
-                   && !(rotation == ROTATION_SCORE && model_degenerate);
-    tag_1.last  <= boundary;
-    tag_1.index <= phase;
-    tag_1.px    <= ring_x;
-    tag_1.py    <= ring_y;
-    tag_1.dx    <= ring_dx;
-    tag_1.dy    <= ring_dy;
+    tag_1.mode      <= rotation;
+    tag_1.valid     <= rotation != ROTATION_IDLE && {1'b0, phase} < vector_count
+                       && !(rotation == ROTATION_SCORE && model_degenerate);
+    tag_1.last      <= boundary;
+    tag_1.row_start <= ring_row_start;
+    tag_1.index     <= phase;
+    tag_1.px        <= ring_x;
+    tag_1.py        <= ring_y;
+    tag_1.dx        <= ring_dx;
+    tag_1.dy        <= ring_dy;
   end
 
-  // Stage 2: offsets from p_i and q_i, 13 bits signed
-  logic signed [12:0] delta_px, delta_py, delta_qx, delta_qy;
-  logic [11:0]        qx_1, qy_1;
-
-  assign qx_1 = tag_1.px + 12'(tag_1.dx);
-  assign qy_1 = tag_1.py + 12'(tag_1.dy);
-
+  // Stage 2: model terms, started from the first vector's value
   always_ff @(posedge clk) begin
-    tag_2    <= tag_1;
-    delta_px <= 13'(tag_1.px) - 13'(model.px);
-    delta_py <= 13'(tag_1.py) - 13'(model.py);
-    delta_qx <= 13'(qx_1) - 13'(model.qx);
-    delta_qy <= 13'(qy_1) - 13'(model.qy);
+    tag_2 <= tag_1;
+    if (tag_1.index == 8'd0) begin
+      sum_x_residual <= next_start_x;
+      sum_y_residual <= next_start_y;
+      increment_x    <= next_increment_x;
+      increment_y    <= next_increment_y;
+      wrap_x         <= next_wrap_x;
+      wrap_y         <= next_wrap_y;
+    end else begin
+      sum_x_residual <= sum_x_residual + (tag_1.row_start ? wrap_x : increment_x);
+      sum_y_residual <= sum_y_residual + (tag_1.row_start ? wrap_y : increment_y);
+    end
   end
 
-  // Stage 3: partial products of the 20 x 13 multiplies, split at bit 6
-  logic signed [26:0] ax_high, ax_low, by_high, by_low, bx_high, bx_low, ay_high, ay_low;
-  logic signed [12:0] delta_qx_3, delta_qy_3;
-
-  function automatic logic signed [26:0] low_product(input logic signed [19:0] c,
-                                                     input logic [5:0] d);
-    return 27'(c) * 27'($signed({1'b0, d}));
-  endfunction
-
-  function automatic logic signed [26:0] high_product(input logic signed [19:0] c,
-                                                      input logic signed [6:0] d);
-    return 27'(c) * 27'(d);
-  endfunction
+  // Stage 3: residuals, less dx and dy << 16
+  logic signed [28:0] residual_x, residual_y;
 
   always_ff @(posedge clk) begin
     tag_3      <= tag_2;
-    ax_high    <= high_product(model.a, delta_px[12:6]);
-    ax_low     <= low_product(model.a, delta_px[5:0]);
-    by_high    <= high_product(model.b, delta_py[12:6]);
-    by_low     <= low_product(model.b, delta_py[5:0]);
-    bx_high    <= high_product(model.b, delta_px[12:6]);
-    bx_low     <= low_product(model.b, delta_px[5:0]);
-    ay_high    <= high_product(model.a, delta_py[12:6]);
-    ay_low     <= low_product(model.a, delta_py[5:0]);
-    delta_qx_3 <= delta_qx;
-    delta_qy_3 <= delta_qy;
+    residual_x <= {sum_x_residual[28:12] - 17'(tag_2.dx), sum_x_residual[11:0]};
+    residual_y <= {sum_y_residual[28:12] - 17'(tag_2.dy), sum_y_residual[11:0]};
   end
 
-  // Stage 4: residuals, |value| < 2^19 x (3792 + 2112) + 3824 x 2^16 < 2^32
-  logic signed [32:0] residual_x, residual_y;
+  // Stage 4: inlier test, |residual| <= T << 10 in units of 16
+  logic inlier;
+
+  function automatic logic inside_limit(input logic signed [28:0] value, input logic [4:0] threshold);
+    if (value[28:15] == 14'd0) begin
+      return value[14:10] < threshold || (value[14:10] == threshold && value[9:0] == 10'd0);
+    end
+    return value[28:15] == 14'h3fff && 6'(value[14:10]) + 6'(threshold) >= 6'd32;
+  endfunction
 
   always_ff @(posedge clk) begin
-    tag_4      <= tag_3;
-    residual_x <= (33'(ax_high) <<< 6) + 33'(ax_low) - (33'(by_high) <<< 6) - 33'(by_low)
-                  - (33'(delta_qx_3) <<< 16);
-    residual_y <= (33'(bx_high) <<< 6) + 33'(bx_low) + (33'(ay_high) <<< 6) + 33'(ay_low)
-                  - (33'(delta_qy_3) <<< 16);
-  end
-
-  // Stage 5: inlier test against T << 14
-  logic signed [32:0] limit;
-  logic               inlier;
-
-  assign limit = 33'({fit_threshold, 14'd0});
-
-  always_ff @(posedge clk) begin
-    tag_5  <= tag_4;
-    inlier <= tag_4.valid && residual_x <= limit && residual_x >= -limit
-              && residual_y <= limit && residual_y >= -limit;
+    tag_4  <= tag_3;
+    inlier <= tag_3.valid && inside_limit(residual_x, fit_threshold) && inside_limit(residual_y, fit_threshold);
   end
 
   // --------------------------------------------------------------------------
   // Hypothesis count and best
   // --------------------------------------------------------------------------
-  logic [8:0] inlier_count;
-  logic [8:0] final_count;
-  logic       count_end;
+  // A hypothesis is named by its drawn pair, which follows it from the
+  // engine to the count, and the winner is rebuilt from its pair for the
+  // refit.
+  logic [8:0]  inlier_count;
+  logic [8:0]  final_count;
+  logic        count_end;
+  logic [15:0] engine_pair;
+  logic [15:0] live_pair;
+  logic [15:0] scored_pair;
+  logic [15:0] best_pair;
 
-  assign final_count = ((tag_5.index == 8'd0) ? 9'd0 : inlier_count) + 9'(inlier);
-  assign count_end   = tag_5.mode == ROTATION_SCORE && tag_5.last;
+  assign final_count = ((tag_4.index == 8'd0) ? 9'd0 : inlier_count) + 9'(inlier);
+  assign count_end   = tag_4.mode == ROTATION_SCORE && tag_4.last;
 
   always_ff @(posedge clk) begin
     inlier_count <= final_count;
+    if (boundary) begin
+      live_pair <= engine_pair;
+    end
+    if (tag_4.index == 8'd0) begin
+      scored_pair <= live_pair;
+    end
   end
 
   // Ties keep the earlier hypothesis.
@@ -371,7 +348,7 @@ module bgc_fitter (
       scored <= scored + 8'd1;
       if (final_count > best_count) begin
         best_count <= final_count;
-        best_model <= previous_model;
+        best_pair  <= scored_pair;
       end
     end
   end
@@ -395,15 +372,18 @@ module bgc_fitter (
   typedef enum logic [2:0] {
     DRAW_IDLE,
     DRAW_STEP,
-    DRAW_FIRST,
-    DRAW_SECOND,
+    DRAW_SCALE,
     DRAW_PICK,
     DRAW_READY
   } draw_state_t;
 
   draw_state_t draw_state;
   logic [15:0] lfsr;
-  logic [7:0]  draw_value;
+  logic        draw_second;
+  logic [8:0]  scale_bits;
+  logic [15:0] scale_sum;
+  logic [15:0] scale_next;
+  logic [3:0]  scale_count;
   logic [7:0]  draw_i;
   logic [7:0]  draw_j;
   logic [7:0]  drawn;
@@ -418,14 +398,10 @@ module bgc_fitter (
     return next;
   endfunction
 
-  // (s * n) >> 16 with n <= 256 is below 256.
-  function automatic logic [7:0] draw_scale(input logic [15:0] state, input logic [8:0] count);
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] scaled;
-    /* verilator lint_on UNUSEDSIGNAL */
-    scaled = 24'(state) * 24'(count);
-    return scaled[23:16];
-  endfunction
+  // (s * n) >> 16 one bit of n a cycle, least significant first. Each step
+  // keeps floor(partial / 2), so after nine steps the sum is
+  // floor(s * n / 2^9) and the draw is its bits 14:7.
+  assign scale_next = 16'(({1'b0, scale_sum} + (scale_bits[0] ? {1'b0, lfsr} : 17'd0)) >> 1);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -434,28 +410,36 @@ module bgc_fitter (
       case (draw_state)
         DRAW_IDLE: begin
           if (fit_state == FIT_WAIT && ring_ready && vector_count >= 9'd2) begin
-            draw_state <= DRAW_STEP;
-            lfsr       <= (fit_seed == 16'd0) ? 16'hace1 : fit_seed;
-            drawn      <= 8'd0;
+            draw_state  <= DRAW_STEP;
+            lfsr        <= (fit_seed == 16'd0) ? 16'hace1 : fit_seed;
+            drawn       <= 8'd0;
+            draw_second <= 1'b0;
           end
         end
         DRAW_STEP: begin
-          draw_state <= DRAW_FIRST;
-          lfsr       <= lfsr_steps(lfsr);
+          draw_state  <= DRAW_SCALE;
+          lfsr        <= lfsr_steps(lfsr);
+          scale_bits  <= draw_second ? vector_count - 9'd1 : vector_count;
+          scale_sum   <= 16'd0;
+          scale_count <= 4'd0;
         end
-        DRAW_FIRST: begin
-          draw_state   <= DRAW_SECOND;
-          draw_value   <= draw_scale(lfsr, vector_count);
-          lfsr         <= lfsr_steps(lfsr);
-        end
-        DRAW_SECOND: begin
-          draw_state   <= DRAW_PICK;
-          draw_i       <= draw_value;
-          draw_value   <= draw_scale(lfsr, vector_count - 9'd1);
+        DRAW_SCALE: begin
+          scale_sum   <= scale_next;
+          scale_bits  <= scale_bits >> 1;
+          scale_count <= scale_count + 4'd1;
+          if (scale_count == 4'd8) begin
+            draw_second <= !draw_second;
+            draw_state  <= draw_second ? DRAW_PICK : DRAW_STEP;
+            if (!draw_second) begin
+              draw_i <= scale_next[14:7];
+            end else begin
+              draw_j <= scale_next[14:7];
+            end
+          end
         end
         DRAW_PICK: begin
           draw_state <= DRAW_READY;
-          draw_j     <= (draw_value >= draw_i) ? draw_value + 8'd1 : draw_value;
+          draw_j     <= (draw_j >= draw_i) ? draw_j + 8'd1 : draw_j;
           drawn      <= drawn + 8'd1;
         end
         DRAW_READY: begin
@@ -474,38 +458,47 @@ module bgc_fitter (
   // Capture of the drawn pair
   // --------------------------------------------------------------------------
   // A capture window runs over one turn of stage-1 indices, from the end of
-  // phase 0 to the end of the next phase 0.
-  logic       capture_active;
-  logic [7:0] capture_i;
-  logic [7:0] capture_j;
+  // phase 0 to the end of the next phase 0. The winner's pair is captured
+  // once more after the last hypothesis.
+  logic        capture_active;
+  logic [7:0]  capture_i;
+  logic [7:0]  capture_j;
   logic [11:0] pair_pix, pair_piy, pair_qix, pair_qiy;
   logic [11:0] pair_pjx, pair_pjy, pair_qjx, pair_qjy;
+  logic        best_take;
   logic        hypothesis_go;
 
   assign draw_take     = boundary_next && fit_state == FIT_HYPOTHESES && draw_state == DRAW_READY;
+  assign best_take     = boundary_next && fit_state == FIT_BEST;
   assign hypothesis_go = boundary_next && capture_active;
 
   always_ff @(posedge clk) begin
-    if (reset || abort || fit_state != FIT_HYPOTHESES) begin
+    if (reset || abort || fit_state == FIT_IDLE || fit_state == FIT_WAIT) begin
       capture_active <= 1'b0;
     end else if (boundary_next) begin
-      capture_active <= draw_take;
+      capture_active <= draw_take || best_take;
     end
     if (draw_take) begin
       capture_i <= draw_i;
       capture_j <= draw_j;
     end
+    if (best_take) begin
+      {capture_i, capture_j} <= best_pair;
+    end
+    if (hypothesis_go) begin
+      engine_pair <= {capture_i, capture_j};
+    end
     if (tag_1.index == capture_i) begin
       pair_pix <= tag_1.px;
       pair_piy <= tag_1.py;
-      pair_qix <= qx_1;
-      pair_qiy <= qy_1;
+      pair_qix <= tag_1.px + 12'(tag_1.dx);
+      pair_qiy <= tag_1.py + 12'(tag_1.dy);
     end
     if (tag_1.index == capture_j) begin
       pair_pjx <= tag_1.px;
       pair_pjy <= tag_1.py;
-      pair_qjx <= qx_1;
-      pair_qjy <= qy_1;
+      pair_qjx <= tag_1.px + 12'(tag_1.dx);
+      pair_qjy <= tag_1.py + 12'(tag_1.dy);
     end
   end
 
@@ -521,17 +514,27 @@ module bgc_fitter (
     HYP_SUM,
     HYP_DIVIDE_A,
     HYP_WAIT_A,
-    HYP_WAIT_B
+    HYP_WAIT_B,
+    HYP_SETUP
   } hypothesis_state_t;
 
-  hypothesis_state_t hypothesis_state;
+  hypothesis_state_t  hypothesis_state;
+  logic               engine_busy;
   logic signed [12:0] dpx, dpy, dqx, dqy;
   logic [24:0]        norm;        // dp.x^2 + dp.y^2 < 2^25
   logic signed [25:0] dot;         // |dp.dq| < 2^25
   logic signed [25:0] wedge;
   logic [25:0]        dot_magnitude;
   logic [25:0]        cross_magnitude;
+  logic signed [19:0] model_a;
+  logic signed [19:0] model_b;
+  logic [7:0]         point_x;     // p_i - p_0 in units of 16
+  logic [7:0]         point_y;
+  logic signed [5:0]  point_dx;
+  logic signed [5:0]  point_dy;
+  logic [3:0]         setup_step;
 
+  assign engine_busy     = hypothesis_state != HYP_IDLE;
   assign dot_magnitude   = dot[25] ? 26'(-dot) : 26'(dot);
   assign cross_magnitude = wedge[25] ? 26'(-wedge) : 26'(wedge);
 
@@ -560,7 +563,7 @@ module bgc_fitter (
       hypothesis_state <= HYP_IDLE;
       next_ready       <= 1'b0;
     end else begin
-      if (boundary && fit_state == FIT_HYPOTHESES) begin
+      if (boundary) begin
         next_ready <= 1'b0;
       end
       case (hypothesis_state)
@@ -575,10 +578,10 @@ module bgc_fitter (
           dpy              <= 13'(pair_piy) - 13'(pair_pjy);
           dqx              <= 13'(pair_qix) - 13'(pair_qjx);
           dqy              <= 13'(pair_qiy) - 13'(pair_qjy);
-          next_model.px    <= pair_pix;
-          next_model.py    <= pair_piy;
-          next_model.qx    <= pair_qix;
-          next_model.qy    <= pair_qiy;
+          point_x          <= pair_pix[11:4] - first_x[11:4];
+          point_y          <= pair_piy[11:4] - first_y[11:4];
+          point_dx         <= 6'(pair_qix - pair_pix);
+          point_dy         <= 6'(pair_qiy - pair_piy);
         end
         HYP_SQUARES: begin
           hypothesis_state <= HYP_DOTS;
@@ -608,18 +611,104 @@ module bgc_fitter (
         HYP_WAIT_A: begin
           if (divide_done) begin
             hypothesis_state <= HYP_WAIT_B;
-            next_model.a     <= clamp20(divide_negative, divide_overflow, divide_quotient);
+            model_a          <= clamp20(divide_negative, divide_overflow, divide_quotient);
           end
         end
         HYP_WAIT_B: begin
           if (divide_done) begin
+            hypothesis_state <= HYP_SETUP;
+            model_b          <= clamp20(divide_negative, divide_overflow, divide_quotient);
+            setup_step       <= 4'd0;
+          end
+        end
+        HYP_SETUP: begin
+          setup_step <= setup_step + 4'd1;
+          if (setup_step == 4'd11) begin
             hypothesis_state <= HYP_IDLE;
-            next_model.b     <= clamp20(divide_negative, divide_overflow, divide_quotient);
             next_ready       <= 1'b1;
           end
         end
         default: begin
           hypothesis_state <= HYP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scoring setup of a model
+  // --------------------------------------------------------------------------
+  // With A' = A - 65536, in units of 16 and modulo 2^29:
+  //   increment = (A' sx, B sx)           wrap = (-A' w - B sy, A' sy - B w)
+  //   start     = (dx_i << 12 - A' x_i + B y_i, dy_i << 12 - B x_i - A' y_i)
+  // where sx, sy are the grid steps, w the row width and (x_i, y_i) = p_i - p_0.
+  // Each product C u is split as (C[20:12] u << 12) + C[11:0] u over the two
+  // multipliers, issued one a cycle from step 0 to 9.
+  logic signed [20:0] model_a_prime;
+  logic               setup_use_b;
+  logic signed [20:0] setup_coefficient;
+  logic [7:0]         setup_factor;
+  logic               setup_valid_1, setup_valid_2;
+  logic [3:0]         setup_step_1, setup_step_2;
+  logic [28:0]        setup_term;
+  logic [28:0]        setup_sum;
+  logic [28:0]        setup_base;
+  logic [28:0]        setup_value;
+  logic               setup_first;
+  logic               setup_negative;
+
+  assign model_a_prime     = 21'(model_a) - 21'sd65536;
+  assign setup_use_b       = setup_step == 4'd1 || setup_step == 4'd3 || setup_step == 4'd4
+                             || setup_step == 4'd7 || setup_step == 4'd8;
+  assign setup_coefficient = setup_use_b ? 21'(model_b) : model_a_prime;
+
+  always_comb begin
+    case (setup_step)
+      4'd0, 4'd1: setup_factor = step_x[11:4];
+      4'd2, 4'd4: setup_factor = row_width;
+      4'd3, 4'd5: setup_factor = step_y[11:4];
+      4'd6, 4'd8: setup_factor = point_x;
+      default:    setup_factor = point_y;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    setup_valid_1 <= hypothesis_state == HYP_SETUP && setup_step <= 4'd9;
+    setup_valid_2 <= setup_valid_1;
+    setup_step_1  <= setup_step;
+    setup_step_2  <= setup_step_1;
+    setup_term    <= {product[0][16:0], 12'd0} + {9'd0, product[1][19:0]};
+  end
+
+  assign setup_first    = setup_step_2 == 4'd0 || setup_step_2 == 4'd1 || setup_step_2 == 4'd2
+                          || setup_step_2 == 4'd4 || setup_step_2 == 4'd6 || setup_step_2 == 4'd8;
+  assign setup_negative = setup_step_2 == 4'd2 || setup_step_2 == 4'd3 || setup_step_2 == 4'd4
+                          || setup_step_2 == 4'd6 || setup_step_2 == 4'd8 || setup_step_2 == 4'd9;
+
+  always_comb begin
+    setup_base = setup_sum;
+    if (setup_first) begin
+      case (setup_step_2)
+        4'd6:    setup_base = {17'(point_dx), 12'd0};
+        4'd8:    setup_base = {17'(point_dy), 12'd0};
+        default: setup_base = 29'd0;
+      endcase
+    end
+  end
+
+  assign setup_value = setup_negative ? setup_base - setup_term : setup_base + setup_term;
+
+  always_ff @(posedge clk) begin
+    if (setup_valid_2) begin
+      setup_sum <= setup_value;
+      case (setup_step_2)
+        4'd0:    next_increment_x <= setup_value;
+        4'd1:    next_increment_y <= setup_value;
+        4'd3:    next_wrap_x      <= setup_value;
+        4'd5:    next_wrap_y      <= setup_value;
+        4'd7:    next_start_x     <= setup_value;
+        4'd9:    next_start_y     <= setup_value;
+        default: begin
         end
       endcase
     end
@@ -645,7 +734,12 @@ module bgc_fitter (
     factor_a[1] = dpy;
     factor_b[0] = dpx;
     factor_b[1] = dpy;
-    if (fit_state == FIT_HYPOTHESES) begin
+    if (hypothesis_state == HYP_SETUP) begin
+      factor_a[0] = 13'($signed(setup_coefficient[20:12]));
+      factor_a[1] = {1'b0, setup_coefficient[11:0]};
+      factor_b[0] = {5'd0, setup_factor};
+      factor_b[1] = {5'd0, setup_factor};
+    end else if (engine_busy) begin
       case (hypothesis_state)
         HYP_DOTS: begin
           factor_b[0] = dqx;
@@ -659,30 +753,30 @@ module bgc_fitter (
         end
       endcase
     end else begin
-      factor_a[0] = 13'(tag_5.px);
-      factor_a[1] = 13'(tag_5.py);
-      case (tag_5.mode)
+      factor_a[0] = 13'(tag_4.px);
+      factor_a[1] = 13'(tag_4.py);
+      case (tag_4.mode)
         ROTATION_DOTS: begin
-          factor_b[0] = 13'(tag_5.dx);
-          factor_b[1] = 13'(tag_5.dy);
+          factor_b[0] = 13'(tag_4.dx);
+          factor_b[1] = 13'(tag_4.dy);
         end
         ROTATION_CROSS: begin
-          factor_b[0] = 13'(tag_5.dy);
-          factor_b[1] = 13'(tag_5.dx);
+          factor_b[0] = 13'(tag_4.dy);
+          factor_b[1] = 13'(tag_4.dx);
         end
         default: begin
-          factor_b[0] = 13'(tag_5.px);
-          factor_b[1] = 13'(tag_5.py);
+          factor_b[0] = 13'(tag_4.px);
+          factor_b[1] = 13'(tag_4.py);
         end
       endcase
     end
   end
 
   always_ff @(posedge clk) begin
-    mode_6     <= tag_5.mode;
-    last_6     <= tag_5.last;
-    refit_take <= inlier && tag_5.mode != ROTATION_SCORE && tag_5.mode != ROTATION_IDLE;
-    refit_mode <= tag_5.mode;
+    mode_5     <= tag_4.mode;
+    last_5     <= tag_4.last;
+    refit_take <= inlier && tag_4.mode != ROTATION_SCORE && tag_4.mode != ROTATION_IDLE;
+    refit_mode <= tag_4.mode;
     if (fit_state == FIT_HYPOTHESES) begin
       sum_x     <= 20'd0;
       sum_y     <= 20'd0;
@@ -692,11 +786,11 @@ module bgc_fitter (
       sum_pd    <= 26'sd0;
       sum_cross <= 26'sd0;
     end else begin
-      if (inlier && tag_5.mode == ROTATION_SUMS) begin
-        sum_x  <= sum_x + 20'(tag_5.px);
-        sum_y  <= sum_y + 20'(tag_5.py);
-        sum_dx <= sum_dx + 14'(tag_5.dx);
-        sum_dy <= sum_dy + 14'(tag_5.dy);
+      if (inlier && tag_4.mode == ROTATION_SUMS) begin
+        sum_x  <= sum_x + 20'(tag_4.px);
+        sum_y  <= sum_y + 20'(tag_4.py);
+        sum_dx <= sum_dx + 14'(tag_4.dx);
+        sum_dy <= sum_dy + 14'(tag_4.dy);
       end
       if (refit_take) begin
         case (refit_mode)
@@ -708,9 +802,8 @@ module bgc_fitter (
     end
   end
 
-  assign sums_done = mode_6 == ROTATION_CROSS && last_6;
+  assign sums_done = mode_5 == ROTATION_CROSS && last_5;
 
-  // --------------------------------------------------------------------------
   // Refit program
   // --------------------------------------------------------------------------
   // den = M*Spp - Sx*Sx - Sy*Sy, then the numerators of a and b, then those
@@ -833,7 +926,7 @@ module bgc_fitter (
     divide_wide     = 1'b0;
     divide_dividend = {16'd0, 1'b0, mac_magnitude[40:0]};
     divide_divisor  = 42'(denominator);
-    if (fit_state == FIT_HYPOTHESES) begin
+    if (engine_busy) begin
       divide_divisor  = 42'(norm);
       divide_start    = (hypothesis_state == HYP_DIVIDE_A && norm != 25'd0)
                         || (hypothesis_state == HYP_WAIT_A && divide_done);
@@ -865,7 +958,7 @@ module bgc_fitter (
 
   always_ff @(posedge clk) begin
     if (divide_start) begin
-      if (fit_state == FIT_HYPOTHESES) begin
+      if (engine_busy) begin
         divide_negative <= (hypothesis_state == HYP_DIVIDE_A) ? dot[25] : wedge[25];
       end else begin
         divide_negative <= mac_sum[43];
@@ -912,14 +1005,20 @@ module bgc_fitter (
             if (best_count < minimum_inliers) begin
               fit_state   <= FIT_IDLE;
             end else begin
-              fit_state  <= FIT_REFIT;
-              refit_pass <= 2'd0;
+              fit_state <= FIT_BEST;
             end
           end
         end
 
+        FIT_BEST: begin
+          if (boundary_next) begin
+            fit_state  <= FIT_REFIT;
+            refit_pass <= 2'd0;
+          end
+        end
+
         FIT_REFIT: begin
-          if (boundary) begin
+          if (boundary && (next_ready || refit_pass != 2'd0)) begin
             refit_pass <= (refit_pass == 2'd3) ? refit_pass : refit_pass + 2'd1;
           end
           if (sums_done) begin

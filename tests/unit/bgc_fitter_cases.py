@@ -79,7 +79,7 @@ def main():
     out = Path(sys.argv[1])
     seed = int(sys.argv[2]) if len(sys.argv) > 2 else 1
     rng = random.Random(seed)
-    counts = [2, 3, 5, 8, 16, 63, 64, 65, 100, 128, 129, 200, 256] + [rng.randint(2, 256) for _ in range(12)]
+    counts = [2, 3, 5, 8, 16, 63, 64, 65, 100, 128, 129, 200, 256] + [rng.randint(2, 256) for _ in range(117)]
     words = []
     fails = 0
     for count in counts:

@@ -291,7 +291,7 @@ module bgc_fitter_tb;
   end
 
   initial begin
-    #50000000;
+    #200000000;
     $display("BENCH FAIL watchdog");
     $finish;
   end
