@@ -97,8 +97,9 @@ holds two beats; a source that keeps the spacing never finds it full.
 
 ``s_axis_tready`` is low only in these cases:
 
-* while either reset is asserted, and after the later reset release until
-  both halves of the memory crossing have left reset (section 7);
+* while ``rst_core_n`` is asserted, from at most 20 core cycles after
+  ``rst_noc_n`` is asserted, and after the later reset release until both
+  halves of the memory crossing have left reset (section 7);
 * while the state of the next pixel to be processed has not arrived from
   memory;
 * while the two-beat input buffer is full, which only a source that breaks
@@ -451,13 +452,15 @@ synchronized handshake.
 
 A core reset alone returns every register to its reset value and abandons the
 current frame. The NoC side first finishes every AXI transaction already
-issued: read data is accepted and dropped, and remaining write beats are sent
-with ``wstrb`` zero. It then joins the reset handshake. ``s_axis_tready``
+issued: read data is accepted and dropped, remaining write beats are sent
+with ``wstrb`` zero, and every write response is awaited. It then joins the reset handshake. ``s_axis_tready``
 rises once the crossing is clear, and the next frame is a restart frame.
 
 A NoC reset alone (asserted together with the NoC interconnect's reset)
 discards every outstanding transaction at both ends and aborts the current
-frame. The output of the aborted frame stops, ``s_axis_tready`` stays low
+frame. The core domain sees it through the synchronized handshake, so
+``s_axis_tready`` can stay high for up to 20 core cycles after the pin
+falls; beats accepted then belong to the aborted frame and are discarded. The output of the aborted frame stops, ``s_axis_tready`` stays low
 until both halves of the crossing have left reset, pixel beats are then
 discarded until the next start of frame, and that frame is a restart frame.
 Configuration registers keep their values.

@@ -654,7 +654,11 @@ module bgc_tb;
     reset_requests = 0;
     resets_served = 0;
     read_period();
-    stop_ps = clear_of_edges(INITIAL_RESET_PS);
+    stop_ps = INITIAL_RESET_PS;
+    if (stop_ps < (MINIMUM_RESET + 8) * core_period_ps) begin
+      stop_ps = (MINIMUM_RESET + 8) * core_period_ps;
+    end
+    stop_ps = clear_of_edges(stop_ps);
     #((stop_ps - now_ps()) * 1ps);
     rst_core_n = 1'b1;
     rst_noc_n = 1'b1;
@@ -671,7 +675,13 @@ module bgc_tb;
       if (reset_kind == KIND_NOC_RESET || reset_kind == KIND_BOTH_RESETS) begin
         rst_noc_n = 1'b0;
       end
-      stop_ps = clear_of_edges(now_ps() + reset_length * 2 * NOC_HALF_PS);
+      // The length is given in NoC cycles, and a slow core clock still gets
+      // the minimum number of its own cycles.
+      stop_ps = reset_length * 2 * NOC_HALF_PS;
+      if (stop_ps < MINIMUM_RESET * core_period_ps) begin
+        stop_ps = MINIMUM_RESET * core_period_ps;
+      end
+      stop_ps = clear_of_edges(now_ps() + stop_ps);
       #((stop_ps - now_ps()) * 1ps);
       rst_core_n = 1'b1;
       rst_noc_n = 1'b1;
