@@ -409,13 +409,13 @@ module bgc_matcher #(
       valid_3    <= valid_2;
       valid_4    <= valid_3;
     end
-    tag_read <= '{first:     search_row == 4'd0,
-                  last:      search_row == 4'd15,
-                  pass:      search_pass,
-                  oy:        search_oy,
-                  block_end: issue_last,
-                  buffer:    search_buffer,
-                  offset:    search_offset};
+    tag_read.first     <= search_row == 4'd0;
+    tag_read.last      <= search_row == 4'd15;
+    tag_read.pass      <= search_pass;
+    tag_read.oy        <= search_oy;
+    tag_read.block_end <= issue_last;
+    tag_read.buffer    <= search_buffer;
+    tag_read.offset    <= search_offset;
     tag_1 <= tag_read;
     tag_2 <= tag_1;
     tag_3 <= tag_2;
