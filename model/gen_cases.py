@@ -474,14 +474,21 @@ def case_full_grid():
 def case_burst():
     width, height, count = 128, 64, 4
     registers = settings(width, height, 3, 2, column_step=2)
-    case = Case("burst", moving_camera(width, height, count, 81), registers)
+    case = Case("burst", moving_camera(width, height, count + 2, 81), registers)
     case.full_config()
     for number in range(count):
         case.frame(pixel_wait=0)
         case.blank()
 
+    # A restart requested inside the last frame, and the next start of frame
+    # offered right behind that frame's last pixel beat, without blanking
+    case.frame(pixel_wait=0, inserts={width * height // 8: [(CONTROL, 1)]})
+    case.frame(pixel_wait=0, first_wait=0)
+    case.blank()
+
     def check(frames):
-        assert len(frames) == count and all(frame.complete for frame in frames)
+        assert len(frames) == count + 2 and all(frame.complete for frame in frames)
+        assert frames[count + 1].restart
     return case, check
 
 

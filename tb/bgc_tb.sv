@@ -443,6 +443,7 @@ module bgc_tb;
   longint       read_pending_cycle;
   logic         core_drain_check;
   longint       core_drain_mark;
+  int           luma_deferred;
 
   initial begin
     frame_size = FRAME_SIZE_RESET;
@@ -481,6 +482,7 @@ module bgc_tb;
     read_pending_cycle = 0;
     core_drain_check = 1'b0;
     core_drain_mark = 0;
+    luma_deferred = -1;
   end
 
   task automatic end_frame(input longint now);
@@ -522,9 +524,20 @@ module bgc_tb;
   task automatic start_frame(input longint now);
     logic aborted;
     aborted = in_frame;
+    // A restart frame reads no luma, so a requested restart may follow its
+    // frame closely; that frame's luma is then checked before the buffer set
+    // is written again.
+    if (luma_deferred >= 0) begin
+      check_luma(luma_deferred);
+      luma_deferred = -1;
+    end
     if (frames_started > 0 && frames_started <= MAX_FRAMES && !aborted && frame_clean[frames_started - 1]
         && layout_check && !pending_base_valid) begin
-      check_luma(frames_started - 1);
+      if (control_restart) begin
+        luma_deferred = frames_started - 1;
+      end else begin
+        check_luma(frames_started - 1);
+      end
     end
     if (pending_size_valid) begin
       frame_size = pending_size;
@@ -1165,6 +1178,9 @@ module bgc_tb;
     $display("NOTE AXI read bursts %0d, write bursts %0d, read errors sent %0d, write errors sent %0d",
              u_memory.read_responses, u_memory.write_responses, u_memory.read_errors_sent,
              u_memory.write_errors_sent);
+    if (reason == "" && luma_deferred >= 0) begin
+      check_luma(luma_deferred);
+    end
     if (reason == "" && frames_started > 0 && frames_started <= MAX_FRAMES && !in_frame
         && frame_clean[frames_started - 1] && layout_check && !pending_base_valid) begin
       check_luma(frames_started - 1);
