@@ -51,7 +51,8 @@ def searchable_blocks(registers):
 
 def match_budget(blocks):
     """Budget in units of 16 cycles that lets every searchable block finish after the last pixel."""
-    cycles = 2000 * blocks + 2000
+    # 2,640 search cycles a block at 8 SAD columns, with the fetch and stop
+    cycles = 3200 * blocks + 2000
     return -(-cycles // (16 * 64)) * 64
 
 
@@ -78,7 +79,8 @@ def blanking(registers):
     """Cycles from the last pixel beat to the next start of frame: matcher budget and fitter time with margin."""
     config = FrameConfig.from_registers(registers)
     vectors = searchable_blocks(registers)
-    fitter = 256 + config.hypotheses * (vectors + 2 * 45) + 4 * 70
+    ring = max(128, 1 << max(vectors - 1, 1).bit_length())
+    fitter = 256 + ring * (config.hypotheses + 8) + 900
     return 16 * config.match_budget + (3 * fitter) // 2 + 1000
 
 

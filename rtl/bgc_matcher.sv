@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bgc_matcher #(
-  parameter int SAD_COLUMNS = 16
+  parameter int SAD_COLUMNS = 8
 ) (
   input  logic         clk,
   input  logic         reset,
