@@ -36,28 +36,29 @@ Frame n passes through the block as follows:
 2. Units and size
 =================
 
-Each unit is one module with its leaf modules in separate files. The cell
-counts below are the plan's estimates, and the counts of the first synthesis
-replace them in this table.
+Each unit is one module with its leaf modules in separate files. The table
+below gives the plan's estimate and the count of the synthesized netlist at
+``SAD_COLUMNS`` = 8 (Yosys at the SS corner, before scan swap, run R01).
 
-=====================  ================================  ==============================================  ======
-Unit                   Module                            Function                                        Cells
-=====================  ================================  ==============================================  ======
-Stream input           ``bgc_stream_in``                 Input buffer, packet decode, unpack, luma        2,000
-Configuration          ``bgc_config``                    Registers and frame control                      1,500
-Block matcher          ``bgc_matcher``                   Fetch, queue, windows, SAD columns, minimum     22,000
-Motion fitter          ``bgc_fitter``                    Vector store, LFSR, hypotheses, refit            8,000
-Warp and tile cache    ``bgc_warp``, ``bgc_tile_cache``  DDA, prefetcher, segment ring, bank select       6,000
-Update lane            ``bgc_update_lane``               Match test, learning, ordering, write-back       5,000
-Stream output          ``bgc_stream_out``                Pack and output register                           500
-Memory port            ``bgc_mem_port``                  AXI4 master, arbitration, NoC crossing           5,000
-Total                                                                                                    50,000
-=====================  ================================  ==============================================  ======
+=====================  ================================  ==============================================  ========  ===========
+Unit                   Module                            Function                                        Estimate  Synthesized
+=====================  ================================  ==============================================  ========  ===========
+Stream input           ``bgc_stream_in``                 Input buffer, packet decode, unpack, luma         2,000       3,324
+Configuration          ``bgc_config``                    Registers and frame control                       1,500       2,401
+Block matcher          ``bgc_matcher``                   Fetch, queue, windows, SAD columns, minimum      22,000      24,223
+Motion fitter          ``bgc_fitter``                    Vector store, LFSR, hypotheses, refit             8,000      18,776
+Warp and tile cache    ``bgc_warp``, ``bgc_tile_cache``  DDA, prefetcher, segment ring, bank select        6,000       9,316
+Update lane            ``bgc_update_lane``               Match test, learning, ordering, write-back        5,000      20,382
+Stream output          ``bgc_stream_out``                Pack and output register                            500          91
+Memory port            ``bgc_mem_port``                  AXI4 master, arbitration, NoC crossing            5,000      11,343
+Total                                                                                                     50,000      89,874
+=====================  ================================  ==============================================  ========  ===========
 
-The size is set by ``SAD_COLUMNS`` in ``bgc_matcher`` (16 planned, 8 to 24
-accepted). After the first synthesis the parameter is set within its range to
-come nearest to 50,000 cells. If the count is still off, the planned size is
-corrected, and no logic is added or removed to reach it.
+The size is set by ``SAD_COLUMNS`` in ``bgc_matcher`` (8 to 24 accepted).
+Each column costs about 1,830 cells and the rest of the block about 75,000,
+so no value in the range reaches the estimate of 50,000. The parameter is
+therefore 8, the value nearest to it, and the planned size is corrected to
+about 90,000 cells. No logic was added or removed to reach a size.
 
 3. Memories
 ===========
@@ -354,20 +355,23 @@ The matcher runs during the frame, fetching each block once its rows have been
 written and acknowledged, and stops 16 x MATCH_BUDGET cycles (40,000 by
 default) after the last pixel. The fitter then has 60,000 cycles, so the
 vertical blanking must be at least 100,000 cycles. A searchable block ends at
-least 16 lines above the bottom, and at 16 columns its grid row takes 25,344
-cycles, well inside the budget. At 8 columns a full grid row (42,240 cycles)
-would exceed it.
+least 16 lines above the bottom. At the chosen 8 columns a full grid row
+takes 42,240 cycles, slightly more than the default budget, so the last grid
+row must be ready before the frame ends. With the default grid at 3840 x 2160
+it is ready 208 lines early, which is over 1.7 million cycles at the 4K60 rate
+of 0.45 pixel a cycle.
 
-At 3840 x 2160 with the default grid the matcher needs 405,504 of the
+At 3840 x 2160 with the default grid the matcher needs 675,840 of the
 8,294,400 cycles of a frame at one pixel a cycle, and the last grid row is
 ready 208 lines before the end. A small frame cannot hold a full grid. At 640 x 480 with steps
 of 32 and 16 pixels, the frame lasts 307,200 cycles and the first blocks are
 ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 40,000 =
-326,720 cycles, enough for about 206 blocks. The other 50 are marked invalid
-and the fit uses the rest. The fitter is planned at one inlier test a cycle. At
-128 hypotheses and 256 vectors this is 32,768 cycles of scoring, plus two
-divisions of about 45 cycles a hypothesis and about 540 cycles of loading and
-refit, 44,824 cycles against 60,000.
+326,720 cycles, enough for about 123 blocks at 8 columns. The others are
+marked invalid and the fit uses the rest. The fitter scores one vector a cycle
+over a ring of P = 128 or 256 entries (N rounded up to a power of two), and
+takes at most 256 + P x (H + 8) + 900 cycles for H hypotheses. At 128
+hypotheses and 256 vectors this is 35,972 cycles (35,922 measured in the
+fitter's unit bench) against 60,000.
 
 7.4 Area and outline
 --------------------
