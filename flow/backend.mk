@@ -1,0 +1,159 @@
+# ----------------------------------------------------------------------------
+# backend.mk  Scan stitching, clock tree, routing, ECO and hand-off views
+# ----------------------------------------------------------------------------
+
+BACKEND_THREADS  := 6
+BACKEND_OPENROAD := openroad -no_splash -exit -threads $(BACKEND_THREADS)
+PYTHON_EXE       ?= python3
+FAULTS           := tests/faults
+SELFTEST         := build/backend/selftest
+
+.PHONY: stitch cts route eco final views checks selftest-checks \
+        check-scan check-xprop check-slvt check-grid check-census check-util check-clocks
+
+# ----------------------------------------------------------------------------
+# Synchronizer instances
+# ----------------------------------------------------------------------------
+# Paths of every bgc_sync and bgc_reset_sync instance, from the elaborated RTL.
+# No scan chain may end on their flip-flops.
+SIM_MODELS  := $(wildcard sim/*.sv)
+INPUTS_sync := $(DESIGN) $(BGC_RTL_FILES) $(SIM_MODELS)
+
+$(FLOW)/sync_instances.txt: $(STAMPS)/sync.sha256
+	@mkdir -p $(LOGS)
+	$(YOSYS) -q -l $(LOGS)/sync.log -p "read_slang --top $(BGC_TOP) --keep-hierarchy --ignore-assertions \
+	  $(addprefix -I ,$(BGC_RTL_INC)) $(BGC_RTL_FILES) $(SIM_MODELS); hierarchy -top $(BGC_TOP); flatten; \
+	  tee -q -o $@ select -list t:\$$scopeinfo a:module=bgc_sync a:module=bgc_sync\$$* \
+	  a:module=bgc_reset_sync a:module=bgc_reset_sync\$$* %u %u %u %i"
+
+# ----------------------------------------------------------------------------
+# Scan stitching
+# ----------------------------------------------------------------------------
+INPUTS_stitch := flow/stitch.tcl $(COMMON) $(FLOW)/place.odb $(FLOW)/sync_instances.txt
+
+stitch: $(FLOW)/stitch.odb
+
+$(STAMPS)/stitch.sha256: $(FLOW)/place.odb $(FLOW)/sync_instances.txt
+
+$(FLOW)/stitch.odb: $(STAMPS)/stitch.sha256
+	$(call run_stage,stitch,$(BACKEND_OPENROAD) flow/stitch.tcl)
+	$(call check_shift,$@,stitch)
+
+$(FLOW)/scan_chains.txt: $(FLOW)/stitch.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree and timing repair
+# ----------------------------------------------------------------------------
+INPUTS_cts := flow/cts.tcl $(COMMON) $(FLOW)/stitch.odb
+
+cts: $(FLOW)/cts.odb
+
+$(STAMPS)/cts.sha256: $(FLOW)/stitch.odb
+
+$(FLOW)/cts.odb: $(STAMPS)/cts.sha256
+	$(call run_stage,cts,$(BACKEND_OPENROAD) flow/cts.tcl)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+INPUTS_route := flow/route.tcl $(COMMON) $(FLOW)/cts.odb
+
+route: $(FLOW)/route.odb
+
+$(STAMPS)/route.sha256: $(FLOW)/cts.odb
+
+$(FLOW)/route.odb: $(STAMPS)/route.sha256
+	$(call run_stage,route,$(BACKEND_OPENROAD) flow/route.tcl)
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+INPUTS_eco := flow/eco.tcl $(COMMON) $(FLOW)/route.odb
+
+eco: $(FLOW)/eco.odb
+
+$(STAMPS)/eco.sha256: $(FLOW)/route.odb
+
+$(FLOW)/route.spef: $(STAMPS)/eco.sha256
+	$(call run_stage,extract,BGC_ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl)
+
+$(FLOW)/eco.odb: $(FLOW)/route.spef
+	$(call run_stage,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+
+# ----------------------------------------------------------------------------
+# Final database and hand-off views
+# ----------------------------------------------------------------------------
+INPUTS_final := flow/final.tcl $(COMMON) $(FLOW)/eco.odb $(KIT)/asap7_7m.lyt
+
+final: $(FLOW)/final.gds
+
+$(STAMPS)/final.sha256: $(FLOW)/eco.odb
+
+$(FLOW)/final.gds: $(STAMPS)/final.sha256
+	$(call run_stage,final,$(BACKEND_OPENROAD) flow/final.tcl)
+
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.lef: $(FLOW)/final.gds
+
+# One session per corner, so that each view has only its own corner's delays.
+views: $(FLOW)/final_slow.lib $(FLOW)/final_fast.lib
+
+$(FLOW)/final_%.lib: $(FLOW)/final.gds
+	$(call run_stage,view_$*,BGC_VIEW_CORNER=$* $(BACKEND_OPENROAD) flow/final.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks of the routed design
+# ----------------------------------------------------------------------------
+# Each script exits non-zero on a miss, and on any input it cannot read.
+CLOCK_LIMITS   := --max-skew clk_core=45 --max-skew clk_noc=62 \
+                  --max-latency clk_core=350 --max-latency clk_noc=350
+
+check-scan: $(FLOW)/final.gds $(FLOW)/scan_chains.txt
+	$(PYTHON) scripts/check_scan.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
+	  --work build/backend/check_scan
+
+check-xprop:
+	$(PYTHON) scripts/check_xprop.py --design $(DESIGN) --work build/backend/check_xprop
+
+check-slvt: $(FLOW)/final.gds
+	$(PYTHON) scripts/check_slvt.py --netlist $(FLOW)/final.v --max-share 28
+
+check-grid: $(FLOW)/final.gds
+	$(PYTHON) scripts/check_grid.py --design $(FLOW)/final.odb --limit M6=15 --limit M7=25
+
+CENSUS_KIT := --layer-map $(PLATFORM)/KLayout/asap7.lyt --deck $(PLATFORM)/drc/asap7.lydrc
+
+check-census: $(FLOW)/final.gds
+	$(PYTHON_EXE) scripts/check_census.py --gds $(FLOW)/final.gds $(CENSUS_KIT)
+
+check-util: $(FLOW)/final.gds
+	$(PYTHON) scripts/check_util.py --design $(FLOW)/final.odb --max-pct 70
+
+check-clocks: $(FLOW)/final.gds
+	$(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
+	  --sdc constraints/bgc_func.sdc $(CLOCK_LIMITS)
+
+checks: check-scan check-xprop check-slvt check-grid check-census check-util check-clocks
+
+# ----------------------------------------------------------------------------
+# Self-test of the checks
+# ----------------------------------------------------------------------------
+# Each check must fail on its deliberately bad input.
+define expect_failure
+	@mkdir -p $(SELFTEST)
+	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then cat $(SELFTEST)/$(1).log; echo "$(1) passed a bad input"; exit 1; fi
+	@grep -E "FAIL" $(SELFTEST)/$(1).log | head -3
+	@echo "$(1) failed its bad input, as it must"
+endef
+
+selftest-checks: $(KIT)/asap7_tech_7m.lef
+	$(call expect_failure,check_scan,$(PYTHON) scripts/check_scan.py --netlist $(FAULTS)/scan_broken.v \
+	  --chains $(FAULTS)/scan_broken_chains.txt --work $(SELFTEST)/check_scan)
+	$(call expect_failure,check_xprop,$(PYTHON) scripts/check_xprop.py --design $(FAULTS)/xprop_unreset.json \
+	  --work $(SELFTEST)/check_xprop)
+	$(call expect_failure,check_slvt,$(PYTHON) scripts/check_slvt.py --netlist $(FAULTS)/slvt_heavy.v --max-share 28)
+	$(call expect_failure,check_grid,$(PYTHON) scripts/check_grid.py --design $(FAULTS)/grid_wide_straps.def \
+	  --limit M6=15 --limit M7=25)
+	$(call expect_failure,check_census,$(PYTHON_EXE) scripts/check_census.py --gds $(FAULTS)/census_m8.txt $(CENSUS_KIT))
+	$(call expect_failure,check_util,$(PYTHON) scripts/check_util.py --design $(FAULTS)/util_overfull.def --max-pct 70)
+	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_unbalanced.def \
+	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350)

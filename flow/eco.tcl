@@ -1,0 +1,215 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing ECO on the routed database
+# ----------------------------------------------------------------------------
+
+source flow/common.tcl
+set threads 6
+set_thread_count $threads
+
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Extraction of the routed database
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database in memory, so it runs
+# in a session of its own that writes only the SPEF.
+if {[info exists ::env(BGC_ECO_STEP)] && $::env(BGC_ECO_STEP) eq "extract"} {
+  read_libraries
+  read_db $build_dir/route.odb
+  set_parasitics
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/route.spef
+  exit
+}
+
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+read_db $build_dir/route.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set setup_margin  0
+set hold_margin   2
+set hold_buffer   BUFx2_ASAP7_75t_R
+set hold_rounds   3
+
+# Decaps and fillers of every threshold voltage, since the placer fills next to
+# each cell with its own implant.
+set fill_cells {}
+foreach tag $vt_tags {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+
+set_parasitics
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $dont_use_cells
+read_spef -corner slow $build_dir/route.spef
+read_spef -corner fast $build_dir/route.spef
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    foreach min_max {max min} {
+      lappend slacks [expr {1e12 * [sta::worst_slack_scene $scene $min_max]}]
+    }
+  }
+  return $slacks
+}
+
+proc violating_pins {min_max} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  return [lsort -unique $pins]
+}
+
+set before [worst_slacks]
+set setup_pins [violating_pins max]
+set hold_pins [violating_pins min]
+set handle [open $report_dir/eco.txt w]
+puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends"]
+puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins]]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+# Nothing to mend leaves the routed database as it is.
+if {[llength $setup_pins] || [llength $hold_pins]} {
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+
+  if {[llength $setup_pins]} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if {[llength $hold_pins]} {
+    repair_timing -hold -hold_margin $hold_margin
+  }
+
+  # repair_timing can leave a few hold endpoints in every round. A buffer on
+  # each named endpoint's own load pin mends them. The buffer and net names are
+  # given, because insert_buffer crashed while making up its own on a routed
+  # database.
+  set inserted 0
+  for {set round 0} {$round < $hold_rounds} {incr round} {
+    set left [violating_pins min]
+    if {![llength $left]} break
+    foreach pin $left {
+      if {[get_ports -quiet $pin] ne ""} continue
+      incr inserted
+      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    }
+    estimate_parasitics -placement
+  }
+
+  # Only new and resized cells move in legalization.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name]} {
+      lassign [dict get $placed $name] master location status
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus $status
+      }
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    lappend changed $inst
+  }
+  filler_placement -prefix FILL_ $fill_cells
+  global_connect
+
+  # Every net on a new, resized or moved cell is routed again.
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
+    }
+  }
+  dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+  # The router can stop on a pin left without an access point (DRT-1231), on a
+  # net that was not touched. The wires of every net on that cell are then
+  # removed too, and the router runs again.
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} break
+    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> blocked]} {
+      utl::error FLW 131 "ECO routing stopped: $message"
+    }
+    set inst [$block findInst $blocked]
+    if {$inst eq "NULL"} {
+      utl::error FLW 132 "ECO routing stopped at $blocked, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO routing: wires around $blocked removed, routing again"
+  }
+  if {$failed} {
+    utl::error FLW 133 "ECO routing still stopped after $attempt attempts"
+  }
+  set violations 0
+  if {[file exists $report_dir/eco_drc.rpt]} {
+    set handle [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  if {$violations} {
+    write_db $build_dir/eco_failed.odb
+    utl::error FLW 130 "ECO routing left $violations violations, see $report_dir/eco_drc.rpt"
+  }
+
+  check_placement -verbose
+
+  estimate_parasitics -placement
+  set handle [open $report_dir/eco.txt a]
+  puts $handle [format "%-12s %10s" "cells" [llength $changed]]
+  puts $handle [format "%-12s %10s" "nets" [dict size $rerouted]]
+  puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" "estimated" {*}[worst_slacks] \
+    [llength [violating_pins max]] [llength [violating_pins min]]]
+  close $handle
+}
+puts [exec cat $report_dir/eco.txt]
+
+check_supplies
+check_constraints func
+puts "stage eco: checks passed"
+write_checkpoint eco
+write_def $build_dir/eco.def

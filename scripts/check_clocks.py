@@ -1,0 +1,127 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_clocks.py  Clock skew and insertion delay per clock and corner
+# ----------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+# OpenSTA's own reports on the routed design, at the slow and the fast corner.
+# Without a SPEF the wires are estimated from placement.
+MEASURE = r"""
+source flow/common.tcl
+set_thread_count 1
+define_corners slow fast
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set design {%(design)s}
+if {[file extension $design] eq ".odb"} {
+  read_db $design
+} else {
+  read_lef {%(tech_lef)s}
+  foreach lef [concat $stdcell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $design
+}
+set_parasitics
+set ::clock_tree_built 1
+read_sdc {%(sdc)s}
+set spef {%(spef)s}
+if {$spef ne ""} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+} else {
+  estimate_parasitics -placement
+}
+foreach corner {slow fast} {
+  foreach report {{report_clock_skew -setup} {report_clock_skew -hold} {report_clock_latency}} {
+    puts "BEGIN $corner [lindex $report end]"
+    {*}$report -scenes $corner
+    puts "END"
+  }
+}
+"""
+
+
+def limits(items):
+    return dict((clock, float(value)) for clock, value in (item.split("=") for item in items or []))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock skew and insertion delay per clock")
+    parser.add_argument("--design", required=True, help="routed .odb, or a placed .def read with the kit's LEFs")
+    parser.add_argument("--spef", default="")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--tech-lef", default="build/kit/asap7_tech_7m.lef")
+    parser.add_argument("--max-skew", action="append", metavar="CLOCK=PS")
+    parser.add_argument("--max-latency", action="append", metavar="CLOCK=PS")
+    arguments = parser.parse_args()
+    for path in (arguments.design, arguments.sdc, arguments.spef):
+        if path and not os.path.isfile(path):
+            sys.exit("FAIL check_clocks: no %s" % path)
+    skew_limits, latency_limits = limits(arguments.max_skew), limits(arguments.max_latency)
+
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "measure.tcl")
+        with open(script, "w") as handle:
+            handle.write(MEASURE % {"design": arguments.design, "sdc": arguments.sdc, "spef": arguments.spef,
+                                    "tech_lef": arguments.tech_lef})
+        try:
+            result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "1", script],
+                                    capture_output=True, text=True, timeout=3600)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            sys.exit("FAIL check_clocks: openroad did not run: %s" % error)
+    reports = re.findall(r"^BEGIN (\S+) (\S+)$(.*?)^END$", result.stdout, re.M | re.S)
+    if result.returncode or len(reports) != 6:
+        sys.exit("FAIL check_clocks: openroad stopped (exit %d):\n%s" % (result.returncode, (result.stdout + result.stderr)[-3000:]))
+
+    # Each report holds one section a clock.
+    figures = {}
+    for corner, kind, text in reports:
+        for clock, section in re.findall(r"^Clock (\S+)$(.*?)(?=^Clock |\Z)", text, re.M | re.S):
+            entry = figures.setdefault((clock, corner), {})
+            if kind in ("-setup", "-hold"):
+                skew = re.search(r"^\s*(-?[\d.]+) (?:setup|hold) skew$", section, re.M)
+                if skew:
+                    entry[kind] = abs(float(skew.group(1)))
+            else:
+                rise = re.search(r"rise -> rise.*?^-+$\s*^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", section, re.M | re.S)
+                if rise:
+                    entry["latency"] = (float(rise.group(1)), float(rise.group(2)))
+
+    failed = []
+    seen = set()
+    print("%-10s %-6s %10s %10s %12s %12s" % ("clock", "corner", "setup skew", "hold skew", "latency min", "latency max"))
+    for (clock, corner), entry in sorted(figures.items()):
+        if len(entry) != 3:
+            failed.append("%s at %s has no tree to measure" % (clock, corner))
+            continue
+        low, high = entry["latency"]
+        skew = max(entry["-setup"], entry["-hold"])
+        print("%-10s %-6s %10.1f %10.1f %12.1f %12.1f" % (clock, corner, entry["-setup"], entry["-hold"], low, high))
+        seen.add(clock)
+        if clock in skew_limits and skew > skew_limits[clock]:
+            failed.append("%s skew %.1f ps at %s, over %.1f" % (clock, skew, corner, skew_limits[clock]))
+        if clock in latency_limits and high > latency_limits[clock]:
+            failed.append("%s insertion delay %.1f ps at %s, over %.1f" % (clock, high, corner, latency_limits[clock]))
+    for clock in sorted(set(skew_limits) | set(latency_limits)):
+        if clock not in seen:
+            failed.append("%s was not measured" % clock)
+    if failed:
+        print("FAIL check_clocks: %s" % "; ".join(failed))
+        return 1
+    print("PASS check_clocks: skew and insertion delay within their limits at both corners")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
