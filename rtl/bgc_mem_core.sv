@@ -57,10 +57,10 @@ module bgc_mem_core (
   // command FIFOs, push side
   output logic         rd_cmd_push,
   output logic [37:0]  rd_cmd_data,
-  input  logic         rd_cmd_full,
+  input  logic [3:0]   rd_cmd_free,
   output logic         wr_cmd_push,
   output logic [37:0]  wr_cmd_data,
-  input  logic         wr_cmd_full,
+  input  logic [3:0]   wr_cmd_free,
 
   // write data RAM, write port
   output logic         wr_ram_enable,
@@ -84,8 +84,10 @@ module bgc_mem_core (
   // ------------------------------------------------------------------------
   // Link state
   // ------------------------------------------------------------------------
-  logic run;
+  logic link_run;
+  logic link_next;
   logic draining;
+  logic abort_seen;
 
   bgc_link_state u_link (
     .clk           (clk),
@@ -93,25 +95,29 @@ module bgc_mem_core (
     .partner_phase (noc_phase),
     .drain_done    (1'b1),
     .phase         (core_phase),
-    .run           (run),
+    .run           (link_run),
     .draining      (draining),
     .clear         (clear)
   );
 
-  logic link_was_up;
-
-  assign link_up = run;
+  // link_up is a register of its own for the clients. The enables below
+  // fold link_next into their own registers, so they follow link_up cycle
+  // for cycle and the handshake logic drives only a few loads. link_run is
+  // still high in the first cycle of a core reset.
+  assign link_next = link_run & ~reset;
 
   // A held NoC side seen from RUN can only mean a NoC reset. The abort is
   // raised only if the link was up, since clients have nothing to drop
-  // otherwise.
+  // otherwise, and one cycle after link_up falls.
   always_ff @(posedge clk) begin
     if (reset) begin
-      link_was_up <= 1'b0;
-      link_abort  <= 1'b0;
+      link_up    <= 1'b0;
+      abort_seen <= 1'b0;
+      link_abort <= 1'b0;
     end else begin
-      link_was_up <= run;
-      link_abort  <= draining & link_was_up;
+      link_up    <= link_next;
+      abort_seen <= draining & link_up;
+      link_abort <= abort_seen;
     end
   end
 
@@ -122,37 +128,68 @@ module bgc_mem_core (
   // stream, while the matcher has the blanking and its budget. A luma request
   // that has waited 255 cycles goes ahead of state, so the matcher keeps at
   // least one burst in about 256 cycles while state reads fill the port.
-  logic [7:0] rd_room;
-  logic [7:0] rd_luma_wait;
-  logic       rd_luma_due;
-  logic       rd_tag_full;
-  logic       rd_accept_any;
-  logic       rd_fit0;
-  logic       rd_fit1;
-  logic       rd_grant0;
-  logic       rd_grant1;
-  logic       rd_grant;
-  logic [2:0] rd_grant_len;
+  logic [7:0]  rd_room;
+  logic        rd_accept;
+  logic        rd_cmd_ok;
+  logic [7:0]  rd_luma_wait;
+  logic        rd_luma_due;
+  logic        rd_tag_full;
+  logic        rd_select1;
+  logic        rd_grant0;
+  logic        rd_grant1;
+  logic        rd_grant;
+  logic [2:0]  rd_grant_len;
+  logic        rd_request_valid;
+  logic        rd_request_client;
+  logic [37:0] rd_request_cmd;
 
   assign rd_luma_due   = &rd_luma_wait;
-  assign rd_accept_any = run & ~rd_cmd_full & ~rd_tag_full;
-  assign rd_fit0       = rd_room[rd0_req_len];
-  assign rd_fit1       = rd_room[rd1_req_len];
-  assign rd_grant0     = rd_accept_any & rd0_req_valid & rd_fit0 & ~(rd1_req_valid & rd_luma_due);
-  assign rd_grant1     = rd_accept_any & rd1_req_valid & rd_fit1 & (~rd0_req_valid | rd_luma_due);
+  assign rd_select1    = rd1_req_valid & (~rd0_req_valid | rd_luma_due);
+  assign rd_grant0     = rd_accept & rd0_req_valid & rd_room[rd0_req_len] & ~(rd1_req_valid & rd_luma_due);
+  assign rd_grant1     = rd_accept & rd1_req_valid & rd_room[rd1_req_len] & (~rd0_req_valid | rd_luma_due);
   assign rd_grant      = rd_grant0 | rd_grant1;
-  assign rd_grant_len  = rd_grant1 ? rd1_req_len : rd0_req_len;
+  assign rd_grant_len  = rd_select1 ? rd1_req_len : rd0_req_len;
 
   assign rd0_req_ready = rd_grant0;
   assign rd1_req_ready = rd_grant1;
-  assign rd_cmd_push   = rd_grant;
-  assign rd_cmd_data   = rd_grant1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
 
   always_ff @(posedge clk) begin
     if (reset | rd_grant1 | ~rd1_req_valid) begin
       rd_luma_wait <= 8'd0;
     end else if (~rd_luma_due) begin
       rd_luma_wait <= rd_luma_wait + 8'd1;
+    end
+  end
+
+  // Request register. The command and tag FIFOs take the granted burst one
+  // cycle later, so their entry enables start at a flip-flop.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rd_request_valid <= 1'b0;
+    end else begin
+      rd_request_valid <= rd_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_request_client <= rd_select1;
+    rd_request_cmd    <= rd_select1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
+  end
+
+  assign rd_cmd_push = rd_request_valid;
+  assign rd_cmd_data = rd_request_cmd;
+
+  // rd_accept allows a grant in the next cycle. It counts the command in the
+  // request register and a grant in this cycle as pushed already, so the
+  // command FIFO keeps a free entry for the next grant. The tag FIFO keeps
+  // two spare entries for the same reason.
+  assign rd_cmd_ok = rd_cmd_free > {3'd0, rd_request_valid} + {3'd0, rd_grant};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_accept <= 1'b0;
+    end else begin
+      rd_accept <= link_next & rd_cmd_ok & ~rd_tag_full;
     end
   end
 
@@ -166,12 +203,14 @@ module bgc_mem_core (
 
   bgc_tag_fifo #(
     .WIDTH      (4),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .SPARE      (2),
+    .HEAD_FLOP  (1'b1)
   ) u_rd_tag (
     .clk       (clk),
     .clear     (clear),
-    .push      (rd_grant),
-    .push_data ({rd_grant1, rd_grant_len}),
+    .push      (rd_request_valid),
+    .push_data ({rd_request_client, rd_request_cmd[2:0]}),
     .pop       (rd_issue & rd_issue_last),
     .full      (rd_tag_full),
     .valid     (rd_tag_valid),
@@ -180,7 +219,10 @@ module bgc_mem_core (
 
   // Read credits: free entries of the read data RAM. A burst is accepted
   // only with a credit for each of its beats, so every beat that arrives has
-  // room and rready never falls. rd_room[n] is set while n + 1 are free.
+  // room and rready never falls. rd_room[n] is set while n + 1 are free. It
+  // is compared on the registered count and takes a grant in this cycle as
+  // eight beats, so that no adder sits between a client's request and the
+  // room flags.
   logic [6:0] rd_credit;
   logic [6:0] rd_credit_next;
 
@@ -195,7 +237,12 @@ module bgc_mem_core (
     end else begin
       rd_credit <= rd_credit_next;
       for (int n = 0; n < 8; n++) begin
-        rd_room[n] <= rd_credit_next > 7'(n);
+        case ({rd_grant, rd_issue})
+          2'b00:   rd_room[n] <= rd_credit > 7'(n);
+          2'b01:   rd_room[n] <= rd_credit >= 7'(n);
+          2'b10:   rd_room[n] <= rd_credit > 7'(n + 8);
+          default: rd_room[n] <= rd_credit >= 7'(n + 8);
+        endcase
       end
     end
   end
@@ -203,20 +250,37 @@ module bgc_mem_core (
   // ------------------------------------------------------------------------
   // Read data
   // ------------------------------------------------------------------------
+  // A beat read from the RAM stays at the RAM output until it moves into a
+  // two-entry output buffer. The RAM read enable and the buffer enables
+  // depend only on flip-flops, and the clients' data_ready reaches only the
+  // buffer count and read pointer.
   logic [6:0]   rd_write_sync;
   logic [6:0]   rd_read_count;
   logic [6:0]   rd_read_gray;
   logic [6:0]   rd_read_next;
-  logic         rd_stage_valid;
-  logic         rd_stage_client;
-  logic         rd_stage_last;
+  logic         rd_issue_ok;
+  logic         rd_ram_valid;
+  logic         rd_ram_valid_next;
+  logic         rd_ram_client;
+  logic         rd_ram_last;
+  logic [255:0] rd_buffer_data [2];
+  logic         rd_buffer_write;
+  logic         rd_buffer_read;
+  logic         rd_buffer_read_next;
+  logic         rd_head_zero;
+  logic         rd_head_client;
+  logic         rd_head_last;
+  logic         rd_tail_client;
+  logic         rd_tail_last;
+  logic         rd_head_from_ram;
+  logic         rd_head_from_tail;
+  logic         rd_tail_from_ram;
+  logic [1:0]   rd_buffer_count;
+  logic [1:0]   rd_buffer_count_next;
+  logic         rd_move;
   logic         rd_out_valid;
-  logic         rd_out_client;
-  logic         rd_out_last;
-  logic [255:0] rd_out_data;
   logic         rd_out_ready;
   logic         rd_out_pop;
-  logic         rd_move;
 
   bgc_sync #(
     .WIDTH (7)
@@ -226,13 +290,17 @@ module bgc_mem_core (
     .q   (rd_write_sync)
   );
 
-  assign rd_out_ready  = rd_out_client ? rd1_data_ready : rd0_data_ready;
-  assign rd_out_pop    = run & rd_out_valid & rd_out_ready;
-  assign rd_move       = rd_stage_valid & (~rd_out_valid | rd_out_pop);
-  assign rd_issue      = run & rd_tag_valid & (rd_read_gray != rd_write_sync)
-                       & (~rd_stage_valid | ~rd_out_valid | rd_out_pop);
+  assign rd_issue      = rd_issue_ok & rd_tag_valid & (rd_read_gray != rd_write_sync);
   assign rd_issue_last = rd_beat == rd_tag_head[2:0];
   assign rd_read_next  = rd_read_count + 7'd1;
+  assign rd_move       = rd_ram_valid & (rd_buffer_count != 2'd2);
+
+  assign rd_out_ready  = rd_head_client ? rd1_data_ready : rd0_data_ready;
+  assign rd_out_pop    = rd_out_valid & rd_out_ready;
+
+  assign rd_ram_valid_next    = rd_issue | (rd_ram_valid & ~rd_move);
+  assign rd_buffer_count_next = rd_buffer_count + {1'b0, rd_move} - {1'b0, rd_out_pop};
+  assign rd_buffer_read_next  = rd_buffer_read ^ rd_out_pop;
 
   assign rd_ram_enable = rd_issue;
   assign rd_ram_addr   = rd_read_count[5:0];
@@ -250,45 +318,74 @@ module bgc_mem_core (
     end
   end
 
-  // RAM output stage
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      rd_stage_valid <= 1'b0;
-    end else if (rd_issue | rd_move) begin
-      rd_stage_valid <= rd_issue;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rd_issue) begin
-      rd_stage_client <= rd_tag_head[3];
-      rd_stage_last   <= rd_issue_last;
+      rd_ram_client <= rd_tag_head[3];
+      rd_ram_last   <= rd_issue_last;
     end
   end
 
-  // Output register
+  // Buffer state. rd_issue_ok allows a read in the next cycle if the RAM
+  // output will be empty then or its beat will move into the buffer.
   always_ff @(posedge clk) begin
     if (clear) begin
-      rd_out_valid <= 1'b0;
-    end else if (rd_move | rd_out_pop) begin
-      rd_out_valid <= rd_move;
+      rd_ram_valid    <= 1'b0;
+      rd_buffer_count <= 2'd0;
+      rd_buffer_write <= 1'b0;
+      rd_buffer_read  <= 1'b0;
+      rd_head_zero    <= 1'b1;
+      rd_out_valid    <= 1'b0;
+      rd_issue_ok     <= 1'b0;
+    end else begin
+      rd_ram_valid    <= rd_ram_valid_next;
+      rd_buffer_count <= rd_buffer_count_next;
+      rd_buffer_write <= rd_buffer_write ^ rd_move;
+      rd_buffer_read  <= rd_buffer_read_next;
+      rd_head_zero    <= ~rd_buffer_read_next;
+      rd_out_valid    <= link_next & (rd_buffer_count_next != 2'd0);
+      rd_issue_ok     <= link_next & (~rd_ram_valid_next | (rd_buffer_count_next != 2'd2));
+    end
+  end
+
+  // Buffer data, selected by rd_head_zero. It is a copy of the read pointer
+  // for the 256 output multiplexers alone, so their load stays off the
+  // control logic.
+  for (genvar k = 0; k < 2; k++) begin : g_buffer
+    always_ff @(posedge clk) begin
+      if (rd_move & (rd_buffer_write == 1'(k))) begin
+        rd_buffer_data[k] <= rd_ram_data;
+      end
+    end
+  end
+
+  // Client and last flag of the head and tail beats
+  assign rd_head_from_ram  = rd_move & ((rd_buffer_count == 2'd0) | rd_out_pop);
+  assign rd_head_from_tail = rd_out_pop & (rd_buffer_count == 2'd2);
+  assign rd_tail_from_ram  = rd_move & ~rd_head_from_ram;
+
+  always_ff @(posedge clk) begin
+    if (rd_head_from_ram) begin
+      rd_head_client <= rd_ram_client;
+      rd_head_last   <= rd_ram_last;
+    end else if (rd_head_from_tail) begin
+      rd_head_client <= rd_tail_client;
+      rd_head_last   <= rd_tail_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rd_move) begin
-      rd_out_data   <= rd_ram_data;
-      rd_out_client <= rd_stage_client;
-      rd_out_last   <= rd_stage_last;
+    if (rd_tail_from_ram) begin
+      rd_tail_client <= rd_ram_client;
+      rd_tail_last   <= rd_ram_last;
     end
   end
 
-  assign rd0_data_valid = run & rd_out_valid & ~rd_out_client;
-  assign rd1_data_valid = run & rd_out_valid & rd_out_client;
-  assign rd0_data       = rd_out_data;
-  assign rd1_data       = rd_out_data;
-  assign rd0_data_last  = rd_out_last;
-  assign rd1_data_last  = rd_out_last;
+  assign rd0_data_valid = rd_out_valid & ~rd_head_client;
+  assign rd1_data_valid = rd_out_valid & rd_head_client;
+  assign rd0_data       = rd_head_zero ? rd_buffer_data[0] : rd_buffer_data[1];
+  assign rd1_data       = rd_head_zero ? rd_buffer_data[0] : rd_buffer_data[1];
+  assign rd0_data_last  = rd_head_last;
+  assign rd1_data_last  = rd_head_last;
 
   // ------------------------------------------------------------------------
   // Write request arbitration
@@ -296,13 +393,14 @@ module bgc_mem_core (
   logic       wr_priority;
   logic       wr_order_full;
   logic       wr_done_full;
+  logic       wr_accept;
   logic       wr_accept_any;
   logic       wr_grant0;
   logic       wr_grant1;
   logic       wr_grant;
   logic [2:0] wr_grant_len;
 
-  assign wr_accept_any = run & ~wr_cmd_full & ~wr_order_full & ~wr_done_full;
+  assign wr_accept_any = wr_accept & ~wr_order_full & ~wr_done_full;
   assign wr_grant0     = wr_accept_any & wr0_req_valid & (~wr1_req_valid | ~wr_priority);
   assign wr_grant1     = wr_accept_any & wr1_req_valid & (~wr0_req_valid | wr_priority);
   assign wr_grant      = wr_grant0 | wr_grant1;
@@ -318,6 +416,16 @@ module bgc_mem_core (
       wr_priority <= 1'b0;
     end else if (wr_grant) begin
       wr_priority <= wr_grant0;
+    end
+  end
+
+  // A grant in the next cycle needs a free command entry after this cycle's
+  // push.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_accept <= 1'b0;
+    end else begin
+      wr_accept <= link_next & (wr_cmd_free > {3'd0, wr_grant});
     end
   end
 
@@ -352,7 +460,7 @@ module bgc_mem_core (
     .head      (wr_order_head)
   );
 
-  assign wr_take        = run & wr_order_valid & wr_space_ok;
+  assign wr_take        = wr_order_valid & wr_space_ok;
   assign wr0_data_ready = wr_take & ~wr_order_head[3];
   assign wr1_data_ready = wr_take & wr_order_head[3];
   assign wr_data_accept = wr_take & (wr_order_head[3] ? wr1_data_valid : wr0_data_valid);
@@ -410,7 +518,7 @@ module bgc_mem_core (
     if (clear) begin
       wr_space_ok <= 1'b0;
     end else begin
-      wr_space_ok <= wr_alloc_next - wr_read_count < 7'd64;
+      wr_space_ok <= link_next & (wr_alloc_next - wr_read_count < 7'd64);
     end
   end
 
@@ -433,7 +541,8 @@ module bgc_mem_core (
 
   bgc_tag_fifo #(
     .WIDTH      (1),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .HEAD_FLOP  (1'b1)
   ) u_wr_done (
     .clk       (clk),
     .clear     (clear),
@@ -445,7 +554,7 @@ module bgc_mem_core (
     .head      (wr_done_client)
   );
 
-  assign wr_done_now = run & wr_done_valid
+  assign wr_done_now = link_up & wr_done_valid
                      & ((wr_done_count ^ (wr_done_count >> 1)) != wr_done_sync);
 
   always_ff @(posedge clk) begin
@@ -479,9 +588,9 @@ module bgc_mem_core (
     .q   ({read_error_sync, write_error_sync})
   );
 
-  assign read_error_now  = run
+  assign read_error_now  = link_up
                          & ((read_error_count ^ (read_error_count >> 1)) != read_error_sync);
-  assign write_error_now = run & ~read_error_now
+  assign write_error_now = link_up & ~read_error_now
                          & ((write_error_count ^ (write_error_count >> 1)) != write_error_sync);
 
   always_ff @(posedge clk) begin

@@ -88,13 +88,13 @@ module bgc_mem_port (
 
   logic         rd_cmd_push;
   logic [37:0]  rd_cmd_push_data;
-  logic         rd_cmd_full;
+  logic [3:0]   rd_cmd_free;
   logic         rd_cmd_pop;
   logic         rd_cmd_valid;
   logic [37:0]  rd_cmd_pop_data;
   logic         wr_cmd_push;
   logic [37:0]  wr_cmd_push_data;
-  logic         wr_cmd_full;
+  logic [3:0]   wr_cmd_free;
   logic         wr_cmd_pop;
   logic         wr_cmd_valid;
   logic [37:0]  wr_cmd_pop_data;
@@ -166,10 +166,10 @@ module bgc_mem_port (
     .wr1_done          (wr1_done),
     .rd_cmd_push       (rd_cmd_push),
     .rd_cmd_data       (rd_cmd_push_data),
-    .rd_cmd_full       (rd_cmd_full),
+    .rd_cmd_free       (rd_cmd_free),
     .wr_cmd_push       (wr_cmd_push),
     .wr_cmd_data       (wr_cmd_push_data),
-    .wr_cmd_full       (wr_cmd_full),
+    .wr_cmd_free       (wr_cmd_free),
     .wr_ram_enable     (wr_ram_write_enable),
     .wr_ram_addr       (wr_ram_write_addr),
     .wr_ram_data       (wr_ram_write_data),
@@ -245,7 +245,7 @@ module bgc_mem_port (
     .push_clear (core_clear),
     .push       (rd_cmd_push),
     .push_data  (rd_cmd_push_data),
-    .push_full  (rd_cmd_full),
+    .push_free  (rd_cmd_free),
     .pop_clk    (clk_noc),
     .pop_clear  (noc_clear),
     .pop        (rd_cmd_pop),
@@ -260,7 +260,7 @@ module bgc_mem_port (
     .push_clear (core_clear),
     .push       (wr_cmd_push),
     .push_data  (wr_cmd_push_data),
-    .push_full  (wr_cmd_full),
+    .push_free  (wr_cmd_free),
     .pop_clk    (clk_noc),
     .pop_clear  (noc_clear),
     .pop        (wr_cmd_pop),

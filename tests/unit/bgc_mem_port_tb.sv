@@ -447,8 +447,9 @@ module bgc_mem_port_tb;
   // Read arbitration: state first, luma ahead once it has waited LUMA_AGE
   // cycles, and every burst reserves exactly its own beats
   // ==========================================================================
-  localparam int LUMA_AGE   = 255;
-  localparam int LUMA_BOUND = LUMA_AGE + 400;
+  localparam int LUMA_AGE           = 255;
+  localparam int LUMA_BOUND         = LUMA_AGE + 400;
+  localparam int LUMA_BOUND_STALLED = LUMA_AGE + 1200;
 
   int luma_wait = 0;
   int luma_wait_max = 0;
@@ -483,8 +484,10 @@ module bgc_mem_port_tb;
       if (luma_wait > luma_wait_max) begin
         luma_wait_max = luma_wait;
       end
-      if (luma_wait == LUMA_BOUND) begin
-        fail($sformatf("luma read waited %0d cycles", LUMA_BOUND));
+      // A reader that takes 3% of its beats returns credits so slowly that
+      // the wait is set by the reader, not by the arbitration.
+      if (luma_wait == (reader_stall ? LUMA_BOUND_STALLED : LUMA_BOUND)) begin
+        fail($sformatf("luma read waited %0d cycles", luma_wait));
       end
     end else begin
       luma_wait = 0;
