@@ -14,13 +14,24 @@ module bgc_fit_mac (
   output logic signed [43:0] sum
 );
 
-  // One multiplier bit per cycle, least significant first. Every product of
-  // the refit stays below 2^42, so the shifted multiplicand never loses a
-  // bit that is still added.
-  logic               busy;
-  logic               negate;
-  logic signed [43:0] shifted;
-  logic [19:0]        bits;
+  // One multiplier bit per two cycles, least significant first, with the
+  // add split in halves of 22 bits. Every product of the refit stays below
+  // 2^42, so the shifted multiplicand never loses a bit that is still added.
+  // A subtraction adds the negated multiplicand, which is formed in the
+  // first cycle.
+  logic        busy;
+  logic        prepare;
+  logic        second_half;
+  logic        negate;
+  logic [43:0] shifted;
+  logic [19:0] bits;
+  logic [22:0] low;
+  logic [21:0] high;
+  logic [21:0] held_low;
+  logic        held_carry;
+
+  assign low  = {1'b0, sum[21:0]} + {1'b0, shifted[21:0]};
+  assign high = sum[43:22] + shifted[43:22] + 22'(held_carry);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -30,7 +41,7 @@ module bgc_fit_mac (
       done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
-      end else if (busy && bits[19:1] == 19'd0) begin
+      end else if (busy && !prepare && second_half && bits[19:1] == 19'd0) begin
         busy <= 1'b0;
         done <= 1'b1;
       end
@@ -39,18 +50,32 @@ module bgc_fit_mac (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      negate  <= subtract;
-      shifted <= multiplicand;
-      bits    <= multiplier;
+      prepare     <= 1'b1;
+      second_half <= 1'b0;
+      negate      <= subtract;
+      shifted     <= multiplicand;
+      bits        <= multiplier;
       if (clear) begin
         sum <= 44'sd0;
       end
     end else if (busy) begin
-      if (bits[0]) begin
-        sum <= negate ? sum - shifted : sum + shifted;
+      if (prepare) begin
+        prepare <= 1'b0;
+        if (negate) begin
+          shifted <= -shifted;
+        end
+      end else if (!second_half) begin
+        second_half <= 1'b1;
+        held_low    <= low[21:0];
+        held_carry  <= low[22];
+      end else begin
+        second_half <= 1'b0;
+        if (bits[0]) begin
+          sum <= {high, held_low};
+        end
+        shifted <= shifted << 1;
+        bits    <= bits >> 1;
       end
-      shifted <= shifted <<< 1;
-      bits    <= bits >> 1;
     end
   end
 

@@ -28,9 +28,6 @@ module bgc_fitter (
   // Value ranges used for the widths below: block centres p are 24..3816 in
   // x and 24..2136 in y, dx and dy are -16..16, so |p_i - p_j| <= 3792 and
   // |q_i - q_j| <= 3824, and M <= 256.
-  // Value ranges used for the widths below: block centres p are 24..3816 in
-  // x and 24..2136 in y, dx and dy are -16..16, so |p_i - p_j| <= 3792 and
-  // |q_i - q_j| <= 3824, and M <= 256.
 
   // --------------------------------------------------------------------------
   // Fit control
@@ -233,11 +230,13 @@ module bgc_fitter (
   // accumulated: the column step adds the increment and a row start adds the
   // wrap, both set up with the model. Every term is a multiple of 16, so the
   // sums are kept in units of 16, and a residual below 2^32 fits 29 bits.
+  // The turn's model is taken at phase 0, and each vector's term is chosen a
+  // stage ahead of its sum.
   typedef struct packed {
     rotation_t         mode;
     logic              valid;
     logic              last;
-    logic              row_start;
+    logic              first;
     logic [7:0]        index;
     logic [11:0]       px;
     logic [11:0]       py;
@@ -248,43 +247,46 @@ module bgc_fitter (
   /* verilator lint_off UNUSEDSIGNAL */
   vector_tag_t tag_1, tag_2, tag_3, tag_4;
   /* verilator lint_on UNUSEDSIGNAL */
-  rotation_t   mode_5;
-  logic        last_5;
 
   logic signed [28:0] next_increment_x, next_increment_y;
   logic signed [28:0] next_wrap_x, next_wrap_y;
   logic signed [28:0] next_start_x, next_start_y;
   logic signed [28:0] increment_x, increment_y;
   logic signed [28:0] wrap_x, wrap_y;
+  logic signed [28:0] term_x, term_y;
   logic signed [28:0] sum_x_residual, sum_y_residual;
 
-  // Stage 1: vector and centre
+  // Stage 1: vector, centre and term
   always_ff @(posedge clk) begin
-    tag_1.mode      <= rotation;
-    tag_1.valid     <= rotation != ROTATION_IDLE && {1'b0, phase} < vector_count
-                       && !(rotation == ROTATION_SCORE && model_degenerate);
-    tag_1.last      <= boundary;
-    tag_1.row_start <= ring_row_start;
-    tag_1.index     <= phase;
-    tag_1.px        <= ring_x;
-    tag_1.py        <= ring_y;
-    tag_1.dx        <= ring_dx;
-    tag_1.dy        <= ring_dy;
+    tag_1.mode  <= rotation;
+    tag_1.valid <= rotation != ROTATION_IDLE && {1'b0, phase} < vector_count
+                   && !(rotation == ROTATION_SCORE && model_degenerate);
+    tag_1.last  <= boundary;
+    tag_1.first <= boundary_next;
+    tag_1.index <= phase;
+    tag_1.px    <= ring_x;
+    tag_1.py    <= ring_y;
+    tag_1.dx    <= ring_dx;
+    tag_1.dy    <= ring_dy;
+    term_x      <= ring_row_start ? wrap_x : increment_x;
+    term_y      <= ring_row_start ? wrap_y : increment_y;
+    if (boundary_next) begin
+      increment_x <= next_increment_x;
+      increment_y <= next_increment_y;
+      wrap_x      <= next_wrap_x;
+      wrap_y      <= next_wrap_y;
+    end
   end
 
-  // Stage 2: model terms, started from the first vector's value
+  // Stage 2: sums, started from the first vector's value
   always_ff @(posedge clk) begin
     tag_2 <= tag_1;
-    if (tag_1.index == 8'd0) begin
+    if (tag_1.first) begin
       sum_x_residual <= next_start_x;
       sum_y_residual <= next_start_y;
-      increment_x    <= next_increment_x;
-      increment_y    <= next_increment_y;
-      wrap_x         <= next_wrap_x;
-      wrap_y         <= next_wrap_y;
     end else begin
-      sum_x_residual <= sum_x_residual + (tag_1.row_start ? wrap_x : increment_x);
-      sum_y_residual <= sum_y_residual + (tag_1.row_start ? wrap_y : increment_y);
+      sum_x_residual <= sum_x_residual + term_x;
+      sum_y_residual <= sum_y_residual + term_y;
     end
   end
 
@@ -299,6 +301,8 @@ module bgc_fitter (
 
   // Stage 4: inlier test, |residual| <= T << 10 in units of 16
   logic inlier;
+  logic inlier_sums;
+  logic inlier_test;
 
   function automatic logic inside_limit(input logic signed [28:0] value, input logic [4:0] threshold);
     if (value[28:15] == 14'd0) begin
@@ -307,9 +311,12 @@ module bgc_fitter (
     return value[28:15] == 14'h3fff && 6'(value[14:10]) + 6'(threshold) >= 6'd32;
   endfunction
 
+  assign inlier_test = tag_3.valid && inside_limit(residual_x, fit_threshold) && inside_limit(residual_y, fit_threshold);
+
   always_ff @(posedge clk) begin
-    tag_4  <= tag_3;
-    inlier <= tag_3.valid && inside_limit(residual_x, fit_threshold) && inside_limit(residual_y, fit_threshold);
+    tag_4       <= tag_3;
+    inlier      <= inlier_test;
+    inlier_sums <= inlier_test && tag_3.mode == ROTATION_SUMS;
   end
 
   // --------------------------------------------------------------------------
@@ -325,16 +332,22 @@ module bgc_fitter (
   logic [15:0] live_pair;
   logic [15:0] scored_pair;
   logic [15:0] best_pair;
+  logic        candidate_end;
+  logic [8:0]  candidate_count;
+  logic [15:0] candidate_pair;
 
-  assign final_count = ((tag_4.index == 8'd0) ? 9'd0 : inlier_count) + 9'(inlier);
+  assign final_count = (tag_4.first ? 9'd0 : inlier_count) + 9'(inlier);
   assign count_end   = tag_4.mode == ROTATION_SCORE && tag_4.last;
 
   always_ff @(posedge clk) begin
-    inlier_count <= final_count;
+    inlier_count    <= final_count;
+    candidate_end   <= count_end;
+    candidate_count <= final_count;
+    candidate_pair  <= scored_pair;
     if (boundary) begin
       live_pair <= engine_pair;
     end
-    if (tag_4.index == 8'd0) begin
+    if (tag_4.first) begin
       scored_pair <= live_pair;
     end
   end
@@ -344,11 +357,11 @@ module bgc_fitter (
     if (reset || fit_state == FIT_WAIT) begin
       best_count <= 9'd0;
       scored     <= 8'd0;
-    end else if (count_end) begin
+    end else if (candidate_end) begin
       scored <= scored + 8'd1;
-      if (final_count > best_count) begin
-        best_count <= final_count;
-        best_pair  <= scored_pair;
+      if (candidate_count > best_count) begin
+        best_count <= candidate_count;
+        best_pair  <= candidate_pair;
       end
     end
   end
@@ -356,14 +369,45 @@ module bgc_fitter (
   // --------------------------------------------------------------------------
   // Shared 13 x 13 multipliers
   // --------------------------------------------------------------------------
+  // Factors are registered, then each product is made from four partial
+  // products over three-bit slices of b in one cycle and their sum in the
+  // next. The sum of the two products follows, with a setup product shifted
+  // and inverted on the way.
   logic signed [12:0] factor_a [2];
   logic signed [12:0] factor_b [2];
-  logic signed [25:0] product  [2];
+  logic               factor_setup;
+  logic signed [12:0] operand_a [2];
+  logic signed [12:0] operand_b [2];
+  logic               operand_setup;
+  logic signed [15:0] partial [2][3];     // a * b[3k+2:3k]
+  logic signed [16:0] partial_high [2];   // a * b[12:9]
+  logic               partial_setup;
+  logic signed [25:0] full_product [2];
+  logic signed [28:0] product [2];
+  logic               product_invert;
+  logic signed [28:0] product_sum;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      full_product[m] = (26'(partial_high[m]) <<< 9) + (26'(partial[m][2]) <<< 6)
+                        + (26'(partial[m][1]) <<< 3) + 26'(partial[m][0]);
+    end
+  end
 
   always_ff @(posedge clk) begin
+    operand_setup <= factor_setup;
+    partial_setup <= operand_setup;
     for (int m = 0; m < 2; m++) begin
-      product[m] <= 26'(factor_a[m]) * 26'(factor_b[m]);
+      operand_a[m]    <= factor_a[m];
+      operand_b[m]    <= factor_b[m];
+      for (int k = 0; k < 3; k++) begin
+        partial[m][k] <= operand_a[m] * $signed({1'b0, operand_b[m][3*k +: 3]});
+      end
+      partial_high[m] <= operand_a[m] * $signed(operand_b[m][12:9]);
     end
+    product[0]  <= partial_setup ? {full_product[0][16:0], 12'd0} : 29'(full_product[0]);
+    product[1]  <= 29'(full_product[1]);
+    product_sum <= (product[0] + product[1]) ^ {29{product_invert}};
   end
 
   // --------------------------------------------------------------------------
@@ -373,14 +417,18 @@ module bgc_fitter (
     DRAW_IDLE,
     DRAW_STEP,
     DRAW_SCALE,
+    DRAW_TAKE,
     DRAW_PICK,
     DRAW_READY
   } draw_state_t;
 
   draw_state_t draw_state;
   logic [15:0] lfsr;
+  logic [15:0] lfsr_next;
   logic        draw_second;
   logic [8:0]  scale_bits;
+  logic [8:0]  scale_count_of;
+  logic [15:0] scale_addend;
   logic [15:0] scale_sum;
   logic [15:0] scale_next;
   logic [3:0]  scale_count;
@@ -398,10 +446,13 @@ module bgc_fitter (
     return next;
   endfunction
 
-  // (s * n) >> 16 one bit of n a cycle, least significant first. Each step
-  // keeps floor(partial / 2), so after nine steps the sum is
-  // floor(s * n / 2^9) and the draw is its bits 14:7.
-  assign scale_next = 16'(({1'b0, scale_sum} + (scale_bits[0] ? {1'b0, lfsr} : 17'd0)) >> 1);
+  // (s * n) >> 16 one bit of n a cycle, least significant first, with the
+  // addend of each bit chosen a cycle ahead. Each step keeps
+  // floor(partial / 2), so after nine steps the sum is floor(s * n / 2^9)
+  // and the draw is its bits 14:7.
+  assign lfsr_next      = lfsr_steps(lfsr);
+  assign scale_count_of = draw_second ? vector_count - 9'd1 : vector_count;
+  assign scale_next     = 16'(({1'b0, scale_sum} + {1'b0, scale_addend}) >> 1);
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
@@ -417,24 +468,29 @@ module bgc_fitter (
           end
         end
         DRAW_STEP: begin
-          draw_state  <= DRAW_SCALE;
-          lfsr        <= lfsr_steps(lfsr);
-          scale_bits  <= draw_second ? vector_count - 9'd1 : vector_count;
-          scale_sum   <= 16'd0;
-          scale_count <= 4'd0;
+          draw_state   <= DRAW_SCALE;
+          lfsr         <= lfsr_next;
+          scale_bits   <= scale_count_of;
+          scale_addend <= scale_count_of[0] ? lfsr_next : 16'd0;
+          scale_sum    <= 16'd0;
+          scale_count  <= 4'd0;
         end
         DRAW_SCALE: begin
-          scale_sum   <= scale_next;
-          scale_bits  <= scale_bits >> 1;
-          scale_count <= scale_count + 4'd1;
+          scale_sum    <= scale_next;
+          scale_bits   <= scale_bits >> 1;
+          scale_addend <= scale_bits[1] ? lfsr : 16'd0;
+          scale_count  <= scale_count + 4'd1;
           if (scale_count == 4'd8) begin
-            draw_second <= !draw_second;
-            draw_state  <= draw_second ? DRAW_PICK : DRAW_STEP;
-            if (!draw_second) begin
-              draw_i <= scale_next[14:7];
-            end else begin
-              draw_j <= scale_next[14:7];
-            end
+            draw_state <= DRAW_TAKE;
+          end
+        end
+        DRAW_TAKE: begin
+          draw_second <= !draw_second;
+          draw_state  <= draw_second ? DRAW_PICK : DRAW_STEP;
+          if (!draw_second) begin
+            draw_i <= scale_sum[14:7];
+          end else begin
+            draw_j <= scale_sum[14:7];
           end
         end
         DRAW_PICK: begin
@@ -505,13 +561,18 @@ module bgc_fitter (
   // --------------------------------------------------------------------------
   // Hypothesis from a pair
   // --------------------------------------------------------------------------
+  // The squares, dots and crosses are issued on consecutive cycles and come
+  // back from the multipliers four cycles later. The cross uses -dq.x, so
+  // every pair of products is added.
   typedef enum logic [3:0] {
     HYP_IDLE,
     HYP_DIFFERENCE,
     HYP_SQUARES,
     HYP_DOTS,
     HYP_CROSSES,
-    HYP_SUM,
+    HYP_FLUSH,
+    HYP_NORM,
+    HYP_DOT,
     HYP_DIVIDE_A,
     HYP_WAIT_A,
     HYP_WAIT_B,
@@ -524,8 +585,6 @@ module bgc_fitter (
   logic [24:0]        norm;        // dp.x^2 + dp.y^2 < 2^25
   logic signed [25:0] dot;         // |dp.dq| < 2^25
   logic signed [25:0] wedge;
-  logic [25:0]        dot_magnitude;
-  logic [25:0]        cross_magnitude;
   logic signed [19:0] model_a;
   logic signed [19:0] model_b;
   logic [7:0]         point_x;     // p_i - p_0 in units of 16
@@ -534,29 +593,15 @@ module bgc_fitter (
   logic signed [5:0]  point_dy;
   logic [3:0]         setup_step;
 
-  assign engine_busy     = hypothesis_state != HYP_IDLE;
-  assign dot_magnitude   = dot[25] ? 26'(-dot) : 26'(dot);
-  assign cross_magnitude = wedge[25] ? 26'(-wedge) : 26'(wedge);
+  assign engine_busy = hypothesis_state != HYP_IDLE;
 
-  logic        divide_start;
-  logic        divide_wide;
-  logic [57:0] divide_dividend;
-  logic [41:0] divide_divisor;
-  logic        divide_done;
-  logic        divide_overflow;
-  logic [33:0] divide_quotient;
-  logic        divide_negative;
-
-  function automatic logic signed [19:0] clamp20(input logic negative, input logic overflow,
-                                                 input logic [33:0] magnitude);
-    if (overflow || magnitude[33:20] != 14'd0) begin
-      return negative ? -20'sd524288 : 20'sd524287;
-    end
-    if (!negative) begin
-      return magnitude[19] ? 20'sd524287 : $signed(magnitude[19:0]);
-    end
-    return (magnitude[19:0] > 20'h80000) ? -20'sd524288 : -$signed(magnitude[19:0]);
-  endfunction
+  logic               divide_start;
+  logic               divide_wide;
+  logic signed [43:0] divide_numerator;
+  logic [41:0]        divide_divisor;
+  logic               divide_done;
+  logic signed [39:0] divide_quotient;
+  logic signed [19:0] divide_clamped;
 
   always_ff @(posedge clk) begin
     if (reset || abort || fit_state == FIT_WAIT) begin
@@ -588,42 +633,48 @@ module bgc_fitter (
         end
         HYP_DOTS: begin
           hypothesis_state <= HYP_CROSSES;
-          norm             <= 25'(product[0] + product[1]);
         end
         HYP_CROSSES: begin
-          hypothesis_state <= HYP_SUM;
-          dot              <= product[0] + product[1];
+          hypothesis_state <= HYP_FLUSH;
         end
-        HYP_SUM: begin
+        HYP_FLUSH: begin
+          hypothesis_state <= HYP_NORM;
+        end
+        HYP_NORM: begin
+          hypothesis_state <= HYP_DOT;
+          norm             <= product_sum[24:0];
+        end
+        HYP_DOT: begin
           hypothesis_state <= HYP_DIVIDE_A;
-          wedge            <= product[0] - product[1];
+          dot              <= product_sum[25:0];
         end
         HYP_DIVIDE_A: begin
+          wedge <= product_sum[25:0];
           if (norm == 25'd0) begin
-            hypothesis_state      <= HYP_IDLE;
-            next_degenerate       <= 1'b1;
-            next_ready            <= 1'b1;
+            hypothesis_state <= HYP_IDLE;
+            next_degenerate  <= 1'b1;
+            next_ready       <= 1'b1;
           end else begin
-            hypothesis_state      <= HYP_WAIT_A;
-            next_degenerate       <= 1'b0;
+            hypothesis_state <= HYP_WAIT_A;
+            next_degenerate  <= 1'b0;
           end
         end
         HYP_WAIT_A: begin
           if (divide_done) begin
             hypothesis_state <= HYP_WAIT_B;
-            model_a          <= clamp20(divide_negative, divide_overflow, divide_quotient);
+            model_a          <= divide_clamped;
           end
         end
         HYP_WAIT_B: begin
           if (divide_done) begin
             hypothesis_state <= HYP_SETUP;
-            model_b          <= clamp20(divide_negative, divide_overflow, divide_quotient);
+            model_b          <= divide_clamped;
             setup_step       <= 4'd0;
           end
         end
         HYP_SETUP: begin
           setup_step <= setup_step + 4'd1;
-          if (setup_step == 4'd11) begin
+          if (setup_step == 4'd13) begin
             hypothesis_state <= HYP_IDLE;
             next_ready       <= 1'b1;
           end
@@ -643,19 +694,18 @@ module bgc_fitter (
   //   start     = (dx_i << 12 - A' x_i + B y_i, dy_i << 12 - B x_i - A' y_i)
   // where sx, sy are the grid steps, w the row width and (x_i, y_i) = p_i - p_0.
   // Each product C u is split as (C[20:12] u << 12) + C[11:0] u over the two
-  // multipliers, issued one a cycle from step 0 to 9.
+  // multipliers, issued one a cycle from step 0 to 9 and summed four cycles
+  // later. A negative term comes inverted, with its carry added to the sum.
+  // The sum is preloaded with the base of the next step's value.
   logic signed [20:0] model_a_prime;
   logic               setup_use_b;
   logic signed [20:0] setup_coefficient;
   logic [7:0]         setup_factor;
-  logic               setup_valid_1, setup_valid_2;
-  logic [3:0]         setup_step_1, setup_step_2;
-  logic [28:0]        setup_term;
+  logic               setup_valid_1, setup_valid_2, setup_valid_3, setup_valid_4;
+  logic [3:0]         setup_step_1, setup_step_2, setup_step_3, setup_step_4;
+  logic               setup_invert_4;
   logic [28:0]        setup_sum;
-  logic [28:0]        setup_base;
   logic [28:0]        setup_value;
-  logic               setup_first;
-  logic               setup_negative;
 
   assign model_a_prime     = 21'(model_a) - 21'sd65536;
   assign setup_use_b       = setup_step == 4'd1 || setup_step == 4'd3 || setup_step == 4'd4
@@ -673,35 +723,33 @@ module bgc_fitter (
   end
 
   always_ff @(posedge clk) begin
-    setup_valid_1 <= hypothesis_state == HYP_SETUP && setup_step <= 4'd9;
-    setup_valid_2 <= setup_valid_1;
-    setup_step_1  <= setup_step;
-    setup_step_2  <= setup_step_1;
-    setup_term    <= {product[0][16:0], 12'd0} + {9'd0, product[1][19:0]};
+    setup_valid_1  <= hypothesis_state == HYP_SETUP && setup_step <= 4'd9;
+    setup_valid_2  <= setup_valid_1;
+    setup_valid_3  <= setup_valid_2;
+    setup_valid_4  <= setup_valid_3;
+    setup_step_1   <= setup_step;
+    setup_step_2   <= setup_step_1;
+    setup_step_3   <= setup_step_2;
+    setup_step_4   <= setup_step_3;
+    setup_invert_4 <= product_invert;
   end
 
-  assign setup_first    = setup_step_2 == 4'd0 || setup_step_2 == 4'd1 || setup_step_2 == 4'd2
-                          || setup_step_2 == 4'd4 || setup_step_2 == 4'd6 || setup_step_2 == 4'd8;
-  assign setup_negative = setup_step_2 == 4'd2 || setup_step_2 == 4'd3 || setup_step_2 == 4'd4
-                          || setup_step_2 == 4'd6 || setup_step_2 == 4'd8 || setup_step_2 == 4'd9;
-
-  always_comb begin
-    setup_base = setup_sum;
-    if (setup_first) begin
-      case (setup_step_2)
-        4'd6:    setup_base = {17'(point_dx), 12'd0};
-        4'd8:    setup_base = {17'(point_dy), 12'd0};
-        default: setup_base = 29'd0;
-      endcase
-    end
-  end
-
-  assign setup_value = setup_negative ? setup_base - setup_term : setup_base + setup_term;
+  assign product_invert = setup_valid_3 && (setup_step_3 == 4'd2 || setup_step_3 == 4'd3
+                          || setup_step_3 == 4'd4 || setup_step_3 == 4'd6 || setup_step_3 == 4'd8
+                          || setup_step_3 == 4'd9);
+  assign setup_value    = setup_sum + product_sum + 29'(setup_invert_4);
 
   always_ff @(posedge clk) begin
-    if (setup_valid_2) begin
-      setup_sum <= setup_value;
-      case (setup_step_2)
+    if (hypothesis_state == HYP_WAIT_B) begin
+      setup_sum <= 29'd0;
+    end else if (setup_valid_4) begin
+      case (setup_step_4)
+        4'd0, 4'd1, 4'd3: setup_sum <= 29'd0;
+        4'd5:             setup_sum <= {17'(point_dx), 12'd0};
+        4'd7:             setup_sum <= {17'(point_dy), 12'd0};
+        default:          setup_sum <= setup_value;
+      endcase
+      case (setup_step_4)
         4'd0:    next_increment_x <= setup_value;
         4'd1:    next_increment_y <= setup_value;
         4'd3:    next_wrap_x      <= setup_value;
@@ -719,26 +767,37 @@ module bgc_fitter (
   // --------------------------------------------------------------------------
   // Sums: x and y < 256 x 3816 < 2^20, dx and dy within +/-4096,
   // sum(p.p) < 256 x (3816^2 + 2136^2) < 2^33, sum(p.d) and sum(p x d)
-  // within +/-256 x 16 x (3816 + 2136) < 2^25.
+  // within +/-256 x 16 x (3816 + 2136) < 2^25. sum(p.q) gathers p.p in the
+  // first pass and p.d in the second. The cross uses -dx, so every pair of
+  // products is added.
+  typedef struct packed {
+    rotation_t mode;
+    logic      take;
+    logic      last;
+  } refit_tag_t;
+
   logic [19:0]        sum_x, sum_y;
   logic signed [13:0] sum_dx, sum_dy;
   logic [32:0]        sum_pp;
-  logic signed [25:0] sum_pd;
+  logic signed [33:0] sum_pq;
   logic signed [25:0] sum_cross;
-  logic               refit_take;
-  rotation_t          refit_mode;
+  logic [19:0]        upper_x, upper_y;
+  refit_tag_t         refit_tag [4];   // operand, partial, product and sum stages
+  logic               sums_clear;
   logic               sums_done;
 
   always_comb begin
-    factor_a[0] = dpx;
-    factor_a[1] = dpy;
-    factor_b[0] = dpx;
-    factor_b[1] = dpy;
+    factor_setup = 1'b0;
+    factor_a[0]  = dpx;
+    factor_a[1]  = dpy;
+    factor_b[0]  = dpx;
+    factor_b[1]  = dpy;
     if (hypothesis_state == HYP_SETUP) begin
-      factor_a[0] = 13'($signed(setup_coefficient[20:12]));
-      factor_a[1] = {1'b0, setup_coefficient[11:0]};
-      factor_b[0] = {5'd0, setup_factor};
-      factor_b[1] = {5'd0, setup_factor};
+      factor_setup = 1'b1;
+      factor_a[0]  = 13'($signed(setup_coefficient[20:12]));
+      factor_a[1]  = {1'b0, setup_coefficient[11:0]};
+      factor_b[0]  = {5'd0, setup_factor};
+      factor_b[1]  = {5'd0, setup_factor};
     end else if (engine_busy) begin
       case (hypothesis_state)
         HYP_DOTS: begin
@@ -747,7 +806,7 @@ module bgc_fitter (
         end
         HYP_CROSSES: begin
           factor_b[0] = dqy;
-          factor_b[1] = dqx;
+          factor_b[1] = -dqx;
         end
         default: begin
         end
@@ -762,7 +821,7 @@ module bgc_fitter (
         end
         ROTATION_CROSS: begin
           factor_b[0] = 13'(tag_4.dy);
-          factor_b[1] = 13'(tag_4.dx);
+          factor_b[1] = -13'(tag_4.dx);
         end
         default: begin
           factor_b[0] = 13'(tag_4.px);
@@ -773,37 +832,55 @@ module bgc_fitter (
   end
 
   always_ff @(posedge clk) begin
-    mode_5     <= tag_4.mode;
-    last_5     <= tag_4.last;
-    refit_take <= inlier && tag_4.mode != ROTATION_SCORE && tag_4.mode != ROTATION_IDLE;
-    refit_mode <= tag_4.mode;
-    if (fit_state == FIT_HYPOTHESES) begin
+    refit_tag[0].mode <= tag_4.mode;
+    refit_tag[0].take <= inlier && tag_4.mode != ROTATION_SCORE && tag_4.mode != ROTATION_IDLE;
+    refit_tag[0].last <= tag_4.last;
+    for (int k = 1; k < 4; k++) begin
+      refit_tag[k] <= refit_tag[k-1];
+    end
+  end
+
+  // The sums are cleared a cycle into the hypotheses, from a flag of their
+  // own to keep the load off the state register.
+  always_ff @(posedge clk) begin
+    sums_clear <= fit_state == FIT_HYPOTHESES;
+    upper_x    <= sum_x + 20'(sum_dx);
+    upper_y    <= sum_y + 20'(sum_dy);
+    if (sums_clear) begin
       sum_x     <= 20'd0;
       sum_y     <= 20'd0;
       sum_dx    <= 14'sd0;
       sum_dy    <= 14'sd0;
       sum_pp    <= 33'd0;
-      sum_pd    <= 26'sd0;
+      sum_pq    <= 34'sd0;
       sum_cross <= 26'sd0;
     end else begin
-      if (inlier && tag_4.mode == ROTATION_SUMS) begin
+      if (inlier_sums) begin
         sum_x  <= sum_x + 20'(tag_4.px);
         sum_y  <= sum_y + 20'(tag_4.py);
         sum_dx <= sum_dx + 14'(tag_4.dx);
         sum_dy <= sum_dy + 14'(tag_4.dy);
       end
-      if (refit_take) begin
-        case (refit_mode)
-          ROTATION_SUMS:  sum_pp    <= sum_pp + 33'(product[0]) + 33'(product[1]);
-          ROTATION_DOTS:  sum_pd    <= sum_pd + product[0] + product[1];
-          default:        sum_cross <= sum_cross + product[0] - product[1];
+      if (refit_tag[3].take) begin
+        case (refit_tag[3].mode)
+          ROTATION_SUMS: begin
+            sum_pp <= sum_pp + 33'(product_sum);
+            sum_pq <= sum_pq + 34'(product_sum);
+          end
+          ROTATION_DOTS: begin
+            sum_pq <= sum_pq + 34'(product_sum);
+          end
+          default: begin
+            sum_cross <= sum_cross + product_sum[25:0];
+          end
         endcase
       end
     end
   end
 
-  assign sums_done = mode_5 == ROTATION_CROSS && last_5;
+  assign sums_done = refit_tag[3].mode == ROTATION_CROSS && refit_tag[3].last;
 
+  // --------------------------------------------------------------------------
   // Refit program
   // --------------------------------------------------------------------------
   // den = M*Spp - Sx*Sx - Sy*Sy, then the numerators of a and b, then those
@@ -818,16 +895,9 @@ module bgc_fitter (
   logic signed [43:0] mac_sum;
   logic               mac_wait;
   logic               divide_wait;
+  logic               denominator_check;
   logic [40:0]        denominator;
-  logic [19:0]        upper_x, upper_y;
-  logic signed [33:0] sum_pq;
   logic signed [19:0] refit_a, refit_b;
-  logic [41:0]        mac_magnitude;
-
-  assign upper_x       = sum_x + 20'(sum_dx);
-  assign upper_y       = sum_y + 20'(sum_dy);
-  assign sum_pq        = 34'(sum_pp) + 34'(sum_pd);
-  assign mac_magnitude = mac_sum[43] ? 42'(-mac_sum) : mac_sum[41:0];
 
   always_comb begin
     mac_clear        = 1'b0;
@@ -922,20 +992,18 @@ module bgc_fitter (
   // Divider inputs: a hypothesis divides (dot or wedge) << 16 by the norm,
   // the refit divides its numerators << 16 by den and tx, ty by M.
   always_comb begin
-    divide_start    = 1'b0;
-    divide_wide     = 1'b0;
-    divide_dividend = {16'd0, 1'b0, mac_magnitude[40:0]};
-    divide_divisor  = 42'(denominator);
+    divide_start     = 1'b0;
+    divide_wide      = 1'b0;
+    divide_numerator = mac_sum;
+    divide_divisor   = 42'(denominator);
     if (engine_busy) begin
-      divide_divisor  = 42'(norm);
-      divide_start    = (hypothesis_state == HYP_DIVIDE_A && norm != 25'd0)
-                        || (hypothesis_state == HYP_WAIT_A && divide_done);
-      divide_dividend = (hypothesis_state == HYP_DIVIDE_A) ? 58'({dot_magnitude, 16'd0})
-                                                           : 58'({cross_magnitude, 16'd0});
+      divide_divisor   = 42'(norm);
+      divide_start     = (hypothesis_state == HYP_DIVIDE_A && norm != 25'd0)
+                         || (hypothesis_state == HYP_WAIT_A && divide_done);
+      divide_numerator = (hypothesis_state == HYP_DIVIDE_A) ? 44'(dot) : 44'(wedge);
     end else if (fit_state == FIT_FINAL && mac_done) begin
       if (step == 4'd5 || step == 4'd8) begin
-        divide_start    = 1'b1;
-        divide_dividend = {mac_magnitude[41:0], 16'd0};
+        divide_start = 1'b1;
       end else if (step == 4'd11 || step == 4'd14) begin
         divide_start   = 1'b1;
         divide_wide    = 1'b1;
@@ -945,26 +1013,16 @@ module bgc_fitter (
   end
 
   bgc_fit_divider u_divider (
-    .clk      (clk),
-    .reset    (reset || abort),
-    .start    (divide_start),
-    .wide     (divide_wide),
-    .dividend (divide_dividend),
-    .divisor  (divide_divisor),
-    .done     (divide_done),
-    .overflow (divide_overflow),
-    .quotient (divide_quotient)
+    .clk       (clk),
+    .reset     (reset || abort),
+    .start     (divide_start),
+    .wide      (divide_wide),
+    .numerator (divide_numerator),
+    .divisor   (divide_divisor),
+    .done      (divide_done),
+    .quotient  (divide_quotient),
+    .clamped   (divide_clamped)
   );
-
-  always_ff @(posedge clk) begin
-    if (divide_start) begin
-      if (engine_busy) begin
-        divide_negative <= (hypothesis_state == HYP_DIVIDE_A) ? dot[25] : wedge[25];
-      end else begin
-        divide_negative <= mac_sum[43];
-      end
-    end
-  end
 
   // --------------------------------------------------------------------------
   // Fit sequence
@@ -975,11 +1033,12 @@ module bgc_fitter (
 
   always_ff @(posedge clk) begin
     if (reset || abort) begin
-      fit_state   <= FIT_IDLE;
-      mac_start   <= 1'b0;
-      mac_wait    <= 1'b0;
-      divide_wait <= 1'b0;
-      fit_success <= 1'b0;
+      fit_state         <= FIT_IDLE;
+      mac_start         <= 1'b0;
+      mac_wait          <= 1'b0;
+      divide_wait       <= 1'b0;
+      denominator_check <= 1'b0;
+      fit_success       <= 1'b0;
     end else begin
       mac_start   <= 1'b0;
       fit_success <= 1'b0;
@@ -993,7 +1052,7 @@ module bgc_fitter (
         FIT_WAIT: begin
           if (ring_ready) begin
             if (vector_count < 9'd2) begin
-              fit_state   <= FIT_IDLE;
+              fit_state <= FIT_IDLE;
             end else begin
               fit_state <= FIT_HYPOTHESES;
             end
@@ -1003,7 +1062,7 @@ module bgc_fitter (
         FIT_HYPOTHESES: begin
           if (scored == hypothesis_total) begin
             if (best_count < minimum_inliers) begin
-              fit_state   <= FIT_IDLE;
+              fit_state <= FIT_IDLE;
             end else begin
               fit_state <= FIT_BEST;
             end
@@ -1034,14 +1093,8 @@ module bgc_fitter (
             mac_wait <= 1'b0;
             case (step)
               4'd2: begin
-                denominator <= mac_sum[40:0];
-                if (mac_sum == 44'sd0) begin
-                  fit_state   <= FIT_IDLE;
-                    end else begin
-                  step      <= 4'd3;
-                  mac_start <= 1'b1;
-                  mac_wait  <= 1'b1;
-                end
+                denominator       <= mac_sum[40:0];
+                denominator_check <= 1'b1;
               end
               4'd5, 4'd8, 4'd11, 4'd14: begin
                 divide_wait <= 1'b1;
@@ -1053,13 +1106,23 @@ module bgc_fitter (
               end
             endcase
           end
+          if (denominator_check) begin
+            denominator_check <= 1'b0;
+            if (denominator == 41'd0) begin
+              fit_state <= FIT_IDLE;
+            end else begin
+              step      <= 4'd3;
+              mac_start <= 1'b1;
+              mac_wait  <= 1'b1;
+            end
+          end
           if (divide_wait && divide_done) begin
             divide_wait <= 1'b0;
             case (step)
-              4'd5:    refit_a <= clamp20(divide_negative, divide_overflow, divide_quotient);
-              4'd8:    refit_b <= clamp20(divide_negative, divide_overflow, divide_quotient);
-              4'd11:   fit_tx  <= divide_negative ? -40'(divide_quotient) : 40'(divide_quotient);
-              default: fit_ty  <= divide_negative ? -40'(divide_quotient) : 40'(divide_quotient);
+              4'd5:    refit_a <= divide_clamped;
+              4'd8:    refit_b <= divide_clamped;
+              4'd11:   fit_tx  <= divide_quotient;
+              default: fit_ty  <= divide_quotient;
             endcase
             if (step == 4'd14) begin
               fit_state   <= FIT_IDLE;
