@@ -369,9 +369,9 @@ ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 40,000 =
 326,720 cycles, enough for about 123 blocks at 8 columns. The others are
 marked invalid and the fit uses the rest. The fitter scores one vector a cycle
 over a ring of P = 128 or 256 entries (N rounded up to a power of two), and
-takes at most 256 + P x (H + 8) + 900 cycles for H hypotheses. At 128
-hypotheses and 256 vectors this is 35,972 cycles (35,922 measured in the
-fitter's unit bench) against 60,000.
+takes at most 256 + P x (H + 8) + 1,350 cycles for H hypotheses. At 128
+hypotheses and 256 vectors this is 36,422 cycles (at most 36,295 measured in
+the fitter's unit bench over 12 seeds) against 60,000.
 
 7.4 Area and outline
 --------------------

@@ -80,7 +80,7 @@ def blanking(registers):
     config = FrameConfig.from_registers(registers)
     vectors = searchable_blocks(registers)
     ring = max(128, 1 << max(vectors - 1, 1).bit_length())
-    fitter = 256 + ring * (config.hypotheses + 8) + 900
+    fitter = 256 + ring * (config.hypotheses + 8) + 1350
     return 16 * config.match_budget + (3 * fitter) // 2 + 1000
 
 
