@@ -147,6 +147,7 @@ module bgc (
 
   // pixel path
   logic         pixel_advance;
+  logic         pixel_stall;
   logic         pipeline_busy;
   logic         pixel_valid;
   logic         pixel_first;
@@ -246,6 +247,7 @@ module bgc (
     .frame_begin_abort(frame_begin_abort),
     .frame_last_pixel (frame_last_pixel),
     .pixel_advance    (pixel_advance),
+    .pixel_stall      (pixel_stall),
     .pixel_valid      (pixel_valid),
     .pixel_first      (pixel_first),
     .pixel_row_first  (pixel_row_first),
@@ -365,6 +367,7 @@ module bgc (
     .pixel_first   (warp_tag[8]),
     .pixel_tag     (warp_tag),
     .pixel_advance (pixel_advance),
+    .pixel_stall   (pixel_stall),
     .lane_ready    (lane_ready),
     .lane_valid    (lane_valid),
     .lane_has_state(lane_has_state),

@@ -91,10 +91,7 @@ module bgc_match_min #(
 
   assign out_valid  = stage_valid[STAGES-1];
   assign out_tag    = stage_tag[STAGES-1];
-  node_t best;
-
-  assign best       = g_level[LEVELS].node[0];
-  assign out_sad    = best.sad;
-  assign out_column = best.column;
+  assign out_sad    = g_level[LEVELS].node[0].sad;
+  assign out_column = g_level[LEVELS].node[0].column;
 
 endmodule

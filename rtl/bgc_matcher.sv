@@ -51,6 +51,22 @@ module bgc_matcher #(
   localparam int TAG_BITS = 10;
 
   // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+  // The link is registered on entry. The memory port offers no handshake
+  // while its link is down, so stopping a cycle later loses nothing, and the
+  // raw link still gates the request valid.
+  logic link_live;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_live <= 1'b0;
+    end else begin
+      link_live <= link_up;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Frame control
   // --------------------------------------------------------------------------
   logic        running;
@@ -69,7 +85,7 @@ module bgc_matcher #(
                      && !frame_start && !frame_abort;
 
   always_ff @(posedge clk) begin
-    if (reset || !link_up) begin
+    if (reset || !link_live) begin
       running       <= 1'b0;
       frame_pending <= 1'b0;
       match_done    <= 1'b0;
@@ -104,19 +120,21 @@ module bgc_matcher #(
   end
 
   // Outstanding read beats
-  logic [3:0] request_beats;
   logic       request_accepted;
+  logic [8:0] outstanding_held;
+  logic [8:0] outstanding_granted;
 
-  assign request_accepted = rd_req_valid && rd_req_ready;
-  assign request_beats    = request_accepted ? 4'(rd_req_len) + 4'd1 : 4'd0;
-  assign rd_data_ready    = 1'b1;
+  assign request_accepted    = rd_req_valid && rd_req_ready;
+  assign outstanding_held    = outstanding - 9'(rd_data_valid);
+  assign outstanding_granted = outstanding_held + 9'(rd_req_len) + 9'd1;
+  assign rd_data_ready       = 1'b1;
 
   // The memory port drops every outstanding read when the link goes down.
   always_ff @(posedge clk) begin
-    if (reset || !link_up) begin
+    if (reset || !link_live) begin
       outstanding <= 9'd0;
     end else begin
-      outstanding <= outstanding + 9'(request_beats) - 9'(rd_data_valid);
+      outstanding <= request_accepted ? outstanding_granted : outstanding_held;
     end
   end
 
@@ -171,10 +189,45 @@ module bgc_matcher #(
   // A window row is split where its second beat would start a new 4 KiB page.
   assign request_split = !request_half && request_beat[6:0] == 7'h7f;
 
-  assign rd_req_valid = running && (fetch_state == FETCH_BLOCK || fetch_state == FETCH_WINDOW);
-  assign rd_req_len   = (fetch_state == FETCH_WINDOW && !request_half && !request_split) ? 3'd1 : 3'd0;
-  assign rd_req_addr  = {luma_base, 3'b000, frame_parity ^ (fetch_state == FETCH_WINDOW), 1'b0,
-                         request_beat + 18'(request_half)};
+  // Requests wait in a two-entry queue, so the memory port's ready moves
+  // only the queue and the outstanding count, never the grid walk.
+  logic [37:0] request_entry [2];
+  logic        request_read;
+  logic        request_write;
+  logic [1:0]  request_queued;
+  logic        request_push;
+  logic        request_window;
+  logic [2:0]  request_len;
+
+  assign request_window = fetch_state == FETCH_WINDOW;
+  assign request_len    = (request_window && !request_half && !request_split) ? 3'd1 : 3'd0;
+  assign request_push   = (fetch_state == FETCH_BLOCK || request_window) && request_queued != 2'd2;
+  assign rd_req_valid   = running && request_queued != 2'd0 && link_up;
+
+  assign {rd_req_addr, rd_req_len} = request_entry[request_read];
+
+  always_ff @(posedge clk) begin
+    if (request_push) begin
+      request_entry[request_write] <= {luma_base, 3'b000, frame_parity ^ request_window, 1'b0,
+                                       request_beat + 18'(request_half), request_len};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || !running) begin
+      request_read   <= 1'b0;
+      request_write  <= 1'b0;
+      request_queued <= 2'd0;
+    end else begin
+      if (request_push) begin
+        request_write <= !request_write;
+      end
+      if (request_accepted) begin
+        request_read <= !request_read;
+      end
+      request_queued <= request_queued + {1'b0, request_push} - {1'b0, request_accepted};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset || !running) begin
@@ -217,7 +270,7 @@ module bgc_matcher #(
         end
 
         FETCH_BLOCK: begin
-          if (request_accepted) begin
+          if (request_push) begin
             request_count <= request_count + 6'd1;
             if (request_count == 6'd15) begin
               fetch_state   <= FETCH_WINDOW;
@@ -230,7 +283,7 @@ module bgc_matcher #(
         end
 
         FETCH_WINDOW: begin
-          if (request_accepted) begin
+          if (request_push) begin
             if (request_split) begin
               request_half <= 1'b1;
             end else begin

@@ -33,6 +33,7 @@ module bgc_stream_in (
 
   // pixel stream, one pixel a cycle
   input  logic         pixel_advance,
+  input  logic         pixel_stall,
   output logic         pixel_valid,
   output logic         pixel_first,
   output logic         pixel_row_first,
@@ -89,6 +90,26 @@ module bgc_stream_in (
   assign s_axis_tready = ready;
 
   // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+  // The luma writer clears on the registered link. Pixels and requests move
+  // only while both are up, so a start of frame is never taken once the
+  // link is down and no luma word is started before the writer leaves its
+  // clear.
+  logic link_live;
+  logic link_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_live <= 1'b0;
+    end else begin
+      link_live <= link_up;
+    end
+  end
+
+  assign link_open = link_up && link_live;
+
+  // --------------------------------------------------------------------------
   // Unpacker
   // --------------------------------------------------------------------------
   logic        unpack_valid;
@@ -113,8 +134,8 @@ module bgc_stream_in (
   assign unpack_start   = unpack_valid && (unpack_index == 2'd0);
   assign unpack_live    = in_frame || (unpack_start && unpack_sof);
   assign start_ready    = !unpack_sof || in_frame || !pipeline_busy;
-  assign unpack_discard = unpack_valid && !unpack_live && link_up;
-  assign unpack_emit    = unpack_valid && unpack_live && link_up && pixel_advance
+  assign unpack_discard = unpack_valid && !unpack_live && link_open;
+  assign unpack_emit    = unpack_valid && unpack_live && link_open && pixel_advance
                           && (!unpack_start || (luma_ready && start_ready));
   assign unpack_done    = unpack_discard || (unpack_emit && (unpack_index == 2'd3));
   assign unpack_free    = !unpack_valid || unpack_done;
@@ -158,8 +179,10 @@ module bgc_stream_in (
   assign pixel_accept   = accept && !incoming[33];
   assign spacing_window = pixel_accept || (pixel_history != 2'd0);
 
+  // Every accepted beat is written to the free entry, even one that goes
+  // straight to the unpacker, so the input sideband reaches no enable.
   always_ff @(posedge clk) begin
-    if (buffer_push) begin
+    if (accept) begin
       buffer_entry[buffer_write] <= incoming;
     end
   end
@@ -182,7 +205,7 @@ module bgc_stream_in (
       if (buffer_push) begin
         buffer_write <= !buffer_write;
       end
-      ready <= link_up && pixel_advance && (buffer_count_next != 2'd2) && ((backlog_next <= 4'd1) || spacing_window);
+      ready <= link_up && !pixel_stall && (buffer_count_next != 2'd2) && ((backlog_next <= 4'd1) || spacing_window);
     end
   end
 
@@ -210,13 +233,17 @@ module bgc_stream_in (
     end
   end
 
+  // A free unpacker loads the input beat when the buffer has no pixel beat
+  // for it, and only the valid bit tells whether it was taken.
   always_ff @(posedge clk) begin
-    if (unpack_free && head_valid && !head_config) begin
-      unpack_data <= head[31:0];
-      unpack_sof  <= head[32];
-    end else if (bypass) begin
-      unpack_data <= incoming[31:0];
-      unpack_sof  <= incoming[32];
+    if (unpack_free) begin
+      if (head_valid && !head_config) begin
+        unpack_data <= head[31:0];
+        unpack_sof  <= head[32];
+      end else begin
+        unpack_data <= incoming[31:0];
+        unpack_sof  <= incoming[32];
+      end
     end
   end
 
@@ -295,7 +322,14 @@ module bgc_stream_in (
   // --------------------------------------------------------------------------
   // Every pixel beat of a frame is collected as 32 bits of a 256-bit word,
   // and the eighth beat moves the word to the write register at once.
+  // The word registers load from the beat at the head of the unpacker
+  // whether or not it moves, so the advance and the link reach only the
+  // control below. A beat that waits rewrites its own slot, and a word is
+  // only ever loaded while no write is pending.
   logic [31:0]  luma_collect [7];
+  logic [2:0]   collect_slot;
+  logic         collect_write;
+  logic         word_write;
   logic [2:0]   luma_index;
   logic         luma_load;
   logic         luma_request;
@@ -308,19 +342,22 @@ module bgc_stream_in (
   logic         luma_done_fresh;
   logic [2:0]   luma_slot;
 
-  assign luma_slot    = sof_take ? 3'd0 : luma_index;
+  assign luma_slot     = sof_take ? 3'd0 : luma_index;
+  assign collect_slot  = unpack_sof ? 3'd0 : luma_index;
+  assign collect_write = unpack_start && (collect_slot != 3'd7);
+  assign word_write    = unpack_start && !unpack_sof && (luma_index == 3'd7) && !luma_pending;
   assign luma_load    = unpack_emit && unpack_start && (luma_slot == 3'd7);
   assign luma_ready   = !(luma_pending && (luma_index == 3'd7) && !unpack_sof);
 
-  assign wr_req_valid  = luma_request && link_up;
+  assign wr_req_valid  = luma_request && link_open;
   assign wr_req_len    = 3'd0;
-  assign wr_data_valid = luma_pending && !luma_request && link_up;
+  assign wr_data_valid = luma_pending && !luma_request && link_open;
 
   always_ff @(posedge clk) begin
-    if (unpack_emit && unpack_start && (luma_slot != 3'd7)) begin
-      luma_collect[luma_slot] <= unpack_data;
+    if (collect_write) begin
+      luma_collect[collect_slot] <= unpack_data;
     end
-    if (luma_load) begin
+    if (word_write) begin
       wr_data     <= {unpack_data, luma_collect[6], luma_collect[5], luma_collect[4], luma_collect[3],
                       luma_collect[2], luma_collect[1], luma_collect[0]};
       wr_req_addr <= {mem_base + 12'd2, 3'd0, frame_parity, luma_offset};
@@ -350,7 +387,7 @@ module bgc_stream_in (
         luma_offset <= luma_offset + 19'd1;
       end
 
-      if (!link_up) begin
+      if (!link_live) begin
         luma_request  <= 1'b0;
         luma_pending  <= 1'b0;
         luma_inflight <= 6'd0;

@@ -31,6 +31,7 @@ module bgc_tile_cache #(
   input  logic                  pixel_first,
   input  logic [TAG_WIDTH-1:0]  pixel_tag,
   output logic                  pixel_advance,
+  output logic                  pixel_stall,
 
   // pixels with their state, to the update lane
   input  logic                  lane_ready,
@@ -57,6 +58,63 @@ module bgc_tile_cache #(
   // than 128, so their differences are exact.
 
   // --------------------------------------------------------------------------
+  // Link state
+  // --------------------------------------------------------------------------
+  // The link is registered on entry to keep the memory port's status off the
+  // clears below. The port offers no handshake while its link is down, so
+  // clearing a cycle late loses nothing, and the raw link still gates the
+  // request valid.
+  logic link_live;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_live <= 1'b0;
+    end else begin
+      link_live <= link_up;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hold register
+  // --------------------------------------------------------------------------
+  // The upstream advance is a register, so the stall decision below reaches
+  // only this unit and the input ready. A pixel that arrives while the
+  // lookup stalls waits here, and the stream input and warp stop in the
+  // next cycle. The advance is kept as its own register, the inverse of
+  // hold_valid, so the select below and the upstream enables have separate
+  // drivers.
+  logic                 hold_valid;
+  logic                 hold_inside;
+  logic                 hold_first;
+  logic [11:0]          hold_sx;
+  logic [11:0]          hold_sy;
+  logic [TAG_WIDTH-1:0] hold_tag;
+
+  logic                 take_valid;
+  logic                 take_inside;
+  logic [11:0]          take_sx;
+  logic [11:0]          take_sy;
+  logic                 take_first;
+  logic [TAG_WIDTH-1:0] take_tag;
+
+  assign take_valid  = hold_valid || pixel_valid;
+  assign take_inside = hold_valid ? hold_inside : pixel_inside;
+  assign take_sx     = hold_valid ? hold_sx : pixel_sx;
+  assign take_sy     = hold_valid ? hold_sy : pixel_sy;
+  assign take_first  = hold_valid ? hold_first : pixel_first;
+  assign take_tag    = hold_valid ? hold_tag : pixel_tag;
+
+  always_ff @(posedge clk) begin
+    if (!hold_valid) begin
+      hold_inside <= pixel_inside;
+      hold_first  <= pixel_first;
+      hold_sx     <= pixel_sx;
+      hold_sy     <= pixel_sy;
+      hold_tag    <= pixel_tag;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Lookup stage
   // --------------------------------------------------------------------------
   logic                 lookup_valid;
@@ -78,27 +136,39 @@ module bgc_tile_cache #(
   logic                 present;
   logic                 admit;
   logic                 stall;
+  logic                 lookup_advance;
 
   // A source row never reaches 4095, so all ones marks no previous segment.
-  assign pixel_segment    = {pixel_sy, pixel_sx[11:4]};
-  assign pixel_previous   = pixel_first ? '1 : lane_last_segment;
-  assign pixel_count      = pixel_first ? 8'hFF : lane_segment;
+  assign pixel_segment    = {take_sy, take_sx[11:4]};
+  assign pixel_previous   = take_first ? '1 : lane_last_segment;
+  assign pixel_count      = take_first ? 8'hFF : lane_segment;
   assign pixel_count_next = pixel_count + 8'd1;
-  assign pixel_change     = pixel_inside && (pixel_segment != pixel_previous);
+  assign pixel_change     = take_inside && (pixel_segment != pixel_previous);
 
-  assign present       = filled != lookup_segment;
-  assign admit         = lookup_valid && (!lookup_read || present) && lane_ready;
-  assign stall         = lookup_valid && !admit && !frame_abort;
-  assign pixel_advance = !stall;
+  assign present        = filled != lookup_segment;
+  assign admit          = lookup_valid && (!lookup_read || present) && lane_ready;
+  assign stall          = lookup_valid && !admit && !frame_abort;
+  assign lookup_advance = !stall;
+  assign pixel_stall    = stall;
 
   always_ff @(posedge clk) begin
-    if (pixel_advance) begin
-      lookup_read    <= pixel_inside && !frame_restart;
-      lookup_offset  <= pixel_sx[3:0];
-      lookup_tag     <= pixel_tag;
+    if (reset || frame_abort) begin
+      hold_valid    <= 1'b0;
+      pixel_advance <= 1'b1;
+    end else begin
+      hold_valid    <= stall && take_valid;
+      pixel_advance <= !(stall && take_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_advance) begin
+      lookup_read    <= take_inside && !frame_restart;
+      lookup_offset  <= take_sx[3:0];
+      lookup_tag     <= take_tag;
       lookup_segment <= pixel_change ? pixel_count_next : pixel_count;
     end
-    if (pixel_advance && pixel_valid) begin
+    if (lookup_advance && take_valid) begin
       lane_last_segment <= pixel_change ? pixel_segment : pixel_previous;
       lane_segment      <= pixel_change ? pixel_count_next : pixel_count;
     end
@@ -109,8 +179,8 @@ module bgc_tile_cache #(
       lookup_valid <= 1'b0;
     end else if (frame_abort) begin
       lookup_valid <= 1'b0;
-    end else if (pixel_advance) begin
-      lookup_valid <= pixel_valid;
+    end else if (lookup_advance) begin
+      lookup_valid <= take_valid;
     end
   end
 
@@ -237,7 +307,7 @@ module bgc_tile_cache #(
   logic        prefetch_row_last;
   logic        prefetch_last;
 
-  assign prefetch_kill     = frame_start || !link_up;
+  assign prefetch_kill     = frame_start || !link_live;
   assign prefetch_step     = prefetch_active && !prefetch_kill;
   assign prefetch_row_last = prefetch_x == frame_width - 12'd1;
   assign prefetch_last     = prefetch_row_last && (prefetch_y == frame_height - 12'd1);
@@ -249,7 +319,7 @@ module bgc_tile_cache #(
       prefetch_x      <= 12'd0;
       prefetch_y      <= 12'd0;
     end else if (prefetch_kill) begin
-      prefetch_active <= frame_start && !frame_restart && link_up;
+      prefetch_active <= frame_start && !frame_restart && link_live;
       prefetch_first  <= 1'b1;
       prefetch_x      <= 12'd0;
       prefetch_y      <= 12'd0;
@@ -363,19 +433,21 @@ module bgc_tile_cache #(
   logic [1:0]  request_read;
   logic [1:0]  request_write;
   logic [2:0]  request_count;
+  logic [2:0]  request_count_pushed;
   logic        request_push;
   logic        request_pop;
   logic [7:0]  issued;
   logic        ring_space;
   logic        write_wait;
 
-  assign prefetch_advance = request_count <= 3'd2;
-  assign request_push     = prefetch_advance && row_valid && !prefetch_kill;
-  assign ring_space       = !(issued - released == 8'd128);
-  assign rd_req_valid     = (request_count != 3'd0) && ring_space && !write_wait && link_up;
-  assign rd_req_addr      = request_entry[request_read];
-  assign rd_req_len       = 3'd7;
-  assign request_pop      = rd_req_valid && rd_req_ready;
+  assign prefetch_advance     = request_count <= 3'd2;
+  assign request_push         = prefetch_advance && row_valid && !prefetch_kill;
+  assign ring_space           = !(issued - released == 8'd128);
+  assign rd_req_valid         = (request_count != 3'd0) && ring_space && !write_wait && link_live && link_up;
+  assign rd_req_addr          = request_entry[request_read];
+  assign rd_req_len           = 3'd7;
+  assign request_pop          = rd_req_valid && rd_req_ready;
+  assign request_count_pushed = request_count + {2'd0, request_push};
 
   always_ff @(posedge clk) begin
     if (request_push) begin
@@ -404,7 +476,7 @@ module bgc_tile_cache #(
         request_read <= request_read + 2'd1;
         issued       <= issued + 8'd1;
       end
-      request_count <= request_count + {2'd0, request_push} - {2'd0, request_pop};
+      request_count <= request_pop ? request_count_pushed - 3'd1 : request_count_pushed;
       if (write_idle) begin
         write_wait <= 1'b0;
       end
@@ -422,31 +494,41 @@ module bgc_tile_cache #(
   logic [2:0]  receive_beat;
   logic [6:0]  receive_slot;
   logic        receive;
+  logic        fill_valid_next;
+  logic [2:0]  fill_beat_next;
+  logic        conflict_next;
 
-  assign rd_data_ready = !fill_valid || fill_retire;
-  assign receive       = rd_data_valid && rd_data_ready;
+  // The ready of the next cycle is formed from the lane read admitted in
+  // this cycle, so the memory port's pop sees a register.
+  assign receive         = rd_data_valid && rd_data_ready;
+  assign fill_valid_next = link_live && (receive || (fill_valid && !fill_retire));
+  assign fill_beat_next  = receive ? receive_beat : fill_beat;
+  assign conflict_next   = admit && !frame_abort && lookup_read && (lookup_offset[2:1] == fill_beat_next[1:0]);
 
   always_ff @(posedge clk) begin
     if (receive) begin
       fill_data <= rd_data;
-      fill_beat <= receive_beat;
       fill_slot <= receive_slot;
+    end
+    fill_beat <= fill_beat_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_valid    <= 1'b0;
+      rd_data_ready <= 1'b0;
+    end else begin
+      fill_valid    <= fill_valid_next;
+      rd_data_ready <= !fill_valid_next || !conflict_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !link_up) begin
-      fill_valid   <= 1'b0;
+    if (reset || !link_live) begin
       receive_beat <= 3'd0;
       receive_slot <= 7'd0;
       filled       <= 8'd0;
     end else begin
-      if (receive) begin
-        fill_valid <= 1'b1;
-      end else if (fill_retire) begin
-        fill_valid <= 1'b0;
-      end
-
       if (frame_start) begin
         receive_beat <= 3'd0;
         receive_slot <= 7'd0;
@@ -465,6 +547,6 @@ module bgc_tile_cache #(
     end
   end
 
-  assign busy = lookup_valid || transport_valid || read_valid || lane_valid || warp_busy;
+  assign busy = hold_valid || lookup_valid || transport_valid || read_valid || lane_valid || warp_busy;
 
 endmodule

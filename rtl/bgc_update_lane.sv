@@ -55,6 +55,30 @@ module bgc_update_lane (
   localparam int FLAGS = 7;
 
   // --------------------------------------------------------------------------
+  // Local copies
+  // --------------------------------------------------------------------------
+  // The match factor and the link come from the far side of the die and are
+  // registered here first. Settings change only at a start of frame, several
+  // cycles before the frame's first pixel reaches stage 1. The write-back
+  // clears a cycle after the link falls, which loses nothing because the
+  // memory port offers no handshake while its link is down, and the raw link
+  // still gates the valids.
+  logic [7:0] match_factor_local;
+  logic       link_live;
+
+  always_ff @(posedge clk) begin
+    match_factor_local <= match_factor;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_live <= 1'b0;
+    end else begin
+      link_live <= link_up;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stage 1: differences, weight steps, variance products
   // --------------------------------------------------------------------------
   logic              s1_valid;
@@ -94,8 +118,8 @@ module bgc_update_lane (
       s1_variance[i]     <= variance;
       s1_weight_up[i]    <= weight + ((~weight) >> alpha);
       s1_weight_down[i]  <= weight - (weight >> alpha);
-      s1_product_high[i] <= variance[11:6] * match_factor;
-      s1_product_low[i]  <= variance[5:0] * match_factor;
+      s1_product_high[i] <= variance[11:6] * match_factor_local;
+      s1_product_low[i]  <= variance[5:0] * match_factor_local;
       s1_occupied[i]     <= weight != 16'd0;
     end
   end
@@ -387,6 +411,18 @@ module bgc_update_lane (
   logic         open_now;
   logic [2:0]   beat_now;
   logic [5:0]   bursts_outstanding;
+  logic [5:0]   bursts_kept;
+  logic [5:0]   bursts_granted;
+  logic [4:0]   credit_kept;
+  logic [4:0]   credit_granted;
+  logic [3:0]   fifo_kept;
+
+  // The memory port's readies and done select between counts formed ahead.
+  assign bursts_kept    = wr_done ? bursts_outstanding - 6'd1 : bursts_outstanding;
+  assign bursts_granted = wr_done ? bursts_outstanding : bursts_outstanding + 6'd1;
+  assign credit_kept    = fifo_pop ? data_credit - 5'd1 : data_credit;
+  assign credit_granted = fifo_pop ? data_credit + 5'd7 : data_credit + 5'd8;
+  assign fifo_kept      = fifo_count + {3'd0, fifo_push};
 
   assign pixel_in   = s5_valid;
   assign beat_in    = pixel_in && s5_x_low[0];
@@ -397,11 +433,11 @@ module bgc_update_lane (
   assign open_now     = beat_in ? (beat_index != 3'd7) : segment_open;
   assign beat_now     = beat_in ? beat_index + 3'd1 : segment_beat;
 
-  assign wr_req_valid  = (request_count != 2'd0) && link_up;
+  assign wr_req_valid  = (request_count != 2'd0) && link_live && link_up;
   assign wr_req_addr   = request_entry[request_read];
   assign wr_req_len    = 3'd7;
   assign request_pop   = wr_req_valid && wr_req_ready;
-  assign wr_data_valid = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_up;
+  assign wr_data_valid = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_live && link_up;
   assign wr_data       = {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
   assign fifo_pop      = wr_data_valid && wr_data_ready;
 
@@ -421,7 +457,7 @@ module bgc_update_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (reset || !link_up) begin
+    if (reset || !link_live) begin
       fifo_read     <= 3'd0;
       fifo_write    <= 3'd0;
       fifo_count    <= 4'd0;
@@ -442,7 +478,7 @@ module bgc_update_lane (
       if (fifo_pop) begin
         fifo_read <= fifo_read + 3'd1;
       end
-      fifo_count <= fifo_count + {3'd0, fifo_push} - {3'd0, fifo_pop};
+      fifo_count <= fifo_pop ? fifo_kept - 4'd1 : fifo_kept;
 
       if (kill) begin
         pair_valid <= 1'b0;
@@ -466,7 +502,7 @@ module bgc_update_lane (
       end
       segment_beat <= beat_now;
 
-      bursts_outstanding <= bursts_outstanding + {5'd0, request_pop} - {5'd0, wr_done};
+      bursts_outstanding <= request_pop ? bursts_granted : bursts_kept;
 
       if (request_push) begin
         request_write <= !request_write;
@@ -475,7 +511,7 @@ module bgc_update_lane (
         request_read <= !request_read;
       end
       request_count <= request_count + {1'b0, request_push} - {1'b0, request_pop};
-      data_credit   <= data_credit + (request_pop ? 5'd8 : 5'd0) - {4'd0, fifo_pop};
+      data_credit   <= request_pop ? credit_granted : credit_kept;
     end
   end
 

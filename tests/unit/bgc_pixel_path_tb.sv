@@ -81,6 +81,7 @@ module bgc_pixel_path_tb;
   logic [39:0]  model_ty;
 
   logic         pixel_advance;
+  logic         pixel_stall;
   logic         pipeline_busy;
   logic         pixel_valid;
   logic         pixel_first;
@@ -136,7 +137,8 @@ module bgc_pixel_path_tb;
     .config_write(config_write), .config_addr(config_addr), .config_data(config_data),
     .frame_width(frame_width), .frame_height(frame_height), .mem_base(mem_base), .frame_parity(frame_parity),
     .pipeline_busy(pipeline_busy), .frame_begin(frame_begin), .frame_begin_abort(frame_begin_abort),
-    .frame_last_pixel(frame_last_pixel), .pixel_advance(pixel_advance), .pixel_valid(pixel_valid),
+    .frame_last_pixel(frame_last_pixel), .pixel_advance(pixel_advance), .pixel_stall(pixel_stall),
+    .pixel_valid(pixel_valid),
     .pixel_first(pixel_first), .pixel_row_first(pixel_row_first), .pixel_value(pixel_value),
     .pixel_row_last(pixel_row_last), .pixel_frame_last(pixel_frame_last), .pixel_x_low(pixel_x_low),
     .wr_req_valid(wr_req_valid[0]), .wr_req_ready(wr_req_ready[0]), .wr_req_addr(wr_req_addr[0]),
@@ -179,7 +181,7 @@ module bgc_pixel_path_tb;
     .frame_width(frame_width), .frame_height(frame_height), .mem_base(mem_base), .frame_parity(frame_parity),
     .model_a(model_a), .model_b(model_b), .model_tx(model_tx), .model_ty(model_ty),
     .pixel_valid(warp_valid), .pixel_inside(warp_inside), .pixel_sx(warp_sx), .pixel_sy(warp_sy),
-    .pixel_first(warp_tag[8]), .pixel_tag(warp_tag), .pixel_advance(pixel_advance),
+    .pixel_first(warp_tag[8]), .pixel_tag(warp_tag), .pixel_advance(pixel_advance), .pixel_stall(pixel_stall),
     .lane_ready(lane_ready), .lane_valid(lane_valid), .lane_has_state(lane_has_state),
     .lane_state(lane_state), .lane_tag(lane_tag), .busy(tile_busy),
     .rd_req_valid(rd_req_valid), .rd_req_ready(rd_req_ready), .rd_req_addr(rd_req_addr),
@@ -238,7 +240,7 @@ module bgc_pixel_path_tb;
   // the same values.
   always @(negedge clk) begin
     cycle++;
-    if (!pixel_advance || !link_up) begin
+    if (!pixel_advance || pixel_stall || !link_up) begin
       stall_cycles++;
     end
   end
