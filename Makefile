@@ -166,3 +166,8 @@ ci-flow: stack synth floorplan place check-floorplan check-floorplan-selftest ea
 
 clean-flow:
 	rm -rf $(FLOW) $(KIT)
+
+# ----------------------------------------------------------------------------
+# Back end
+# ----------------------------------------------------------------------------
+include flow/backend.mk

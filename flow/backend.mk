@@ -104,8 +104,10 @@ $(FLOW)/final_%.lib: $(FLOW)/final.gds
 # Checks of the routed design
 # ----------------------------------------------------------------------------
 # Each script exits non-zero on a miss, and on any input it cannot read.
-CLOCK_LIMITS   := --max-skew clk_core=45 --max-skew clk_noc=62 \
-                  --max-latency clk_core=350 --max-latency clk_noc=350
+# Skew is held to 5% of each clock's period, the spread that sign-off allows
+# port registers about their mean, and insertion delay to 350 ps at SS.
+CLOCK_LIMITS := --max-skew clk_core=45 --max-skew clk_noc=62 \
+                --max-latency clk_core=350 --max-latency clk_noc=350
 
 check-scan: $(FLOW)/final.gds $(FLOW)/scan_chains.txt
 	$(PYTHON) scripts/check_scan.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
@@ -125,6 +127,8 @@ CENSUS_KIT := --layer-map $(PLATFORM)/KLayout/asap7.lyt --deck $(PLATFORM)/drc/a
 check-census: $(FLOW)/final.gds
 	$(PYTHON_EXE) scripts/check_census.py --gds $(FLOW)/final.gds $(CENSUS_KIT)
 
+# Placement starts at 52%. Above 70% after routing there is no room left for
+# ECO buffers beside the cells they mend.
 check-util: $(FLOW)/final.gds
 	$(PYTHON) scripts/check_util.py --design $(FLOW)/final.odb --max-pct 70
 
@@ -137,23 +141,28 @@ checks: check-scan check-xprop check-slvt check-grid check-census check-util che
 # ----------------------------------------------------------------------------
 # Self-test of the checks
 # ----------------------------------------------------------------------------
-# Each check must fail on its deliberately bad input.
+# Each check must fail on its deliberately bad input, and for the planted
+# fault (the third argument names it), not for a missing tool or file.
 define expect_failure
 	@mkdir -p $(SELFTEST)
 	@if $(2) > $(SELFTEST)/$(1).log 2>&1; then cat $(SELFTEST)/$(1).log; echo "$(1) passed a bad input"; exit 1; fi
-	@grep -E "FAIL" $(SELFTEST)/$(1).log | head -3
+	@if ! grep -q "^FAIL $(1): .*$(3)" $(SELFTEST)/$(1).log; then cat $(SELFTEST)/$(1).log; echo "$(1) failed for another reason"; exit 1; fi
+	@grep "^FAIL" $(SELFTEST)/$(1).log
 	@echo "$(1) failed its bad input, as it must"
 endef
 
 selftest-checks: $(KIT)/asap7_tech_7m.lef
 	$(call expect_failure,check_scan,$(PYTHON) scripts/check_scan.py --netlist $(FAULTS)/scan_broken.v \
-	  --chains $(FAULTS)/scan_broken_chains.txt --work $(SELFTEST)/check_scan)
+	  --chains $(FAULTS)/scan_broken_chains.txt --work $(SELFTEST)/check_scan,chain 5)
 	$(call expect_failure,check_xprop,$(PYTHON) scripts/check_xprop.py --design $(FAULTS)/xprop_unreset.json \
-	  --work $(SELFTEST)/check_xprop)
-	$(call expect_failure,check_slvt,$(PYTHON) scripts/check_slvt.py --netlist $(FAULTS)/slvt_heavy.v --max-share 28)
+	  --work $(SELFTEST)/check_xprop,unknown after reset)
+	$(call expect_failure,check_slvt,$(PYTHON) scripts/check_slvt.py --netlist $(FAULTS)/slvt_heavy.v \
+	  --max-share 28,SLVT share)
 	$(call expect_failure,check_grid,$(PYTHON) scripts/check_grid.py --design $(FAULTS)/grid_wide_straps.def \
-	  --limit M6=15 --limit M7=25)
-	$(call expect_failure,check_census,$(PYTHON_EXE) scripts/check_census.py --gds $(FAULTS)/census_m8.txt $(CENSUS_KIT))
-	$(call expect_failure,check_util,$(PYTHON) scripts/check_util.py --design $(FAULTS)/util_overfull.def --max-pct 70)
+	  --limit M6=15 --limit M7=25,M7)
+	$(call expect_failure,check_census,$(PYTHON_EXE) scripts/check_census.py --gds $(FAULTS)/census_m8.txt \
+	  $(CENSUS_KIT),M8)
+	$(call expect_failure,check_util,$(PYTHON) scripts/check_util.py --design $(FAULTS)/util_overfull.def \
+	  --max-pct 70,utilization)
 	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_unbalanced.def \
-	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350)
+	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)

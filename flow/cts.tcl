@@ -5,20 +5,22 @@
 # ----------------------------------------------------------------------------
 # Clock tree plan
 # ----------------------------------------------------------------------------
-# Clock     Flip-flops  Macro clock pins                       Gated branches
-# clk_core  see report  14 clk (banks, windows, queues),       bgc_clock_gate ICGs,
-#                       rclk of g_rd_ram, wclk of g_wr_ram     one leaf tree each
-# clk_noc   see report  wclk of g_rd_ram, rclk of g_wr_ram     as above
+# Clock     Flip-flops  Macro clock pins                   Gated branches
+# clk_core      14,451  clk of 8 banks, 4 windows and      none in the RTL yet; each
+#                       2 queues, rclk of g_rd_ram[0-3],   bgc_clock_gate ICG gets a
+#                       wclk of g_wr_ram[0-3]              leaf tree of its own
+# clk_noc          752  wclk of g_rd_ram[0-3],             none
+#                       rclk of g_wr_ram[0-3]
 #
 # Both trees are built from LVT buffers, BUFx4 to BUFx12 with a BUFx12 root,
 # and estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um average.
-# The stage report lists the sinks, gates and buffers of each clock.
+# The flip-flop counts are those of the first synthesis of the full RTL.
 #
 # The tree builder puts macro clock pins on a tree of their own, which clocks
 # them well ahead of their flip-flops and costs hold buffers on every macro
-# input. The macro pins are cut off before the tree is built and then hung on
-# the leaf net of their own clock nearest to each pin, so that a macro and the
-# flip-flops around it share an arrival.
+# input. The macro pins are cut off before the tree is built, and each then
+# gets a buffer of its own fed beside the nearest leaf buffer of its clock, so
+# that a macro and the flip-flops around it share an arrival.
 
 source flow/common.tcl
 set threads 6

@@ -39,13 +39,12 @@ set hold_margin   2
 set hold_buffer   BUFx2_ASAP7_75t_R
 set hold_rounds   3
 
-# Decaps and fillers of every threshold voltage, since the placer fills next to
-# each cell with its own implant.
+# Fillers of every threshold voltage, since the placer fills next to each cell
+# with its own implant. Decaps stay out of the ECO, because a decap's M1
+# obstruction beside a routed cell can take away the last access point of its pin.
 set fill_cells {}
 foreach tag $vt_tags {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 
 set_parasitics

@@ -9,6 +9,7 @@ set_thread_count $threads
 set rcx_rules  $platform_dir/rcx_patterns.rules
 set gds_files  [lmap tag $vt_tags {expr {"$platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds"}}]
 set lyt_file   build/kit/asap7_7m.lyt
+set lyp_file   build/kit/asap7_7m.lyp
 set picture    runs/bgc_layout.png
 set physical   {TAPCELL_* FILLER* DECAP*}
 
@@ -103,10 +104,11 @@ puts [exec cat $report_dir/final.txt]
 # ----------------------------------------------------------------------------
 # GDS stream and layout picture
 # ----------------------------------------------------------------------------
-# KLayout reads the DEF with the seven-metal technology, drops the cells' LEF
-# views and merges the kit's cell GDS. The fakeram macros have no GDS and stay
+# KLayout reads the DEF with the seven-metal technology at the kit GDS's unit
+# (0.25 nm), drops the cells' LEF views and merges the kit's cell GDS. The fakeram macros have no GDS and stay
 # empty cells. Pin shapes are copied from the pin datatype (251) to drawing
-# (0), because the kit's deck reads metal only on datatype 0.
+# (0), because the kit's deck reads metal only on datatype 0. The picture
+# shows the routing layers M3 to M7.
 set stream_script $build_dir/stream_gds.py
 set handle [open $stream_script w]
 puts $handle {
@@ -114,12 +116,13 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-tech_file, def_file, top_name, gds_out, png_out = sys.argv[1:6]
-cell_gds = sys.argv[6:]
+tech_file, layer_file, def_file, top_name, gds_out, png_out = sys.argv[1:7]
+cell_gds = sys.argv[7:]
 
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
+options.lefdef_config.dbu = 0.00025
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.cell(top_name)
@@ -154,15 +157,23 @@ print("stream: wrote %s with %d pin shapes copied to drawing" % (gds_out, pins))
 
 view = lay.LayoutView()
 view.load_layout(gds_out, False)
+view.load_layer_props(layer_file)
+shown = {(number, 0) for number in (30, 40, 50, 60, 70)}
+properties = view.begin_layers()
+while not properties.at_end():
+    node = properties.current()
+    node.visible = (node.source_layer, node.source_datatype) in shown
+    view.set_layer_properties(properties, node)
+    properties.next()
 view.max_hier()
 view.zoom_fit()
-view.save_image_with_options(png_out, 900, 620, 0, 0, 0, db.DBox(), True)
+view.save_image(png_out, 900, 620)
 print("stream: wrote %s" % png_out)
 }
 close $handle
 
 file mkdir [file dirname $picture]
-puts [exec $::env(PYTHON_EXE) $stream_script $lyt_file $build_dir/final.def $::env(BGC_TOP) \
+puts [exec $::env(PYTHON_EXE) $stream_script $lyt_file $lyp_file $build_dir/final.def $::env(BGC_TOP) \
   $build_dir/final.gds $picture {*}$gds_files 2>@1]
 if {[file size $picture] > 300000} {
   utl::error FLW 140 "$picture is [file size $picture] bytes, over 300 kB"

@@ -9,6 +9,11 @@ set_parasitics
 read_mode_constraints func
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# scan_en and test_mode are left free here, because repair never buffers a net
+# that case analysis holds (16,000 SE pins on one net read 171 ns of slew).
+# The reports below hold them again, as sign-off does in each mode.
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
@@ -21,17 +26,14 @@ global_placement -timing_driven -timing_driven_net_reweight_overflow {30} -keep_
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Every port that switches gets its own buffer. buffer_ports skips inputs held
-# by case analysis, so the test inputs get theirs by insert_buffer.
+# Every port that switches gets its own buffer.
 buffer_ports
-foreach port {scan_en test_mode} {
-  set box [[[ord::get_db_block] findBTerm $port] getBBox]
-  set location [list [ord::dbu_to_microns [$box xCenter]] [expr {[ord::dbu_to_microns [$box yMin]] - 3}]]
-  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_L -location $location \
-    -buffer_name ${port}_input -net_name ${port}_buffered
-}
 estimate_parasitics -placement
 repair_design
+
+# Setup repair at placement, so that the placed timing the RTL is judged by
+# includes sizing and buffering; the clock-tree stage repairs again.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -44,6 +46,7 @@ global_connect
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 write_timing_summary func $report_dir/place_timing_func.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_paths_func.txt

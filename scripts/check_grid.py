@@ -94,10 +94,10 @@ def run_openroad(script):
             result = subprocess.run(["openroad", "-no_splash", "-exit", "-threads", "1", path],
                                     capture_output=True, text=True, timeout=1800)
         except (OSError, subprocess.TimeoutExpired) as error:
-            sys.exit("FAIL openroad did not run: %s" % error)
+            sys.exit("FAIL check_grid: openroad did not run: %s" % error)
     found = dict(re.findall(r"^RESULT (\S+) (\S+)$", result.stdout, re.M))
     if result.returncode or not found:
-        sys.exit("FAIL openroad stopped (exit %d):\n%s" % (result.returncode, (result.stdout + result.stderr)[-3000:]))
+        sys.exit("FAIL check_grid: openroad stopped (exit %d):\n%s" % (result.returncode, (result.stdout + result.stderr)[-3000:]))
     return found
 
 
