@@ -486,6 +486,7 @@ module bgc (
   bgc_fitter u_fitter (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
     .frame_abort     (frame_abort),
     .fit_hypotheses  (fit_hypotheses),

@@ -5,6 +5,7 @@
 module bgc_fit_divider (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               wide,
   input  logic signed [43:0] numerator,
@@ -47,6 +48,7 @@ module bgc_fit_divider (
   /* verilator lint_on UNUSEDSIGNAL */
   logic          fits;
   logic [33:0]   magnitude;
+  logic          step_clk;
 
   // The dividend sits in {remainder, pending_bits} so that the first step
   // compares its bits 57:20 (narrow) or 57:34 (wide) with the divisor: a
@@ -90,7 +92,14 @@ module bgc_fit_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bgc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || state != DIVIDE_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       negative     <= numerator[43];
       is_wide      <= wide;

@@ -5,6 +5,7 @@
 module bgc_fit_mac (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               start,
   input  logic               clear,
   input  logic               subtract,
@@ -29,6 +30,7 @@ module bgc_fit_mac (
   logic [21:0] high;
   logic [21:0] held_low;
   logic        held_carry;
+  logic        step_clk;
 
   assign low  = {1'b0, sum[21:0]} + {1'b0, shifted[21:0]};
   assign high = sum[43:22] + shifted[43:22] + 22'(held_carry);
@@ -48,7 +50,14 @@ module bgc_fit_mac (
     end
   end
 
-  always_ff @(posedge clk) begin
+  bgc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (start || busy),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (start) begin
       prepare     <= 1'b1;
       second_half <= 1'b0;

@@ -5,6 +5,7 @@
 module bgc_fitter (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         frame_start,
   input  logic         frame_abort,
   input  logic [7:0]   fit_hypotheses,
@@ -83,20 +84,60 @@ module bgc_fitter (
   logic        row_closed;
   logic [11:0] last_x;
   logic [11:0] last_y;
+  logic        ring_run;
+  logic        insert_deferred;
+  logic [11:0] deferred_entry;
+  logic        deferred_write;
+  logic [11:0] ring_input;
+  logic        store_clk;
+  logic        vector_clk;
 
-  assign store_out  = ~store[255];
-  assign insert     = insert_pending && phase == vector_count[7:0] && ring_last == 8'd255;
-  assign ring_ready = !insert_pending && phase == 8'd255 && ring_last == 8'd255;
+  assign store_out      = ~store[255];
+  assign insert         = insert_pending && phase == vector_count[7:0] && ring_last == 8'd255;
+  assign ring_ready     = !insert_pending && phase == 8'd255 && ring_last == 8'd255;
+  assign deferred_write = insert_deferred && phase + 8'd1 == vector_count[7:0];
+  assign ring_input     = (insert && ring_run) ? insert_entry : deferred_write ? deferred_entry : store_out;
+
+  // Store clock
+  // The ring stops only for whole turns, so it is back in step with phase at
+  // every turn boundary. An insert that falls in a stopped turn is counted
+  // on time and written a turn later, in a turn that is never scored. Its
+  // entry is kept aside because the next vector can arrive before then.
+  always_ff @(posedge clk) begin
+    if (reset || abort) begin
+      ring_run        <= 1'b0;
+      insert_deferred <= 1'b0;
+    end else begin
+      if (phase == ring_last) begin
+        ring_run <= fit_state != FIT_IDLE || insert_pending || insert_deferred;
+      end
+      if (insert && !ring_run) begin
+        insert_deferred <= 1'b1;
+      end else if (deferred_write) begin
+        insert_deferred <= 1'b0;
+      end
+    end
+    if (insert && !ring_run) begin
+      deferred_entry <= insert_entry;
+    end
+  end
+
+  bgc_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (ring_run),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
 
   // Odd entries hold the complement, so each QN-only scan flip-flop drives
   // the next entry without an inverter.
-  always_ff @(posedge clk) begin
-    store[0] <= insert ? insert_entry : store_out;
+  always_ff @(posedge store_clk) begin
+    store[0] <= ring_input;
     for (int k = 1; k < 256; k++) begin
       store[k] <= ~store[k-1];
     end
     if (ring_last == 8'd127) begin
-      store[128] <= store_out;
+      store[128] <= ring_input;
     end
   end
 
@@ -133,25 +174,30 @@ module bgc_fitter (
   // Every row of valid blocks starts in the same grid column, and every row
   // but the last is full, so the first row gives the row length and the jump
   // back to the row start.
-  always_ff @(posedge clk) begin
-    if (vector_valid) begin
-      insert_entry <= {vector_dx, vector_dy};
-      last_x       <= vector_x;
-      last_y       <= vector_y;
-      if (vector_count == 9'd0) begin
-        first_x    <= vector_x;
-        first_y    <= vector_y;
-        row_last   <= 4'd0;
-        row_closed <= 1'b0;
-      end else if (vector_row_start) begin
-        step_y     <= vector_y - last_y;
-        row_width  <= last_x[11:4] - first_x[11:4];
-        row_closed <= 1'b1;
-      end else begin
-        step_x <= vector_x - last_x;
-        if (!row_closed) begin
-          row_last <= row_last + 4'd1;
-        end
+  bgc_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (vector_valid),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
+    insert_entry <= {vector_dx, vector_dy};
+    last_x       <= vector_x;
+    last_y       <= vector_y;
+    if (vector_count == 9'd0) begin
+      first_x    <= vector_x;
+      first_y    <= vector_y;
+      row_last   <= 4'd0;
+      row_closed <= 1'b0;
+    end else if (vector_row_start) begin
+      step_y     <= vector_y - last_y;
+      row_width  <= last_x[11:4] - first_x[11:4];
+      row_closed <= 1'b1;
+    end else begin
+      step_x <= vector_x - last_x;
+      if (!row_closed) begin
+        row_last <= row_last + 4'd1;
       end
     end
   end
@@ -270,12 +316,23 @@ module bgc_fitter (
     tag_1.dy    <= ring_dy;
     term_x      <= ring_row_start ? wrap_x : increment_x;
     term_y      <= ring_row_start ? wrap_y : increment_y;
-    if (boundary_next) begin
-      increment_x <= next_increment_x;
-      increment_y <= next_increment_y;
-      wrap_x      <= next_wrap_x;
-      wrap_y      <= next_wrap_y;
-    end
+  end
+
+  // Turn model
+  logic term_clk;
+
+  bgc_clock_gate u_term_gate (
+    .clk         (clk),
+    .enable      (boundary_next),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    increment_x <= next_increment_x;
+    increment_y <= next_increment_y;
+    wrap_x      <= next_wrap_x;
+    wrap_y      <= next_wrap_y;
   end
 
   // Stage 2: sums, started from the first vector's value
@@ -436,6 +493,9 @@ module bgc_fitter (
   logic [7:0]  draw_j;
   logic [7:0]  drawn;
   logic        draw_take;
+  logic        draw_begin;
+  logic        draw_load;
+  logic        draw_clk;
 
   function automatic logic [15:0] lfsr_steps(input logic [15:0] state);
     logic [15:0] next;
@@ -454,49 +514,32 @@ module bgc_fitter (
   assign scale_count_of = draw_second ? vector_count - 9'd1 : vector_count;
   assign scale_next     = 16'(({1'b0, scale_sum} + {1'b0, scale_addend}) >> 1);
 
+  assign draw_begin = fit_state == FIT_WAIT && ring_ready && vector_count >= 9'd2;
+  assign draw_load  = !(reset || abort) && (draw_state == DRAW_IDLE ? draw_begin : draw_state != DRAW_READY);
+
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       draw_state <= DRAW_IDLE;
     end else begin
       case (draw_state)
         DRAW_IDLE: begin
-          if (fit_state == FIT_WAIT && ring_ready && vector_count >= 9'd2) begin
-            draw_state  <= DRAW_STEP;
-            lfsr        <= (fit_seed == 16'd0) ? 16'hace1 : fit_seed;
-            drawn       <= 8'd0;
-            draw_second <= 1'b0;
+          if (draw_begin) begin
+            draw_state <= DRAW_STEP;
           end
         end
         DRAW_STEP: begin
-          draw_state   <= DRAW_SCALE;
-          lfsr         <= lfsr_next;
-          scale_bits   <= scale_count_of;
-          scale_addend <= scale_count_of[0] ? lfsr_next : 16'd0;
-          scale_sum    <= 16'd0;
-          scale_count  <= 4'd0;
+          draw_state <= DRAW_SCALE;
         end
         DRAW_SCALE: begin
-          scale_sum    <= scale_next;
-          scale_bits   <= scale_bits >> 1;
-          scale_addend <= scale_bits[1] ? lfsr : 16'd0;
-          scale_count  <= scale_count + 4'd1;
           if (scale_count == 4'd8) begin
             draw_state <= DRAW_TAKE;
           end
         end
         DRAW_TAKE: begin
-          draw_second <= !draw_second;
-          draw_state  <= draw_second ? DRAW_PICK : DRAW_STEP;
-          if (!draw_second) begin
-            draw_i <= scale_sum[14:7];
-          end else begin
-            draw_j <= scale_sum[14:7];
-          end
+          draw_state <= draw_second ? DRAW_PICK : DRAW_STEP;
         end
         DRAW_PICK: begin
           draw_state <= DRAW_READY;
-          draw_j     <= (draw_j >= draw_i) ? draw_j + 8'd1 : draw_j;
-          drawn      <= drawn + 8'd1;
         end
         DRAW_READY: begin
           if (draw_take) begin
@@ -508,6 +551,50 @@ module bgc_fitter (
         end
       endcase
     end
+  end
+
+  bgc_clock_gate u_draw_gate (
+    .clk         (clk),
+    .enable      (draw_load),
+    .test_enable (scan_en),
+    .gated_clk   (draw_clk)
+  );
+
+  always_ff @(posedge draw_clk) begin
+    case (draw_state)
+      DRAW_IDLE: begin
+        lfsr        <= (fit_seed == 16'd0) ? 16'hace1 : fit_seed;
+        drawn       <= 8'd0;
+        draw_second <= 1'b0;
+      end
+      DRAW_STEP: begin
+        lfsr         <= lfsr_next;
+        scale_bits   <= scale_count_of;
+        scale_addend <= scale_count_of[0] ? lfsr_next : 16'd0;
+        scale_sum    <= 16'd0;
+        scale_count  <= 4'd0;
+      end
+      DRAW_SCALE: begin
+        scale_sum    <= scale_next;
+        scale_bits   <= scale_bits >> 1;
+        scale_addend <= scale_bits[1] ? lfsr : 16'd0;
+        scale_count  <= scale_count + 4'd1;
+      end
+      DRAW_TAKE: begin
+        draw_second <= !draw_second;
+        if (!draw_second) begin
+          draw_i <= scale_sum[14:7];
+        end else begin
+          draw_j <= scale_sum[14:7];
+        end
+      end
+      DRAW_PICK: begin
+        draw_j <= (draw_j >= draw_i) ? draw_j + 8'd1 : draw_j;
+        drawn  <= drawn + 8'd1;
+      end
+      default: begin
+      end
+    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -544,18 +631,38 @@ module bgc_fitter (
     if (hypothesis_go) begin
       engine_pair <= {capture_i, capture_j};
     end
-    if (tag_1.index == capture_i) begin
-      pair_pix <= tag_1.px;
-      pair_piy <= tag_1.py;
-      pair_qix <= tag_1.px + 12'(tag_1.dx);
-      pair_qiy <= tag_1.py + 12'(tag_1.dy);
-    end
-    if (tag_1.index == capture_j) begin
-      pair_pjx <= tag_1.px;
-      pair_pjy <= tag_1.py;
-      pair_qjx <= tag_1.px + 12'(tag_1.dx);
-      pair_qjy <= tag_1.py + 12'(tag_1.dy);
-    end
+  end
+
+  // Pair points
+  logic pair_i_clk;
+  logic pair_j_clk;
+
+  bgc_clock_gate u_pair_i_gate (
+    .clk         (clk),
+    .enable      (tag_1.index == capture_i),
+    .test_enable (scan_en),
+    .gated_clk   (pair_i_clk)
+  );
+
+  bgc_clock_gate u_pair_j_gate (
+    .clk         (clk),
+    .enable      (tag_1.index == capture_j),
+    .test_enable (scan_en),
+    .gated_clk   (pair_j_clk)
+  );
+
+  always_ff @(posedge pair_i_clk) begin
+    pair_pix <= tag_1.px;
+    pair_piy <= tag_1.py;
+    pair_qix <= tag_1.px + 12'(tag_1.dx);
+    pair_qiy <= tag_1.py + 12'(tag_1.dy);
+  end
+
+  always_ff @(posedge pair_j_clk) begin
+    pair_pjx <= tag_1.px;
+    pair_pjy <= tag_1.py;
+    pair_qjx <= tag_1.px + 12'(tag_1.dx);
+    pair_qjy <= tag_1.py + 12'(tag_1.dy);
   end
 
   // --------------------------------------------------------------------------
@@ -619,14 +726,6 @@ module bgc_fitter (
         end
         HYP_DIFFERENCE: begin
           hypothesis_state <= HYP_SQUARES;
-          dpx              <= 13'(pair_pix) - 13'(pair_pjx);
-          dpy              <= 13'(pair_piy) - 13'(pair_pjy);
-          dqx              <= 13'(pair_qix) - 13'(pair_qjx);
-          dqy              <= 13'(pair_qiy) - 13'(pair_qjy);
-          point_x          <= pair_pix[11:4] - first_x[11:4];
-          point_y          <= pair_piy[11:4] - first_y[11:4];
-          point_dx         <= 6'(pair_qix - pair_pix);
-          point_dy         <= 6'(pair_qiy - pair_piy);
         end
         HYP_SQUARES: begin
           hypothesis_state <= HYP_DOTS;
@@ -642,14 +741,11 @@ module bgc_fitter (
         end
         HYP_NORM: begin
           hypothesis_state <= HYP_DOT;
-          norm             <= product_sum[24:0];
         end
         HYP_DOT: begin
           hypothesis_state <= HYP_DIVIDE_A;
-          dot              <= product_sum[25:0];
         end
         HYP_DIVIDE_A: begin
-          wedge <= product_sum[25:0];
           if (norm == 25'd0) begin
             hypothesis_state <= HYP_IDLE;
             next_degenerate  <= 1'b1;
@@ -662,13 +758,11 @@ module bgc_fitter (
         HYP_WAIT_A: begin
           if (divide_done) begin
             hypothesis_state <= HYP_WAIT_B;
-            model_a          <= divide_clamped;
           end
         end
         HYP_WAIT_B: begin
           if (divide_done) begin
             hypothesis_state <= HYP_SETUP;
-            model_b          <= divide_clamped;
             setup_step       <= 4'd0;
           end
         end
@@ -684,6 +778,66 @@ module bgc_fitter (
         end
       endcase
     end
+  end
+
+  // Hypothesis operands and model
+  logic hypothesis_live;
+  logic difference_load;
+  logic model_load;
+  logic difference_clk;
+  logic model_clk;
+
+  assign hypothesis_live = !(reset || abort || fit_state == FIT_WAIT);
+  assign difference_load = hypothesis_live && hypothesis_state == HYP_DIFFERENCE;
+  assign model_load      = hypothesis_live && (hypothesis_state == HYP_NORM || hypothesis_state == HYP_DOT
+                           || hypothesis_state == HYP_DIVIDE_A
+                           || ((hypothesis_state == HYP_WAIT_A || hypothesis_state == HYP_WAIT_B) && divide_done));
+
+  bgc_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_load),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  bgc_clock_gate u_model_gate (
+    .clk         (clk),
+    .enable      (model_load),
+    .test_enable (scan_en),
+    .gated_clk   (model_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
+    dpx      <= 13'(pair_pix) - 13'(pair_pjx);
+    dpy      <= 13'(pair_piy) - 13'(pair_pjy);
+    dqx      <= 13'(pair_qix) - 13'(pair_qjx);
+    dqy      <= 13'(pair_qiy) - 13'(pair_qjy);
+    point_x  <= pair_pix[11:4] - first_x[11:4];
+    point_y  <= pair_piy[11:4] - first_y[11:4];
+    point_dx <= 6'(pair_qix - pair_pix);
+    point_dy <= 6'(pair_qiy - pair_piy);
+  end
+
+  always_ff @(posedge model_clk) begin
+    case (hypothesis_state)
+      HYP_NORM: begin
+        norm <= product_sum[24:0];
+      end
+      HYP_DOT: begin
+        dot <= product_sum[25:0];
+      end
+      HYP_DIVIDE_A: begin
+        wedge <= product_sum[25:0];
+      end
+      HYP_WAIT_A: begin
+        model_a <= divide_clamped;
+      end
+      HYP_WAIT_B: begin
+        model_b <= divide_clamped;
+      end
+      default: begin
+      end
+    endcase
   end
 
   // --------------------------------------------------------------------------
@@ -739,7 +893,17 @@ module bgc_fitter (
                           || setup_step_3 == 4'd9);
   assign setup_value    = setup_sum + product_sum + 29'(setup_invert_4);
 
-  always_ff @(posedge clk) begin
+  // Model setup results
+  logic setup_clk;
+
+  bgc_clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (hypothesis_state == HYP_WAIT_B || setup_valid_4),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
     if (hypothesis_state == HYP_WAIT_B) begin
       setup_sum <= 29'd0;
     end else if (setup_valid_4) begin
@@ -842,10 +1006,40 @@ module bgc_fitter (
 
   // The sums are cleared a cycle into the hypotheses, from a flag of their
   // own to keep the load off the state register.
+  // The upper sums follow the sums a cycle later, so their clock runs a cycle
+  // after each change of the sums.
+  logic sums_load;
+  logic sums_changed;
+  logic sums_clk;
+  logic upper_clk;
+
+  assign sums_load = sums_clear || inlier_sums || refit_tag[3].take;
+
   always_ff @(posedge clk) begin
-    sums_clear <= fit_state == FIT_HYPOTHESES;
-    upper_x    <= sum_x + 20'(sum_dx);
-    upper_y    <= sum_y + 20'(sum_dy);
+    sums_clear   <= fit_state == FIT_HYPOTHESES;
+    sums_changed <= sums_load;
+  end
+
+  bgc_clock_gate u_sums_gate (
+    .clk         (clk),
+    .enable      (sums_load),
+    .test_enable (scan_en),
+    .gated_clk   (sums_clk)
+  );
+
+  bgc_clock_gate u_upper_gate (
+    .clk         (clk),
+    .enable      (sums_changed),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
+    upper_x <= sum_x + 20'(sum_dx);
+    upper_y <= sum_y + 20'(sum_dy);
+  end
+
+  always_ff @(posedge sums_clk) begin
     if (sums_clear) begin
       sum_x     <= 20'd0;
       sum_y     <= 20'd0;
@@ -980,6 +1174,7 @@ module bgc_fitter (
   bgc_fit_mac u_mac (
     .clk          (clk),
     .reset        (reset || abort),
+    .scan_en      (scan_en),
     .start        (mac_start),
     .clear        (mac_clear),
     .subtract     (mac_subtract),
@@ -1015,6 +1210,7 @@ module bgc_fitter (
   bgc_fit_divider u_divider (
     .clk       (clk),
     .reset     (reset || abort),
+    .scan_en   (scan_en),
     .start     (divide_start),
     .wide      (divide_wide),
     .numerator (divide_numerator),
@@ -1093,7 +1289,6 @@ module bgc_fitter (
             mac_wait <= 1'b0;
             case (step)
               4'd2: begin
-                denominator       <= mac_sum[40:0];
                 denominator_check <= 1'b1;
               end
               4'd5, 4'd8, 4'd11, 4'd14: begin
@@ -1118,12 +1313,6 @@ module bgc_fitter (
           end
           if (divide_wait && divide_done) begin
             divide_wait <= 1'b0;
-            case (step)
-              4'd5:    refit_a <= divide_clamped;
-              4'd8:    refit_b <= divide_clamped;
-              4'd11:   fit_tx  <= divide_quotient;
-              default: fit_ty  <= divide_quotient;
-            endcase
             if (step == 4'd14) begin
               fit_state   <= FIT_IDLE;
               fit_success <= 1'b1;
@@ -1142,19 +1331,60 @@ module bgc_fitter (
     end
   end
 
+  // Refit results
+  logic final_live;
+  logic denominator_load;
+  logic quotient_load;
+  logic results_clk;
+
+  assign final_live       = !(reset || abort) && fit_state == FIT_FINAL;
+  assign denominator_load = final_live && mac_wait && mac_done && step == 4'd2;
+  assign quotient_load    = final_live && divide_wait && divide_done;
+
+  bgc_clock_gate u_results_gate (
+    .clk         (clk),
+    .enable      (denominator_load || quotient_load),
+    .test_enable (scan_en),
+    .gated_clk   (results_clk)
+  );
+
+  always_ff @(posedge results_clk) begin
+    if (denominator_load) begin
+      denominator <= mac_sum[40:0];
+    end
+    if (quotient_load) begin
+      case (step)
+        4'd5:    refit_a <= divide_clamped;
+        4'd8:    refit_b <= divide_clamped;
+        4'd11:   fit_tx  <= divide_quotient;
+        default: fit_ty  <= divide_quotient;
+      endcase
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Outputs
   // --------------------------------------------------------------------------
+  logic output_clk;
+
   always_ff @(posedge clk) begin
     if (reset || abort) begin
       fit_valid <= 1'b0;
     end else if (fit_success) begin
       fit_valid <= 1'b1;
     end
-    if (fit_success) begin
-      fit_a <= refit_a;
-      fit_b <= refit_b;
-    end
+  end
+
+  bgc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (fit_success),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    fit_a <= refit_a;
+    fit_b <= refit_b;
   end
 
 endmodule

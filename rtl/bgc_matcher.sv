@@ -58,6 +58,8 @@ module bgc_matcher #(
   // raw link still gates the request valid.
   logic link_live;
 
+  // kept apart from the other units' copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       link_live <= 1'b0;
@@ -157,6 +159,10 @@ module bgc_matcher #(
   logic         row_open;
   logic         block_row_start;
   logic [17:0]  row_base;       // beat offset of the block's top row
+  logic [14:0]  row_product_high;
+  logic [14:0]  row_product_low;
+  logic         wait_settled;
+  logic [10:0]  width_half;     // frame width / 2, local copy
   logic [17:0]  request_beat;
   logic [5:0]   request_count;
   logic         request_half;
@@ -178,7 +184,7 @@ module bgc_matcher #(
   logic         slot_row_start [8];
 
   assign luma_base        = mem_base + 12'd2;
-  assign row_pitch        = frame_width[11:5];
+  assign row_pitch        = width_half[10:4];
   assign searchable       = block_x != 12'd0 && block_y != 12'd0
                             && block_x + 12'd2 <= 12'(frame_width[11:4])
                             && block_y + 12'd2 <= 12'(frame_height[11:4]);
@@ -229,6 +235,18 @@ module bgc_matcher #(
     end
   end
 
+  // Row base of the block. The width is registered here, away from the
+  // configuration, and the product is formed from registers in two halves
+  // a cycle ahead: the walk holds block_y for its last cycle and the wait
+  // state lasts at least two cycles, the first of which adds the halves
+  // into row_base.
+  always_ff @(posedge clk) begin
+    width_half       <= frame_width[11:1];
+    row_product_high <= 15'(block_y[7:4]) * 15'(width_half);
+    row_product_low  <= 15'(block_y[3:0]) * 15'(width_half);
+    wait_settled     <= fetch_state == FETCH_WAIT;
+  end
+
   always_ff @(posedge clk) begin
     if (reset || !running) begin
       fetch_state <= FETCH_WALK;
@@ -245,7 +263,6 @@ module bgc_matcher #(
             fetch_state <= FETCH_END;
           end else if (searchable) begin
             fetch_state     <= FETCH_WAIT;
-            row_base        <= 18'(block_y[7:0]) * 18'(frame_width[11:1]);
             block_row_start <= row_open;
             row_open        <= 1'b0;
           end else begin
@@ -258,7 +275,8 @@ module bgc_matcher #(
         end
 
         FETCH_WAIT: begin
-          if (rows_ready && buffer_free) begin
+          row_base <= 18'({row_product_high, 4'd0}) + 18'(row_product_low);
+          if (rows_ready && buffer_free && wait_settled) begin
             fetch_state                <= FETCH_BLOCK;
             slot_x[issue_seq]          <= block_x[7:0];
             slot_y[issue_seq]          <= block_y[7:0];
@@ -275,7 +293,7 @@ module bgc_matcher #(
             if (request_count == 6'd15) begin
               fetch_state   <= FETCH_WINDOW;
               request_count <= 6'd0;
-              request_beat  <= row_base - 18'(frame_width[11:1]) + 18'(8'(block_x[7:0] - 8'd1) >> 1);
+              request_beat  <= row_base - 18'(width_half) + 18'(8'(block_x[7:0] - 8'd1) >> 1);
             end else begin
               request_beat <= request_beat + 18'(row_pitch);
             end

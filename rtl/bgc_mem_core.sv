@@ -128,30 +128,42 @@ module bgc_mem_core (
   // stream, while the matcher has the blanking and its budget. A luma request
   // that has waited 255 cycles goes ahead of state, so the matcher keeps at
   // least one burst in about 256 cycles while state reads fill the port.
-  logic [7:0]  rd_room;
-  logic        rd_accept;
-  logic        rd_cmd_ok;
+  //
+  // Each client's req_ready is a flip-flop, and at most one is high. The
+  // choice is made a cycle ahead from the valids of this cycle, so a state
+  // request that rises while luma holds the turn waits one grant.
   logic [7:0]  rd_luma_wait;
   logic        rd_luma_due;
+  logic        rd_luma_due_next;
   logic        rd_tag_full;
-  logic        rd_select1;
+  logic        rd_cmd_ok;
+  logic        rd_room_next;
+  logic        rd_open_next;
+  logic        rd_pick1;
+  logic        rd_pick1_next;
+  logic        rd_ready0;
+  logic        rd_ready1;
   logic        rd_grant0;
   logic        rd_grant1;
   logic        rd_grant;
-  logic [2:0]  rd_grant_len;
   logic        rd_request_valid;
   logic        rd_request_client;
   logic [37:0] rd_request_cmd;
+  logic [6:0]  rd_credit;
+  logic [6:0]  rd_charge;
+  logic        rd_issue;
 
-  assign rd_luma_due   = &rd_luma_wait;
-  assign rd_select1    = rd1_req_valid & (~rd0_req_valid | rd_luma_due);
-  assign rd_grant0     = rd_accept & rd0_req_valid & rd_room[rd0_req_len] & ~(rd1_req_valid & rd_luma_due);
-  assign rd_grant1     = rd_accept & rd1_req_valid & rd_room[rd1_req_len] & (~rd0_req_valid | rd_luma_due);
+  assign rd_grant0     = rd_ready0 & rd0_req_valid;
+  assign rd_grant1     = rd_ready1 & rd1_req_valid;
   assign rd_grant      = rd_grant0 | rd_grant1;
-  assign rd_grant_len  = rd_select1 ? rd1_req_len : rd0_req_len;
+  assign rd0_req_ready = rd_ready0;
+  assign rd1_req_ready = rd_ready1;
 
-  assign rd0_req_ready = rd_grant0;
-  assign rd1_req_ready = rd_grant1;
+  assign rd_luma_due      = &rd_luma_wait;
+  assign rd_luma_due_next = rd1_req_valid & ~rd_grant1 & (rd_luma_due | (rd_luma_wait == 8'd254));
+  assign rd_pick1_next    = (rd0_req_valid | rd1_req_valid)
+                          ? rd1_req_valid & (~rd0_req_valid | rd_luma_due_next)
+                          : rd_pick1;
 
   always_ff @(posedge clk) begin
     if (reset | rd_grant1 | ~rd1_req_valid) begin
@@ -161,8 +173,9 @@ module bgc_mem_core (
     end
   end
 
-  // Request register. The command and tag FIFOs take the granted burst one
-  // cycle later, so their entry enables start at a flip-flop.
+  // Request register. The command and tag FIFOs and the credit count take
+  // the granted burst one cycle later, so a client's valid reaches only
+  // this register and the next choice.
   always_ff @(posedge clk) begin
     if (clear) begin
       rd_request_valid <= 1'b0;
@@ -172,30 +185,74 @@ module bgc_mem_core (
   end
 
   always_ff @(posedge clk) begin
-    rd_request_client <= rd_select1;
-    rd_request_cmd    <= rd_select1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
+    rd_request_client <= rd_ready1;
+    rd_request_cmd    <= rd_ready1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
   end
 
   assign rd_cmd_push = rd_request_valid;
   assign rd_cmd_data = rd_request_cmd;
 
-  // rd_accept allows a grant in the next cycle. It counts the command in the
-  // request register and a grant in this cycle as pushed already, so the
-  // command FIFO keeps a free entry for the next grant. The tag FIFO keeps
-  // two spare entries for the same reason.
+  // A grant in the next cycle is pushed two cycles later. The command FIFO
+  // counts the request register and a grant in this cycle as pushed
+  // already, and the tag FIFO keeps two spare entries for the same reason.
   assign rd_cmd_ok = rd_cmd_free > {3'd0, rd_request_valid} + {3'd0, rd_grant};
+
+  // Read credits: free entries of the read data RAM. A burst is accepted
+  // only with a credit for each of its beats, so every beat that arrives has
+  // room and rready never falls. The bursts in the request register and in
+  // this cycle's grant are taken as eight beats each. The next grant needs
+  // the length of the request that waits for it, or eight beats when that
+  // request is not known yet. rd_room[n] compares the registered count for
+  // n + 1 beats, so the clients' valid and length only select a flag.
+  logic [7:0] rd_room;
+  logic [2:0] rd_need;
+  logic       rd_need_known;
+
+  assign rd_charge = rd_request_valid ? {4'd0, rd_request_cmd[2:0]} + 7'd1 : 7'd0;
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      case ({rd_request_valid, rd_grant, rd_issue})
+        3'b000:  rd_room[n] = rd_credit >= 7'(n + 1);
+        3'b001:  rd_room[n] = rd_credit >= 7'(n);
+        3'b010,
+        3'b100:  rd_room[n] = rd_credit >= 7'(n + 9);
+        3'b011,
+        3'b101:  rd_room[n] = rd_credit >= 7'(n + 8);
+        3'b110:  rd_room[n] = rd_credit >= 7'(n + 17);
+        default: rd_room[n] = rd_credit >= 7'(n + 16);
+      endcase
+    end
+  end
+
+  assign rd_need_known = rd_pick1_next ? rd1_req_valid & ~rd_grant1 : rd0_req_valid & ~rd_grant0;
+  assign rd_need       = ~rd_need_known ? 3'd7 : rd_pick1_next ? rd1_req_len : rd0_req_len;
+  assign rd_room_next  = rd_room[rd_need];
+
+  assign rd_open_next = link_next & rd_cmd_ok & ~rd_tag_full & rd_room_next;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rd_credit <= 7'd64;
+    end else begin
+      rd_credit <= rd_credit - rd_charge + {6'd0, rd_issue};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      rd_accept <= 1'b0;
+      rd_pick1  <= 1'b0;
+      rd_ready0 <= 1'b0;
+      rd_ready1 <= 1'b0;
     end else begin
-      rd_accept <= link_next & rd_cmd_ok & ~rd_tag_full;
+      rd_pick1  <= rd_pick1_next;
+      rd_ready0 <= rd_open_next & ~rd_pick1_next;
+      rd_ready1 <= rd_open_next & rd_pick1_next;
     end
   end
 
   // Read tags: client and length of each burst in flight. 32 entries let
   // short luma bursts fill at least half of the read data RAM.
-  logic       rd_issue;
   logic       rd_issue_last;
   logic       rd_tag_valid;
   logic [3:0] rd_tag_head;
@@ -217,43 +274,14 @@ module bgc_mem_core (
     .head      (rd_tag_head)
   );
 
-  // Read credits: free entries of the read data RAM. A burst is accepted
-  // only with a credit for each of its beats, so every beat that arrives has
-  // room and rready never falls. rd_room[n] is set while n + 1 are free. It
-  // is compared on the registered count and takes a grant in this cycle as
-  // eight beats, so that no adder sits between a client's request and the
-  // room flags.
-  logic [6:0] rd_credit;
-  logic [6:0] rd_credit_next;
-
-  assign rd_credit_next = rd_credit
-                        - (rd_grant ? {4'd0, rd_grant_len} + 7'd1 : 7'd0)
-                        + {6'd0, rd_issue};
-
-  always_ff @(posedge clk) begin
-    if (clear) begin
-      rd_credit <= 7'd64;
-      rd_room   <= 8'hFF;
-    end else begin
-      rd_credit <= rd_credit_next;
-      for (int n = 0; n < 8; n++) begin
-        case ({rd_grant, rd_issue})
-          2'b00:   rd_room[n] <= rd_credit > 7'(n);
-          2'b01:   rd_room[n] <= rd_credit >= 7'(n);
-          2'b10:   rd_room[n] <= rd_credit > 7'(n + 8);
-          default: rd_room[n] <= rd_credit >= 7'(n + 8);
-        endcase
-      end
-    end
-  end
-
   // ------------------------------------------------------------------------
   // Read data
   // ------------------------------------------------------------------------
   // A beat read from the RAM stays at the RAM output until it moves into a
-  // two-entry output buffer. The RAM read enable and the buffer enables
-  // depend only on flip-flops, and the clients' data_ready reaches only the
-  // buffer count and read pointer.
+  // two-entry output buffer. The clients' data_ready is registered here
+  // first, because the tile cache sits on the far side of the die: a beat
+  // is sent only if its client was ready in the previous cycle, and the
+  // client must take every beat it is sent.
   logic [6:0]   rd_write_sync;
   logic [6:0]   rd_read_count;
   logic [6:0]   rd_read_gray;
@@ -279,7 +307,8 @@ module bgc_mem_core (
   logic [1:0]   rd_buffer_count_next;
   logic         rd_move;
   logic         rd_out_valid;
-  logic         rd_out_ready;
+  logic         rd_ready_seen0;
+  logic         rd_ready_seen1;
   logic         rd_out_pop;
 
   bgc_sync #(
@@ -295,8 +324,17 @@ module bgc_mem_core (
   assign rd_read_next  = rd_read_count + 7'd1;
   assign rd_move       = rd_ram_valid & (rd_buffer_count != 2'd2);
 
-  assign rd_out_ready  = rd_head_client ? rd1_data_ready : rd0_data_ready;
-  assign rd_out_pop    = rd_out_valid & rd_out_ready;
+  assign rd_out_pop    = rd_out_valid & (rd_head_client ? rd_ready_seen1 : rd_ready_seen0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rd_ready_seen0 <= 1'b0;
+      rd_ready_seen1 <= 1'b0;
+    end else begin
+      rd_ready_seen0 <= rd0_data_ready;
+      rd_ready_seen1 <= rd1_data_ready;
+    end
+  end
 
   assign rd_ram_valid_next    = rd_issue | (rd_ram_valid & ~rd_move);
   assign rd_buffer_count_next = rd_buffer_count + {1'b0, rd_move} - {1'b0, rd_out_pop};
@@ -380,8 +418,8 @@ module bgc_mem_core (
     end
   end
 
-  assign rd0_data_valid = rd_out_valid & ~rd_head_client;
-  assign rd1_data_valid = rd_out_valid & rd_head_client;
+  assign rd0_data_valid = rd_out_pop & ~rd_head_client;
+  assign rd1_data_valid = rd_out_pop & rd_head_client;
   assign rd0_data       = rd_head_zero ? rd_buffer_data[0] : rd_buffer_data[1];
   assign rd1_data       = rd_head_zero ? rd_buffer_data[0] : rd_buffer_data[1];
   assign rd0_data_last  = rd_head_last;
@@ -390,44 +428,71 @@ module bgc_mem_core (
   // ------------------------------------------------------------------------
   // Write request arbitration
   // ------------------------------------------------------------------------
-  logic       wr_priority;
-  logic       wr_order_full;
-  logic       wr_done_full;
-  logic       wr_accept;
-  logic       wr_accept_any;
-  logic       wr_grant0;
-  logic       wr_grant1;
-  logic       wr_grant;
-  logic [2:0] wr_grant_len;
+  // As for reads, each req_ready is a flip-flop chosen a cycle ahead, and the
+  // FIFOs take a granted burst from the request register. The clients take
+  // turns while both wait.
+  logic        wr_priority;
+  logic        wr_priority_next;
+  logic        wr_order_full;
+  logic        wr_done_full;
+  logic        wr_open_next;
+  logic        wr_pick1;
+  logic        wr_pick1_next;
+  logic        wr_ready0;
+  logic        wr_ready1;
+  logic        wr_grant0;
+  logic        wr_grant1;
+  logic        wr_grant;
+  logic        wr_request_valid;
+  logic        wr_request_client;
+  logic [37:0] wr_request_cmd;
 
-  assign wr_accept_any = wr_accept & ~wr_order_full & ~wr_done_full;
-  assign wr_grant0     = wr_accept_any & wr0_req_valid & (~wr1_req_valid | ~wr_priority);
-  assign wr_grant1     = wr_accept_any & wr1_req_valid & (~wr0_req_valid | wr_priority);
+  assign wr_grant0     = wr_ready0 & wr0_req_valid;
+  assign wr_grant1     = wr_ready1 & wr1_req_valid;
   assign wr_grant      = wr_grant0 | wr_grant1;
-  assign wr_grant_len  = wr_grant1 ? wr1_req_len : wr0_req_len;
+  assign wr0_req_ready = wr_ready0;
+  assign wr1_req_ready = wr_ready1;
 
-  assign wr0_req_ready = wr_grant0;
-  assign wr1_req_ready = wr_grant1;
-  assign wr_cmd_push   = wr_grant;
-  assign wr_cmd_data   = wr_grant1 ? {wr1_req_addr, wr1_req_len} : {wr0_req_addr, wr0_req_len};
+  assign wr_priority_next = wr_grant ? wr_grant0 : wr_priority;
+  assign wr_pick1_next    = (wr0_req_valid | wr1_req_valid)
+                          ? wr1_req_valid & (~wr0_req_valid | wr_priority_next)
+                          : wr_pick1;
+
+  // A grant in the next cycle is pushed two cycles later, after the request
+  // register and this cycle's grant. The order and done FIFOs keep two
+  // spare entries for the same reason.
+  assign wr_open_next = link_next & ~wr_order_full & ~wr_done_full
+                      & (wr_cmd_free > {3'd0, wr_request_valid} + {3'd0, wr_grant});
 
   always_ff @(posedge clk) begin
     if (reset) begin
       wr_priority <= 1'b0;
-    end else if (wr_grant) begin
-      wr_priority <= wr_grant0;
+      wr_pick1    <= 1'b0;
+      wr_ready0   <= 1'b0;
+      wr_ready1   <= 1'b0;
+    end else begin
+      wr_priority <= wr_priority_next;
+      wr_pick1    <= wr_pick1_next;
+      wr_ready0   <= wr_open_next & ~wr_pick1_next;
+      wr_ready1   <= wr_open_next & wr_pick1_next;
     end
   end
 
-  // A grant in the next cycle needs a free command entry after this cycle's
-  // push.
   always_ff @(posedge clk) begin
-    if (reset) begin
-      wr_accept <= 1'b0;
+    if (clear) begin
+      wr_request_valid <= 1'b0;
     end else begin
-      wr_accept <= link_next & (wr_cmd_free > {3'd0, wr_grant});
+      wr_request_valid <= wr_grant;
     end
   end
+
+  always_ff @(posedge clk) begin
+    wr_request_client <= wr_ready1;
+    wr_request_cmd    <= wr_ready1 ? {wr1_req_addr, wr1_req_len} : {wr0_req_addr, wr0_req_len};
+  end
+
+  assign wr_cmd_push = wr_request_valid;
+  assign wr_cmd_data = wr_request_cmd;
 
   // ------------------------------------------------------------------------
   // Write data
@@ -448,12 +513,13 @@ module bgc_mem_core (
 
   bgc_tag_fifo #(
     .WIDTH      (4),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .SPARE      (2)
   ) u_wr_order (
     .clk       (clk),
     .clear     (clear),
-    .push      (wr_grant),
-    .push_data ({wr_grant1, wr_grant_len}),
+    .push      (wr_request_valid),
+    .push_data ({wr_request_client, wr_request_cmd[2:0]}),
     .pop       (wr_data_accept & wr_data_last),
     .full      (wr_order_full),
     .valid     (wr_order_valid),
@@ -542,12 +608,13 @@ module bgc_mem_core (
   bgc_tag_fifo #(
     .WIDTH      (1),
     .DEPTH_LOG2 (5),
+    .SPARE      (2),
     .HEAD_FLOP  (1'b1)
   ) u_wr_done (
     .clk       (clk),
     .clear     (clear),
-    .push      (wr_grant),
-    .push_data (wr_grant1),
+    .push      (wr_request_valid),
+    .push_data (wr_request_client),
     .pop       (wr_done_now),
     .full      (wr_done_full),
     .valid     (wr_done_valid),

@@ -99,6 +99,8 @@ module bgc_stream_in (
   logic link_live;
   logic link_open;
 
+  // kept apart from the other units' copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       link_live <= 1'b0;

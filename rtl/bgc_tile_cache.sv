@@ -63,9 +63,11 @@ module bgc_tile_cache #(
   // The link is registered on entry to keep the memory port's status off the
   // clears below. The port offers no handshake while its link is down, so
   // clearing a cycle late loses nothing, and the raw link still gates the
-  // request valid.
+  // request valid. Each unit keeps its own copy, so it is marked to stop
+  // synthesis merging the copies into one far flop.
   logic link_live;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       link_live <= 1'b0;
@@ -436,17 +438,22 @@ module bgc_tile_cache #(
   logic [2:0]  request_count_pushed;
   logic        request_push;
   logic        request_pop;
+  logic        request_waiting;
   logic [7:0]  issued;
   logic        ring_space;
   logic        write_wait;
 
+  // The ring space flag is registered from issued and released of the
+  // previous cycle, so it stops one segment short of the 128 in the ring.
+  // The pop leaves out the raw link, because the port's ready is low while
+  // its link is down.
   assign prefetch_advance     = request_count <= 3'd2;
   assign request_push         = prefetch_advance && row_valid && !prefetch_kill;
-  assign ring_space           = !(issued - released == 8'd128);
-  assign rd_req_valid         = (request_count != 3'd0) && ring_space && !write_wait && link_live && link_up;
+  assign request_waiting      = (request_count != 3'd0) && ring_space && !write_wait && link_live;
+  assign rd_req_valid         = request_waiting && link_up;
   assign rd_req_addr          = request_entry[request_read];
   assign rd_req_len           = 3'd7;
-  assign request_pop          = rd_req_valid && rd_req_ready;
+  assign request_pop          = request_waiting && rd_req_ready;
   assign request_count_pushed = request_count + {2'd0, request_push};
 
   always_ff @(posedge clk) begin
@@ -461,6 +468,7 @@ module bgc_tile_cache #(
       request_write <= 2'd0;
       request_count <= 3'd0;
       issued        <= 8'd0;
+      ring_space    <= 1'b1;
       write_wait    <= 1'b0;
     end else if (prefetch_kill) begin
       write_wait    <= frame_start;
@@ -468,6 +476,7 @@ module bgc_tile_cache #(
       request_write <= 2'd0;
       request_count <= 3'd0;
       issued        <= 8'd0;
+      ring_space    <= 1'b1;
     end else begin
       if (request_push) begin
         request_write <= request_write + 2'd1;
@@ -476,6 +485,7 @@ module bgc_tile_cache #(
         request_read <= request_read + 2'd1;
         issued       <= issued + 8'd1;
       end
+      ring_space    <= issued - released < 8'd127;
       request_count <= request_pop ? request_count_pushed - 3'd1 : request_count_pushed;
       if (write_idle) begin
         write_wait <= 1'b0;
@@ -491,24 +501,67 @@ module bgc_tile_cache #(
   // frame still arrive and fill the ring, which is harmless because the
   // following restart frame reads nothing and lasts longer than the read
   // latency.
-  logic [2:0]  receive_beat;
-  logic [6:0]  receive_slot;
-  logic        receive;
-  logic        fill_valid_next;
-  logic [2:0]  fill_beat_next;
-  logic        conflict_next;
+  logic [2:0]   receive_beat;
+  logic [6:0]   receive_slot;
+  logic         receive;
+  logic         fill_hold;
+  logic         fill_valid_next;
+  logic [2:0]   fill_beat_next;
+  logic         conflict_next;
+  logic         spare_valid;
+  logic         spare_valid_next;
+  logic [255:0] spare_data;
+  logic [2:0]   spare_beat;
+  logic [6:0]   spare_slot;
 
-  // The ready of the next cycle is formed from the lane read admitted in
-  // this cycle, so the memory port's pop sees a register.
-  assign receive         = rd_data_valid && rd_data_ready;
-  assign fill_valid_next = link_live && (receive || (fill_valid && !fill_retire));
-  assign fill_beat_next  = receive ? receive_beat : fill_beat;
-  assign conflict_next   = admit && !frame_abort && lookup_read && (lookup_offset[2:1] == fill_beat_next[1:0]);
+  // The memory port registers rd_data_ready and then sends without asking,
+  // so a beat may arrive two cycles after ready is set. A spare register
+  // behind the fill register takes a beat that arrives while the fill
+  // register waits on a bank conflict. Ready is set only if the two
+  // registers will still have room for that beat. Whether the fill register
+  // retires in the next cycle is known now from the lane read admitted in
+  // this cycle.
+  assign receive          = rd_data_valid;
+  assign fill_hold        = fill_valid && !fill_retire;
+  assign fill_valid_next  = link_live && (fill_hold || spare_valid || receive);
+  assign spare_valid_next = link_live && (fill_hold ? spare_valid || receive : spare_valid && receive);
+  assign fill_beat_next   = fill_hold ? fill_beat : spare_valid ? spare_beat : receive_beat;
+  assign conflict_next    = admit && !frame_abort && lookup_read && (lookup_offset[2:1] == fill_beat_next[1:0]);
+
+  // The fill register's load enable and source are registered copies of
+  // !fill_hold and spare_valid, formed a cycle ahead and replicated per
+  // 32-bit slice, so no control register drives all 256 bits. Each slice
+  // holds the pair {enable, source}, and the copies are marked so that
+  // synthesis keeps them.
+  logic [7:0][1:0] fill_control;
+  logic [7:0]      fill_take;
+  logic [7:0]      fill_from_spare;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      fill_control[k] <= {!(fill_valid_next && conflict_next), spare_valid_next};
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_fill_control
+    assign fill_take[k]       = fill_control[k][1];
+    assign fill_from_spare[k] = fill_control[k][0];
+  end
 
   always_ff @(posedge clk) begin
     if (receive) begin
-      fill_data <= rd_data;
-      fill_slot <= receive_slot;
+      spare_data <= rd_data;
+      spare_slot <= receive_slot;
+      spare_beat <= receive_beat;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (fill_take[k]) begin
+        fill_data[32*k +: 32] <= fill_from_spare[k] ? spare_data[32*k +: 32] : rd_data[32*k +: 32];
+      end
+    end
+    if (fill_take[0]) begin
+      fill_slot <= fill_from_spare[0] ? spare_slot : receive_slot;
     end
     fill_beat <= fill_beat_next;
   end
@@ -516,10 +569,14 @@ module bgc_tile_cache #(
   always_ff @(posedge clk) begin
     if (reset) begin
       fill_valid    <= 1'b0;
+      spare_valid   <= 1'b0;
       rd_data_ready <= 1'b0;
     end else begin
       fill_valid    <= fill_valid_next;
-      rd_data_ready <= !fill_valid_next || !conflict_next;
+      spare_valid   <= spare_valid_next;
+      rd_data_ready <= !fill_valid_next
+                       || (!spare_valid_next && (!rd_data_ready || !conflict_next))
+                       || (spare_valid_next && !rd_data_ready && !conflict_next);
     end
   end
 

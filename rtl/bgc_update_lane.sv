@@ -61,15 +61,21 @@ module bgc_update_lane (
   // registered here first. Settings change only at a start of frame, several
   // cycles before the frame's first pixel reaches stage 1. The write-back
   // clears a cycle after the link falls, which loses nothing because the
-  // memory port offers no handshake while its link is down, and the raw link
-  // still gates the valids.
-  logic [7:0] match_factor_local;
-  logic       link_live;
+  // memory port offers no handshake while its link is down. The link copy
+  // is marked so that synthesis keeps it apart from the other units' copies.
+  logic [2:0][7:0] match_factor_local;
+  logic            link_live;
 
+  // One copy of the match factor per mode keeps the multipliers' load off a
+  // single register. The copies are marked so that synthesis keeps them.
+  (* keep *)
   always_ff @(posedge clk) begin
-    match_factor_local <= match_factor;
+    for (int i = 0; i < 3; i++) begin
+      match_factor_local[i] <= match_factor;
+    end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       link_live <= 1'b0;
@@ -118,8 +124,8 @@ module bgc_update_lane (
       s1_variance[i]     <= variance;
       s1_weight_up[i]    <= weight + ((~weight) >> alpha);
       s1_weight_down[i]  <= weight - (weight >> alpha);
-      s1_product_high[i] <= variance[11:6] * match_factor_local;
-      s1_product_low[i]  <= variance[5:0] * match_factor_local;
+      s1_product_high[i] <= variance[11:6] * match_factor_local[i];
+      s1_product_low[i]  <= variance[5:0] * match_factor_local[i];
       s1_occupied[i]     <= weight != 16'd0;
     end
   end
@@ -401,6 +407,8 @@ module bgc_update_lane (
   logic [1:0]   request_count;
   logic         request_push;
   logic         request_pop;
+  logic         request_waiting;
+  logic         data_waiting;
   logic [4:0]   data_credit;
 
   logic         pixel_in;
@@ -433,13 +441,18 @@ module bgc_update_lane (
   assign open_now     = beat_in ? (beat_index != 3'd7) : segment_open;
   assign beat_now     = beat_in ? beat_index + 3'd1 : segment_beat;
 
-  assign wr_req_valid  = (request_count != 2'd0) && link_live && link_up;
+  // The raw link gates the valids for the port. The pops leave it out,
+  // because the port's readies are low while its link is down, so the
+  // counters below see only registers of this unit and the readies.
+  assign request_waiting = (request_count != 2'd0) && link_live;
+  assign data_waiting    = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_live;
+  assign wr_req_valid  = request_waiting && link_up;
   assign wr_req_addr   = request_entry[request_read];
   assign wr_req_len    = 3'd7;
-  assign request_pop   = wr_req_valid && wr_req_ready;
-  assign wr_data_valid = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_live && link_up;
+  assign request_pop   = request_waiting && wr_req_ready;
+  assign wr_data_valid = data_waiting && link_up;
   assign wr_data       = {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
-  assign fifo_pop      = wr_data_valid && wr_data_ready;
+  assign fifo_pop      = data_waiting && wr_data_ready;
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin

@@ -9,6 +9,7 @@ module bgc_fitter_tb;
 
   logic         clk = 1'b0;
   logic         reset = 1'b1;
+  logic         scan_en = 1'b0;
   logic         frame_start = 1'b0;
   logic         frame_abort = 1'b0;
   logic [7:0]   fit_hypotheses = 8'd16;
@@ -31,7 +32,7 @@ module bgc_fitter_tb;
   always #1 clk = ~clk;
 
   bgc_fitter dut (
-    .clk, .reset, .frame_start, .frame_abort, .fit_hypotheses, .fit_min_inliers, .fit_threshold,
+    .clk, .reset, .scan_en, .frame_start, .frame_abort, .fit_hypotheses, .fit_min_inliers, .fit_threshold,
     .fit_seed, .vector_valid, .vector_x, .vector_y, .vector_dx, .vector_dy, .vector_row_start,
     .match_done, .fit_valid, .fit_a, .fit_b, .fit_tx, .fit_ty
   );

@@ -337,6 +337,9 @@ module bgc_mem_port_tb;
   logic        link_up_prev = 1'b0;
   logic        link_up_prev2 = 1'b0;
 
+  logic        rd_ready_prev [2] = '{1'b0, 1'b0};
+  logic        rd_state_prev = 1'b0;
+
   for (genvar c = 0; c < 2; c++) begin : g_client
     assign rd_req_valid[c] = rd_req_pending[c] & link_up;
     assign wr_req_valid[c] = wr_req_pending[c] & link_up;
@@ -347,7 +350,12 @@ module bgc_mem_port_tb;
         rd_outstanding[c].push_back('{rd_req_addr[c], rd_req_len[c], 0});
         rd_req_pending[c] <= 1'b0;
       end
-      if (rd_data_valid[c] && rd_data_ready[c]) begin
+      // a beat is sent only after a cycle of ready, and always taken
+      if (rd_data_valid[c] && !rd_ready_prev[c]) begin
+        fail($sformatf("read data for client %0d sent without ready in the cycle before", c));
+      end
+      rd_ready_prev[c] <= rd_data_ready[c];
+      if (rd_data_valid[c]) begin
         if (rd_outstanding[c].size() == 0) begin
           fail($sformatf("read data for client %0d with no request", c));
         end else begin
@@ -456,9 +464,13 @@ module bgc_mem_port_tb;
   int luma_aged_grants = 0;
   int short_room_grants = 0;
   int bursts_in_flight_max = 0;
+  int rd_free;
 
   always @(posedge clk_core) begin
-    if (rd_req_valid[1] && rd_req_ready[1] && rd_req_valid[0] && luma_wait < LUMA_AGE) begin
+    // The turn is chosen a cycle ahead, so a state request that has just
+    // risen may still see one luma grant.
+    rd_state_prev <= rd_req_valid[0];
+    if (rd_req_valid[1] && rd_req_ready[1] && rd_req_valid[0] && rd_state_prev && luma_wait < LUMA_AGE) begin
       fail($sformatf("luma read granted ahead of a state read after %0d cycles of waiting", luma_wait));
     end
     if (rd_req_valid[0] && rd_req_ready[0] && rd_req_valid[1] && luma_wait >= LUMA_AGE) begin
@@ -467,12 +479,15 @@ module bgc_mem_port_tb;
     if (rd_req_valid[1] && rd_req_ready[1] && rd_req_valid[0]) begin
       luma_aged_grants++;
     end
-    if (rd_req_ready[0] || rd_req_ready[1]) begin
-      if (dut.u_core.rd_credit < 7'(rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 7'd1) begin
+    // free entries after the burst still in the request register
+    rd_free = int'(dut.u_core.rd_credit)
+            - (dut.u_core.rd_request_valid ? int'(dut.u_core.rd_request_cmd[2:0]) + 1 : 0);
+    if ((rd_req_valid[0] && rd_req_ready[0]) || (rd_req_valid[1] && rd_req_ready[1])) begin
+      if (rd_free < int'(rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 1) begin
         fail($sformatf("read burst of %0d beats granted with %0d free entries",
-                       (rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 1, dut.u_core.rd_credit));
+                       (rd_req_ready[1] ? rd_req_len[1] : rd_req_len[0]) + 1, rd_free));
       end
-      if (dut.u_core.rd_credit < 7'd8) begin
+      if (rd_free < 8) begin
         short_room_grants++;
       end
     end

@@ -245,6 +245,19 @@ module bgc_pixel_path_tb;
     end
   end
 
+  // fill register and its spare: a beat never arrives with both taken
+  int spare_beats = 0;
+
+  always @(posedge clk) begin
+    if (u_tile_cache.receive && u_tile_cache.fill_hold && u_tile_cache.spare_valid) begin
+      $error("state beat arrived with the fill register and its spare taken");
+      errors++;
+    end
+    if (u_tile_cache.receive && u_tile_cache.fill_hold) begin
+      spare_beats++;
+    end
+  end
+
   always @(posedge clk) begin
     if (reset || !link_up) begin
       read_queue.delete();
@@ -261,8 +274,8 @@ module bgc_pixel_path_tb;
         errors++;
       end
     end else begin
-      // read client 0
-      if (rd_data_valid && rd_data_ready) begin
+      // read client 0: a beat is sent only after a cycle of ready, and taken
+      if (rd_data_valid) begin
         read_beat++;
         if (read_beat == read_queue[0].beats) begin
           void'(read_queue.pop_front());
@@ -273,7 +286,7 @@ module bgc_pixel_path_tb;
         read_queue.push_back('{longint'(rd_req_addr), int'(rd_req_len) + 1, cycle + READ_LATENCY});
         reads_issued++;
       end
-      if ((read_queue.size() != 0) && (read_queue[0].due <= cycle) && !(memory_stall && ($urandom_range(0, 2) == 0))) begin
+      if (rd_data_ready && (read_queue.size() != 0) && (read_queue[0].due <= cycle) && !(memory_stall && ($urandom_range(0, 2) == 0))) begin
         rd_data_valid <= 1'b1;
         rd_data       <= memory_read(read_queue[0].addr + read_beat);
         rd_data_last  <= read_beat == read_queue[0].beats - 1;
@@ -727,6 +740,7 @@ module bgc_pixel_path_tb;
     $display("FIGURE latency_cycles %0d", latency_max);
     $display("frames %0d, memory checks %0d, output beats %0d, latency samples %0d, state reads %0d", frame_count,
              frames_checked, beats_out, latency_count, reads_issued);
+    $display("state beats held in the spare register %0d", spare_beats);
     if (errors == 0 && frames_checked >= 9 && latency_count > 1000) begin
       $display("BENCH PASS");
     end else begin
