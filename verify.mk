@@ -2,7 +2,7 @@
 # verify.mk  Reference model, bench cases and CI
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench-signoff ci signoff
+.PHONY: model-test cases bench-signoff ci
 
 # ----------------------------------------------------------------------------
 # Reference model

@@ -2,8 +2,7 @@
 # backend.mk  Scan stitching, clock tree, routing, ECO and hand-off views
 # ----------------------------------------------------------------------------
 
-BACKEND_THREADS  := 6
-BACKEND_OPENROAD := openroad -no_splash -exit -threads $(BACKEND_THREADS)
+BACKEND_OPENROAD := $(OPENROAD)
 PYTHON_EXE       ?= python3
 FAULTS           := tests/faults
 SELFTEST         := build/backend/selftest
@@ -113,8 +112,8 @@ check-scan: $(FLOW)/final.gds $(FLOW)/scan_chains.txt
 	$(PYTHON) scripts/check_scan.py --netlist $(FLOW)/final.v --chains $(FLOW)/scan_chains.txt \
 	  --work build/backend/check_scan
 
-check-xprop:
-	$(PYTHON) scripts/check_xprop.py --design $(DESIGN) --work build/backend/check_xprop
+check-xprop: $(FLOW)/final.v
+	$(PYTHON) scripts/check_xprop.py --netlist $(FLOW)/final.v --work build/backend/check_xprop
 
 check-slvt: $(FLOW)/final.gds
 	$(PYTHON) scripts/check_slvt.py --netlist $(FLOW)/final.v --max-share 28
@@ -154,7 +153,7 @@ endef
 selftest-checks: $(KIT)/asap7_tech_7m.lef
 	$(call expect_failure,check_scan,$(PYTHON) scripts/check_scan.py --netlist $(FAULTS)/scan_broken.v \
 	  --chains $(FAULTS)/scan_broken_chains.txt --work $(SELFTEST)/check_scan,chain 5)
-	$(call expect_failure,check_xprop,$(PYTHON) scripts/check_xprop.py --design $(FAULTS)/xprop_unreset.json \
+	$(call expect_failure,check_xprop,$(PYTHON) scripts/check_xprop.py --netlist $(FAULTS)/xprop_unreset.v \
 	  --work $(SELFTEST)/check_xprop,unknown after reset)
 	$(call expect_failure,check_slvt,$(PYTHON) scripts/check_slvt.py --netlist $(FAULTS)/slvt_heavy.v \
 	  --max-share 28,SLVT share)
@@ -166,3 +165,32 @@ selftest-checks: $(KIT)/asap7_tech_7m.lef
 	  --max-pct 70,utilization)
 	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_unbalanced.def \
 	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+# The committed feed points must be those of the routed grid. After a change of
+# the outline or the grid, copy the new file over signoff/bgc_power.toml.
+$(FLOW)/bgc_power.toml: $(FLOW)/final.gds
+	$(PYTHON) scripts/power_sources.py --def $(FLOW)/final.def --out $@
+
+.PHONY: check-power-sources
+check-power-sources: $(FLOW)/bgc_power.toml
+	@if ! cmp -s $< signoff/bgc_power.toml; then \
+	  echo "FAIL power sources: signoff/bgc_power.toml differs from the routed grid's, see $<"; exit 1; fi
+	@echo "power sources: signoff/bgc_power.toml matches the routed grid"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Every check of the command, in both modes and at both corners, and then the
+# project's own checks. A failing step does not stop the others, so that each
+# gets a figure, and any failure fails the target.
+SIGNOFF_OUT := build/signoff/bgc
+
+.PHONY: signoff
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -k checks selftest-checks check-power-sources || status=1; \
+	exit $$status

@@ -23,8 +23,6 @@
 # that a macro and the flip-flops around it share an arrival.
 
 source flow/common.tcl
-set threads 6
-set_thread_count $threads
 
 define_corners slow fast
 foreach lib $slow_libs {

@@ -3,8 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
-set threads 6
-set_thread_count $threads
 
 set rcx_rules  $platform_dir/rcx_patterns.rules
 set gds_files  [lmap tag $vt_tags {expr {"$platform_dir/gds/asap7sc7p5t_28_${tag}_220121a.gds"}}]

@@ -108,12 +108,13 @@ set tile_cache_west $x_my_west
 # ----------------------------------------------------------------------------
 # Half 0 of both window buffers in the west column (MY) and half 1 in the east
 # column (R0), pins facing the SAD array between them. The block queue sits
-# under the columns with its pins on the same channel.
+# under the columns with its pins on the same channel. It stands one halo pair
+# below the windows, because abutting pins on M4 break the spacing rule.
 set x_west_column 0.0
 set x_east_column [snap_up [expr {$window_width + $sad_channel}] 0.432]
 set y_window0 [snap_down [expr {$core_height - $window_height}] 2.16]
 set y_window1 [snap_down [expr {$y_window0 - $window_height}] 2.16]
-set y_queue [snap_down [expr {$y_window1 - $queue_height}] 2.16]
+set y_queue [snap_down [expr {$y_window1 - $queue_height - 2 * $macro_halo}] 2.16]
 
 foreach {buffer y} [list 0 $y_window0 1 $y_window1] {
   place window,$buffer,0 $x_west_column $y MY

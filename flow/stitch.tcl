@@ -3,8 +3,6 @@
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
-set threads 6
-set_thread_count $threads
 
 load_checkpoint $build_dir/place.odb
 

@@ -2,7 +2,7 @@
 # bgc.toml  Sign-off configuration of the bgc block
 # ----------------------------------------------------------------------------
 
-include = "signoff/bgc.limits.toml"
+include = ["signoff/bgc.limits.toml", "signoff/bgc_power.toml"]
 design  = "design.json"
 patience = 4
 
