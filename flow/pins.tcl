@@ -16,13 +16,15 @@ set die_height [expr {double([$die yMax]) / $dbu}]
 # Order
 # ----------------------------------------------------------------------------
 # Buses in the order listed, each from bit 0 up. West and east pins run from
-# north to south, south and north pins from west to east.
+# north to south, south and north pins from west to east. The AXI valids and
+# readies sit in the middle of the south edge, under rst_noc_n on the north
+# edge, because the raw reset gates them within the port budget.
 set edges {
   west {s_axis_tvalid s_axis_tready s_axis_tlast s_axis_tuser s_axis_tdata}
   east {m_axis_tvalid m_axis_tlast m_axis_tuser m_axis_tdata}
-  south {m_axi_araddr m_axi_arlen m_axi_arvalid m_axi_arready m_axi_rdata m_axi_rresp m_axi_rlast
-         m_axi_rvalid m_axi_rready m_axi_awaddr m_axi_awlen m_axi_awvalid m_axi_awready m_axi_wdata
-         m_axi_wstrb m_axi_wlast m_axi_wvalid m_axi_wready m_axi_bresp m_axi_bvalid m_axi_bready}
+  south {m_axi_araddr m_axi_arlen m_axi_rdata m_axi_rresp m_axi_rlast m_axi_arvalid m_axi_arready
+         m_axi_rvalid m_axi_rready m_axi_awvalid m_axi_awready m_axi_wvalid m_axi_wready m_axi_wlast
+         m_axi_bvalid m_axi_bready m_axi_bresp m_axi_awaddr m_axi_awlen m_axi_wstrb m_axi_wdata}
   north {scan_in rst_core_n clk_core clk_noc rst_noc_n scan_en test_mode scan_out}
 }
 

@@ -64,15 +64,31 @@ module bgc_update_lane (
   // memory port offers no handshake while its link is down. The link copy
   // is marked so that synthesis keeps it apart from the other units' copies.
   logic [2:0][7:0] match_factor_local;
+  logic [2:0][3:0] alpha_local;
+  logic [2:0][3:0] rho_local;
+  logic [15:0]     new_weight_local;
+  logic [15:0]     background_weight_local;
+  logic [7:0]      min_variance_local;
+  logic [7:0]      new_variance_local;
   logic            link_live;
 
-  // One copy of the match factor per mode keeps the multipliers' load off a
-  // single register. The copies are marked so that synthesis keeps them.
+  // One copy of each shift and factor per mode keeps the load of the shifters
+  // and multipliers off a single register. The copies are marked so that
+  // synthesis keeps them.
   (* keep *)
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       match_factor_local[i] <= match_factor;
+      alpha_local[i]        <= alpha;
+      rho_local[i]          <= rho;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    new_weight_local        <= new_weight;
+    background_weight_local <= background_weight;
+    min_variance_local      <= min_variance;
+    new_variance_local      <= new_variance;
   end
 
   (* keep *)
@@ -122,8 +138,8 @@ module bgc_update_lane (
       s1_distance[i]     <= difference[12] ? mean - level : level - mean;
       s1_mean[i]         <= mean;
       s1_variance[i]     <= variance;
-      s1_weight_up[i]    <= weight + ((~weight) >> alpha);
-      s1_weight_down[i]  <= weight - (weight >> alpha);
+      s1_weight_up[i]    <= weight + ((~weight) >> alpha_local[i]);
+      s1_weight_down[i]  <= weight - (weight >> alpha_local[i]);
       s1_product_high[i] <= variance[11:6] * match_factor_local[i];
       s1_product_low[i]  <= variance[5:0] * match_factor_local[i];
       s1_occupied[i]     <= weight != 16'd0;
@@ -158,7 +174,7 @@ module bgc_update_lane (
     s2_level <= s1_level;
     for (int i = 0; i < 3; i++) begin
       logic [11:0] step;
-      step = 12'(s1_difference[i] >>> rho);
+      step = 12'(s1_difference[i] >>> rho_local[i]);
       s2_square_high[i]  <= s1_distance[i][11:6] * s1_distance[i][11:6];
       s2_square_cross[i] <= s1_distance[i][11:6] * s1_distance[i][5:0];
       s2_square_low[i]   <= s1_distance[i][5:0] * s1_distance[i][5:0];
@@ -169,7 +185,7 @@ module bgc_update_lane (
       s2_weight_up[i]    <= s1_weight_up[i];
       s2_weight_down[i]  <= s1_weight_down[i];
       s2_occupied[i]     <= s1_occupied[i];
-      s2_weak[i]         <= s1_weight_up[i] < background_weight;
+      s2_weak[i]         <= s1_weight_up[i] < background_weight_local;
     end
     // Position of mode i after the sort, were it the matched mode: earlier
     // modes go ahead on equal weight, later ones only on a larger weight.
@@ -195,13 +211,19 @@ module bgc_update_lane (
   logic [15:0]       s3_weight_down [3];
 
   logic [23:0]       square         [3];
+  logic signed [26:0] margin        [3];
   logic [2:0]        match;
   logic [2:0]        code_next;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
       square[i] = {s2_square_high[i], 12'd0} + {5'd0, s2_square_cross[i], 7'd0} + {12'd0, s2_square_low[i]};
-      match[i]  = s2_occupied[i] && ({2'd0, square[i]} <= {s2_limit[i], 6'd0});
+
+      // The test takes the limit less all three partial squares in one sum,
+      // so that synthesis builds one carry-save tree and a single carry chain.
+      margin[i] = $signed({1'b0, s2_limit[i], 6'd0}) - $signed({3'd0, s2_square_high[i], 12'd0})
+                - $signed({8'd0, s2_square_cross[i], 7'd0}) - $signed({15'd0, s2_square_low[i]});
+      match[i]  = s2_occupied[i] && !margin[i][26];
     end
     if (s2_new) begin
       code_next = 3'b110;
@@ -277,12 +299,12 @@ module bgc_update_lane (
       variance_op[i] = selected[i] ? VARIANCE_UPDATE : VARIANCE_KEEP;
     end
     if (no_match) begin
-      weight[2]      = new_weight;
+      weight[2]      = new_weight_local;
       mean[2]        = s3_level;
       variance_op[2] = VARIANCE_NEW;
     end
     if (s3_new) begin
-      weight[0]      = new_weight;
+      weight[0]      = new_weight_local;
       mean[0]        = s3_level;
       variance_op[0] = VARIANCE_NEW;
       for (int i = 1; i < 3; i++) begin
@@ -312,7 +334,7 @@ module bgc_update_lane (
       s4_weight[i]      <= weight[i];
       s4_mean[i]        <= mean[i];
       s4_variance[i]    <= s3_variance[i];
-      s4_step[i]        <= 12'(spread >>> rho);
+      s4_step[i]        <= 12'(spread >>> rho_local[i]);
       s4_variance_op[i] <= variance_op[i];
       s4_rank[i]        <= rank[i];
     end
@@ -335,8 +357,8 @@ module bgc_update_lane (
       logic [11:0] variance;
       updated = s4_variance[i] + s4_step[i];
       case (s4_variance_op[i])
-        VARIANCE_UPDATE: variance = (updated < {4'd0, min_variance}) ? {4'd0, min_variance} : updated;
-        VARIANCE_NEW:    variance = {4'd0, new_variance};
+        VARIANCE_UPDATE: variance = (updated < {4'd0, min_variance_local}) ? {4'd0, min_variance_local} : updated;
+        VARIANCE_NEW:    variance = {4'd0, new_variance_local};
         VARIANCE_ZERO:   variance = 12'd0;
         default:         variance = s4_variance[i];
       endcase
