@@ -222,7 +222,7 @@ def case_latency():
     for number in range(count):
         inserts = {beat: (same if beat % 3 else several) for beat in range(37, 2048, 97)}
         if number == 1:
-            inserts[2010] = [(LANE_BACKGROUND, lane_background(0x4000, 6)), (FIT_SEED, 0x0B0E)]
+            inserts[2010] = [(LANE_BACKGROUND, lane_background(0x4000, 96)), (FIT_SEED, 0x0B0E)]
         case.frame(inserts=inserts)
         case.blank()
 
@@ -413,7 +413,7 @@ def case_axi_error():
 
 
 def case_fallback():
-    width, height, count = 128, 64, 8
+    width, height, count = 128, 64, 10
     steps = [CameraStep(pan=(-2.0, 2.0), zoom=0.98, roll=-1.25)] * (count - 1)
     scene = Scene(width, height, 51, steps, objects=[MovingObject(60, 8, 10, 12, (2, 3))], special={3: "noise"})
     registers = settings(width, height, 3, 2, column_step=2, min_inliers=5)
@@ -425,14 +425,19 @@ def case_fallback():
             inserts = {1000: [(FIT_CONTROL, fit_control(16, 300, 8))]}
         if number == 6:
             inserts = {1000: [(FIT_CONTROL, registers[FIT_CONTROL])]}
+        if number == 7:
+            inserts = {1000: [(GRID_SIZE, grid_size(1, 1, 1, 1))]}
         case.frame(inserts=inserts)
         case.blank()
 
+    # A grid of one block gives one vector, too few for any pair.
     def check(frames):
-        assert [fit_of(frame) for frame in frames[1:]] == [True, True, False, False, True, False, True]
-        assert [frame.fallback for frame in frames] == [True, True, False, False, True, True, False, True]
+        assert [fit_of(frame) for frame in frames[1:]] == [True, True, False, False, True, False, True, False, False]
+        assert [frame.fallback for frame in frames] == [True, True, False, False, True, True, False, True, False,
+                                                        True]
         assert frames[4].model == frames[3].model and frames[5].model == frames[3].model
         assert frames[7].model == frames[6].model and non_identity(frames[7])
+        assert len(frames[8].vectors) == 1 and frames[9].model == frames[8].model
     return case, check
 
 
@@ -441,7 +446,8 @@ def case_limits():
     steps = [CameraStep(pan=(0.0, 0.0), zoom=0.8, roll=0.0)] * 2 \
         + [CameraStep(pan=(12.0, -12.0), zoom=1.0, roll=0.0)] * 2 \
         + [CameraStep(pan=(0.0, 0.0), zoom=1.0, roll=10.0)] * 2 \
-        + [CameraStep(pan=(-6.0, 6.0), zoom=0.82, roll=-9.5)] * 2
+        + [CameraStep(pan=(-6.0, 6.0), zoom=0.82, roll=-9.5)] * 2 \
+        + [CameraStep(pan=(0.0, 0.0), zoom=1.0, roll=20.0)] * 3
     registers = settings(width, height, 3, 2, column_step=2, min_inliers=3, threshold=12)
     case = Case("limits", Scene(width, height, 61, steps), registers)
     case.full_config()
@@ -449,9 +455,12 @@ def case_limits():
         case.frame()
         case.blank()
 
+    # A roll of 20 degrees moves the source row every two or three pixels,
+    # so the prefetcher meets segments that a single pixel visits.
     def check(frames):
         outside = [frame.outside for frame in frames]
         assert max(outside) > width * height // 4, outside
+        assert any(warped_by_fit(frame) and abs(frame.model[1]) > 0x5400 for frame in frames)
     return case, check
 
 

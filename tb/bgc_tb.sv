@@ -27,6 +27,7 @@ module bgc_tb;
   localparam longint      DRAIN_CYCLES     = 2_000;
   localparam int          MINIMUM_RESET    = 32;
   localparam longint      NOC_RESET_GRACE  = 20;
+  localparam int          NOC_SYNC_CYCLES  = 4;
   localparam int          REPORTS_PER_KIND = 5;
   localparam int          MISMATCH_REPORTS = 100;
   localparam logic [23:0] FRAME_SIZE_RESET = 24'h438780;
@@ -56,7 +57,8 @@ module bgc_tb;
   localparam int CHECK_CASE         = 6;
   localparam int CHECK_LUMA         = 7;
   localparam int CHECK_BURSTS       = 8;
-  localparam int CHECK_KINDS        = 9;
+  localparam int CHECK_AXI_PORT     = 9;
+  localparam int CHECK_KINDS        = 10;
 
   // ==========================================================================
   // Device under test
@@ -725,6 +727,31 @@ module bgc_tb;
       assert (!(m_axi_awvalid || m_axi_wvalid || m_axi_arvalid || m_axi_bready || m_axi_rready))
       else fail_check(CHECK_RESET_GATING, "AXI valid or ready output high while rst_noc_n is asserted");
     end
+  end
+
+  // ==========================================================================
+  // AXI outputs held in every NoC cycle
+  // ==========================================================================
+
+  // Read data is requested only against reserved space, so rready stays high
+  // from the end of the reset synchronizer on, also while a core reset runs.
+  int noc_live_cycles;
+
+  initial begin
+    noc_live_cycles = 0;
+  end
+
+  always @(posedge clk_noc) begin
+    noc_live_cycles = rst_noc_n ? noc_live_cycles + 1 : 0;
+    if (noc_live_cycles > NOC_SYNC_CYCLES) begin
+      assert (m_axi_rready)
+      else fail_check(CHECK_AXI_PORT, $sformatf("m_axi_rready low at NoC cycle %0d, %0d cycles after rst_noc_n rose",
+                                                noc_cycle, noc_live_cycles));
+    end
+    assert (m_axi_araddr[4:0] == 5'd0 && m_axi_arlen[7:3] == 5'd0 && m_axi_awaddr[4:0] == 5'd0
+            && m_axi_awlen[7:3] == 5'd0)
+    else fail_check(CHECK_AXI_PORT, $sformatf("AXI address bits 4:0 or length bits 7:3 not zero at NoC cycle %0d: araddr %h arlen %h awaddr %h awlen %h",
+                                              noc_cycle, m_axi_araddr, m_axi_arlen, m_axi_awaddr, m_axi_awlen));
   end
 
   // ==========================================================================

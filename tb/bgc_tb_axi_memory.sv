@@ -299,8 +299,10 @@ module bgc_tb_axi_memory (
 
   int unsigned address_stretch;
   int unsigned data_stretch;
+  int unsigned read_stretch;
   logic        address_open;
   logic        data_open;
+  logic        read_open;
 
   // ==========================================================================
   // Handshake stability
@@ -372,8 +374,10 @@ module bgc_tb_axi_memory (
     w_waiting = 1'b0;
     address_open = 1'b1;
     data_open = 1'b1;
+    read_open = 1'b1;
     address_stretch = 0;
     data_stretch = 0;
+    read_stretch = 0;
   endtask
 
   always @(negedge rst_core_n) begin
@@ -600,7 +604,19 @@ module bgc_tb_axi_memory (
         awready <= 1'b1;
         wready <= 1'b1;
       end
-      arready <= 1'b1;
+
+      // Short read address stalls let the matcher's one- and two-beat
+      // bursts fill the read command FIFO to its last entry.
+      if (stall_enable) begin
+        if (read_stretch == 0) begin
+          read_open = !read_open;
+          read_stretch = read_open ? $urandom_range(600, 40) : $urandom_range(200, 20);
+        end
+        read_stretch = read_stretch - 1;
+        arready <= read_open;
+      end else begin
+        arready <= 1'b1;
+      end
 
       // activity seen by the tready check
       read_busy <= read_count > 0;
