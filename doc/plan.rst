@@ -173,6 +173,39 @@ are instantiated in the RTL through ``bgc_clock_gate`` (``ICGx1_ASAP7_75t_R``)
 with the test-enable pin on ``scan_en``, so each gate is open in shift.
 Synthesis inserts no further clock gates.
 
+4.5 Clock trees
+---------------
+
+Both trees are built after the scan chains are stitched, from the plan in the
+table below. The sink counts are those of the stitched design.
+
+=========  ==========  ===================================  =====================
+Clock      Flip-flops  Macro clock pins                     Gated branches
+=========  ==========  ===================================  =====================
+clk_core   15,703      ``clk`` of the 8 banks, 4 window     15 fitter clock gates,
+                       and 2 queue macros, ``wclk`` of the  each with a leaf tree
+                       write-data and ``rclk`` of the       of its own
+                       read-data macros
+clk_noc    846         ``wclk`` of the read-data and        none
+                       ``rclk`` of the write-data macros
+=========  ==========  ===================================  =====================
+
+The trees use LVT buffers from BUFx4 to BUFx12 with a BUFx12 root. Clock wires
+are estimated on M5 (19 ohm/um) and routed on M4 to M7. The tree builder puts
+macro clock pins on a tree of their own, which clocks them well ahead of their
+flip-flops and costs hold buffers on every macro input. The macro pins are
+therefore cut off before the tree is built, and each is then driven by a
+buffer of its own beside the pin, fed from the net of the nearest leaf buffer,
+so that a macro and the flip-flops around it see about the same arrival.
+
+The insertion delay is held to 350 ps at SS. The 5% derates act on the part of
+the launch and capture paths that the tree does not share, so at 350 ps they
+cost at most about 35 ps, 4% of the core period. The skew between the sinks of
+one clock is held to 5% of its period (45 ps on clk_core, 62 ps on clk_noc).
+The port budgets are given against each clock's mean arrival, so insertion
+delay itself costs nothing at the ports. Both figures are measured on the
+routed design at each corner by the project's clock check.
+
 5. Floorplan
 ============
 

@@ -32,7 +32,10 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair at placement, so that the placed timing the RTL is judged by
-# includes sizing and buffering; the clock-tree stage repairs again.
+# includes sizing and buffering; the clock-tree stage repairs again. The test
+# inputs are held again first, because with scan_en free the repair spent all
+# its moves on the functional-mode SE paths, which no mode times.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # ----------------------------------------------------------------------------
@@ -46,7 +49,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 write_timing_summary func $report_dir/place_timing_func.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/place_paths_func.txt

@@ -1,0 +1,36 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ----------------------------------------------------------------------------
+
+==========
+Flow runs
+==========
+
+Each row is a run of the flow on the full design. Timing is at the SS corner
+in the functional mode with placement-estimated parasitics unless the stage
+says otherwise; hold, overflow and DRC have no figure until the stage that
+measures them is reached. From the clock tree on, WNS core is the worst setup
+slack of both clocks and hold is the worst at either corner. The records (R01
+to R05) give the causes and fixes.
+
+=====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
+Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
+=====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
+a      R01     place      -3,503 ps  +29 ps     -104.6 ns                                15,245 um2
+b      R04     place      -581 ps    -98 ps     -224.7 ns
+b      R04     cts        -426 ps               -286.6 ns  +6.7 ps
+b      R04     global rt  -260 ps               -77.6 ns   +4.0 ps    0
+c      R04     place      -391 ps    -67 ps     -8.6 ns                                  13,389 um2
+d      R04     place      -216 ps    -47 ps     -12.1 ns
+e      R04     place      -104 ps    -37 ps     -7.3 ns                                  13,697 um2
+e      R05     cts        +10.9 ps              0          +5.4 ps
+e      R05     global rt  +4.0 ps               0          -12.6 ps   0
+e      R05     route      -3.5 ps                          -9.1 ps    0         0
+f      R04     place      -73 ps     +61 ps     -0.5 ns                                  13,697 um2
+g      R04     place      +2.0 ps    +60 ps     0                                        13,697 um2
+=====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
+
+An empty field was not measured at that stage. Cell area is the synthesized
+standard-cell area with scan flip-flops, as the floorplan stage reports it; macros add 20,055 um2. The route row of run e is
+timed on parasitics extracted from the routed database, and its DRC figure is
+the router's own count.
