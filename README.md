@@ -10,32 +10,56 @@ previous frame pair.
 
 The block is one flat level on ASAP7 with a seven-metal stack (M1 to M7),
 with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
-90,000 standard cells.
+93,000 standard cells.
 
 ![Placed layout](runs/bgc_place.png)
 
-The picture is the placed design of run R04 (tile-cache banks east in blue,
-window and block-queue macros north-west in orange and yellow, NoC crossing
-register files south in green).
+The picture is the placed design of run g in R04 (tile-cache banks east in
+blue, window and block-queue macros north-west in orange and yellow, NoC
+crossing register files south in green). The routed design is in
+`runs/bgc_layout.png`.
 
 ## Status
 
-The design is **not signed off**. See the targets table and the open items
-below; every miss is listed in `signoff/pending` with its figure.
+The design is **not signed off**. It has been taken to GDS once, and the full
+sign-off run on that GDS is the first with every check. Every miss is listed
+in `signoff/pending` with its figure. The figures below come from the design
+built at commit 06d9918 (RTL and flow); later commits change documents,
+records and the sign-off configuration only.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass | `signoff --only design,bench`, see below |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 475 | R02 |
-| Latency, unstalled | <= 18 core cycles | 15 | bench `test=latency` |
-| Coverage, lines and branches | >= 90% | pass | R03 |
-| Mutants, all / control | >= 85% / 70% | pass | R03 |
-| Core clock, placed, SS with OCV | 0.909 ns, WNS >= -45 ps | -581 ps | R04 |
-| NoC clock, placed | 1.25 ns | -98 ps | R04 |
-| SLVT share of cells | <= 28% | 17.5% at synthesis | R01 |
-| Static IR drop per rail | <= 2.5% | not measured | |
-| M6 / M7 grid track share | <= 15% / 25% | see R04 | R04 |
-| M8, M9 and their vias | empty | not measured | |
+| Bench, all 12 runs on the RTL | pass | pass | full sign-off run |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off run |
+| Latency, unstalled | <= 18 core cycles | 15 | full sign-off run |
+| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | bench run of commit b916653 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | bench run of commit b916653 |
+| Core clock, placed, SS with OCV | 0.909 ns, WNS >= -45 ps | +2.0 ps | R04 run g |
+| NoC clock, placed | 1.25 ns | +60 ps | R04 run g |
+| Setup, routed, OpenROAD extraction, SS | >= 0 | +11.0 ps | R05 run g |
+| Hold, routed, OpenROAD extraction, SS and FF | >= 0 | +2.0 ps | R05 run g |
+| Router violations | 0 | 0 | R05 run g |
+| Clock insertion delay at SS | <= 350 ps (plan) | about 400 ps | R05 run g |
+| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% at the grid stage | R04 run g |
+| SLVT share of cells | <= 28% | 17.3% at synthesis | R04 run g |
+| Static IR drop per rail | <= 2.5% | see `signoff/pending` | full sign-off run |
+| M8, M9 and their vias | empty | see `signoff/pending` | full sign-off run |
+
+Open items, beyond the rows of `signoff/pending`:
+
+- The synthesized and final netlists carry bit-blasted ports (`splitnets
+  -ports` in synthesis), so sign-off's gate-level simulation cannot bind them
+  to the bench. The next synthesis must keep the buses whole.
+- Constant outputs (AXI address bits 4:0 and upper length bits) and the unused
+  `s_axis_tlast` are not yet listed with their reasons in the sign-off
+  configuration.
+- The clock trees miss the plan's insertion and skew targets (R05), because
+  the fitter's gated branches are balanced only coarsely.
+- CI takes about 35 minutes (flow through placement about 25, RTL checks about
+  10), over the 20-minute aim.
+- RTL freeze is not declared yet; the outline is still derived at each
+  floorplan from the synthesized area.
+- Four mutants of the last draw survive (R03).
 
 ## Use
 
