@@ -99,7 +99,8 @@ holds two beats; a source that keeps the spacing never finds it full.
 
 * while ``rst_core_n`` is asserted, from at most 20 core cycles after
   ``rst_noc_n`` is asserted, and after the later reset release until both
-  halves of the memory crossing have left reset (section 7);
+  halves of the memory crossing have left reset, for at most the recovery
+  time of section 7.3;
 * while the state of the next pixel to be processed has not arrived from
   memory;
 * while the two-beat input buffer is full, which only a source that breaks
@@ -223,12 +224,12 @@ counting. Frame f uses buffer set p = f mod 2 for its own luma and state, and
 reads the state and luma of set 1 - p, which frame f - 1 wrote. With BASE =
 MEM_BASE << 28, the buffers lie as follows.
 
-============  ==============================================  =========
-Buffer        Address of pixel (x, y)                          Bytes
-============  ==============================================  =========
-State, set p  BASE + p x 0x1000_0000 + (y x W + x) x 16        16
-Luma, set p   BASE + 0x2000_0000 + p x 0x0100_0000 + y x W + x  1
-============  ==============================================  =========
+============  ================================================  =========
+Buffer        Address of pixel (x, y)                            Bytes
+============  ================================================  =========
+State, set p  BASE + p x 0x1000_0000 + (y x W + x) x 16          16
+Luma, set p   BASE + 0x2000_0000 + p x 0x0100_0000 + y x W + x    1
+============  ================================================  =========
 
 Memory is little endian: byte b of a 32-byte beat is ``data[8b+7:8b]``. A
 state word is 128 bits at bytes 0 to 15 of its address. State is read and
@@ -464,6 +465,53 @@ falls; beats accepted then belong to the aborted frame and are discarded. The ou
 until both halves of the crossing have left reset, pixel beats are then
 discarded until the next start of frame, and that frame is a restart frame.
 Configuration registers keep their values.
+
+7.3 Recovery time
+-----------------
+
+Each side of the memory crossing steps through four handshake phases: RUN,
+HOLD, CLEARED and LEAVE. Each side sees the other's phase through a two-stage
+synchronizer and moves on only when the other side has reached the matching
+phase. After the release, ``s_axis_tready`` rises once the core side sees the
+NoC side back in RUN. The table below gives the largest number of
+``clk_core`` cycles from the reference point to the rising edge that raises
+``s_axis_tready``, at 1.1 GHz and 800 MHz and for any phase between the
+clocks. For a core reset alone the reference is the later of the release and
+the ``clk_noc`` edge that accepts the last response of the drain (the
+``rlast`` beat or write response of the last transaction issued before the
+reset).
+
+==================  ======================================  ===========
+Reset               Reference                               Core cycles
+==================  ======================================  ===========
+``rst_core_n``      Release or last drained response        16
+``rst_noc_n``       Release                                 11
+Both                Later release                           12
+==================  ======================================  ===========
+
+The reset synchronizer of a domain releases on its third edge, so the domain
+takes its first step on the fourth. A step of one side is captured by the
+other side's synchronizer on its first edge after the step and is acted on
+two edges later. ``link_up`` and the registered ``s_axis_tready`` follow one
+and two core edges after the core side sees the NoC side running.
+
+With both resets, the core side steps out of CLEARED on its fourth edge. The
+NoC side sees that and is back in RUN within three NoC cycles (3.75 ns),
+which the core captures by its fifth edge after its own step, so
+``s_axis_tready`` rises on edge 4 + 5 + 3 = 12.
+
+With ``rst_noc_n`` alone, the core side already waits in LEAVE. The NoC side
+steps out of CLEARED on its fourth edge and is in RUN on its fifth, at most
+6.25 ns after the release. The core captures that by its eighth edge after
+the release, and ``s_axis_tready`` rises on edge 8 + 3 = 11.
+
+With ``rst_core_n`` alone, the NoC side holds two NoC cycles after the last
+response, the core side sees the hold and clears, and the NoC side sees that,
+leaves and returns to RUN. On the two clock grids this ends at most eight NoC
+cycles after the response. Those 10 ns are exactly 11 core cycles, so the
+core captures the change on its 12th edge after the response, or on its 13th
+where the two edges meet, and ``s_axis_tready`` rises on edge 13 + 3 = 16.
+The time of the drain itself depends on the NoC and is not included.
 
 8. Errors
 =========

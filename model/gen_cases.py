@@ -18,6 +18,8 @@ CASES = REPOSITORY / "tests" / "cases"
 
 PIXEL_WAIT = 4
 RESET_LENGTH = 32
+RECOVERY_RESETS = 24
+RECOVERY_GAP = 60
 CORE_PER_NOC = 1.25 / 0.909
 
 # ----------------------------------------------------------------------------
@@ -258,14 +260,24 @@ def case_reset_core():
     case.frame()
     case.reset(KIND_CORE_RESET, 3000)
     case.full_config(wait=0)
+
+    # Resets in restart frames of different lengths, so that the last write
+    # response of each drain comes after the release at a new clock phase
+    image = case.image()
+    for number in range(RECOVERY_RESETS):
+        case.frame(image, beats=40 + 9 * number)
+        case.reset(KIND_CORE_RESET, 2, phase=number)
+        case.full_config(wait=0)
+
     for number in range(3):
         case.frame()
         case.blank()
 
     def check(frames):
-        assert [frame.index for frame in frames] == [0, 1, 2, 0, 1, 0, 1, 2]
-        assert frames[2].aborted and not any(frame.aborted for frame in frames[3:])
-        assert frames[3].restart and frames[5].restart and warped_by_fit(frames[7])
+        sweep = 5 + RECOVERY_RESETS
+        assert [frame.index for frame in frames] == [0, 1, 2, 0, 1] + [0] * RECOVERY_RESETS + [0, 1, 2]
+        assert [frame.run_index for frame in frames if frame.aborted] == [2] + list(range(5, sweep))
+        assert frames[3].restart and frames[sweep].restart and warped_by_fit(frames[sweep + 2])
     return case, check
 
 
@@ -289,6 +301,10 @@ def case_reset_noc():
     case.blank()
     case.frame()
     case.reset(KIND_NOC_RESET, 2500)
+
+    # Resets of the idle link at a spread of release phases
+    for number in range(RECOVERY_RESETS):
+        case.reset(KIND_NOC_RESET, RECOVERY_GAP, phase=number)
     case.frame(first_wait=0)
     case.blank()
     for number in range(2):
@@ -309,6 +325,11 @@ def case_reset_both():
     for number in range(2):
         case.frame()
         case.blank()
+
+    # Resets of the idle link at a spread of release phases
+    for number in range(RECOVERY_RESETS):
+        case.reset(KIND_BOTH_RESETS, RECOVERY_GAP, phase=number)
+    case.full_config(wait=RECOVERY_GAP)
 
     # Mid-frame at several points and phases, and during blanking
     plan = [("frame", 200, 0), ("blank", 1500, 7), ("frame", 3, 13), ("frame", 1020, 19), ("blank", 9000, 23)]

@@ -28,15 +28,18 @@ The run on the RTL of commit 52d11ab, with the bench of commit b916653, caught
 of lines and 98.0% of branches covered, in 10 minutes 23 seconds. The
 arready stalls of the NoC stall run caught the read command FIFO's ready, and
 the 20-degree roll steps of the limits run caught the prefetch warp's kill.
-The four survivors below were each worked through against the RTL and, where
-noted, a cycle model of the logic. None of them has a better test yet.
+Mutant 17 of that draw, a core side of ``bgc_link_state`` that waits for
+CLEARED instead of HOLD, only delayed the recovery from a reset. The
+specification now bounds the recovery time (Interface specification, section
+7.3), the bench asserts the bound after every reset, and the reset_core run
+catches the mutant (17 core cycles after the last drained response, against
+a bound of 16). The three survivors below were each worked through against
+the RTL and, where noted, a cycle model of the logic. None of them has a
+better test yet.
 
 ===  ===============================================  ===========================================================
 No.  Mutant                                           Reason it survives
 ===  ===============================================  ===========================================================
-17   Core side of ``bgc_link_state`` waits for        The handshake still completes, some cycles later. The
-     CLEARED instead of HOLD                          specification gives no bound on the recovery time, which a
-                                                      test could hold it to.
 22   ``pixel_valid`` left out of ``pipeline_busy``    A start of frame reaches the unpacker only while pixel 3 of
                                                       a beat is held, so pixel 2 is in the warp and its busy flag
                                                       is already high.

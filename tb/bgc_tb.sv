@@ -28,6 +28,9 @@ module bgc_tb;
   localparam int          MINIMUM_RESET    = 32;
   localparam longint      NOC_RESET_GRACE  = 20;
   localparam int          NOC_SYNC_CYCLES  = 4;
+  localparam longint      RECOVERY_CORE    = 16;
+  localparam longint      RECOVERY_NOC     = 11;
+  localparam longint      RECOVERY_BOTH    = 12;
   localparam int          REPORTS_PER_KIND = 5;
   localparam int          MISMATCH_REPORTS = 100;
   localparam logic [23:0] FRAME_SIZE_RESET = 24'h438780;
@@ -58,7 +61,8 @@ module bgc_tb;
   localparam int CHECK_LUMA         = 7;
   localparam int CHECK_BURSTS       = 8;
   localparam int CHECK_AXI_PORT     = 9;
-  localparam int CHECK_KINDS        = 10;
+  localparam int CHECK_RECOVERY     = 10;
+  localparam int CHECK_KINDS        = 11;
 
   // ==========================================================================
   // Device under test
@@ -658,6 +662,9 @@ module bgc_tb;
   logic   reset_in_force;
   int     reset_requests;
   int     resets_served;
+  int     release_kind;
+  longint release_ps;
+  logic   recovery_pending;
 
   initial begin : reset_control
     longint start_ps;
@@ -668,6 +675,7 @@ module bgc_tb;
     reset_in_force = 1'b0;
     reset_requests = 0;
     resets_served = 0;
+    recovery_pending = 1'b0;
     read_period();
     stop_ps = INITIAL_RESET_PS;
     if (stop_ps < (MINIMUM_RESET + 8) * core_period_ps) begin
@@ -677,6 +685,9 @@ module bgc_tb;
     #((stop_ps - now_ps()) * 1ps);
     rst_core_n = 1'b1;
     rst_noc_n = 1'b1;
+    release_kind = KIND_BOTH_RESETS;
+    release_ps = now_ps();
+    recovery_pending = 1'b1;
     reset_busy = 1'b0;
     forever begin
       wait (reset_requests != resets_served);
@@ -700,6 +711,9 @@ module bgc_tb;
       #((stop_ps - now_ps()) * 1ps);
       rst_core_n = 1'b1;
       rst_noc_n = 1'b1;
+      release_kind = reset_kind;
+      release_ps = now_ps();
+      recovery_pending = 1'b1;
       reset_in_force = 1'b0;
       resets_served = resets_served + 1;
       reset_busy = 1'b0;
@@ -728,6 +742,74 @@ module bgc_tb;
       else fail_check(CHECK_RESET_GATING, "AXI valid or ready output high while rst_noc_n is asserted");
     end
   end
+
+  // ==========================================================================
+  // Reset recovery
+  // ==========================================================================
+
+  // A core reset alone is timed from its last drained response if that
+  // comes after the release, so the NoC edge of every response is kept.
+  longint last_response_ps;
+  longint recovery_worst [4];
+  int     recovery_samples [4];
+
+  initial begin
+    last_response_ps = 0;
+    for (int i = 0; i < 4; i++) begin
+      recovery_worst[i] = 0;
+      recovery_samples[i] = 0;
+    end
+  end
+
+  always @(posedge clk_noc) begin
+    if ((m_axi_rvalid && m_axi_rready && m_axi_rlast) || (m_axi_bvalid && m_axi_bready)) begin
+      last_response_ps = now_ps();
+    end
+  end
+
+  function automatic string release_name(input int kind);
+    case (kind)
+      KIND_CORE_RESET: return "rst_core_n";
+      KIND_NOC_RESET:  return "rst_noc_n";
+      default:         return "both resets";
+    endcase
+  endfunction
+
+  function automatic longint recovery_bound(input int kind);
+    case (kind)
+      KIND_CORE_RESET: return RECOVERY_CORE;
+      KIND_NOC_RESET:  return RECOVERY_NOC;
+      default:         return RECOVERY_BOTH;
+    endcase
+  endfunction
+
+  // Called in the core cycle that first samples s_axis_tready high after a
+  // release. The bench samples before the edge updates, so tready rose on
+  // the previous edge, and the recovery counts the core edges after the
+  // reference up to that one.
+  task automatic check_recovery(input longint cycle);
+    longint rise_ps;
+    longint reference_ps;
+    longint recovery;
+    string  reference;
+    rise_ps = now_ps() - core_period_ps;
+    reference_ps = release_ps;
+    reference = {"the release of ", release_name(release_kind)};
+    if (release_kind == KIND_CORE_RESET && last_response_ps > release_ps) begin
+      reference_ps = last_response_ps;
+      reference = "the last drained AXI response";
+    end
+    recovery = (rise_ps - reference_ps + core_period_ps - 1) / core_period_ps;
+    $display("NOTE %s: s_axis_tready rose at core cycle %0d, %0d core cycles after %s at %0d ps", test_name, cycle - 1,
+             recovery, reference, reference_ps);
+    recovery_samples[release_kind] = recovery_samples[release_kind] + 1;
+    if (recovery > recovery_worst[release_kind]) begin
+      recovery_worst[release_kind] = recovery;
+    end
+    assert (recovery <= recovery_bound(release_kind))
+    else fail_check(CHECK_RECOVERY, $sformatf("%s: s_axis_tready rose at core cycle %0d, %0d core cycles after %s, above the bound of %0d",
+                                              test_name, cycle - 1, recovery, reference, recovery_bound(release_kind)));
+  endtask
 
   // ==========================================================================
   // AXI outputs held in every NoC cycle
@@ -1018,6 +1100,12 @@ module bgc_tb;
                                                     noc_reset_cycles));
     end
 
+    // recovery time after every release
+    if (recovery_pending && !reset_busy && rst_core_n && rst_noc_n && s_axis_tready) begin
+      recovery_pending = 1'b0;
+      check_recovery(core_cycle);
+    end
+
     // tready after a reset, and the drain of a core reset alone
     if (reset_excuse && !reset_busy && rst_core_n && rst_noc_n && s_axis_tready) begin
       reset_excuse = 1'b0;
@@ -1214,6 +1302,12 @@ module bgc_tb;
     end
     $display("NOTE luma buffers checked for %0d frames, state bursts written %0d, luma bursts written %0d",
              luma_frames_checked, state_bursts, luma_bursts);
+    $display("NOTE worst reset recovery in core cycles: rst_core_n %0d of %0d, rst_noc_n %0d of %0d, both %0d of %0d",
+             recovery_worst[KIND_CORE_RESET], recovery_samples[KIND_CORE_RESET], recovery_worst[KIND_NOC_RESET],
+             recovery_samples[KIND_NOC_RESET], recovery_worst[KIND_BOTH_RESETS], recovery_samples[KIND_BOTH_RESETS]);
+    if (verdict == "" && recovery_pending && !reset_busy) begin
+      verdict = {"s_axis_tready never rose after the release of ", release_name(release_kind)};
+    end
     // Every pixel writes its state once, in bursts of 16 pixels, and its
     // luma once, in beats of 32 pixels, so runs without resets or aborted
     // frames write a known number of bursts.

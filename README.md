@@ -29,9 +29,9 @@ records and the sign-off configuration only.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass | full sign-off run |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off run |
-| Latency, unstalled | <= 18 core cycles | 15 | full sign-off run |
+| Bench, all 12 runs on the RTL | pass | pass | bench run of commit b916653 |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | bench run of commit b916653 |
+| Latency, unstalled | <= 18 core cycles | 15 | bench run of commit b916653 |
 | Coverage, lines and branches | >= 90% | 99.1% / 98.0% | bench run of commit b916653 |
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | bench run of commit b916653 |
 | Core clock, placed, SS with OCV | 0.909 ns, WNS >= -45 ps | +2.0 ps | R04 run g |
@@ -59,7 +59,7 @@ Open items, beyond the rows of `signoff/pending`:
   10), over the 20-minute aim.
 - RTL freeze is not declared yet; the outline is still derived at each
   floorplan from the synthesized area.
-- Four mutants of the last draw survive (R03).
+- Three mutants of the last draw survive (R03).
 
 ## Use
 
