@@ -39,20 +39,32 @@ records and the sign-off configuration only.
 | Setup, routed, OpenROAD extraction, SS | >= 0 | +11.0 ps | R05 run g |
 | Hold, routed, OpenROAD extraction, SS and FF | >= 0 | +2.0 ps | R05 run g |
 | Router violations | 0 | 0 | R05 run g |
-| Clock insertion delay at SS | <= 350 ps (plan) | about 400 ps | R05 run g |
-| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% at the grid stage | R04 run g |
-| SLVT share of cells | <= 28% | 17.3% at synthesis | R04 run g |
-| Static IR drop per rail | <= 2.5% | see `signoff/pending` | full sign-off run |
-| M8, M9 and their vias | empty | see `signoff/pending` | full sign-off run |
+| Clock insertion delay at SS | <= 350 ps (plan) | 476 ps | check_clocks on R05 run g |
+| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% routed | check_grid on R05 run g |
+| SLVT share of cells | <= 28% | 15.1% routed | check_slvt on R05 run g |
+| Static IR drop per rail | <= 2.5% | not measured (netlist ports) | full sign-off run |
+| M8, M9 and their vias | empty | empty | check_census on the GDS of R05 run g |
+| DRC, LVS, placement, equivalence to synthesis | pass | pass | full sign-off run |
 
 Open items, beyond the rows of `signoff/pending`:
 
 - The synthesized and final netlists carry bit-blasted ports (`splitnets
-  -ports` in synthesis), so sign-off's gate-level simulation cannot bind them
-  to the bench. The next synthesis must keep the buses whole.
+  -ports` in synthesis), so sign-off's gate-level simulation, power and IR
+  drop cannot bind them to the bench, and there is no power or IR figure yet.
+  The next synthesis must keep the buses whole.
+- Sign-off's RTL-to-netlist comparison does not prove the final netlist equal
+  to the RTL (3 outputs, 1,482 register next states and 132 macro inputs
+  differ, with 1,861 RTL registers left without a partner). The netlist is
+  proved equal to the synthesized one. Which differences are real is not yet
+  known.
 - Constant outputs (AXI address bits 4:0 and upper length bits) and the unused
   `s_axis_tlast` are not yet listed with their reasons in the sign-off
   configuration.
+- The project's own checks on the routed design pass (scan shift through all
+  16 chains, four-state reset simulation, SLVT 15.1%, M6 11.1% and M7 16.4% of
+  tracks, empty M8, M9, V7, V8, V9 and Pad, utilization 55.5%) except the
+  clock check: clk_core skew 282.6 ps at SS against 45 ps and insertion delay
+  476.2 ps against 350 ps, clk_noc skew 112.3 ps against 62 ps.
 - The clock trees miss the plan's insertion and skew targets (R05), because
   the fitter's gated branches are balanced only coarsely.
 - CI takes about 35 minutes (flow through placement about 25, RTL checks about
