@@ -36,6 +36,7 @@ records and the sign-off configuration only.
 | Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | bench run of commit b916653 |
 | Core clock, placed, SS with OCV | 0.909 ns, WNS >= -45 ps | +2.0 ps | R04 run g |
 | NoC clock, placed | 1.25 ns | +60 ps | R04 run g |
+| Setup and hold, sign-off timing, every mode and corner | >= 0 | pass | full sign-off run |
 | Setup, routed, OpenROAD extraction, SS | >= 0 | +11.0 ps | R05 run g |
 | Hold, routed, OpenROAD extraction, SS and FF | >= 0 | +2.0 ps | R05 run g |
 | Router violations | 0 | 0 | R05 run g |
@@ -52,6 +53,9 @@ Open items, beyond the rows of `signoff/pending`:
   -ports` in synthesis), so sign-off's gate-level simulation, power and IR
   drop cannot bind them to the bench, and there is no power or IR figure yet.
   The next synthesis must keep the buses whole.
+- Sign-off's electrical check finds up to 247 pins over the slew limit, all
+  on tie nets that one tie cell drives across the die, and `scan_in[15]`
+  without a port buffer.
 - Sign-off's RTL-to-netlist comparison does not prove the final netlist equal
   to the RTL (3 outputs, 1,482 register next states and 132 macro inputs
   differ, with 1,861 RTL registers left without a partner). The netlist is
