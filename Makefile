@@ -139,11 +139,13 @@ $(FLOW)/place.odb: $(STAMPS)/place.sha256
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
 # ----------------------------------------------------------------------------
+# The core outline was fixed at RTL freeze (commit 52d11ab's RTL, run R06).
+FROZEN_CORE     := 313.632x207.360
 CHECK_FLOORPLAN := $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
                    --floorplan $(FLOW)/macros.def --lef $(KIT)/asap7_tech_7m.lef
 
 check-floorplan: $(FLOW)/place.odb
-	$(CHECK_FLOORPLAN) --placed $(FLOW)/place.def
+	$(CHECK_FLOORPLAN) --frozen-core $(FROZEN_CORE) --placed $(FLOW)/place.def
 
 # A macro flipped to MX and a west pin moved east must both be caught.
 check-floorplan-selftest: $(FLOW)/place.odb
@@ -153,6 +155,10 @@ check-floorplan-selftest: $(FLOW)/place.odb
 	  cat $(FLOW)/selftest/check.log; echo "check_floorplan.py passed a damaged layout"; exit 1; fi
 	@grep -E "FAIL" $(FLOW)/selftest/check.log
 	@echo "check_floorplan.py failed the damaged layout, as it must"
+	@if $(CHECK_FLOORPLAN) --frozen-core 313.200x207.360 --placed $(FLOW)/place.def > $(FLOW)/selftest/frozen.log 2>&1; then \
+	  cat $(FLOW)/selftest/frozen.log; echo "check_floorplan.py passed an outline off the frozen one"; exit 1; fi
+	@grep -E "FAIL.*frozen" $(FLOW)/selftest/frozen.log
+	@echo "check_floorplan.py failed an outline off the frozen one, as it must"
 
 # ----------------------------------------------------------------------------
 # CI

@@ -418,15 +418,23 @@ and the tile-cache height rather than by the cells. The core falls below 182 um
 when the total area is under 0.52 x 1.5 x 182^2 = 25,837 um2, that is under
 about 44,500 cells, 11% below the estimate.
 
-The figures below are replaced by measured ones at RTL freeze.
+The RTL is frozen at its state of commit 52d11ab. The table below gives the
+plan's figures against those measured at the floorplan of run R06, which
+synthesized that RTL. The cells came out almost twice the estimate, so the
+total area rather than the tile-cache height sets the outline, and the core
+is 25 um taller than the 182 um that two rows of tile-cache banks need. The
+floorplan check holds the core to this outline from now on.
 
-==================================  ================  ===============
-Quantity                            Plan              At RTL freeze
-==================================  ================  ===============
-Standard cells (after scan swap)    50,000            to be measured
-Standard-cell area                  6,500 um2         to be measured
-Core outline                        276.8 x 184.5 um  to be measured
-==================================  ================  ===============
+==================================  ================  ====================
+Quantity                            Plan              At RTL freeze (R06)
+==================================  ================  ====================
+Standard cells (after scan swap)    50,000            94,411
+Standard-cell area                  6,500 um2         13,775 um2
+Macro area                          20,055 um2        20,055 um2
+Core outline                        276.8 x 184.5 um  313.6 x 207.4 um
+Die outline                         281 x 189 um      318.0 x 211.7 um
+Utilization at the floorplan        52%               52.0%
+==================================  ================  ====================
 
 8. Constraints
 ==============

@@ -207,11 +207,15 @@ proc output_net {inst} {
   return $net
 }
 
-# Bus ports are bit-blasted, and the database keeps the brackets escaped.
+# Bus ports stay whole in the netlist, so the database names a bit bus[i];
+# a bit-blasted netlist would give the escaped form bus\[i\].
 proc port_net {bus index} {
   global block
-  set name "$bus\\\[$index\\\]"
+  set name "$bus\[$index\]"
   set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm "$bus\\\[$index\\\]"]
+  }
   if {$bterm eq "NULL"} {
     utl::error FLW 105 "no port $name"
   }
@@ -272,7 +276,16 @@ set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 dict for {index chain} $chains {
   lassign $chain clock members
-  set previous [port_net scan_in $index]
+  # Port buffer over the scan_in pin, so that no port meets a flip-flop directly
+  set port [port_net scan_in $index]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm A] connect $port
+  [$buffer findITerm Y] connect $previous
+  set pin [[lindex [$port getBTerms] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], ([$pin xMin] + [$pin xMax]) / 2))}]
+  $buffer setLocation $x [expr {[$core yMax] - 2 * $row_height}]
+  $buffer setPlacementStatus PLACED
   foreach inst $members {
     connect_input [$inst findITerm SI] $previous
     set previous [output_net $inst]

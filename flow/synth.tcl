@@ -34,10 +34,20 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flip-flops before any memory pass can share or widen
+# them, so that each word keeps the name of its array element (store[k]) as
+# in a plain reading of the RTL, and the netlist's registers pair with it.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # ----------------------------------------------------------------------------
 # Coarse synthesis by unit
 # ----------------------------------------------------------------------------
-synth -top $top -run :fine
+# No FSM extraction: state registers keep their RTL encoding and names, which
+# the comparison with the RTL pairs directly.
+synth -top $top -run :fine -nofsm
 
 set units {}
 foreach module [tee -q -s result.string select -list-mod $top/* %M A:liberty_cell %d] {
@@ -109,8 +119,9 @@ close $handle
 setattr -mod -unset keep_hierarchy
 flatten
 opt_clean -purge
-splitnets -ports
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+# Bus ports stay whole: sign-off matches the final netlist's ports to the RTL's by name.
+# Each constant load gets its own tie cell, so that no tie net spans the die.
+hilomap -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 

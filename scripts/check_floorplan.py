@@ -135,9 +135,12 @@ def is_tap(component):
     return component["master"].startswith("TAPCELL")
 
 
-def check_outline(report, layout, settings, sizes):
+def check_outline(report, layout, settings, sizes, frozen=None):
     core = core_of(layout)
     width, height = core[2] - core[0], core[3] - core[1]
+    if frozen:
+        report.item(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001, "core outline frozen at RTL freeze",
+                    "core %.3f x %.3f um (frozen %.3f x %.3f)" % (width, height, frozen[0], frozen[1]))
     aspect = width / height
     target = settings["aspect_ratio"]
     report.item(abs(aspect - target) <= 0.02 and width > height, "aspect ratio, long side west-east",
@@ -281,6 +284,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF after macro placement and taps")
     parser.add_argument("--placed", help="DEF after placement")
     parser.add_argument("--lef", default="build/kit/asap7_tech_7m.lef", help="the derived technology LEF")
+    parser.add_argument("--frozen-core", metavar="WxH", help="core outline fixed at RTL freeze, in um")
     parser.add_argument("--damage", nargs=2, metavar=("DEF", "COPY"), help="write a damaged copy of DEF for the self-test")
     arguments = parser.parse_args()
 
@@ -302,7 +306,15 @@ def main():
     report = Report()
     floorplan = read_def(arguments.floorplan)
     placed = read_def(arguments.placed)
-    check_outline(report, floorplan, settings, sizes)
+    frozen = None
+    if arguments.frozen_core:
+        try:
+            frozen = tuple(float(value) for value in arguments.frozen_core.split("x"))
+        except ValueError:
+            parser.error("--frozen-core takes WIDTHxHEIGHT in um")
+        if len(frozen) != 2:
+            parser.error("--frozen-core takes WIDTHxHEIGHT in um")
+    check_outline(report, floorplan, settings, sizes, frozen)
     boxes = check_macros(report, placed, settings, sizes)
     check_keepouts(report, placed, settings, sizes, boxes)
     check_pins(report, placed)

@@ -54,6 +54,30 @@ stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched into 16 chains after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]"]
+reason = "every burst starts on a 32-byte beat boundary, so the low five address bits are zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts are at most eight beats long, so the upper length bits are zero"
+
+[[allow]]
+what   = "constant_output"
+names  = ["m_axis_tdata[3]", "m_axis_tdata[4]", "m_axis_tdata[5]", "m_axis_tdata[6]", "m_axis_tdata[7]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]", "m_axis_tdata[19]", "m_axis_tdata[20]", "m_axis_tdata[21]", "m_axis_tdata[22]", "m_axis_tdata[23]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]"]
+reason = "each output byte carries a three-bit pixel code, and its upper five bits are reserved and zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tlast"]
+reason = "pixel positions are counted from the configured frame width and the start-of-frame flag, so the end-of-line marker is not needed"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
