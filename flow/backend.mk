@@ -7,7 +7,7 @@ PYTHON_EXE       ?= python3
 FAULTS           := tests/faults
 SELFTEST         := build/backend/selftest
 
-.PHONY: stitch cts route eco final views checks selftest-checks \
+.PHONY: stitch cts route eco eco2 final routed-picture views checks selftest-checks \
         check-scan check-xprop check-slvt check-grid check-census check-util check-clocks
 
 # ----------------------------------------------------------------------------
@@ -79,19 +79,36 @@ $(FLOW)/route.spef: $(STAMPS)/eco.sha256
 $(FLOW)/eco.odb: $(FLOW)/route.spef
 	$(call run_stage,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
 
+# Second round, on parasitics extracted from the first round's result
+INPUTS_eco2 := flow/eco.tcl $(COMMON) $(FLOW)/eco.odb
+
+eco2: $(FLOW)/eco2.odb
+
+$(STAMPS)/eco2.sha256: $(FLOW)/eco.odb
+
+$(FLOW)/eco.spef: $(STAMPS)/eco2.sha256
+	$(call run_stage,extract2,BGC_ECO_ROUND=2 BGC_ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl)
+
+$(FLOW)/eco2.odb: $(FLOW)/eco.spef
+	$(call run_stage,eco2,BGC_ECO_ROUND=2 $(BACKEND_OPENROAD) flow/eco.tcl)
+
 # ----------------------------------------------------------------------------
 # Final database and hand-off views
 # ----------------------------------------------------------------------------
-INPUTS_final := flow/final.tcl $(COMMON) $(FLOW)/eco.odb $(KIT)/asap7_7m.lyt
+INPUTS_final := flow/final.tcl $(COMMON) $(FLOW)/eco2.odb $(KIT)/asap7_7m.lyt
 
 final: $(FLOW)/final.gds
 
-$(STAMPS)/final.sha256: $(FLOW)/eco.odb
+$(STAMPS)/final.sha256: $(FLOW)/eco2.odb
 
 $(FLOW)/final.gds: $(STAMPS)/final.sha256
 	$(call run_stage,final,$(BACKEND_OPENROAD) flow/final.tcl)
 
 $(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.lef: $(FLOW)/final.gds
+
+# Routed picture with the routing layers in distinct colours
+routed-picture: $(FLOW)/final.gds
+	$(KLAYOUT_PYTHON) flow/route_image.py $(FLOW)/final.gds runs/bgc_routed.png
 
 # One session per corner, so that each view has only its own corner's delays.
 views: $(FLOW)/final_slow.lib $(FLOW)/final_fast.lib

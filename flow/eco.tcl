@@ -6,6 +6,12 @@ source flow/common.tcl
 
 set rcx_rules $platform_dir/rcx_patterns.rules
 
+# Round 1 mends the routed database and round 2 the result of round 1, each
+# on parasitics extracted from its own input.
+set round [expr {[info exists ::env(BGC_ECO_ROUND)] ? $::env(BGC_ECO_ROUND) : 1}]
+set source_stage [expr {$round == 1 ? "route" : "eco"}]
+set stage [expr {$round == 1 ? "eco" : "eco$round"}]
+
 # ----------------------------------------------------------------------------
 # Extraction of the routed database
 # ----------------------------------------------------------------------------
@@ -13,10 +19,10 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # in a session of its own that writes only the SPEF.
 if {[info exists ::env(BGC_ECO_STEP)] && $::env(BGC_ECO_STEP) eq "extract"} {
   read_libraries
-  read_db $build_dir/route.odb
+  read_db $build_dir/$source_stage.odb
   set_parasitics
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $build_dir/route.spef
+  write_spef $build_dir/$source_stage.spef
   exit
 }
 
@@ -27,13 +33,15 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/route.odb
+read_db $build_dir/$source_stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set setup_margin  0
-set hold_margin   2
+# Round 2 works on few cells, so it takes margins for the new wires, which
+# are estimated until the final extraction.
+set setup_margin  [expr {$round == 1 ? 0 : 5}]
+set hold_margin   [expr {$round == 1 ? 2 : 5}]
 set hold_buffer   BUFx2_ASAP7_75t_R
 set hold_rounds   3
 
@@ -49,8 +57,8 @@ set_parasitics
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $dont_use_cells
-read_spef -corner slow $build_dir/route.spef
-read_spef -corner fast $build_dir/route.spef
+read_spef -corner slow $build_dir/$source_stage.spef
+read_spef -corner fast $build_dir/$source_stage.spef
 
 proc worst_slacks {} {
   set slacks {}
@@ -74,7 +82,7 @@ proc violating_pins {min_max} {
 set before [worst_slacks]
 set setup_pins [violating_pins max]
 set hold_pins [violating_pins min]
-set handle [open $report_dir/eco.txt w]
+set handle [open $report_dir/$stage.txt w]
 puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends"]
 puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins]]
 close $handle
@@ -92,8 +100,12 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
   remove_fillers
   global_route -start_incremental
 
+  # Setup is mended by threshold swaps and sizing alone. Rebuffering on the
+  # routed database stopped with RSZ-0074, because it rebuilds each net's tree
+  # from global routes that the detailed router has already replaced.
   if {[llength $setup_pins]} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_buffer_removal
   }
   if {[llength $hold_pins]} {
     repair_timing -hold -hold_margin $hold_margin
@@ -155,14 +167,14 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
   # The router can stop on a pin left without an access point (DRT-1231), on a
   # net that was not touched. The wires of every net on that cell are then
   # removed too, and the router runs again.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> blocked]} {
@@ -183,29 +195,29 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
     utl::error FLW 133 "ECO routing still stopped after $attempt attempts"
   }
   set violations 0
-  if {[file exists $report_dir/eco_drc.rpt]} {
-    set handle [open $report_dir/eco_drc.rpt]
+  if {[file exists $report_dir/${stage}_drc.rpt]} {
+    set handle [open $report_dir/${stage}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }
   if {$violations} {
-    utl::warn FLW 130 "ECO routing left $violations violations, see $report_dir/eco_drc.rpt"
+    utl::warn FLW 130 "ECO routing left $violations violations, see $report_dir/${stage}_drc.rpt"
   }
 
   check_placement -verbose
 
   estimate_parasitics -placement
-  set handle [open $report_dir/eco.txt a]
+  set handle [open $report_dir/$stage.txt a]
   puts $handle [format "%-12s %10s" "cells" [llength $changed]]
   puts $handle [format "%-12s %10s" "nets" [dict size $rerouted]]
   puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" "estimated" {*}[worst_slacks] \
     [llength [violating_pins max]] [llength [violating_pins min]]]
   close $handle
 }
-puts [exec cat $report_dir/eco.txt]
+puts [exec cat $report_dir/$stage.txt]
 
 check_supplies
 check_constraints func
-puts "stage eco: checks passed"
-write_checkpoint eco
-write_def $build_dir/eco.def
+puts "stage $stage: checks passed"
+write_checkpoint $stage
+write_def $build_dir/$stage.def

@@ -49,7 +49,7 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/eco.odb
+read_db $build_dir/eco2.odb
 
 set block [ord::get_db_block]
 set_parasitics

@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R05) give the causes and fixes.
+to R06) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -28,9 +28,20 @@ e      R05     global rt  +4.0 ps               0          -12.6 ps   0
 e      R05     route      -3.5 ps                          -9.1 ps    0         0
 f      R04     place      -73 ps     +61 ps     -0.5 ns                                  13,697 um2
 g      R04     place      +2.0 ps    +60 ps     0                                        13,697 um2
+g      R05     cts        +11.1 ps              0          +6.8 ps
+g      R05     global rt  +5.3 ps               0          -2.9 ps    0
+g      R05     final      +11.0 ps                         +2.0 ps    0         0
+h      R06     place      -47.9 ps   +26.8 ps   -0.05 ns                                 13,775 um2
+h      R06     cts        +11.3 ps              0          +7.9 ps
+h      R06     global rt  -1.1 ps               -0.001 ns  -13.7 ps   0
+h      R06     route      -40.5 ps              -0.34 ns   -20.3 ps   0         0
+h      R06     eco        -6.4 ps               -0.008 ns  -18.2 ps   0         0
+h      R06     eco2       +3.0 ps               0          +4.8 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
-An empty field was not measured at that stage. Cell area is the synthesized
+An empty field was not measured at that stage. The route, eco and eco2 rows
+of run h and the final row of run g are timed on parasitics extracted from
+the routed database after the stage. Cell area is the synthesized
 standard-cell area with scan flip-flops, as the floorplan stage reports it; macros add 20,055 um2. The route row of run e is
 timed on parasitics extracted from the routed database, and its DRC figure is
 the router's own count.

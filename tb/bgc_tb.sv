@@ -25,6 +25,7 @@ module bgc_tb;
   localparam longint      STALL_LIMIT      = 200_000;
   localparam longint      END_TIMEOUT      = 20_000;
   localparam longint      DRAIN_CYCLES     = 2_000;
+  localparam longint      DRAIN_LIMIT      = 200_000;
   localparam int          MINIMUM_RESET    = 32;
   localparam longint      NOC_RESET_GRACE  = 20;
   localparam int          NOC_SYNC_CYCLES  = 4;
@@ -889,6 +890,16 @@ module bgc_tb;
     end
   endfunction
 
+  // NoC stalls can hold write bursts back for any time, so a run whose burst
+  // count is known ends only once every burst is written, or at the limit.
+  function automatic logic writes_drained();
+    if (resets_in_run || complete_frames != longint'(frames_started) || !layout_check) begin
+      return 1'b1;
+    end
+    return longint'(state_bursts) == state_bursts_expected && 2 * longint'(luma_bursts) == state_bursts_expected
+           && longint'(u_memory.write_responses) == state_bursts_expected + state_bursts_expected / 2;
+  endfunction
+
   function automatic logic expected_done();
     expand_candidates();
     for (int i = 0; i < closure_count; i++) begin
@@ -1254,7 +1265,7 @@ module bgc_tb;
         if (!drain_started) begin
           drain_started = 1'b1;
           drain_cycle = core_cycle;
-        end else if (core_cycle - drain_cycle >= DRAIN_CYCLES) begin
+        end else if (core_cycle - drain_cycle >= DRAIN_CYCLES && (writes_drained() || core_cycle - drain_cycle >= DRAIN_LIMIT)) begin
           finish_run("");
         end
       end else if (core_cycle - done_cycle > END_TIMEOUT && core_cycle - last_output_cycle > END_TIMEOUT) begin

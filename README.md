@@ -10,72 +10,85 @@ previous frame pair.
 
 The block is one flat level on ASAP7 with a seven-metal stack (M1 to M7),
 with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
-93,000 standard cells.
+94,000 standard cells (111,000 with taps, buffers and the clock trees).
 
 ![Placed layout](runs/bgc_place.png)
 
-The picture is the placed design of run g in R04 (tile-cache banks east in
+The picture is the placed design of run h in R06 (tile-cache banks east in
 blue, window and block-queue macros north-west in orange and yellow, NoC
-crossing register files south in green). The routed design is in
-`runs/bgc_layout.png`.
+crossing register files south in green). The routed design is drawn in
+`runs/bgc_routed.png` (M3 to M7 in colour, from `make routed-picture`) and in
+`runs/bgc_layout.png` (the final stage's view of the GDS).
 
 ## Status
 
-The design is **not signed off**. It has been taken to GDS once, and the full
-sign-off run on that GDS is the first with every check. Every miss is listed
-in `signoff/pending` with its figure. The figures below come from the design
-built at commit 06d9918 (RTL and flow); later commits change documents,
-records and the sign-off configuration only.
+The design is **not signed off**. It has been taken to GDS twice, and the
+full sign-off run on the second GDS (run h2 of R06) is the reference for the
+figures below. That run failed on hold (one endpoint, -2.3 ps) and on the
+port-register clock skew, which were then added to the pending list, and its
+other misses were already listed there with their figures. The RTL is frozen
+at its state of commit 52d11ab, and the core outline with it (313.6 x
+207.4 um, R06). The figures come from the design built from the flow, RTL and
+bench of the commit that adds R06.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass | bench run of commit b916653 |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | bench run of commit b916653 |
-| Latency, unstalled | <= 18 core cycles | 15 | bench run of commit b916653 |
-| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | bench run of commit b916653 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | bench run of commit b916653 |
-| Core clock, placed, SS with OCV | 0.909 ns, WNS >= -45 ps | +2.0 ps | R04 run g |
-| NoC clock, placed | 1.25 ns | +60 ps | R04 run g |
-| Setup and hold, sign-off timing, every mode and corner | >= 0 | pass | full sign-off run |
-| Setup, routed, OpenROAD extraction, SS | >= 0 | +11.0 ps | R05 run g |
-| Hold, routed, OpenROAD extraction, SS and FF | >= 0 | +2.0 ps | R05 run g |
-| Router violations | 0 | 0 | R05 run g |
-| Clock insertion delay at SS | <= 350 ps (plan) | 476 ps | check_clocks on R05 run g |
-| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% routed | check_grid on R05 run g |
-| SLVT share of cells | <= 28% | 15.1% routed | check_slvt on R05 run g |
-| Static IR drop per rail | <= 2.5% | not measured (netlist ports) | full sign-off run |
-| M8, M9 and their vias | empty | empty | check_census on the GDS of R05 run g |
-| DRC, LVS, placement, equivalence to synthesis | pass | pass | full sign-off run |
+| Bench, all 12 runs on the RTL | pass | pass | full sign-off, R06 run h2 |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off, R06 run h2 |
+| Latency, unstalled | <= 18 core cycles | 15 | full sign-off, R06 run h2 |
+| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | full sign-off, R06 run h2 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | full sign-off, R06 run h2 |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | full sign-off, R06 run h2 |
+| Equivalence, final to synthesized netlist | proved | proved | full sign-off, R06 run h2 |
+| Equivalence, final netlist to RTL | proved | 36 of 16,822 next states differ | full sign-off, R06 run h2 |
+| Setup and hold, every mode and corner | >= 0 | setup met; hold -2.3 ps on 1 endpoint at FF | full sign-off, R06 run h2 |
+| Slew | <= 0.32 ns | 0.444 ns, 88 pins over | full sign-off, R06 run h2 |
+| Static IR drop per rail | <= 2.5% | 9.9% VDD / 18.5% VSS | full sign-off, R06 run h2 |
+| DRC, LVS, placement | pass | pass | full sign-off, R06 run h2 |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 62.2 / 92.0 ps | full sign-off, R06 run h2 |
+| Placed timing, SS with OCV, core / NoC | WNS >= -45 ps | -47.9 / +26.8 ps | R06 run h |
+| Router violations | 0 | 0 | R06 run h |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 255.6 / 188.3 ps | check_clocks on R06 run h |
+| Clock insertion delay, SS | <= 350 ps (plan) | 462.3 / 360.0 ps | check_clocks on R06 run h |
+| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% routed | check_grid on R06 run h |
+| SLVT share of cells | <= 28% | 15.7% routed | check_slvt on R06 run h |
+| M8, M9 and their vias | empty | empty | check_census on R06 run h |
 
-Open items, beyond the rows of `signoff/pending`:
+Open items, beyond what the table shows:
 
-- The synthesized and final netlists carry bit-blasted ports (`splitnets
-  -ports` in synthesis), so sign-off's gate-level simulation, power and IR
-  drop cannot bind them to the bench, and there is no power or IR figure yet.
-  The next synthesis must keep the buses whole.
-- Sign-off's electrical check finds up to 247 pins over the slew limit, all
-  on tie nets that one tie cell drives across the die, and `scan_in[15]`
-  without a port buffer.
-- Sign-off's RTL-to-netlist comparison does not prove the final netlist equal
-  to the RTL (3 outputs, 1,482 register next states and 132 macro inputs
-  differ, with 1,861 RTL registers left without a partner). The netlist is
-  proved equal to the synthesized one. Which differences are real is not yet
-  known.
-- Constant outputs (AXI address bits 4:0 and upper length bits) and the unused
-  `s_axis_tlast` are not yet listed with their reasons in the sign-off
-  configuration.
-- The project's own checks on the routed design pass (scan shift through all
-  16 chains, four-state reset simulation, SLVT 15.1%, M6 11.1% and M7 16.4% of
-  tracks, empty M8, M9, V7, V8, V9 and Pad, utilization 55.5%) except the
-  clock check: clk_core skew 282.6 ps at SS against 45 ps and insertion delay
-  476.2 ps against 350 ps, clk_noc skew 112.3 ps against 62 ps.
-- The clock trees miss the plan's insertion and skew targets (R05), because
-  the fitter's gated branches are balanced only coarsely.
-- CI takes about 35 minutes (flow through placement about 25, RTL checks about
-  10), over the 20-minute aim.
-- RTL freeze is not declared yet; the outline is still derived at each
-  floorplan from the synthesized area.
-- Three mutants of the last draw survive (R03).
+- Hold at FF misses by 2.3 ps on one endpoint in both modes (`scan_in[4]`
+  through its new port buffer to the first flip-flop of chain 4). The ECO's
+  own timing on OpenROAD's extraction read +4.8 ps there.
+- 88 pins exceed the 0.32 ns slew limit at SS (worst 0.444 ns), on long wires
+  from the tile-cache read multiplexers. The ECO does not yet run
+  `repair_design` on the routed database.
+- Static IR drop is 9.9% on VDD and 18.5% on VSS against 2.5%, worst at the
+  NoC crossing register files in the south-west corner, where the nearest VSS
+  feed of the bump lattice is about 60 um away. This is the first IR figure;
+  the grid and the bump plan have not yet been reworked for it.
+- The RTL comparison proves all but 36 register next states, the three
+  variance fields of the update lane's sorted state word. The lane alone
+  passes the same comparison, and the gate-level bench passes on both
+  netlists from four power-up states. Why the flat comparison differs is not
+  known yet.
+- The clock trees miss the plan's skew and insertion targets (check_clocks:
+  clk_core skew 255.6 ps and insertion 462.3 ps at SS, clk_noc skew 188.3 ps
+  and insertion 360.0 ps). The worst clk_core pair is the fitter's store clock
+  gate against its enable register, and the NoC macro clock pins arrive up to
+  145 ps after the earliest NoC flip-flops. Global routing needed 2,053 hold
+  buffers; the worst miss was on the NoC read-data registers.
+- The clock arrivals at the port registers spread beyond 5% of the period
+  about their mean (NoC 92.0 ps against 62.5 ps on the `m_axi_rdata` capture
+  registers, core 62.2 ps against 45.5 ps). The tree gives port registers no
+  branch of their own.
+- Three mutants survive (R03); each is shown to be indistinguishable under
+  the stimulus that the specification allows, with property checks that are
+  not part of the repository. The update lane's admission has no spare room,
+  and an RTL comment there misstates the count of pixels in flight.
+- The locked planned size of 100,000 cells is twice the specification's
+  estimate of about 50,000; the design has 94,433 cells after synthesis.
+- CI takes about 35 minutes (flow through placement about 25, RTL checks
+  about 10), over the 20-minute aim.
 
 ## Use
 
