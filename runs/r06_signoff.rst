@@ -165,12 +165,22 @@ slack           setup -6.4 ps (2 ends), hold -18.2 ps   hold -2.3 ps at FF (1 en
 electrical      87 pins over slew, worst 0.444 ns       88 pins over slew, worst 0.444 ns
 ir              VDD 9.94%, VSS 18.5%                    VDD 9.94%, VSS 18.5%
 clocks          not reported                            port skew over on both clocks
+routing         not reported                            pass
 power           pass                                    pass
 Other checks    pass or N/A                             pass or N/A
 ==============  ======================================  ======================================
 
-Routing, goals and record of h2 had not reported when this record was
-written; the next paragraph is added once they have.
+Run h2 also passed routing (3,680 s), goals (469 pixels per 1,000 cycles,
+latency 15 cycles) and macros, and wrote its 16 main figures to
+runs/signoff.csv (``--record``), among them 185.9 mW of power for the
+workload at TT, 16,030 um2 of cell area and 942 mm of wire. It ended::
+
+   SIGNOFF FAIL bgc (not signed off): 23 passed; failed: slack, clocks; open:
+   rtl, ir, electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
+
+The slack and port-skew misses were added to the pending list after the run,
+so a run on the same GDS would end SIGNOFF OPEN; that run was not made.
 
 The remaining hold miss of h2 runs from ``scan_in[4]`` through the port
 buffer that the stitch stage now adds, to the first flip-flop of chain 4. The

@@ -26,7 +26,8 @@ The design is **not signed off**. It has been taken to GDS twice, and the
 full sign-off run on the second GDS (run h2 of R06) is the reference for the
 figures below. That run failed on hold (one endpoint, -2.3 ps) and on the
 port-register clock skew, which were then added to the pending list, and its
-other misses were already listed there with their figures. The RTL is frozen
+other misses were already listed there with their figures. Its main figures
+are in `runs/signoff.csv`, written by `signoff run --record`. The RTL is frozen
 at its state of commit 52d11ab, and the core outline with it (313.6 x
 207.4 um, R06). The figures come from the design built from the flow, RTL and
 bench of the commit that adds R06.
@@ -44,7 +45,8 @@ bench of the commit that adds R06.
 | Setup and hold, every mode and corner | >= 0 | setup met; hold -2.3 ps on 1 endpoint at FF | full sign-off, R06 run h2 |
 | Slew | <= 0.32 ns | 0.444 ns, 88 pins over | full sign-off, R06 run h2 |
 | Static IR drop per rail | <= 2.5% | 9.9% VDD / 18.5% VSS | full sign-off, R06 run h2 |
-| DRC, LVS, placement | pass | pass | full sign-off, R06 run h2 |
+| DRC, LVS, placement, routing | pass | pass | full sign-off, R06 run h2 |
+| Power, workload at TT | (no limit) | 185.9 mW | full sign-off, R06 run h2 |
 | Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 62.2 / 92.0 ps | full sign-off, R06 run h2 |
 | Placed timing, SS with OCV, core / NoC | WNS >= -45 ps | -47.9 / +26.8 ps | R06 run h |
 | Router violations | 0 | 0 | R06 run h |
