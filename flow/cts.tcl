@@ -108,9 +108,18 @@ proc leaf_buffers {net} {
 }
 
 set core [$block getCoreArea]
-set handle [open $report_dir/cts_macro_clocks.txt w]
-puts $handle [format "%-56s %-36s %10s" "macro pin" "fed from" "leaf (um)"]
-set index 0
+proc place_in_core {inst x y} {
+  global core
+  set master [$inst getMaster]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# Each pin is matched to the nearest leaf buffer of its clock, and the pins
+# are grouped by the net that feeds that leaf.
+set groups [dict create]
 foreach item $macro_clocks {
   lassign $item iterm old_name
   set old_net [$block findNet $old_name]
@@ -125,26 +134,66 @@ foreach item $macro_clocks {
       set best_distance $distance
     }
   }
-  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  if {$nearest eq ""} {
-    $iterm connect $old_net
-    puts $handle [format "%-56s %-36s %10s" $pin_name $old_name -]
+  set parent_name ""
+  if {$nearest ne ""} {
+    set parent_name [[[$nearest findITerm A] getNet] getName]
+  }
+  dict lappend groups $parent_name [list $iterm $old_name $nearest $best_distance $pin_x $pin_y]
+}
+
+# Three or more macro pins on one leaf feed made that net long and heavy in
+# run h: the seven NoC pins on clknet_3_3_0_clk_noc spanned 100 um and put
+# its leaves 75 ps behind the other NoC leaves, which failed the port skew of
+# the m_axi_rdata capture registers. Such a group gets a branch of its own: a
+# buffer of the feed's driver cell, driven from the net ahead of that driver and
+# placed at the pins' centre, so that the macro pins keep the leaves' depth and
+# the leaves' net keeps its own load.
+set handle [open $report_dir/cts_macro_clocks.txt w]
+puts $handle [format "%-56s %-36s %10s" "macro pin" "fed from" "leaf (um)"]
+set index 0
+set branch_index 0
+dict for {parent_name members} $groups {
+  if {$parent_name eq ""} {
+    foreach member $members {
+      lassign $member iterm old_name
+      $iterm connect [$block findNet $old_name]
+      puts $handle [format "%-56s %-36s %10s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $old_name -]
+    }
     continue
   }
-
-  set parent [[$nearest findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
-  set net [odb::dbNet_create $block "clknet_macro_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set x [expr {max([$core xMin], min([$core xMax] - [[$nearest getMaster] getWidth], $pin_x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [[$nearest getMaster] getHeight], $pin_y))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts $handle [format "%-56s %-36s %10.1f" $pin_name [$parent getName] [expr {double($best_distance) / $dbu}]]
-  incr index
+  set feed [$block findNet $parent_name]
+  set driver [$feed getFirstOutput]
+  if {[llength $members] >= 3 && $driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    set driver_inst [$driver getInst]
+    set upstream [[$driver_inst findITerm A] getNet]
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      set sum_x [expr {$sum_x + [lindex $member 4]}]
+      set sum_y [expr {$sum_y + [lindex $member 5]}]
+    }
+    set branch [odb::dbInst_create $block [$driver_inst getMaster] "clkbuf_macro_branch_$branch_index"]
+    set branch_net [odb::dbNet_create $block "clknet_macro_branch_$branch_index"]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect $upstream
+    [$branch findITerm Y] connect $branch_net
+    place_in_core $branch [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    puts $handle [format "%-56s %-36s %10s" "branch clkbuf_macro_branch_$branch_index" [$upstream getName] "[llength $members] pins"]
+    set feed $branch_net
+    incr branch_index
+  }
+  foreach member $members {
+    lassign $member iterm old_name nearest best_distance pin_x pin_y
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    place_in_core $buffer $pin_x $pin_y
+    puts $handle [format "%-56s %-36s %10.1f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$feed getName] [expr {double($best_distance) / $dbu}]]
+    incr index
+  }
 }
 close $handle
 global_connect

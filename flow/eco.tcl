@@ -45,6 +45,17 @@ set hold_margin   [expr {$round == 1 ? 2 : 5}]
 set hold_buffer   BUFx2_ASAP7_75t_R
 set hold_rounds   3
 
+# Paths from input ports start at the clock pin of the register that the port's
+# delay refers to, so their hold slack rests on the skew between two leaves of
+# the tree. Run h read +4.8 ps on these at FF here and -2.3 ps in sign-off's
+# own extraction, so they get a wider margin of their own.
+set port_hold_margin [expr {$round == 1 ? 10 : 15}]
+
+# Slew and capacitance are mended in round 1 with a margin, since the routed
+# wires of run h left 88 pins over the 0.32 ns limit at SS in sign-off.
+set slew_margin 15
+set cap_margin  15
+
 # Fillers of every threshold voltage, since the placer fills next to each cell
 # with its own implant. Decaps stay out of the ECO, because a decap's M1
 # obstruction beside a routed cell can take away the last access point of its pin.
@@ -79,19 +90,33 @@ proc violating_pins {min_max} {
   return [lsort -unique $pins]
 }
 
+proc port_hold_pins {margin} {
+  set pins {}
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  return [lsort -unique $pins]
+}
+
+proc electrical_misses {} {
+  return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 set before [worst_slacks]
 set setup_pins [violating_pins max]
 set hold_pins [violating_pins min]
+set port_pins [port_hold_pins $port_hold_margin]
+set electrical [expr {$round == 1 ? [electrical_misses] : {0 0}}]
 set handle [open $report_dir/$stage.txt w]
-puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends"]
-puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins]]
+puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends" "port ends" "slew pins" "cap pins"]
+puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins] [llength $port_pins] {*}[electrical_misses]]
 close $handle
 
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 # Nothing to mend leaves the routed database as it is.
-if {[llength $setup_pins] || [llength $hold_pins]} {
+if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [lindex $electrical 0] || [lindex $electrical 1]} {
   set placed {}
   foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -99,6 +124,11 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
 
   remove_fillers
   global_route -start_incremental
+
+  # Slew and capacitance first, so that timing repair sees the new drivers.
+  if {[lindex $electrical 0] || [lindex $electrical 1]} {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
 
   # Setup is mended by threshold swaps and sizing alone. Rebuffering on the
   # routed database stopped with RSZ-0074, because it rebuilds each net's tree
@@ -116,8 +146,8 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
   # given, because insert_buffer crashed while making up its own on a routed
   # database.
   set inserted 0
-  for {set round 0} {$round < $hold_rounds} {incr round} {
-    set left [violating_pins min]
+  for {set pass 0} {$pass < $hold_rounds} {incr pass} {
+    set left [lsort -unique [concat [violating_pins min] [port_hold_pins $port_hold_margin]]]
     if {![llength $left]} break
     foreach pin $left {
       if {[get_ports -quiet $pin] ne ""} continue
@@ -210,8 +240,8 @@ if {[llength $setup_pins] || [llength $hold_pins]} {
   set handle [open $report_dir/$stage.txt a]
   puts $handle [format "%-12s %10s" "cells" [llength $changed]]
   puts $handle [format "%-12s %10s" "nets" [dict size $rerouted]]
-  puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d" "estimated" {*}[worst_slacks] \
-    [llength [violating_pins max]] [llength [violating_pins min]]]
+  puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" "estimated" {*}[worst_slacks] \
+    [llength [violating_pins max]] [llength [violating_pins min]] [llength [port_hold_pins $port_hold_margin]] {*}[electrical_misses]]
   close $handle
 }
 puts [exec cat $report_dir/$stage.txt]
