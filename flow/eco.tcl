@@ -51,7 +51,7 @@ set hold_rounds   3
 # own extraction, so they get a wider margin of their own.
 set port_hold_margin [expr {$round == 1 ? 10 : 15}]
 
-# Slew and capacitance are mended in round 1 with a margin, since the routed
+# Slew and capacitance are mended in each round with a margin, since the routed
 # wires of run h left 88 pins over the 0.32 ns limit at SS in sign-off.
 set slew_margin 15
 set cap_margin  15
@@ -106,7 +106,7 @@ set before [worst_slacks]
 set setup_pins [violating_pins max]
 set hold_pins [violating_pins min]
 set port_pins [port_hold_pins $port_hold_margin]
-set electrical [expr {$round == 1 ? [electrical_misses] : {0 0}}]
+set electrical [electrical_misses]
 set handle [open $report_dir/$stage.txt w]
 puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends" "port ends" "slew pins" "cap pins"]
 puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins] [llength $port_pins] {*}[electrical_misses]]
