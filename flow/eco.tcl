@@ -201,7 +201,10 @@ if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [li
 
   # The router can stop on a pin left without an access point (DRT-1231), on a
   # net that was not touched. The wires of every net on that cell are then
-  # removed too, and the router runs again.
+  # removed too, and the router runs again. The stopped attempt leaves the
+  # wires that it had already written: in run j, 1,685 violations from such
+  # wires stayed through 64 iterations of the next attempt. So every rerouted
+  # net loses its wires again before each new attempt.
   for {set attempt 0} {$attempt < 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
@@ -216,10 +219,16 @@ if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [li
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set rerouted [$net getName] $net
     }
-    puts "ECO routing: wires around $blocked removed, routing again"
+    dict for {name net} $rerouted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO routing: wires around $blocked and of [dict size $rerouted] rerouted nets removed, routing again"
   }
   if {$failed} {
     utl::error FLW 133 "ECO routing still stopped after $attempt attempts"
