@@ -76,8 +76,22 @@ $(STAMPS)/eco.sha256: $(FLOW)/route.odb
 $(FLOW)/route.spef: $(STAMPS)/eco.sha256
 	$(call run_stage,extract,BGC_ECO_STEP=extract $(BACKEND_OPENROAD) flow/eco.tcl)
 
+# An ECO round is an edit session and one or more routing sessions: a routing
+# session that ends with exit code 3 has removed the wires around a pin that
+# the router could not reach, and the next session routes again.
+define eco_route
+	@for attempt in 1 2 3 4; do \
+	  echo "== $(1)_route attempt $$attempt"; start=$$(date +%s); \
+	  $(2) BGC_ECO_STEP=route $(BACKEND_OPENROAD) flow/eco.tcl > $(LOGS)/$(1)_route_$$attempt.log 2>&1; status=$$?; \
+	  echo "== $(1)_route attempt $$attempt took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/$(1)_route_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -40 $(LOGS)/$(1)_route_$$attempt.log; echo "== $(1)_route failed"; exit 1; fi; \
+	done; echo "== $(1)_route still stopped after 4 attempts"; exit 1
+endef
+
 $(FLOW)/eco.odb: $(FLOW)/route.spef
 	$(call run_stage,eco,$(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call eco_route,eco,)
 
 # Second round, on parasitics extracted from the first round's result
 INPUTS_eco2 := flow/eco.tcl $(COMMON) $(FLOW)/eco.odb
@@ -91,6 +105,7 @@ $(FLOW)/eco.spef: $(STAMPS)/eco2.sha256
 
 $(FLOW)/eco2.odb: $(FLOW)/eco.spef
 	$(call run_stage,eco2,BGC_ECO_ROUND=2 $(BACKEND_OPENROAD) flow/eco.tcl)
+	$(call eco_route,eco2,BGC_ECO_ROUND=2)
 
 # ----------------------------------------------------------------------------
 # Final database and hand-off views

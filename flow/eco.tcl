@@ -12,6 +12,17 @@ set round [expr {[info exists ::env(BGC_ECO_ROUND)] ? $::env(BGC_ECO_ROUND) : 1}
 set source_stage [expr {$round == 1 ? "route" : "eco"}]
 set stage [expr {$round == 1 ? "eco" : "eco$round"}]
 
+# Each round runs in two kinds of session: 'edit' mends timing and ends with
+# the global routes of the changed nets, and 'route' runs the detailed router
+# on that database. When the router stops on a pin without an access point
+# (DRT-1231), the route session removes the wires around the pin, saves the
+# database and ends with exit code 3, and make starts a new route session.
+# In one session, a second detailed_route inherited the stopped attempt's
+# state: in run j its 1,685 violations stayed through 64 iterations.
+set step [expr {[info exists ::env(BGC_ECO_STEP)] ? $::env(BGC_ECO_STEP) : "edit"}]
+set edit_db   $build_dir/${stage}_edit.odb
+set edit_list $build_dir/${stage}_edit.txt
+
 # ----------------------------------------------------------------------------
 # Extraction of the routed database
 # ----------------------------------------------------------------------------
@@ -33,7 +44,11 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
   read_liberty -corner fast $lib
 }
-read_db $build_dir/$source_stage.odb
+if {$step eq "route"} {
+  read_db $edit_db
+} else {
+  read_db $build_dir/$source_stage.odb
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -68,8 +83,10 @@ set_parasitics
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $dont_use_cells
-read_spef -corner slow $build_dir/$source_stage.spef
-read_spef -corner fast $build_dir/$source_stage.spef
+if {$step eq "edit"} {
+  read_spef -corner slow $build_dir/$source_stage.spef
+  read_spef -corner fast $build_dir/$source_stage.spef
+}
 
 proc worst_slacks {} {
   set slacks {}
@@ -102,114 +119,125 @@ proc electrical_misses {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-set before [worst_slacks]
-set setup_pins [violating_pins max]
-set hold_pins [violating_pins min]
-set port_pins [port_hold_pins $port_hold_margin]
-set electrical [electrical_misses]
-set handle [open $report_dir/$stage.txt w]
-puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends" "port ends" "slew pins" "cap pins"]
-puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins] [llength $port_pins] {*}[electrical_misses]]
-close $handle
+if {$step eq "edit"} {
+  set before [worst_slacks]
+  set setup_pins [violating_pins max]
+  set hold_pins [violating_pins min]
+  set port_pins [port_hold_pins $port_hold_margin]
+  set electrical [electrical_misses]
+  set handle [open $report_dir/$stage.txt w]
+  puts $handle [format "%-12s %10s %10s %10s %10s %10s %10s %10s %10s %10s" "" "setup slow" "hold slow" "setup fast" "hold fast" "setup ends" "hold ends" "port ends" "slew pins" "cap pins"]
+  puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" before {*}$before [llength $setup_pins] [llength $hold_pins] [llength $port_pins] {*}[electrical_misses]]
+  close $handle
 
-# ----------------------------------------------------------------------------
-# Edits
-# ----------------------------------------------------------------------------
-# Nothing to mend leaves the routed database as it is.
-if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [lindex $electrical 0] || [lindex $electrical 1]} {
-  set placed {}
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-  }
-
-  remove_fillers
-  global_route -start_incremental
-
-  # Slew and capacitance first, so that timing repair sees the new drivers.
-  if {[lindex $electrical 0] || [lindex $electrical 1]} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  }
-
-  # Setup is mended by threshold swaps and sizing alone. Rebuffering on the
-  # routed database stopped with RSZ-0074, because it rebuilds each net's tree
-  # from global routes that the detailed router has already replaced.
-  if {[llength $setup_pins]} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
-      -skip_buffering -skip_gate_cloning -skip_buffer_removal
-  }
-  if {[llength $hold_pins]} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-
-  # repair_timing can leave a few hold endpoints in every round. A buffer on
-  # each named endpoint's own load pin mends them. The buffer and net names are
-  # given, because insert_buffer crashed while making up its own on a routed
-  # database.
-  set inserted 0
-  for {set pass 0} {$pass < $hold_rounds} {incr pass} {
-    set left [lsort -unique [concat [violating_pins min] [port_hold_pins $port_hold_margin]]]
-    if {![llength $left]} break
-    foreach pin $left {
-      if {[get_ports -quiet $pin] ne ""} continue
-      incr inserted
-      insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
-        -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
-    }
-    estimate_parasitics -placement
-  }
-
-  # Only new and resized cells move in legalization.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
+  # ----------------------------------------------------------------------------
+  # Edits
+  # ----------------------------------------------------------------------------
+  # Nothing to mend leaves the routed database as it is.
   set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]} {
-      lassign [dict get $placed $name] master location status
-      if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus $status
-      }
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    lappend changed $inst
-  }
-  filler_placement -prefix FILL_ $fill_cells
-  global_connect
-
-  # Every net on a new, resized or moved cell is routed again.
   set rerouted {}
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set rerouted [$net getName] $net
+  if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [lindex $electrical 0] || [lindex $electrical 1]} {
+    set placed {}
+    foreach inst [$block getInsts] {
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
     }
-  }
-  dict for {name net} $rerouted {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
 
-  # The router can stop on a pin left without an access point (DRT-1231), on a
-  # net that was not touched. The wires of every net on that cell are then
-  # removed too, and the router runs again. The stopped attempt leaves the
-  # wires that it had already written: in run j, 1,685 violations from such
-  # wires stayed through 64 iterations of the next attempt. So every rerouted
-  # net loses its wires again before each new attempt.
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
-    set text [utl::teeStringEnd]
-    if {!$failed} break
+    remove_fillers
+    global_route -start_incremental
+
+    # Slew and capacitance first, so that timing repair sees the new drivers.
+    if {[lindex $electrical 0] || [lindex $electrical 1]} {
+      repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    }
+
+    # Setup is mended by threshold swaps and sizing alone. Rebuffering on the
+    # routed database stopped with RSZ-0074, because it rebuilds each net's tree
+    # from global routes that the detailed router has already replaced.
+    if {[llength $setup_pins]} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 \
+        -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    }
+    if {[llength $hold_pins]} {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+
+    # repair_timing can leave a few hold endpoints in every round. A buffer on
+    # each named endpoint's own load pin mends them. The buffer and net names are
+    # given, because insert_buffer crashed while making up its own on a routed
+    # database.
+    set inserted 0
+    for {set pass 0} {$pass < $hold_rounds} {incr pass} {
+      set left [lsort -unique [concat [violating_pins min] [port_hold_pins $port_hold_margin]]]
+      if {![llength $left]} break
+      foreach pin $left {
+        if {[get_ports -quiet $pin] ne ""} continue
+        incr inserted
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
+          -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+      }
+      estimate_parasitics -placement
+    }
+
+    # Only new and resized cells move in legalization.
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $placed $name]} {
+        lassign [dict get $placed $name] master location status
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+          $inst setPlacementStatus $status
+        }
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+      }
+      lappend changed $inst
+    }
+    filler_placement -prefix FILL_ $fill_cells
+    global_connect
+
+    # Every net on a new, resized or moved cell is routed again.
+    set rerouted {}
+    foreach inst $changed {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+      }
+    }
+    dict for {name net} $rerouted {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/${stage}_congestion.rpt
+  }
+  set handle [open $edit_list w]
+  puts $handle [list [llength $changed] [dict keys $rerouted]]
+  close $handle
+  write_db $edit_db
+  puts "stage $stage: edits written, [dict size $rerouted] nets to route"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing of the changed nets
+# ----------------------------------------------------------------------------
+set handle [open $edit_list]
+lassign [read $handle] changed_count rerouted_names
+close $handle
+if {[llength $rerouted_names]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
     if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> blocked]} {
       utl::error FLW 131 "ECO routing stopped: $message"
     }
@@ -220,18 +248,23 @@ if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [li
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set rerouted [$net getName] $net
+      lappend rerouted_names [$net getName]
     }
-    dict for {name net} $rerouted {
+    set rerouted_names [lsort -unique $rerouted_names]
+    foreach name $rerouted_names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
       set wire [$net getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "ECO routing: wires around $blocked and of [dict size $rerouted] rerouted nets removed, routing again"
-  }
-  if {$failed} {
-    utl::error FLW 133 "ECO routing still stopped after $attempt attempts"
+    set handle [open $edit_list w]
+    puts $handle [list $changed_count $rerouted_names]
+    close $handle
+    write_db $edit_db
+    puts "ECO routing: wires around $blocked and of [llength $rerouted_names] rerouted nets removed, routing again in a new session"
+    exit 3
   }
   set violations 0
   if {[file exists $report_dir/${stage}_drc.rpt]} {
@@ -247,8 +280,8 @@ if {[llength $setup_pins] || [llength $hold_pins] || [llength $port_pins] || [li
 
   estimate_parasitics -placement
   set handle [open $report_dir/$stage.txt a]
-  puts $handle [format "%-12s %10s" "cells" [llength $changed]]
-  puts $handle [format "%-12s %10s" "nets" [dict size $rerouted]]
+  puts $handle [format "%-12s %10s" "cells" $changed_count]
+  puts $handle [format "%-12s %10s" "nets" [llength $rerouted_names]]
   puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" "estimated" {*}[worst_slacks] \
     [llength [violating_pins max]] [llength [violating_pins min]] [llength [port_hold_pins $port_hold_margin]] {*}[electrical_misses]]
   close $handle
