@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R06) give the causes and fixes.
+to R07) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -37,10 +37,18 @@ h      R06     global rt  -1.1 ps               -0.001 ns  -13.7 ps   0
 h      R06     route      -40.5 ps              -0.34 ns   -20.3 ps   0         0
 h      R06     eco        -6.4 ps               -0.008 ns  -18.2 ps   0         0
 h      R06     eco2       +3.0 ps               0          +4.8 ps    0         0
+i      R07     final      +3.0 ps                          +4.8 ps    0         0
+j      R07     cts        +10.8 ps              0          +7.9 ps
+j      R07     global rt  +4.6 ps                          -21.7 ps   0
+j      R07     route      -30.7 ps                         -35.4 ps   0         0
+j      R07     eco        -15.6 ps                         -16.6 ps   0         0
+j      R07     eco2       +5.8 ps               0          +4.7 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
-An empty field was not measured at that stage. The route, eco and eco2 rows
-of run h and the final row of run g are timed on parasitics extracted from
+An empty field was not measured at that stage. Run i rebuilt run h's design
+from an empty build folder, and its final row is the flow's own timing of its
+last database. The route, eco and eco2 rows of runs h and j and the final
+rows of runs g and i are timed on parasitics extracted from
 the routed database after the stage. Cell area is the synthesized
 standard-cell area with scan flip-flops, as the floorplan stage reports it; macros add 20,055 um2. The route row of run e is
 timed on parasitics extracted from the routed database, and its DRC figure is

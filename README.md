@@ -14,81 +14,90 @@ with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
 
 ![Placed layout](runs/bgc_place.png)
 
-The picture is the placed design of run h in R06 (tile-cache banks east in
-blue, window and block-queue macros north-west in orange and yellow, NoC
-crossing register files south in green). The routed design is drawn in
+The picture is the placed design of run h in R06, which run j kept
+(tile-cache banks east in blue, window and block-queue macros north-west in orange and yellow, NoC
+crossing register files south in green). The routed design of R07 run j is drawn in
 `runs/bgc_routed.png` (M3 to M7 in colour, from `make routed-picture`) and in
 `runs/bgc_layout.png` (the final stage's view of the GDS).
 
 ## Status
 
-The design is **not signed off**. It has been taken to GDS twice, and the
-full sign-off run on the second GDS (run h2 of R06) is the reference for the
-figures below. That run failed on hold (one endpoint, -2.3 ps) and on the
-port-register clock skew, which were then added to the pending list, and its
-other misses were already listed there with their figures. Its main figures
-are in `runs/signoff.csv`, written by `signoff run --record`. The RTL is frozen
-at its state of commit 52d11ab, and the core outline with it (313.6 x
-207.4 um, R06). The figures come from the design built from the flow, RTL and
-bench of the commit that adds R06.
+The design is **not signed off**. It has been taken to GDS three times. The
+reference for the figures below is run j of R07: the clock tree, both ECO
+rounds and the final stage of the flow at commit 88f29eb, restarted from the
+scan-stitched database of run h (the netlist, floorplan and placement of the
+frozen RTL), followed by `make signoff` (the full `signoff run` and the
+project's own checks) in this checkout. Run j ended SIGNOFF OPEN: 26 checks passed, and rtl, ir and clocks
+(the core port skew) are open, each under a pending row.
+
+Run i of R07 is `make signoff` from an empty build folder at commit 93d13bc
+(the flow of R06). It rebuilt the design from synthesis to GDS, and its
+sign-off run ended SIGNOFF OPEN with every miss on the pending list; its
+recorded figures equal those of run h2 within 2%. A build from an empty
+folder at the present commit has not been made: its synthesis and placement
+are those of run i, and run j made everything after them.
+
+The RTL is frozen at its state of commit 52d11ab, and the core outline with it
+(313.6 x 207.4 um, R06).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass | full sign-off, R06 run h2 |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off, R06 run h2 |
-| Latency, unstalled | <= 18 core cycles | 15 | full sign-off, R06 run h2 |
-| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | full sign-off, R06 run h2 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | full sign-off, R06 run h2 |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | full sign-off, R06 run h2 |
-| Equivalence, final to synthesized netlist | proved | proved | full sign-off, R06 run h2 |
-| Equivalence, final netlist to RTL | proved | 36 of 16,822 next states differ | full sign-off, R06 run h2 |
-| Setup and hold, every mode and corner | >= 0 | setup met; hold -2.3 ps on 1 endpoint at FF | full sign-off, R06 run h2 |
-| Slew | <= 0.32 ns | 0.444 ns, 88 pins over | full sign-off, R06 run h2 |
-| Static IR drop per rail | <= 2.5% | 9.9% VDD / 18.5% VSS | full sign-off, R06 run h2 |
-| DRC, LVS, placement, routing | pass | pass | full sign-off, R06 run h2 |
-| Power, workload at TT | (no limit) | 185.9 mW | full sign-off, R06 run h2 |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 62.2 / 92.0 ps | full sign-off, R06 run h2 |
-| Placed timing, SS with OCV, core / NoC | WNS >= -45 ps | -47.9 / +26.8 ps | R06 run h |
-| Router violations | 0 | 0 | R06 run h |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 255.6 / 188.3 ps | check_clocks on R06 run h |
-| Clock insertion delay, SS | <= 350 ps (plan) | 462.3 / 360.0 ps | check_clocks on R06 run h |
-| M6 / M7 grid track share | <= 15% / 25% | 11.1% / 16.4% routed | check_grid on R06 run h |
-| SLVT share of cells | <= 28% | 15.7% routed | check_slvt on R06 run h |
-| M8, M9 and their vias | empty | empty | check_census on R06 run h |
+| Bench, all 12 runs on the RTL | pass | pass | full sign-off, R07 run j |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off, R07 run j |
+| Latency, unstalled | <= 18 core cycles | 15 | full sign-off, R07 run j |
+| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | full sign-off, R07 run j |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | full sign-off, R07 run j |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | full sign-off, R07 run j |
+| Equivalence, final to synthesized netlist | proved | proved | full sign-off, R07 run j |
+| Equivalence, final netlist to RTL | proved | 36 of 16,822 next states differ (cause found, R07) | full sign-off, R07 run j |
+| Setup and hold, every mode and corner | >= 0 | met (setup +5.8 ps at SS, hold +1.4 ps at FF) | full sign-off, R07 run j |
+| Slew, capacitance, fanout | <= 0.32 ns slew | met, worst 0.301 ns | full sign-off, R07 run j |
+| Static IR drop per rail | <= 2.5% | 9.9% VDD / 18.5% VSS | full sign-off, R07 run j |
+| DRC, LVS, placement, routing | pass | pass | full sign-off, R07 run j |
+| Power, workload at TT | (no limit) | 185.9 mW | full sign-off, R07 run j |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 64.3 / 20.2 ps | full sign-off, R07 run j |
+| Placed timing, SS with OCV, core / NoC | WNS >= -45 ps | -47.9 / +26.8 ps | R06 run h (same placement in run j) |
+| Router violations | 0 | 0 | R07 run j, route and both ECO rounds |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 257.3 / 94.1 ps | check_clocks on R07 run j |
+| Clock insertion delay, SS | <= 350 ps (plan) | 465.0 / under 350 ps | check_clocks on R07 run j |
+| M6 / M7 grid track share | <= 15% / 25% | pass (11.1% / 16.4% measured in R06 run h; the grid is unchanged) | check_grid on R07 run j |
+| SLVT share of cells | <= 28% | 16.0% routed | check_slvt on R07 run j |
+| M8, M9 and their vias | empty | empty | check_census on R07 run j |
 
 Open items, beyond what the table shows:
 
-- Hold at FF misses by 2.3 ps on one endpoint in both modes (`scan_in[4]`
-  through its new port buffer to the first flip-flop of chain 4). The ECO's
-  own timing on OpenROAD's extraction read +4.8 ps there.
-- 88 pins exceed the 0.32 ns slew limit at SS (worst 0.444 ns), on long wires
-  from the tile-cache read multiplexers. The ECO does not yet run
-  `repair_design` on the routed database.
-- Static IR drop is 9.9% on VDD and 18.5% on VSS against 2.5%, worst at the
-  NoC crossing register files in the south-west corner, where the nearest VSS
-  feed of the bump lattice is about 60 um away. This is the first IR figure;
-  the grid and the bump plan have not yet been reworked for it.
-- The RTL comparison proves all but 36 register next states, the three
-  variance fields of the update lane's sorted state word. The lane alone
-  passes the same comparison, and the gate-level bench passes on both
-  netlists from four power-up states. Why the flat comparison differs is not
-  known yet.
-- The clock trees miss the plan's skew and insertion targets (check_clocks:
-  clk_core skew 255.6 ps and insertion 462.3 ps at SS, clk_noc skew 188.3 ps
-  and insertion 360.0 ps). The worst clk_core pair is the fitter's store clock
-  gate against its enable register, and the NoC macro clock pins arrive up to
-  145 ps after the earliest NoC flip-flops. Global routing needed 2,053 hold
-  buffers; the worst miss was on the NoC read-data registers.
-- The clock arrivals at the port registers spread beyond 5% of the period
-  about their mean (NoC 92.0 ps against 62.5 ps on the `m_axi_rdata` capture
-  registers, core 62.2 ps against 45.5 ps). The tree gives port registers no
-  branch of their own.
+- Static IR drop is far over 2.5% on both rails, worst at the NoC crossing
+  register files in the south-west corner. The plan's VSS bump lattice leaves
+  that corner about 60 um from its nearest VSS feed, and the VDD figure shows
+  that the grid, whose only bump-carrying layer is M7 (0.544 um straps at an
+  8.64 um pitch), is too resistive across the 50 um lattice. The grid and bump
+  plan have not yet been reworked.
+- The RTL comparison proves all but 36 register next states, the variance
+  fields of the update lane's sorted state word. Synthesis merges two equal
+  flip-flops of `s4_variance_op` (bit 1 of operations 0 and 1, both loaded
+  from `s3_new`), and the flat comparison does not pair them; a scratch build
+  in which no two of those bits are equal proved every register (R07). The
+  fix (an encoding change in the RTL, or a synthesis setting that keeps equal
+  flip-flops apart) needs a full run and is not made.
+- Two of the 156 core port registers (`u_tile_cache.read_select[3]`,
+  `u_matcher.block_row[58]`) are clocked up to 64 ps after the mean, against
+  45.5 ps. The NoC port skew, 92 ps in run h, is 20 ps in run j since its
+  macro clock pins got a branch of their own (R07).
+- The clock trees miss the plan's skew and insertion targets (check_clocks).
+  The worst clk_core pair is the fitter's store clock gate against its enable
+  register; the tree builds no balanced gated branches.
+- Hold at FF is met by 1.4 ps only, on `m_axi_rdata[11]` into its capture
+  register, where the ECO's own timing had read at least 15 ps.
+- `make signoff` ends with an error while check_clocks fails, although the
+  miss is listed.
 - Three mutants survive (R03); each is shown to be indistinguishable under
   the stimulus that the specification allows, with property checks that are
   not part of the repository. The update lane's admission has no spare room,
   and an RTL comment there misstates the count of pixels in flight.
 - The locked planned size of 100,000 cells is twice the specification's
   estimate of about 50,000; the design has 94,433 cells after synthesis.
+- The DRC check runs the kit's deck on a sample of the die's windows (141 of
+  704), as its note says.
 - CI takes about 35 minutes (flow through placement about 25, RTL checks
   about 10), over the 20-minute aim.
 
