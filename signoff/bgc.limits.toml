@@ -94,3 +94,14 @@ min = 450
 [[goal]]
 figure = "bench_latency_cycles"
 max = 18
+
+# Outline fixed at RTL freeze: 52% starting utilization, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 67310
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.49
+max = 1.51
