@@ -33,6 +33,16 @@ proc load_checkpoint {odb} {
   read_db $odb
 }
 
+# Cut resistances for extraction, in ohms a cut. The technology LEF has none,
+# so without them the flow's extraction read every via as a short, where
+# sign-off's extraction sets these values, the platform's set_layer_rc ones.
+proc set_cut_resistances {} {
+  set tech [[ord::get_db] getTech]
+  foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+    [$tech findLayer $via] setResistance $ohms
+  }
+}
+
 proc set_parasitics {} {
   global min_route_layer max_route_layer min_clk_route_layer
   foreach {layer resistance capacitance} {

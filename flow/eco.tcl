@@ -32,6 +32,7 @@ if {[info exists ::env(BGC_ECO_STEP)] && $::env(BGC_ECO_STEP) eq "extract"} {
   read_libraries
   read_db $build_dir/$source_stage.odb
   set_parasitics
+  set_cut_resistances
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build_dir/$source_stage.spef
   exit
@@ -79,14 +80,18 @@ foreach tag $vt_tags {
   lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 
+# The parasitics come before the constraints, because the port delays refer
+# to the register nearest the clock's mean arrival, and read without wires the
+# constraints took another register than sign-off does: in run j the hold
+# slack of m_axi_rdata[11] read +10.3 ps here and +1.4 ps in sign-off.
 set_parasitics
-set ::clock_tree_built 1
-read_mode_constraints func
-set_dont_use $dont_use_cells
 if {$step eq "edit"} {
   read_spef -corner slow $build_dir/$source_stage.spef
   read_spef -corner fast $build_dir/$source_stage.spef
 }
+set ::clock_tree_built 1
+read_mode_constraints func
+set_dont_use $dont_use_cells
 
 proc worst_slacks {} {
   set slacks {}

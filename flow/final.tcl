@@ -53,10 +53,7 @@ read_db $build_dir/eco2.odb
 
 set block [ord::get_db_block]
 set_parasitics
-set ::clock_tree_built 1
-read_mode_constraints func
 check_supplies
-check_constraints func
 
 set physical_cells {}
 foreach inst [$block getInsts] {
@@ -72,16 +69,23 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/final.v
 write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
-write_sdc $build_dir/final.sdc
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, which serves both corners.
+set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+
+# Constraints after the parasitics, so that the port delays refer to the
+# register that sign-off's own session takes.
+set ::clock_tree_built 1
+read_mode_constraints func
+check_constraints func
+write_sdc $build_dir/final.sdc
 
 set handle [open $report_dir/final.txt w]
 foreach corner {slow fast} {

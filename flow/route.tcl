@@ -29,6 +29,7 @@ foreach tag $vt_tags {
 }
 
 set_parasitics
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $dont_use_cells
