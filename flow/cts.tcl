@@ -5,22 +5,28 @@
 # ----------------------------------------------------------------------------
 # Clock tree plan
 # ----------------------------------------------------------------------------
-# Clock     Flip-flops  Macro clock pins                   Gated branches
-# clk_core      14,451  clk of 8 banks, 4 windows and      none in the RTL yet; each
-#                       2 queues, rclk of g_rd_ram[0-3],   bgc_clock_gate ICG gets a
-#                       wclk of g_wr_ram[0-3]              leaf tree of its own
-# clk_noc          752  wclk of g_rd_ram[0-3],             none
-#                       rclk of g_wr_ram[0-3]
+# Sinks are the clock pins of registers and macros. A clock gate is a node of
+# the tree that takes the place of a leaf buffer:
 #
-# Both trees are built from LVT buffers, BUFx4 to BUFx12 with a BUFx12 root,
-# and estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um average.
-# The flip-flop counts are those of the first synthesis of the full RTL.
+# 1. Before the tree is built, the registers behind each clock gate are moved
+#    onto the gate's own clock net, and the gate and macro clock pins are cut
+#    off, so that the tree builder sees every register of a clock as one set
+#    of sinks and clusters gated and free registers by place alone.
+# 2. The tree is built from SLVT buffers (BUFx4 to BUFx16f), with leaf clusters
+#    of at most $leaf_fanout sinks within $leaf_diameter um.
+# 3. In each leaf cluster, the registers of one gate are moved behind a copy of
+#    that gate, fed from the net that feeds the leaf buffer and placed at the
+#    registers' centre. A gated group so arrives through one gate where its
+#    neighbours arrive through one leaf buffer. Groups of fewer than
+#    $min_gate_group registers join the nearest group of the same gate.
+# 4. Each macro clock pin gets a short chain of buffers, the last beside the
+#    pin, from the net of the tree that brings it nearest the arrival of the
+#    leaf buffers.
+# 5. A BUFx24 beside each clock pin drives the trunk to the tree's root.
 #
-# The tree builder puts macro clock pins on a tree of their own, which clocks
-# them well ahead of their flip-flops and costs hold buffers on every macro
-# input. The macro pins are cut off before the tree is built, and each then
-# gets a buffer of its own fed beside the nearest leaf buffer of its clock, so
-# that a macro and the flip-flops around it share an arrival.
+# The tree is estimated on M5 (19 ohm/um) rather than the kit's 51 ohm/um
+# average. SLVT buffers take about a quarter off the insertion delay of an LVT
+# tree, and the clock cells are about 1% of the cells.
 
 source flow/common.tcl
 
@@ -36,10 +42,20 @@ read_db $build_dir/stitch.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set root_buffer    BUFx12_ASAP7_75t_L
-set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set setup_margin   10
-set hold_margin    10
+# Leaf clusters of 16 sinks within 30 um spread the register arrivals by 39 ps
+# (1% to 99%) on run j's placement, against 51 ps at 24 sinks within 40 um.
+set root_buffer        BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set port_buffer        BUFx24_ASAP7_75t_SL
+set leaf_fanout        16
+set leaf_diameter      30
+set min_gate_group     4
+set macros_per_feed    2
+set macro_segment      50
+set stage_delay        24
+set macro_buffer_delay 35
+set setup_margin       10
+set hold_margin        10
 
 set_parasitics
 read_mode_constraints func
@@ -61,22 +77,56 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Each gate's registers are moved onto the gate's clock net for the tree
+# builder, and the gate is cut off. The gate keeps its enable and test pins.
+proc is_register {inst} {
+  return [string match SDF* [[$inst getMaster] getName]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock_iterm [$inst findITerm CLK]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set source_net [$clock_iterm getNet]
+  if {$gated_net eq "NULL" || $source_net eq "NULL"} continue
+  set source_driver [$source_net getFirstOutput]
+  if {$source_driver ne "NULL" && [string match ICG* [[[$source_driver getInst] getMaster] getName]]} {
+    utl::error FLW 41 "[$inst getName] is clocked through another clock gate, which the tree plan does not allow"
+  }
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal] || ![is_register [$iterm getInst]]} continue
+    lappend registers $iterm
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $source_net
+  }
+  $clock_iterm disconnect
+  lappend gates [list $inst $source_net $gated_net $registers]
+}
+puts "clock gates: [llength $gates]"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 clock_tree_synthesis \
   -root_buf $root_buffer \
   -buf_list $clock_buffers \
   -sink_clustering_enable \
+  -sink_clustering_size $leaf_fanout \
+  -sink_clustering_max_diameter $leaf_diameter \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# Macro clock pins onto the register tree
+# Tree walks
 # ----------------------------------------------------------------------------
-# Each macro clock pin (25 fF, fifty flip-flop clock pins) gets a buffer of its
-# own beside the pin, fed from the same net as the nearest leaf buffer of its
-# clock, so that it sees the leaf's arrival. The walk goes down through buffers
-# only, so a pin never moves behind a clock gate. Long clock wires also get
-# buffers of other sizes and thresholds.
+# The walk goes down through buffers only, so a macro pin never moves behind a
+# clock gate. Clock buffers are any BUFx cell, since repair of long clock wires
+# also inserts buffers of other sizes and thresholds.
 proc is_clock_buffer {inst} {
   return [string match BUFx* [[$inst getMaster] getName]]
 }
@@ -117,96 +167,252 @@ proc place_in_core {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
-# Each pin is matched to the nearest leaf buffer of its clock, and the pins
-# are grouped by the net that feeds that leaf.
-set groups [dict create]
+# ----------------------------------------------------------------------------
+# Clock gates as leaves
+# ----------------------------------------------------------------------------
+# The registers of a gate that the tree builder put on one leaf buffer move
+# behind one copy of the gate, fed from that leaf buffer's input net. Gate
+# drive follows the group's size, as the tree builder sizes its leaf buffers.
+proc gate_master {count} {
+  foreach {limit master} {6 ICGx3_ASAP7_75t_SL 12 ICGx4_ASAP7_75t_SL 18 ICGx5_ASAP7_75t_SL} {
+    if {$count <= $limit} {
+      return $master
+    }
+  }
+  return ICGx6p67DC_ASAP7_75t_SL
+}
+
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set db [ord::get_db]
+set handle [open $report_dir/cts_gates.txt w]
+puts $handle [format "%-56s %8s %8s %-12s" "gate" "groups" "regs" "largest"]
+set copies 0
+foreach gate $gates {
+  lassign $gate inst source_net gated_net registers
+  set enable_net [[$inst findITerm ENA] getNet]
+  set test_net [[$inst findITerm SE] getNet]
+
+  # Groups by leaf buffer
+  set groups [dict create]
+  foreach iterm $registers {
+    set leaf_net [$iterm getNet]
+    set driver [$leaf_net getFirstOutput]
+    set leaf [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
+    dict lappend groups $leaf $iterm
+  }
+
+  # Small groups join the nearest group of the same gate
+  set merged 1
+  while {$merged && [dict size $groups] > 1} {
+    set merged 0
+    dict for {leaf members} $groups {
+      if {[llength $members] >= $min_gate_group} continue
+      lassign [centre $members] x y
+      set best ""
+      set best_distance -1
+      dict for {other other_members} $groups {
+        if {$other eq $leaf} continue
+        lassign [centre $other_members] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      dict set groups $best [concat [dict get $groups $best] $members]
+      dict unset groups $leaf
+      set merged 1
+      break
+    }
+  }
+
+  set index 0
+  set largest 0
+  dict for {leaf members} $groups {
+    set leaf_inst [$block findInst $leaf]
+    if {$leaf_inst eq "NULL"} {
+      set feed $source_net
+    } else {
+      set feed [[$leaf_inst findITerm A] getNet]
+    }
+    if {$index == 0} {
+      set copy $inst
+      set net $gated_net
+      $copy swapMaster [$db findMaster [gate_master [llength $members]]]
+    } else {
+      set copy [odb::dbInst_create $block [$db findMaster [gate_master [llength $members]]] "[$inst getName]_leaf_$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_leaf_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm ENA] connect $enable_net
+      [$copy findITerm SE] connect $test_net
+      [$copy findITerm GCLK] connect $net
+      incr copies
+    }
+    [$copy findITerm CLK] connect $feed
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [centre $members] x y
+    place_in_core $copy $x $y
+    set largest [expr {max($largest, [llength $members])}]
+    incr index
+  }
+  puts $handle [format "%-56s %8d %8d %8d" [$inst getName] [dict size $groups] [llength $registers] $largest]
+}
+close $handle
+
+# Leaf buffers left without a load go
+set removed 0
+foreach inst [$block getInsts] {
+  if {![is_clock_buffer $inst]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getITerms]] > 1 || [llength [$output getBTerms]]} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "clock gates: $copies copies added, $removed empty leaf buffers removed"
+
+# Each macro pin gets a short chain of buffers of the tree's own cell, the last
+# beside the pin, from a net of the tree chosen so that the pin arrives with
+# the clock's leaf buffers. The candidates are the nets that feed leaf buffers
+# and the nets up to three levels above them. Through a candidate, the chain
+# has one buffer for each $macro_segment um from the candidate's driver to the
+# pin, evenly spaced, and the pin's arrival is estimated as the driver's
+# arrival, $stage_delay ps for each buffer but the last, the Elmore delay of
+# each M5 segment, and $macro_buffer_delay ps for the last buffer with the
+# macro pin's 25 fF (both delays read on run j's placement). The candidate
+# nearest the median arrival at the leaf buffers' outputs is taken, and no
+# net carries more than $macros_per_feed chains. Seven NoC pins on one feed in
+# run h made that net heavy and its leaves 75 ps late, and the tile cache's
+# top banks stand up to 120 um from any leaf feed's driver, which took 35 ps
+# of wire when a pin was fed by the nearest driver alone.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc output_arrival {inst} {
+  return [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+}
+
+set wire_rc [expr {0.5 * 19.3e-3 * 0.1716}]
+set feed_use [dict create]
+set handle [open $report_dir/cts_macro_clocks.txt w]
+puts $handle [format "%-56s %-32s %8s %8s %9s %9s" "macro pin" "fed from" "wire um" "buffers" "estimate" "target"]
+set index 0
 foreach item $macro_clocks {
   lassign $item iterm old_name
   set old_net [$block findNet $old_name]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set nearest ""
-  set best_distance -1
+  set arrivals {}
+  set candidates [dict create]
   foreach leaf [leaf_buffers $old_net] {
-    set location [$leaf getLocation]
-    set distance [expr {abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set nearest $leaf
-      set best_distance $distance
+    lappend arrivals [output_arrival $leaf]
+    set net [[$leaf findITerm A] getNet]
+    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+      dict set candidates [$net getName] $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
     }
   }
-  set parent_name ""
-  if {$nearest ne ""} {
-    set parent_name [[[$nearest findITerm A] getNet] getName]
-  }
-  dict lappend groups $parent_name [list $iterm $old_name $nearest $best_distance $pin_x $pin_y]
-}
-
-# Three or more macro pins on one leaf feed made that net long and heavy in
-# run h: the seven NoC pins on clknet_3_3_0_clk_noc spanned 100 um and put
-# its leaves 75 ps behind the other NoC leaves, which failed the port skew of
-# the m_axi_rdata capture registers. Such a group gets a branch of its own: a
-# buffer of the feed's driver cell, driven from the net ahead of that driver and
-# placed at the pins' centre, so that the macro pins keep the leaves' depth and
-# the leaves' net keeps its own load.
-set handle [open $report_dir/cts_macro_clocks.txt w]
-puts $handle [format "%-56s %-36s %10s" "macro pin" "fed from" "leaf (um)"]
-set index 0
-set branch_index 0
-dict for {parent_name members} $groups {
-  if {$parent_name eq ""} {
-    foreach member $members {
-      lassign $member iterm old_name
-      $iterm connect [$block findNet $old_name]
-      puts $handle [format "%-56s %-36s %10s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $old_name -]
-    }
+  if {![llength $arrivals]} {
+    $iterm connect $old_net
+    puts $handle [format "%-56s %-32s" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $old_name]
     continue
   }
-  set feed [$block findNet $parent_name]
-  set driver [$feed getFirstOutput]
-  if {[llength $members] >= 3 && $driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
-    set driver_inst [$driver getInst]
-    set upstream [[$driver_inst findITerm A] getNet]
-    set sum_x 0
-    set sum_y 0
-    foreach member $members {
-      set sum_x [expr {$sum_x + [lindex $member 4]}]
-      set sum_y [expr {$sum_y + [lindex $member 5]}]
+  set arrivals [lsort -real $arrivals]
+  set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+  set best ""
+  set best_error -1
+  dict for {name feed} $candidates {
+    if {[dict exists $feed_use $name] && [dict get $feed_use $name] >= $macros_per_feed} continue
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set length [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+    set count [expr {max(1, int(ceil($length / $macro_segment)))}]
+    set segment [expr {$length / $count}]
+    set estimate [expr {[output_arrival [$driver getInst]] + ($count - 1) * $stage_delay \
+                        + $count * $wire_rc * $segment * $segment + $macro_buffer_delay}]
+    set error [expr {abs($estimate - $target)}]
+    if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
+      set best [list $feed $driver $count $length $estimate]
+      set best_error $error
     }
-    set branch [odb::dbInst_create $block [$driver_inst getMaster] "clkbuf_macro_branch_$branch_index"]
-    set branch_net [odb::dbNet_create $block "clknet_macro_branch_$branch_index"]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect $upstream
-    [$branch findITerm Y] connect $branch_net
-    place_in_core $branch [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
-    puts $handle [format "%-56s %-36s %10s" "branch clkbuf_macro_branch_$branch_index" [$upstream getName] "[llength $members] pins"]
-    set feed $branch_net
-    incr branch_index
   }
-  foreach member $members {
-    lassign $member iterm old_name nearest best_distance pin_x pin_y
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
-    set net [odb::dbNet_create $block "clknet_macro_$index"]
+  lassign $best feed driver count length estimate
+  dict incr feed_use [$feed getName]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set master [[$driver getInst] getMaster]
+  set input $feed
+  for {set step 1} {$step <= $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_${index}_$step"]
+    set net [odb::dbNet_create $block "clknet_macro_${index}_$step"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    place_in_core $buffer $pin_x $pin_y
-    puts $handle [format "%-56s %-36s %10.1f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$feed getName] [expr {double($best_distance) / $dbu}]]
-    incr index
+    set fraction [expr {double($step) / $count}]
+    place_in_core $buffer [expr {round($driver_x + $fraction * ($pin_x - $driver_x))}] [expr {round($driver_y + $fraction * ($pin_y - $driver_y))}]
+    set input $net
   }
+  $iterm connect $input
+  puts $handle [format "%-56s %-32s %8.1f %8d %9.1f %9.1f" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$feed getName] $length $count $estimate $target]
+  incr index
 }
 close $handle
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+# The tree's root stands at its sinks' centre, about 90 um from the clock pin
+# on the north edge, and the port's driver would charge that wire alone. A
+# BUFx24 beside each clock pin drives it instead.
+foreach port_name {clk_core clk_noc} {
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "clkbuf_port_$port_name"]
+  set net [odb::dbNet_create $block "clknet_port_$port_name"]
+  $net setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  place_in_core $buffer [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
-# The constraints are read again with the tree in place, so that port delays
-# count from each clock's mean arrival at its registers.
+# The constraints are read again with the tree in place and its wires
+# estimated, so that port delays count from each clock's mean arrival at its
+# registers.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_mode_constraints func
-estimate_parasitics -placement
 
 sta::redirect_file_begin $report_dir/cts_tree.txt
 report_clock_skew -setup

@@ -35,6 +35,25 @@ if {[file extension $design] eq ".odb"} {
 set_parasitics
 set ::clock_tree_built 1
 read_sdc {%(sdc)s}
+# A clock gate is a node of the tree, not a sink. The path from its enable
+# register to its clock pin is the clock-gating check of static timing, which
+# the skew report would pair like two registers, so each gate's enable pin is
+# cut in this session (nothing is written back).
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm ENA]
+  if {[$enable getNet] ne "NULL"} {
+    $enable disconnect
+  }
+  incr gates
+}
+puts "GATES $gates"
+# Skew and insertion delay are figures of the tree. The OCV derates are a
+# timing margin on top, so they are taken out, and each latency is the
+# nominal one that lies midway between the early and the late arrival, as
+# sign-off's port-skew check reads it.
+unset_timing_derate
 set spef {%(spef)s}
 if {$spef ne ""} {
   read_spef -corner slow $spef
@@ -90,9 +109,14 @@ def main():
         for clock, section in re.findall(r"^Clock (\S+)$(.*?)(?=^Clock |\Z)", text, re.M | re.S):
             entry = figures.setdefault((clock, corner), {})
             if kind in ("-setup", "-hold"):
+                # The report adds the clock uncertainty, which is a timing
+                # margin and no part of the tree, so it is taken out again.
                 skew = re.search(r"^\s*(-?[\d.]+) (?:setup|hold) skew$", section, re.M)
+                uncertainty = re.search(r"^\s*(-?[\d.]+) clock uncertainty$", section, re.M)
+                pair = re.findall(r"^\s*-?[\d.]+ (?:source|target) latency (\S+)", section, re.M)
                 if skew:
-                    entry[kind] = abs(float(skew.group(1)))
+                    entry[kind] = abs(float(skew.group(1)) - (float(uncertainty.group(1)) if uncertainty else 0.0))
+                    entry[kind + " pair"] = " to ".join(pair)
             else:
                 rise = re.search(r"rise -> rise.*?^-+$\s*^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$", section, re.M | re.S)
                 if rise:
@@ -102,12 +126,14 @@ def main():
     seen = set()
     print("%-10s %-6s %10s %10s %12s %12s" % ("clock", "corner", "setup skew", "hold skew", "latency min", "latency max"))
     for (clock, corner), entry in sorted(figures.items()):
-        if len(entry) != 3:
+        if not all(kind in entry for kind in ("-setup", "-hold", "latency")):
             failed.append("%s at %s has no tree to measure" % (clock, corner))
             continue
         low, high = entry["latency"]
         skew = max(entry["-setup"], entry["-hold"])
         print("%-10s %-6s %10.1f %10.1f %12.1f %12.1f" % (clock, corner, entry["-setup"], entry["-hold"], low, high))
+        print("    worst setup pair %s" % entry.get("-setup pair", "-"))
+        print("    worst hold pair  %s" % entry.get("-hold pair", "-"))
         seen.add(clock)
         if clock in skew_limits and skew > skew_limits[clock]:
             failed.append("%s skew %.1f ps at %s, over %.1f" % (clock, skew, corner, skew_limits[clock]))
