@@ -136,7 +136,8 @@ $(FLOW)/final_%.lib: $(FLOW)/final.gds
 # ----------------------------------------------------------------------------
 # Each script exits non-zero on a miss, and on any input it cannot read.
 # Skew is held to 5% of each clock's period, the spread that sign-off allows
-# port registers about their mean, and insertion delay to 350 ps at SS.
+# port registers about their mean, and insertion delay to 350 ps at SS, in
+# both modes.
 CLOCK_LIMITS := --max-skew clk_core=45 --max-skew clk_noc=62 \
                 --max-latency clk_core=350 --max-latency clk_noc=350
 
@@ -166,6 +167,8 @@ check-util: $(FLOW)/final.gds
 check-clocks: $(FLOW)/final.gds
 	$(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
 	  --sdc constraints/bgc_func.sdc $(CLOCK_LIMITS)
+	$(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
+	  --sdc constraints/bgc_shift.sdc $(CLOCK_LIMITS)
 
 checks: check-scan check-xprop check-slvt check-grid check-census check-util check-clocks
 
@@ -197,6 +200,8 @@ selftest-checks: $(KIT)/asap7_tech_7m.lef
 	  --max-pct 70,utilization)
 	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_unbalanced.def \
 	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)
+	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_gated.def \
+	  --sdc $(FAULTS)/clocks_gated.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)
 
 # ----------------------------------------------------------------------------
 # Supply feed points

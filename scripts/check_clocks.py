@@ -37,14 +37,18 @@ set ::clock_tree_built 1
 read_sdc {%(sdc)s}
 # A clock gate is a node of the tree, not a sink. The path from its enable
 # register to its clock pin is the clock-gating check of static timing, which
-# the skew report would pair like two registers, so each gate's enable pin is
-# cut in this session (nothing is written back).
+# the skew report would pair like two registers, so each gate's enable and
+# test pins are cut in this session (nothing is written back). With its test
+# pin held at 1, as in shift mode, OpenSTA would pass no edge through the kit's
+# gate, and its registers would drop out of the measurement.
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set enable [$inst findITerm ENA]
-  if {[$enable getNet] ne "NULL"} {
-    $enable disconnect
+  foreach name {ENA SE} {
+    set iterm [$inst findITerm $name]
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
   }
   incr gates
 }
