@@ -69,6 +69,8 @@ stack: $(KIT)/asap7_tech_7m.lef
 $(KIT)/asap7_tech_7m.lef: $(STAMPS)/stack.sha256
 	$(call run_stage,stack,$(PYTHON) scripts/stack.py --out $(KIT))
 
+$(KIT)/asap7_7m.lyt $(KIT)/asap7_7m.lyp $(KIT)/asap7_7m.map: $(KIT)/asap7_tech_7m.lef
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------

@@ -102,7 +102,7 @@ def derive_lef(source, target):
 
 
 # KLayout technology
-def derive_lyt(source, target, layer_properties, lef_files):
+def derive_lyt(source, target, map_target, layer_properties, lef_files):
     tree = ElementTree.parse(source)
     root = tree.getroot()
     removed = []
@@ -121,6 +121,10 @@ def derive_lyt(source, target, layer_properties, lef_files):
         else:
             kept.append(entry)
     layer_map.text = "layer_map(%s)" % ";".join("'%s'" % entry for entry in kept)
+    with open(map_target, "w") as handle:
+        handle.write("# Seven-metal ASAP7 layer map, written by scripts/stack.py (make stack)\n")
+        for entry in kept:
+            handle.write("%s\n" % entry)
 
     # Relative LEF paths would count from the DEF's folder, so every path is absolute
     for element in lefdef.findall("lef-files"):
@@ -177,6 +181,7 @@ def main():
     lef_out = os.path.join(arguments.out, "asap7_tech_7m.lef")
     lyt_out = os.path.join(arguments.out, "asap7_7m.lyt")
     lyp_out = os.path.join(arguments.out, "asap7_7m.lyp")
+    map_out = os.path.join(arguments.out, "asap7_7m.map")
 
     removed = derive_lef(tech_lef, lef_out)
 
@@ -185,12 +190,13 @@ def main():
     for path in lefs:
         if not os.path.isfile(path):
             sys.exit("stack.py: missing %s" % path)
-    removed += derive_lyt(os.path.join(platform, "KLayout", "asap7.lyt"), lyt_out, lyp_out, [os.path.realpath(path) for path in lefs])
+    removed += derive_lyt(os.path.join(platform, "KLayout", "asap7.lyt"), lyt_out, map_out, lyp_out,
+                          [os.path.realpath(path) for path in lefs])
     removed += derive_lyp(os.path.join(platform, "KLayout", "asap7.lyp"), lyp_out)
 
     for line in removed:
         print("removed %s" % line)
-    print("wrote %s, %s, %s (%d items removed)" % (lef_out, lyt_out, lyp_out, len(removed)))
+    print("wrote %s, %s, %s, %s (%d items removed)" % (lef_out, lyt_out, lyp_out, map_out, len(removed)))
 
 
 if __name__ == "__main__":
