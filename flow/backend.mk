@@ -119,17 +119,64 @@ $(STAMPS)/final.sha256: $(FLOW)/eco2.odb
 $(FLOW)/final.gds: $(STAMPS)/final.sha256
 	$(call run_stage,final,$(BACKEND_OPENROAD) flow/final.tcl)
 
-$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef $(FLOW)/final.lef: $(FLOW)/final.gds
+$(FLOW)/final.odb $(FLOW)/final.def $(FLOW)/final.v $(FLOW)/final.spef: $(FLOW)/final.gds
 
 # Routed picture with the routing layers in distinct colours
 routed-picture: $(FLOW)/final.gds
 	$(KLAYOUT_PYTHON) flow/route_image.py $(FLOW)/final.gds runs/bgc_routed.png
 
-# One session per corner, so that each view has only its own corner's delays.
-views: $(FLOW)/final_slow.lib $(FLOW)/final_fast.lib
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Parasitics and Liberty models are written one corner a session, and the
+# integration constraints one mode a session.
+VIEWS        := build/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+VIEW_INPUTS  := flow/views.tcl flow/kit.tcl $(FLOW)/final.gds
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bgc_$(corner).spef)
+VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/bgc_$(corner).lib)
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEWS)/bgc_$(mode).sdc)
+VIEW_KIT     := $(VIEWS)/asap7_tech_7m.lef $(VIEWS)/asap7_7m.map
 
-$(FLOW)/final_%.lib: $(FLOW)/final.gds
-	$(call run_stage,view_$*,BGC_VIEW_CORNER=$* $(BACKEND_OPENROAD) flow/final.tcl)
+views: $(VIEWS)/bgc.gds $(VIEWS)/bgc.lef $(VIEWS)/bgc.v $(VIEWS)/bgc_pg.v \
+       $(VIEW_SPEF) $(VIEW_LIBERTY) $(VIEW_SDC) $(VIEW_KIT)
+
+$(VIEWS)/bgc.gds: $(FLOW)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEW_KIT): $(VIEWS)/%: $(KIT)/%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/bgc.lef $(VIEWS)/bgc.v $(VIEWS)/bgc_pg.v &: $(VIEW_INPUTS)
+	$(call run_stage,view_abstract,BGC_VIEW_STEP=abstract $(BACKEND_OPENROAD) flow/views.tcl)
+
+$(VIEWS)/bgc_%.spef: $(VIEW_INPUTS)
+	$(call run_stage,view_spef_$*,BGC_VIEW_STEP=spef BGC_VIEW_CORNER=$* $(BACKEND_OPENROAD) flow/views.tcl)
+
+# A second session reads the written file and must set up the same timing.
+$(VIEWS)/bgc_%.sdc: constraints/bgc_%.sdc $(VIEW_SPEF) $(VIEW_INPUTS)
+	$(call run_stage,view_sdc_$*,BGC_VIEW_STEP=constraints BGC_VIEW_MODE=$* $(BACKEND_OPENROAD) flow/views.tcl)
+	$(call run_stage,view_sdc_check_$*,BGC_VIEW_STEP=check_constraints BGC_VIEW_MODE=$* $(BACKEND_OPENROAD) flow/views.tcl)
+
+$(VIEWS)/bgc_%.lib: $(VIEWS)/bgc_%.spef $(VIEWS)/bgc_func.sdc $(VIEW_INPUTS)
+	$(call run_stage,view_liberty_$*,BGC_VIEW_STEP=liberty BGC_VIEW_CORNER=$* $(BACKEND_OPENROAD) flow/views.tcl)
+
+# The LEF abstract and the Liberty models are committed under views/, and
+# sign-off compares them with the ones built here ([[rebuilt]]).
+COMMITTED_VIEWS := $(VIEWS)/bgc.lef $(VIEW_LIBERTY)
+
+.PHONY: update-views
+update-views: $(COMMITTED_VIEWS)
+	@mkdir -p views
+	cp $^ views/
+
+# Pin map and port timing tables of doc/integration.rst
+.PHONY: integration-tables
+integration-tables: $(FLOW)/final.def $(VIEW_LIBERTY)
+	$(PYTHON) scripts/integration_tables.py --def $(FLOW)/final.def --liberty $(VIEW_LIBERTY)
 
 # ----------------------------------------------------------------------------
 # Checks of the routed design

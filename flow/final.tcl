@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final.tcl  Final database and hand-off views
+# final.tcl  Final database, extraction and GDS stream
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -12,35 +12,7 @@ set picture    runs/bgc_layout.png
 set physical   {TAPCELL_* FILLER* DECAP*}
 
 # ----------------------------------------------------------------------------
-# Liberty view of one corner
-# ----------------------------------------------------------------------------
-# Each view is written in a session with only its own corner loaded, because a
-# session with both gives the fast view the slow clock-to-output. The driving
-# cell is left out of the constraints, because write_timing_model would count
-# it into every arc.
-if {[info exists ::env(BGC_VIEW_CORNER)]} {
-  set corner $::env(BGC_VIEW_CORNER)
-  foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
-    read_liberty $lib
-  }
-  read_db $build_dir/final.odb
-  read_spef $build_dir/final.spef
-
-  set handle [open constraints/bgc_func.sdc]
-  set text [read $handle]
-  close $handle
-  set handle [open $build_dir/final_view.sdc w]
-  puts $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
-  close $handle
-  set ::clock_tree_built 1
-  read_sdc $build_dir/final_view.sdc
-
-  write_timing_model -library_name bgc_$corner -cell_name $::env(BGC_TOP) $build_dir/final_$corner.lib
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Database, DEF, netlist, abstract and constraints
+# Database, DEF and netlist
 # ----------------------------------------------------------------------------
 define_corners slow fast
 foreach lib $slow_libs {
@@ -71,8 +43,6 @@ foreach inst [$block getInsts] {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
-write_sdc $build_dir/final.sdc
 
 # ----------------------------------------------------------------------------
 # Extraction
@@ -176,4 +146,4 @@ puts [exec $::env(PYTHON_EXE) $stream_script $lyt_file $lyp_file $build_dir/fina
 if {[file size $picture] > 300000} {
   utl::error FLW 140 "$picture is [file size $picture] bytes, over 300 kB"
 }
-puts "stage final: views written"
+puts "stage final: database and GDS written"
