@@ -44,6 +44,19 @@ name  = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make update-views copies them from build/views/ after make views.
+
+[[rebuilt]]
+committed = "views/bgc.lef"
+built     = "build/views/bgc.lef"
+
+[[rebuilt]]
+committed = "views/bgc_*.lib"
+built     = "build/views/bgc_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
