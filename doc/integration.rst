@@ -1,0 +1,532 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Hand-off views and integration data of the block
+.. ----------------------------------------------------------------------------
+
+=================================
+Halloysite-BGC Integration Notes
+=================================
+
+1. Design
+=========
+
+Halloysite-BGC (``bgc``) is one flat hard block on the ASAP7 seven-metal
+stack (M1 to M7). It takes a luma stream on its west edge, sends pixel codes
+from its east edge, reads and writes its background model through a 256-bit
+AXI4 master on its south edge, and takes clocks, resets and scan on its north
+edge. Its ports and their behaviour are specified in the Halloysite-BGC
+Interface Specification, and its floorplan, clocking and grid in the
+Halloysite-BGC Design Plan.
+
+Every figure in these notes comes from run j of the R07 record (the flow at
+commit 88f29eb), unless it names another run. The block is not signed off.
+Static IR drop, the core port-register skew, the clock-tree targets and one
+equivalence item are open (section 9). Figures that rest on the fakeram macros' typical-only
+Liberty are estimates and are marked so.
+
+2. Views
+========
+
+2.1 Files
+---------
+
+``make views`` writes the views below into ``build/views/`` from the final
+database (``build/flow/final.odb`` and ``final.gds``). The LEF abstract and
+the three Liberty models are also committed under ``views/`` by ``make
+update-views``, and sign-off compares the committed files with those just
+built. Each of the four opens with a line that names the make target that
+wrote it. The GDS, the netlists and the SPEF are built and never committed.
+
+======================  ===================================================  ==========
+File                    Contents                                             Committed
+======================  ===================================================  ==========
+``bgc.gds``             Layout on the seven-metal stack, streamed with the   no
+                        stack script's layer map
+``bgc.lef``             Abstract: die, pins, supply pins on the M7 straps,   ``views/``
+                        obstructions over M1 to M7
+``bgc_ss.lib``          Timing model, ``func`` mode, SS 0.63 V 100 C         ``views/``
+``bgc_tt.lib``          Timing model, ``func`` mode, TT                      ``views/``
+``bgc_ff.lib``          Timing model, ``func`` mode, FF                      ``views/``
+``bgc.v``               Final netlist                                        no
+``bgc_pg.v``            Final netlist with supply pins, for LVS              no
+``bgc_ss.spef``         Parasitics, SS                                       no
+``bgc_tt.spef``         Parasitics, TT                                       no
+``bgc_ff.spef``         Parasitics, FF                                       no
+``bgc_func.sdc``        Integration constraints, functional mode             no
+``bgc_shift.sdc``       Integration constraints, scan shift mode             no
+``asap7_tech_7m.lef``   Seven-metal technology LEF from the stack script     no
+``asap7_7m.map``        Seven-metal GDS layer map from the stack script      no
+======================  ===================================================  ==========
+
+2.2 How they are made
+---------------------
+
+The GDS is the final stage's stream, which KLayout writes from the final DEF
+with the stack script's technology and merges with the kit's cell GDS. The
+fakeram macros have no GDS in the kit and are empty cells in it. The stack
+script (``make stack``) removes M8, M9, V7, V8, V9 and Pad from the kit's
+technology LEF and layer map. A layer census of the final GDS (``make
+check-census``) finds those layers empty.
+
+The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``,
+which obstructs the whole die on every layer that the block uses. Both
+netlists leave out the cells that have supply pins only (taps and fill), as
+the sign-off export does, and in run j they equal the sign-off export's
+netlists byte for byte.
+
+Each SPEF is extracted in a session of its own corner with sign-off's rules:
+the kit's ``rcx_patterns.rules`` (one rule set for every corner) and the cut
+resistances of the seven-metal technology LEF (V1 to V3 17.2 ohm, V4 and V5
+11.8 ohm, V6 8.2 ohm), which the script checks. The three files therefore
+differ only in their date line, and in run j they equal sign-off's SPEF in
+the same way.
+
+Each Liberty model is written by ``write_timing_model`` in a session that has
+only its own corner's libraries and SPEF loaded, because with several corners
+in one session the fast model gets the slow clock-to-output. The session
+reads ``bgc_func.sdc`` without its ``set_driving_cell`` line.
+``write_timing_model`` adds a port's driving cell to every arc of that port
+(a clock port's to every arc of its clock). With ``BUFx2_ASAP7_75t_R`` on the
+data inputs of run j, the reset-to-``m_axi_arvalid`` arc grew by 6 ps and the
+input constraints moved by 6 to 8 ps. The top times its own drivers, so the
+models have none.
+
+The integration constraints are the files of ``constraints/`` read in a
+session with the three corners loaded and written out again: each variable is
+replaced by the text that set it, and each call of the sign-off helper
+``at_mean_arrival`` by ``-clock`` and the ``-reference_pin`` of the register
+that it chose, so that the files use no variable, no ``source`` and no file
+outside the repository. ``set_propagated_clock [all_clocks]`` stands for the
+helper's propagation of the built clock tree. A second session reads the
+written file, and ``write_sdc`` of that session must equal ``write_sdc`` of
+the first (repeated lines counted once), or the build fails.
+
+The steps took the times below on run j's database, with two sessions at a
+time on two cores. The whole of ``make views`` took about 8 minutes.
+
+================================  ============================
+Step                              Time (s)
+================================  ============================
+Abstract and both netlists        35
+SPEF, SS / TT / FF                52 / 53 / 56
+Constraints, ``func``             225, and 10 for the check
+Constraints, ``shift``            214, and 10 for the check
+Liberty, SS / TT / FF             62 / 58 / 57
+================================  ============================
+
+3. Outline and pins
+===================
+
+The die is 317.952 x 211.680 um with the core 2.16 um inside it. Every
+signal pin is a 0.024 x 0.240 um shape at the die edge, on M4 on the west and
+east edges and on M5 on the north and south edges. The table below is written
+by ``scripts/integration_tables.py`` (``make integration-tables``) from
+``build/flow/final.def``. Positions are pin centres along the edge, measured
+from the die's south-west corner (x on the north and south edges, y on the
+west and east edges), in order along the edge from the south-west.
+
+=====  ==================  ======  =====  ====  =================================  =========  =======  ==========
+Edge   Ports               Dir     Layer  Pins  Order                              From (um)  To (um)  Pitch (um)
+=====  ==================  ======  =====  ====  =================================  =========  =======  ==========
+north  scan_in[15:0]       input   M5     16    bit 0 first, west to east          123.468    152.268  1.920
+north  rst_core_n          input   M5     1     -                                  154.188    154.188  -
+north  clk_core            input   M5     1     -                                  156.108    156.108  -
+north  clk_noc             input   M5     1     -                                  158.028    158.028  -
+north  rst_noc_n           input   M5     1     -                                  159.948    159.948  -
+north  scan_en             input   M5     1     -                                  161.868    161.868  -
+north  test_mode           input   M5     1     -                                  163.788    163.788  -
+north  scan_out[15:0]      output  M5     16    bit 0 first, west to east          165.708    194.508  1.920
+west   s_axis_tdata[31:0]  input   M4     32    highest bit first, south to north  88.572     118.332  0.960
+west   s_axis_tuser[1:0]   input   M4     2     highest bit first, south to north  119.292    120.252  0.960
+west   s_axis_tlast        input   M4     1     -                                  121.212    121.212  -
+west   s_axis_tready       output  M4     1     -                                  122.172    122.172  -
+west   s_axis_tvalid       input   M4     1     -                                  123.132    123.132  -
+south  m_axi_araddr[39:0]  output  M5     40    bit 0 first, west to east          33.228     48.204   0.384
+south  m_axi_arlen[7:0]    output  M5     8     bit 0 first, west to east          48.588     51.276   0.384
+south  m_axi_rdata[255:0]  input   M5     256   bit 0 first, west to east          51.660     149.580  0.384
+south  m_axi_rresp[1:0]    input   M5     2     bit 0 first, west to east          149.964    150.348  0.384
+south  m_axi_rlast         input   M5     1     -                                  150.732    150.732  -
+south  m_axi_arvalid       output  M5     1     -                                  151.116    151.116  -
+south  m_axi_arready       input   M5     1     -                                  151.500    151.500  -
+south  m_axi_rvalid        input   M5     1     -                                  151.884    151.884  -
+south  m_axi_rready        output  M5     1     -                                  152.268    152.268  -
+south  m_axi_awvalid       output  M5     1     -                                  152.652    152.652  -
+south  m_axi_awready       input   M5     1     -                                  153.036    153.036  -
+south  m_axi_wvalid        output  M5     1     -                                  153.420    153.420  -
+south  m_axi_wready        input   M5     1     -                                  153.804    153.804  -
+south  m_axi_wlast         output  M5     1     -                                  154.188    154.188  -
+south  m_axi_bvalid        input   M5     1     -                                  154.572    154.572  -
+south  m_axi_bready        output  M5     1     -                                  154.956    154.956  -
+south  m_axi_bresp[1:0]    input   M5     2     bit 0 first, west to east          155.340    155.724  0.384
+south  m_axi_awaddr[39:0]  output  M5     40    bit 0 first, west to east          156.108    171.084  0.384
+south  m_axi_awlen[7:0]    output  M5     8     bit 0 first, west to east          171.468    174.156  0.384
+south  m_axi_wstrb[31:0]   output  M5     32    bit 0 first, west to east          174.540    186.444  0.384
+south  m_axi_wdata[255:0]  output  M5     256   bit 0 first, west to east          186.828    284.748  0.384
+east   m_axis_tdata[31:0]  output  M4     32    highest bit first, south to north  88.572     118.332  0.960
+east   m_axis_tuser[2:0]   output  M4     3     highest bit first, south to north  119.292    121.212  0.960
+east   m_axis_tlast        output  M4     1     -                                  122.172    122.172  -
+east   m_axis_tvalid       output  M4     1     -                                  123.132    123.132  -
+=====  ==================  ======  =====  ====  =================================  =========  =======  ==========
+
+``VDD`` and ``VSS`` are pins on the M7 straps only (section 6.1).
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The two clocks are asynchronous and meet only in the memory port's crossing.
+Their insertion delays from the clock port to the registers are listed below
+from the Liberty models (``min_clock_tree_path`` and ``max_clock_tree_path``),
+together with the mean arrival at the registers that the
+port budgets count from (sign-off, run j).
+
+============  ======  ==========================  =============================
+Clock         Corner  Insertion delay, min / max  Mean arrival at the registers
+                      (Liberty model, ps)         (sign-off, ps)
+============  ======  ==========================  =============================
+``clk_core``  SS      317.0 / 469.9               355.9
+``clk_core``  TT      239.2 / 358.2               270.3
+``clk_core``  FF      195.1 / 298.8               221.7
+``clk_noc``   SS      188.1 / 256.9               238.8
+``clk_noc``   TT      145.9 / 199.8               181.6
+``clk_noc``   FF      121.8 / 167.4               149.6
+============  ======  ==========================  =============================
+
+The block was signed off with a setup uncertainty of 27 ps on ``clk_core``
+and 38 ps on ``clk_noc`` and a hold uncertainty of 8 ps, within which the
+jitter and skew that the top delivers at the clock ports must stay. The clock
+frequencies must stay within a ratio of 2 to 1 whenever a reset handshake
+runs, which the functional clocks (1.1 GHz and 800 MHz) and the shift clocks
+(100 MHz each) do.
+
+4.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pin. Each is synchronized
+into its own domain by three flip-flops on assertion and on release. The raw
+pin also gates its domain's handshake outputs, through the combinational arcs
+of the Liberty models (258 to 296 ps at SS and 4 fF), so no transfer is offered
+or accepted while the pin is low. The sign-off constraints bound every path
+from a reset pin to 900 ps and give it no hold relation.
+
+=================  =======================================  ===================================
+Reset              Minimum length                           Handshake outputs gated by the pin
+=================  =======================================  ===================================
+``rst_core_n``     32 cycles of ``clk_core`` and 32 of       ``s_axis_tready``, ``m_axis_tvalid``
+                   ``clk_noc`` (40 ns at 1.1 GHz and
+                   800 MHz, 320 ns at 100 MHz)
+``rst_noc_n``      as ``rst_core_n``                         ``m_axi_awvalid``, ``m_axi_wvalid``,
+                                                             ``m_axi_arvalid``, ``m_axi_bready``,
+                                                             ``m_axi_rready``
+=================  =======================================  ===================================
+
+A core reset alone returns every register to its reset value and abandons
+the current frame. The NoC side first finishes every AXI transaction already
+issued (read data is accepted and dropped, remaining write beats go out with
+``m_axi_wstrb`` zero, every write response is awaited) and only then joins
+the reset of the crossing. ``s_axis_tready`` stays low until the crossing is
+clear, at most 16 core cycles after the later of the release and the last
+drained response, and the next frame is a restart frame.
+
+A NoC reset alone must be asserted together with the NoC interconnect's
+reset. It discards every outstanding transaction at both ends and aborts the
+current frame. ``s_axis_tready`` can stay high for up to 20 core cycles after
+the pin falls, and beats accepted then belong to the aborted frame and are
+discarded. It rises at most 11 core cycles after the release, pixel beats are
+then discarded up to the next start of frame, and that frame is a restart
+frame. The configuration registers keep their values.
+
+4.3 Power-up
+------------
+
+The following order keeps to the reset rules of the Halloysite-BGC Interface
+Specification, section 7.
+
+1. Hold ``rst_core_n``, ``rst_noc_n``, ``test_mode`` and ``scan_en`` low while
+   the supplies ramp.
+2. Start both clocks, at frequencies within 2 to 1 of each other.
+3. Keep both resets low for at least 32 cycles of each clock after both
+   clocks run (40 ns at the functional frequencies).
+4. Release ``rst_noc_n`` with the NoC interconnect's reset, and
+   ``rst_core_n`` before, with or after it. ``s_axis_tready`` rises at most
+   12 core cycles after the later release.
+5. Send configuration packets, then the first frame. The first frame after
+   the resets is a restart frame and carries the fallback flag.
+
+Both resets may also be asserted together, in either order, at any later
+time. ``test_mode`` and ``scan_en`` stay low in functional operation, because
+``test_mode`` bypasses the reset synchronizers and ``scan_en`` opens every
+clock gate and loads every flip-flop from its scan input.
+
+5. Port timing
+==============
+
+5.1 Budgets
+-----------
+
+The block is signed off against the port budgets below, at SS with 5% OCV
+and hold also at FF. Each budget is an external delay counted from the
+clock's mean arrival at the block's registers, not from the clock port, so
+the block's insertion delay is not part of the budgets, and the top balances
+its own registers against the mean arrival of section 4.1. The
+ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+=============================================  ============  ==============  ==============
+Ports                                          Clock         ``func``        ``shift``
+                                                             max / min (ps)  max / min (ps)
+=============================================  ============  ==============  ==============
+``s_axis_*`` inputs                            ``clk_core``  365 / 0         2,000 / 0
+``s_axis_tready``, ``m_axis_*``                ``clk_core``  455 / 0         2,000 / 0
+``m_axi_*`` inputs and outputs                 ``clk_noc``   500 / 0         2,000 / 0
+``scan_en``, ``test_mode``, ``scan_in[13:0]``  ``clk_core``  365 / 0         2,000 / 0
+``scan_out[13:0]``                             ``clk_core``  455 / 0         2,000 / 0
+``scan_in[15:14]``                             ``clk_noc``   365 / 0         2,000 / 0
+``scan_out[15:14]``                            ``clk_noc``   455 / 0         2,000 / 0
+``rst_core_n``, ``rst_noc_n``                  none          900 ps bound    held high
+=============================================  ============  ==============  ==============
+
+5.2 Liberty models
+------------------
+
+The models give each arc from the clock port, so their figures include the
+insertion delay. A setup figure S means that an input must arrive S before
+the clock edge at the port, and a clock-to-output figure C that the output
+changes C after it. The table below lists, for each port group, the largest
+setup figure at SS, the largest hold figure at FF, the latest output at SS
+and the earliest at FF, both at 4 fF. Constant outputs (address bits 4:0, the upper
+length bits and the zero bits of each pixel code) have no arcs. It is written by
+``scripts/integration_tables.py`` from ``views/bgc_ss.lib`` and
+``views/bgc_ff.lib``. Every port arc starts or ends at a flip-flop, except those of
+``m_axi_wready`` and ``rst_noc_n``, which reach the read enable of the four
+write-data register files. Their setup figures rest on the macros'
+typical-only Liberty and are estimates.
+
+==================  ==========  =============  ============  ==================  ====================
+Port                Related     Setup SS (ps)  Hold FF (ps)  Latest out SS (ps)  Earliest out FF (ps)
+==================  ==========  =============  ============  ==================  ====================
+m_axi_araddr[39:5]  clk_noc     -              -             370.1               214.2
+m_axi_arlen[2:0]    clk_noc     -              -             357.4               208.6
+m_axi_arready       clk_noc     -70.3          97.7          -                   -
+m_axi_arvalid       clk_noc     -              -             455.1               253.0
+m_axi_arvalid       rst_noc_n   -              -             259.9               151.3
+m_axi_awaddr[39:5]  clk_noc     -              -             358.0               195.9
+m_axi_awlen[2:0]    clk_noc     -              -             394.7               198.6
+m_axi_awready       clk_noc     -39.6          87.1          -                   -
+m_axi_awvalid       clk_noc     -              -             422.3               242.4
+m_axi_awvalid       rst_noc_n   -              -             259.3               150.5
+m_axi_bready        clk_noc     -              -             470.6               273.5
+m_axi_bready        rst_noc_n   -              -             275.5               164.9
+m_axi_bresp[1:0]    clk_noc     -52.1          86.1          -                   -
+m_axi_bvalid        clk_noc     -56.8          90.5          -                   -
+m_axi_rdata[255:0]  clk_noc     -12.6          110.6         -                   -
+m_axi_rlast         clk_noc     -89.2          88.0          -                   -
+m_axi_rready        clk_noc     -              -             490.7               283.4
+m_axi_rready        rst_noc_n   -              -             295.6               174.8
+m_axi_rresp[1:0]    clk_noc     -1.4           55.2          -                   -
+m_axi_rvalid        clk_noc     259.1          40.0          -                   -
+m_axi_wdata[255:0]  clk_noc     -              -             479.4               189.1
+m_axi_wlast         clk_noc     -              -             388.9               226.8
+m_axi_wready        clk_noc     406.1          83.7          -                   -
+m_axi_wstrb[31:0]   clk_noc     -              -             535.2               274.7
+m_axi_wvalid        clk_noc     -              -             410.4               235.9
+m_axi_wvalid        rst_noc_n   -              -             258.2               149.7
+m_axis_tdata[26:0]  clk_core    -              -             630.2               307.7
+m_axis_tlast        clk_core    -              -             508.1               311.4
+m_axis_tuser[2:0]   clk_core    -              -             515.8               310.3
+m_axis_tvalid       clk_core    -              -             526.6               321.3
+m_axis_tvalid       rst_core_n  -              -             259.5               152.7
+rst_core_n          clk_core    -165.5         -             -                   -
+rst_noc_n           clk_noc     567.2          -             -                   -
+s_axis_tdata[31:0]  clk_core    -112.0         160.2         -                   -
+s_axis_tready       clk_core    -              -             617.9               356.4
+s_axis_tready       rst_core_n  -              -             258.9               144.9
+s_axis_tuser[1:0]   clk_core    60.3           145.5         -                   -
+s_axis_tvalid       clk_core    39.1           114.6         -                   -
+scan_in[13:0]       clk_core    -174.1         179.7         -                   -
+scan_in[15:14]      clk_noc     9.7            79.0          -                   -
+scan_out[13:0]      clk_core    -              -             682.8               287.2
+scan_out[15:14]     clk_noc     -              -             530.0               281.5
+==================  ==========  =============  ============  ==================  ====================
+
+A model and a budget meet as follows, with T the period, L the mean arrival
+of section 4.1 and D the budget. An input meets the budget where the model
+accepts an arrival up to T - S after the clock edge at the port and the
+budget names L + D. An output meets it where C is below T + L - D. For hold,
+an input may change from L after the edge at FF, which must lie beyond the
+hold figure, and an output may change no earlier than L. The margins below
+are computed so from the table above and the mean arrivals of run j, for the
+worst port of each interface.
+
+==================================  =====================  ===================
+Interface                           Setup margin, SS (ps)  Hold margin, FF (ps)
+==================================  =====================  ===================
+``s_axis_*`` inputs                 127.8 (``tuser``)      61.5 (``tdata``)
+``s_axis_tready``, ``m_axis_*``     179.7 (``tdata``)      86.0 (``tdata``)
+``m_axi_*`` inputs                  105.1 (``wready``)     39.0 (``rdata``)
+``m_axi_*`` outputs                 453.6 (``wstrb``)      39.5 (``wdata``)
+``scan_in[13:0]``                   362.2                  42.0
+``scan_out[13:0]``                  127.1                  65.5
+==================================  =====================  ===================
+
+The margins hold the clock uncertainty, the OCV derates and the block's own
+slack. ``write_timing_model`` leaves the derates and the uncertainty out of
+every arc, so the models give the block's delays without them, and the top
+applies its own. The block was signed off with 0.95 and 1.05 on cells and
+nets and 0.90 and 1.10 on the macros, and with them the worst hold slack at
+the ports is 1.4 ps at FF (``m_axi_rdata[11]``). The reset pins carry setup
+arcs (-165.5 ps for ``rst_core_n``, 567.2 ps for ``rst_noc_n`` at SS),
+because the block times them as clocked paths under the 900 ps bound. The
+top should treat both pins as asynchronous and bound them in the same way.
+
+The input constraints are single values, taken at a zero input transition,
+and the output arcs are indexed by load only. A slow input edge from the top
+therefore costs delay inside the block that the models do not show.
+
+6. Power
+========
+
+6.1 Bump map and straps
+-----------------------
+
+The figures of this section are those of run j, from
+``signoff/bgc_power.toml`` and the final DEF. The grid and the bump map are
+being redesigned, so every figure here must be refreshed from the next run.
+
+Power enters from the SoC's bumps on one VDD and one VSS lattice of 50 um
+pitch, the VSS lattice offset by half a pitch in both directions. Each bump
+has a 15 um pad and lands on every M7 strap of its net under it, and those
+landing points are the feed points of the IR analysis. The bumps and straps
+are listed below (run j, to be refreshed).
+
+=====  ======================================  =====  ==============================  ===========
+Net    Bump centres (um)                       Bumps  M7 straps, 0.544 um wide,       Feed points
+                                                      from y = 2.151 to 209.529 um
+=====  ======================================  =====  ==============================  ===========
+VDD    x = 25 + 50 i (i = 0 to 5),             24     36, centres x = 7.48 + 8.64 k   40
+       y = 25 + 50 j (j = 0 to 3)                     (k = 0 to 35)
+VSS    x = 50 + 50 i (i = 0 to 5),             24     37, centres x = 3.16 + 8.64 k   44
+       y = 50 + 50 j (j = 0 to 3)                     (k = 0 to 36)
+=====  ======================================  =====  ==============================  ===========
+
+The pads and the layers that carry them belong to the chip, above the
+block's stack, and the block draws nothing above M7. A bump at a 50 um pitch
+covers one or two straps of its net, so its via array reaches 15 um of strap
+length on each. The lattice leaves the south-west corner of the die about
+71 um from the nearest VSS bump and the north-east corner about 57 um from
+the nearest VDD bump, beyond the 45 um that the plan's bump rule allows
+(run j, to be refreshed).
+
+6.2 IR drop and the top's share
+-------------------------------
+
+Sign-off reads the static drop at TT (0.7 V) with the workload's power of
+185.9 mW and the macro figures of the specification (4 mW for each 256x128,
+3 mW for each 64x256, 1.5 mW for each other macro), with ideal supplies at the
+feed points. The power rests on the typical-only macro models and is an
+estimate.
+
+=====  ================  ===========================================  ================
+Rail   Drop              Worst point                                  Limit
+=====  ================  ===========================================  ================
+VDD    69.6 mV (9.94%)   ``u_mem_port.g_rd_ram[0]`` at (6.34, 33.36)  2.5% (17.5 mV)
+VSS    129.4 mV (18.5%)  ``u_mem_port.g_rd_ram[0]`` at (6.34, 33.36)  2.5% (17.5 mV)
+=====  ================  ===========================================  ================
+
+The 2.5% limit holds for the drop from the bumps to the cells, and the drops
+of the top's grid and of the block add, so the limit is shared between them.
+In run j the block alone takes 9.94% on VDD and 18.5% on VSS, so no share of
+the 2.5% is left for the top, and the block is over the whole limit by 7.4
+and 16.0 points (run j, to be refreshed). The split between the levels is
+set again when the grid and bump map are reworked.
+
+7. Routing over the block
+=========================
+
+The grid takes the M6 and M7 tracks below, measured by ``make check-grid`` on
+the routed design of run j. A track is taken where a supply strap, widened by
+its spacing, covers the track's centre line.
+
+=====  =======================  ==============  ===========  ======  =====
+Layer  Straps                   Pitch of a      Tracks       Share   Limit
+                                VDD-VSS pair    taken
+=====  =======================  ==============  ===========  ======  =====
+M6     0.288 um, horizontal     8.64 um         360 of 3240  11.1%   15%
+M7     0.544 um, vertical       8.64 um         803 of 4901  16.4%   25%
+=====  =======================  ==============  ===========  ======  =====
+
+The block's own signals use the other tracks of M6 and M7 across the whole
+die (138 mm of wire on M6 and 36 mm on M7 in run j), and the abstract
+obstructs M1 to M7 over the whole die. The top may therefore route nothing
+over the block. With M8 and M9 dropped from the SoC's stack, the top's nets
+go around the block, and the only connections from above are the bumps' via
+arrays onto the M7 supply straps.
+
+8. Scan
+=======
+
+The block has 16 scan chains of ``SDFHx1`` flip-flops, stitched by location
+after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
+chain mixes clocks. The ASAP7 scan flip-flop has only a QN output, so each
+flip-flop inverts: a chain of odd length gives out the complement of what
+went in. The chains are listed below (``build/flow/scan_chains.txt`` of run h,
+which run j kept).
+
+=========================  ============  ==========  =======
+Chains                     Clock         Flip-flops  Inverts
+=========================  ============  ==========  =======
+0, 1, 3, 5, 7, 8, 10, 12   ``clk_core``  1,125 each  yes
+2, 4, 6, 9, 11, 13         ``clk_core``  1,126 each  no
+14, 15                     ``clk_noc``   423 each    yes
+=========================  ============  ==========  =======
+
+The chains hold 16,602 flip-flops, 15,756 on ``clk_core`` and 846 on
+``clk_noc``, so a load takes 1,126 shift cycles. A shift runs as follows:
+
+1. Set ``test_mode`` and ``scan_en`` to 1. ``test_mode`` bypasses the reset
+   synchronizers, and ``scan_en`` opens every clock gate through its
+   test-enable pin and selects the scan input of every flip-flop.
+2. Hold ``rst_core_n`` and ``rst_noc_n`` at 1 for the whole shift, because
+   with the synchronizers bypassed a low reset would clear the chains.
+3. Drive both clock ports with the 100 MHz tester clock.
+4. Change ``scan_in`` within 2 ns after the registers' mean clock arrival,
+   and sample ``scan_out`` from 2 ns before the next arrival up to it, as
+   the shift budgets of section 5.1 allow. The shift simulation of ``make
+   check-scan``, which has no delays, changes ``scan_in`` and samples
+   ``scan_out`` at the falling edge. The 10 ns period leaves room for that,
+   but sign-off does not cover an input change so late.
+
+Only the ``func`` and ``shift`` modes are signed off. A capture mode
+(``test_mode`` 1, ``scan_en`` 0) has no constraints and has not been timed.
+
+9. Open items
+=============
+
+The items below are open in run j and stand in ``signoff/pending``.
+
+=============================  ====================================================================
+Item                           State in run j
+=============================  ====================================================================
+Static IR drop                 9.94% on VDD and 18.5% on VSS against 2.5% (section 6.2), worst at
+                               the NoC crossing register file ``g_rd_ram[0]`` in the south-west
+                               corner. The grid and bump map are being reworked.
+Core port-register skew        Two of 156 ``clk_core`` port registers are clocked up to 64.3 ps
+                               from the mean at SS against 45.5 ps (``u_tile_cache.read_select[3]``,
+                               ``u_matcher.block_row[58]``). ``clk_noc`` passes at 20.2 ps.
+Clock trees                    ``clk_core`` skew 257.3 ps at SS against the plan's 45 ps and
+                               insertion delay 465.0 ps against 350 ps. ``clk_noc`` skew 94.1 ps
+                               against 62 ps (``make check-clocks``).
+RTL equivalence                36 of 16,822 register next states of the update lane are not
+                               paired by the flat comparison, because synthesis merged two equal
+                               flip-flops. The final netlist is proved equal to the synthesized one.
+Planned size                   The locked plan of 100,000 cells is twice the specification's
+                               estimate. The block has 94,433 cells after synthesis.
+=============================  ====================================================================
+
+The hand-off views carry four further limits. The setup figures of
+``m_axi_wready`` and ``rst_noc_n`` rest on typical-only macro models at every
+corner. The models' input constraints are taken at a zero input transition.
+The fakeram macros are empty cells in the GDS. The integration constraints fix one reference
+register for each clock, chosen over the three corners together, while
+sign-off reads the constraints one corner at a time and may choose another
+register near the same mean.

@@ -114,7 +114,10 @@ database, and `signoff run --early` on it.
 
 Other targets: `make cases` (regenerates the bench cases from the reference
 model), `make place` (the flow to a timing-repaired placement), `make signoff`
-(the whole flow to GDS and the full sign-off run, which takes hours).
+(the whole flow to GDS and the full sign-off run, which takes hours), `make
+views` (the hand-off views in `build/views/`, listed in the integration notes)
+and `make update-views` (copies the LEF abstract and the Liberty models to
+`views/`).
 
 ## Tools
 
@@ -134,7 +137,7 @@ The project needs the tools below, all present on the `chip` machine image;
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Interface specification, design plan, design-review table |
+| `doc/` | Interface specification, design plan, design-review table, integration notes |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `sim/` | Behavioural models of the kit macros and the clock gate |
 | `tb/` | Top-level self-checking testbench |
@@ -145,3 +148,4 @@ The project needs the tools below, all present on the `chip` machine image;
 | `scripts/` | Stack script and the project's own checks |
 | `signoff/` | Sign-off configuration, locked limits, pending list |
 | `runs/` | Run records and the layout picture |
+| `views/` | LEF abstract and Liberty models for integration, written by `make views` |
