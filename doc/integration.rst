@@ -98,7 +98,10 @@ that it chose, so that the files use no variable, no ``source`` and no file
 outside the repository. ``set_propagated_clock [all_clocks]`` stands for the
 helper's propagation of the built clock tree. A second session reads the
 written file, and ``write_sdc`` of that session must equal ``write_sdc`` of
-the first (repeated lines counted once), or the build fails.
+the first (repeated lines counted once), or the build fails. The reference
+pins are clock pins of registers inside the block, so the files time the
+block's own netlist, alone or flat in the top under its instance path. A top
+that uses the Liberty models needs none of them.
 
 The steps took the times below on run j's database, with two sessions at a
 time on two cores. The whole of ``make views`` took about 8 minutes.
