@@ -33,16 +33,6 @@ proc load_checkpoint {odb} {
   read_db $odb
 }
 
-# Cut resistances for extraction, in ohms a cut. The technology LEF has none,
-# so without them the flow's extraction read every via as a short, where
-# sign-off's extraction sets these values, the platform's set_layer_rc ones.
-proc set_cut_resistances {} {
-  set tech [[ord::get_db] getTech]
-  foreach {via ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-    [$tech findLayer $via] setResistance $ohms
-  }
-}
-
 proc set_parasitics {} {
   global min_route_layer max_route_layer min_clk_route_layer
   foreach {layer resistance capacitance} {
@@ -56,6 +46,8 @@ proc set_parasitics {} {
   } {
     set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
   }
+  # set_layer_rc -via also stores each cut's resistance in the technology,
+  # which the technology LEF lacks, so extraction and sign-off agree on them.
   foreach {via resistance} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03} {
     set_layer_rc -via $via -resistance $resistance
   }

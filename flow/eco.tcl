@@ -32,7 +32,6 @@ if {[info exists ::env(BGC_ECO_STEP)] && $::env(BGC_ECO_STEP) eq "extract"} {
   read_libraries
   read_db $build_dir/$source_stage.odb
   set_parasitics
-  set_cut_resistances
   extract_parasitics -ext_model_file $rcx_rules
   write_spef $build_dir/$source_stage.spef
   exit

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# final.tcl  Final database and hand-off views
+# final.tcl  Final database, extraction and GDS stream
 # ----------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -12,35 +12,7 @@ set picture    runs/bgc_layout.png
 set physical   {TAPCELL_* FILLER* DECAP*}
 
 # ----------------------------------------------------------------------------
-# Liberty view of one corner
-# ----------------------------------------------------------------------------
-# Each view is written in a session with only its own corner loaded, because a
-# session with both gives the fast view the slow clock-to-output. The driving
-# cell is left out of the constraints, because write_timing_model would count
-# it into every arc.
-if {[info exists ::env(BGC_VIEW_CORNER)]} {
-  set corner $::env(BGC_VIEW_CORNER)
-  foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] {
-    read_liberty $lib
-  }
-  read_db $build_dir/final.odb
-  read_spef $build_dir/final.spef
-
-  set handle [open constraints/bgc_func.sdc]
-  set text [read $handle]
-  close $handle
-  set handle [open $build_dir/final_view.sdc w]
-  puts $handle [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
-  close $handle
-  set ::clock_tree_built 1
-  read_sdc $build_dir/final_view.sdc
-
-  write_timing_model -library_name bgc_$corner -cell_name $::env(BGC_TOP) $build_dir/final_$corner.lib
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Database, DEF, netlist, abstract and constraints
+# Database, DEF and netlist
 # ----------------------------------------------------------------------------
 define_corners slow fast
 foreach lib $slow_libs {
@@ -68,13 +40,11 @@ foreach inst [$block getInsts] {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/final.v
-write_abstract_lef -bloat_occupied_layers $build_dir/final.lef
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
 # The kit has one set of extraction rules, which serves both corners.
-set_cut_resistances
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
@@ -85,7 +55,6 @@ read_spef -corner fast $build_dir/final.spef
 set ::clock_tree_built 1
 read_mode_constraints func
 check_constraints func
-write_sdc $build_dir/final.sdc
 
 set handle [open $report_dir/final.txt w]
 foreach corner {slow fast} {
@@ -180,4 +149,4 @@ puts [exec $::env(PYTHON_EXE) $stream_script $lyt_file $lyp_file $build_dir/fina
 if {[file size $picture] > 300000} {
   utl::error FLW 140 "$picture is [file size $picture] bytes, over 300 kB"
 }
-puts "stage final: views written"
+puts "stage final: database and GDS written"
