@@ -262,10 +262,14 @@ module bgc_update_lane (
   // --------------------------------------------------------------------------
   // Stage 4: mode selection and order
   // --------------------------------------------------------------------------
-  localparam logic [1:0] VARIANCE_KEEP   = 2'd0;
-  localparam logic [1:0] VARIANCE_UPDATE = 2'd1;
-  localparam logic [1:0] VARIANCE_NEW    = 2'd2;
-  localparam logic [1:0] VARIANCE_ZERO   = 2'd3;
+  // Mode 0 takes NEW and mode 1 takes ZERO for a pixel without state, so
+  // NEW and ZERO differ in both bits, as do KEEP and UPDATE. Otherwise one
+  // bit of modes 0 and 1 would always be equal and synthesis would merge the
+  // two flip-flops.
+  localparam logic [1:0] VARIANCE_KEEP   = 2'b00;
+  localparam logic [1:0] VARIANCE_UPDATE = 2'b11;
+  localparam logic [1:0] VARIANCE_NEW    = 2'b01;
+  localparam logic [1:0] VARIANCE_ZERO   = 2'b10;
 
   logic              s4_valid;
   logic              s4_first;
