@@ -557,8 +557,13 @@ module bgc_update_lane (
   assign write_idle = (request_count == 2'd0) && (fifo_count == 4'd0) && !segment_open && (pad == 4'd0)
                       && (bursts_outstanding == 6'd0);
 
-  // Admission counts every pixel the lane may still deliver: up to eight in
-  // flight behind the tile cache, plus the one admitted in this cycle.
+  // Admission counts every pixel the lane may still deliver. The ready is
+  // registered from the occupancy of the cycle before, so a pixel admitted
+  // at the tile cache's lookup stage finds up to nine pixels ahead of it that
+  // the ready did not count: eight in the transport, bank-select and lane
+  // output registers and in stages 1 to 5, and one that reached the pair
+  // register or the FIFO at the last edge. With itself that makes ten, and an
+  // occupancy of 6 plus 10 fills the 16 pixels of the FIFO exactly.
   assign occupancy = {fifo_count, 1'b0} + {pad, 1'b0} + {4'd0, pair_valid};
 
   always_ff @(posedge clk) begin
