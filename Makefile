@@ -74,7 +74,7 @@ $(KIT)/asap7_tech_7m.lef: $(STAMPS)/stack.sha256
 # ----------------------------------------------------------------------------
 INPUTS_synth := flow/synth.tcl flow/kit.tcl $(DESIGN) $(BGC_RTL_FILES)
 
-synth: $(FLOW)/synth.v
+synth: $(FLOW)/synth.v $(FLOW)/reports/synth_gating.txt
 
 $(STAMPS)/synth.sha256: $(KIT)/asap7_tech_7m.lef
 
@@ -82,6 +82,10 @@ $(FLOW)/synth.v: $(STAMPS)/synth.sha256
 	$(call run_stage,synth,$(YOSYS) -c flow/synth.tcl)
 	@CHECK_INPUT=$@ CHECK_MODE=func $(OPENROAD) flow/check.tcl 2>&1 | tee $(LOGS)/synth_func.log | grep -E "ERROR|checked"
 	$(call check_shift,$@,synth)
+
+# Share of flip-flops behind the RTL's clock gates, by unit
+$(FLOW)/reports/synth_gating.txt: $(FLOW)/synth.v scripts/report_gating.py
+	$(PYTHON) scripts/report_gating.py --netlist $< --out $@
 
 # ----------------------------------------------------------------------------
 # Floorplan, scan swap, pins, macros and power grid

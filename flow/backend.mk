@@ -182,7 +182,7 @@ define expect_failure
 	@echo "$(1) failed its bad input, as it must"
 endef
 
-selftest-checks: $(KIT)/asap7_tech_7m.lef
+selftest-checks: $(KIT)/asap7_tech_7m.lef selftest-gating
 	$(call expect_failure,check_scan,$(PYTHON) scripts/check_scan.py --netlist $(FAULTS)/scan_broken.v \
 	  --chains $(FAULTS)/scan_broken_chains.txt --work $(SELFTEST)/check_scan,chain 5)
 	$(call expect_failure,check_xprop,$(PYTHON) scripts/check_xprop.py --netlist $(FAULTS)/xprop_unreset.v \
@@ -197,6 +197,12 @@ selftest-checks: $(KIT)/asap7_tech_7m.lef
 	  --max-pct 70,utilization)
 	$(call expect_failure,check_clocks,$(PYTHON) scripts/check_clocks.py --design $(FAULTS)/clocks_unbalanced.def \
 	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)
+
+# The gating report of synthesis must refuse a netlist it cannot read.
+.PHONY: selftest-gating
+selftest-gating:
+	$(call expect_failure,report_gating,$(PYTHON) scripts/report_gating.py \
+	  --netlist $(FAULTS)/gating_truncated.v,without endmodule)
 
 # ----------------------------------------------------------------------------
 # Supply feed points
