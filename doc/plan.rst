@@ -173,6 +173,34 @@ are instantiated in the RTL through ``bgc_clock_gate`` (``ICGx1_ASAP7_75t_R``)
 with the test-enable pin on ``scan_en``, so each gate is open in shift.
 Synthesis inserts no further clock gates.
 
+Every register group of eight or more flip-flops that holds its value while
+its unit idles is clocked through a gate of its own, whose enable is the
+group's load condition. Where the group has a reset value the domain's
+synchronous reset is part of the enable, because the flip-flops reset through
+their D inputs and a closed gate would keep them from resetting. Pipeline data
+registers load only with their stage's valid bit, and buffer entries only on
+their push, so the data of an empty stage or entry is never read. Free-running
+counters, state machines that change most cycles, synchronizers and the local
+copies of settings run on the ungated clock. The table below gives the share
+of flip-flops behind a gate in the synthesized netlist, by unit, as synthesis
+reports it in ``build/flow/reports/synth_gating.txt``.
+
+===================  ==========  ======  ======  =====
+Unit                 Flip-flops   Gated   Share  Gates
+===================  ==========  ======  ======  =====
+``u_config``                514     504   98.1%     12
+``u_stream_in``             724     629   86.9%     12
+``u_warp``                  221     219   99.1%      3
+``u_tile_cache``          1,301   1,213   93.2%     25
+``u_update_lane``         3,576   3,419   95.6%     17
+``u_stream_out``             20      12   60.0%      1
+``u_matcher``             2,049   1,922   93.8%     24
+``u_fitter``              5,470   4,610   84.3%     15
+``u_mem_port``            2,714   2,134   78.6%     27
+Reset synchronizers           6       0    0.0%      0
+Total                    16,595  14,662   88.4%    136
+===================  ==========  ======  ======  =====
+
 4.5 Clock trees
 ---------------
 
@@ -182,12 +210,13 @@ table below. The sink counts are those of the stitched design.
 =========  ==========  ===================================  =====================
 Clock      Flip-flops  Macro clock pins                     Gated branches
 =========  ==========  ===================================  =====================
-clk_core   15,703      ``clk`` of the 8 banks, 4 window     15 fitter clock gates,
-                       and 2 queue macros, ``wclk`` of the  each with a leaf tree
-                       write-data and ``rclk`` of the       of its own
+clk_core   15,703      ``clk`` of the 8 banks, 4 window     130 clock gates, each
+                       and 2 queue macros, ``wclk`` of the  with a leaf tree of
+                       write-data and ``rclk`` of the       its own
                        read-data macros
-clk_noc    846         ``wclk`` of the read-data and        none
-                       ``rclk`` of the write-data macros
+clk_noc    846         ``wclk`` of the read-data and        6 clock gates, each
+                       ``rclk`` of the write-data macros    with a leaf tree of
+                                                            its own
 =========  ==========  ===================================  =====================
 
 The trees use LVT buffers from BUFx4 to BUFx12 with a BUFx12 root. Clock wires

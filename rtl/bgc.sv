@@ -229,6 +229,7 @@ module bgc (
   bgc_stream_in u_stream_in (
     .clk              (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tvalid    (s_axis_tvalid),
     .s_axis_tready    (stream_ready),
@@ -269,6 +270,7 @@ module bgc (
   bgc_config u_config (
     .clk                   (clk_core),
     .reset                 (core_reset),
+    .scan_en               (scan_en),
     .config_write          (config_write),
     .config_addr           (config_addr),
     .config_data           (config_data),
@@ -322,6 +324,7 @@ module bgc (
   ) u_warp (
     .clk         (clk_core),
     .reset       (core_reset),
+    .scan_en     (scan_en),
     .advance     (pixel_advance),
     .kill        (frame_abort),
     .model_a     (model_a),
@@ -347,6 +350,7 @@ module bgc (
   ) u_tile_cache (
     .clk           (clk_core),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .frame_start   (frame_start),
     .frame_abort   (frame_abort),
     .frame_restart (frame_restart),
@@ -387,6 +391,7 @@ module bgc (
   bgc_update_lane u_update_lane (
     .clk              (clk_core),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .kill             (frame_abort),
     .link_up          (link_up),
     .alpha            (lane_alpha),
@@ -428,6 +433,7 @@ module bgc (
   bgc_stream_out u_stream_out (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .code_valid      (code_valid),
     .code            (code),
     .code_first      (code_first),
@@ -449,6 +455,7 @@ module bgc (
   bgc_matcher u_matcher (
     .clk             (clk_core),
     .reset           (core_reset),
+    .scan_en         (scan_en),
     .frame_start     (frame_start),
     .match_enable    (match_enable),
     .frame_abort     (frame_abort),
@@ -516,6 +523,7 @@ module bgc (
     .core_reset    (core_reset),
     .noc_reset     (noc_reset),
     .rst_noc_n     (rst_noc_n),
+    .scan_en       (scan_en),
     .link_up       (link_up),
     .link_abort    (link_abort),
     .mem_error     (mem_error),

@@ -5,6 +5,7 @@
 module bgc_cmd_fifo #(
   parameter int WIDTH = 38
 ) (
+  input  logic             scan_en,
   input  logic             push_clk,
   input  logic             push_clear,
   input  logic             push,
@@ -17,7 +18,9 @@ module bgc_cmd_fifo #(
   output logic [WIDTH-1:0] pop_data
 );
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [7:0][WIDTH-1:0] entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0]       write_count;
   logic [3:0]       write_gray;
   logic [3:0]       read_count;
@@ -60,9 +63,19 @@ module bgc_cmd_fifo #(
     end
   end
 
-  always_ff @(posedge push_clk) begin
-    if (push) begin
-      entry[write_count[2:0]] <= push_data;
+  // Entry clocks
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (push_clk),
+      .enable      (push && write_count[2:0] == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry[k] <= push_data;
     end
   end
 
@@ -115,10 +128,18 @@ module bgc_cmd_fifo #(
     end
   end
 
-  always_ff @(posedge pop_clk) begin
-    if (fetch) begin
-      pop_data <= fetch_data;
-    end
+  // Output register clock
+  logic fetch_clk;
+
+  bgc_clock_gate u_fetch_gate (
+    .clk         (pop_clk),
+    .enable      (fetch),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    pop_data <= fetch_data;
   end
 
 endmodule

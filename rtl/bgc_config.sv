@@ -5,6 +5,7 @@
 module bgc_config (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   // register writes from configuration beats
   input  logic                config_write,
@@ -107,41 +108,71 @@ module bgc_config (
   logic [23:0] shadow_lane_background;
   logic        shadow_restart;
 
+  // Shadow clocks, indexed by register address from FRAME_SIZE (0x01) to
+  // LANE_BACKGROUND (0x0A). The reset is part of each enable, because the
+  // registers reset through their D inputs.
+  logic [10:1] shadow_load;
+  logic [10:1] shadow_clk;
+
+  for (genvar k = 1; k <= 10; k++) begin : g_shadow_gate
+    assign shadow_load[k] = reset || (config_write && config_addr == 8'(k));
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shadow_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk[k])
+    );
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_FRAME_SIZE[3:0]]) begin
+    shadow_frame_size <= reset ? RESET_FRAME_SIZE : config_data;
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_MEM_BASE[3:0]]) begin
+    shadow_mem_base <= reset ? RESET_MEM_BASE : config_data[11:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_GRID_ORIGIN[3:0]]) begin
+    shadow_grid_origin <= reset ? RESET_GRID_ORIGIN : config_data[15:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_GRID_SIZE[3:0]]) begin
+    shadow_grid_size <= reset ? RESET_GRID_SIZE : config_data[21:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_FIT_CONTROL[3:0]]) begin
+    shadow_fit_control <= reset ? RESET_FIT_CONTROL : config_data[21:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_FIT_SEED[3:0]]) begin
+    shadow_fit_seed <= reset ? RESET_FIT_SEED : config_data[15:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_MATCH_BUDGET[3:0]]) begin
+    shadow_match_budget <= reset ? RESET_MATCH_BUDGET : config_data[15:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_LANE_SHIFT[3:0]]) begin
+    shadow_lane_shift <= reset ? RESET_LANE_SHIFT : config_data;
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_LANE_WEIGHT[3:0]]) begin
+    shadow_lane_weight <= reset ? RESET_LANE_WEIGHT : config_data[15:0];
+  end
+
+  always_ff @(posedge shadow_clk[ADDR_LANE_BACKGROUND[3:0]]) begin
+    shadow_lane_background <= reset ? RESET_LANE_BACKGROUND : config_data;
+  end
+
+  // CONTROL bit 0 clears itself at the start of frame that applies it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      shadow_frame_size      <= RESET_FRAME_SIZE;
-      shadow_mem_base        <= RESET_MEM_BASE;
-      shadow_grid_origin     <= RESET_GRID_ORIGIN;
-      shadow_grid_size       <= RESET_GRID_SIZE;
-      shadow_fit_control     <= RESET_FIT_CONTROL;
-      shadow_fit_seed        <= RESET_FIT_SEED;
-      shadow_match_budget    <= RESET_MATCH_BUDGET;
-      shadow_lane_shift      <= RESET_LANE_SHIFT;
-      shadow_lane_weight     <= RESET_LANE_WEIGHT;
-      shadow_lane_background <= RESET_LANE_BACKGROUND;
-      shadow_restart         <= 1'b0;
-    end else begin
-      if (config_write) begin
-        case (config_addr)
-          ADDR_FRAME_SIZE:      shadow_frame_size      <= config_data;
-          ADDR_MEM_BASE:        shadow_mem_base        <= config_data[11:0];
-          ADDR_GRID_ORIGIN:     shadow_grid_origin     <= config_data[15:0];
-          ADDR_GRID_SIZE:       shadow_grid_size       <= config_data[21:0];
-          ADDR_FIT_CONTROL:     shadow_fit_control     <= config_data[21:0];
-          ADDR_FIT_SEED:        shadow_fit_seed        <= config_data[15:0];
-          ADDR_MATCH_BUDGET:    shadow_match_budget    <= config_data[15:0];
-          ADDR_LANE_SHIFT:      shadow_lane_shift      <= config_data;
-          ADDR_LANE_WEIGHT:     shadow_lane_weight     <= config_data[15:0];
-          ADDR_LANE_BACKGROUND: shadow_lane_background <= config_data;
-          default:              ;
-        endcase
-      end
-      // CONTROL bit 0 clears itself at the start of frame that applies it.
-      if (config_write && (config_addr == ADDR_CONTROL)) begin
-        shadow_restart <= config_data[0];
-      end else if (frame_begin) begin
-        shadow_restart <= 1'b0;
-      end
+      shadow_restart <= 1'b0;
+    end else if (config_write && (config_addr == ADDR_CONTROL)) begin
+      shadow_restart <= config_data[0];
+    end else if (frame_begin) begin
+      shadow_restart <= 1'b0;
     end
   end
 
@@ -162,7 +193,17 @@ module bgc_config (
   assign min_variance = shadow_lane_background[23:16];
   assign new_variance = (shadow_lane_shift[23:16] > min_variance) ? shadow_lane_shift[23:16] : min_variance;
 
-  always_ff @(posedge clk) begin
+  // Settings clock
+  logic settings_clk;
+
+  bgc_clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (reset || frame_begin),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (reset) begin
       frame_width            <= RESET_FRAME_SIZE[11:0];
       frame_height           <= RESET_FRAME_SIZE[23:12];
@@ -185,7 +226,7 @@ module bgc_config (
       lane_new_weight        <= RESET_LANE_WEIGHT;
       lane_background_weight <= RESET_LANE_BACKGROUND[15:0];
       lane_min_variance      <= RESET_LANE_BACKGROUND[23:16];
-    end else if (frame_begin) begin
+    end else begin
       frame_width            <= shadow_frame_size[11:0];
       frame_height           <= shadow_frame_size[23:12];
       mem_base               <= shadow_mem_base;
@@ -232,10 +273,6 @@ module bgc_config (
       match_enable    <= 1'b0;
       frame_parity    <= 1'b0;
       model_fallback  <= 1'b1;
-      model_a         <= IDENTITY_A;
-      model_b         <= 20'sd0;
-      model_tx        <= 40'sd0;
-      model_ty        <= 40'sd0;
     end else begin
       frame_start <= frame_begin;
       frame_abort <= frame_begin_abort || link_abort;
@@ -257,18 +294,34 @@ module bgc_config (
         end else begin
           model_fallback <= 1'b0;
         end
-        if (restart || frame_restart) begin
-          model_a  <= IDENTITY_A;
-          model_b  <= 20'sd0;
-          model_tx <= 40'sd0;
-          model_ty <= 40'sd0;
-        end else if (fit_valid) begin
-          model_a  <= fit_a;
-          model_b  <= fit_b;
-          model_tx <= fit_tx;
-          model_ty <= fit_ty;
-        end
       end
+    end
+  end
+
+  // Model clock
+  logic model_load;
+  logic model_clk;
+
+  assign model_load = reset || (frame_begin && (restart || frame_restart || fit_valid));
+
+  bgc_clock_gate u_model_gate (
+    .clk         (clk),
+    .enable      (model_load),
+    .test_enable (scan_en),
+    .gated_clk   (model_clk)
+  );
+
+  always_ff @(posedge model_clk) begin
+    if (reset || restart || frame_restart) begin
+      model_a  <= IDENTITY_A;
+      model_b  <= 20'sd0;
+      model_tx <= 40'sd0;
+      model_ty <= 40'sd0;
+    end else begin
+      model_a  <= fit_a;
+      model_b  <= fit_b;
+      model_tx <= fit_tx;
+      model_ty <= fit_ty;
     end
   end
 

@@ -3,13 +3,17 @@
 // ----------------------------------------------------------------------------
 
 module bgc_match_column (
-  input  logic         clk,
+  input  logic         pair_clk,
+  input  logic         quad_clk,
+  input  logic         sad_clk,
   input  logic [127:0] block_row,
   input  logic [127:0] window_row,
-  input  logic         accumulate,
   input  logic         restart,
   output logic [15:0]  sad
 );
+
+  // Each stage has a gated clock of the matcher's row pipeline, which runs
+  // only in the cycles that carry a row into the stage.
 
   // Row sum is at most 16 x 255 = 4,080 and the block sum 65,280.
   logic [8:0]  pair_sum [8];
@@ -20,7 +24,7 @@ module bgc_match_column (
   endfunction
 
   // Differences and pairs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_clk) begin
     for (int m = 0; m < 8; m++) begin
       pair_sum[m] <= 9'(abs_diff(block_row[16*m +: 8], window_row[16*m +: 8]))
                    + 9'(abs_diff(block_row[16*m+8 +: 8], window_row[16*m+8 +: 8]));
@@ -28,7 +32,7 @@ module bgc_match_column (
   end
 
   // Quads of pairs
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quad_clk) begin
     for (int q = 0; q < 2; q++) begin
       quad_sum[q] <= 11'(pair_sum[4*q]) + 11'(pair_sum[4*q+1])
                    + 11'(pair_sum[4*q+2]) + 11'(pair_sum[4*q+3]);
@@ -36,10 +40,8 @@ module bgc_match_column (
   end
 
   // Block accumulator
-  always_ff @(posedge clk) begin
-    if (accumulate) begin
-      sad <= (restart ? 16'd0 : sad) + 16'(quad_sum[0]) + 16'(quad_sum[1]);
-    end
+  always_ff @(posedge sad_clk) begin
+    sad <= (restart ? 16'd0 : sad) + 16'(quad_sum[0]) + 16'(quad_sum[1]);
   end
 
 endmodule

@@ -8,6 +8,7 @@ module bgc_match_min #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
   input  logic [COLUMNS-1:0]  leaf_valid,
   input  logic [15:0]         leaf_sad [COLUMNS],
   input  logic                in_valid,
@@ -27,6 +28,49 @@ module bgc_match_min #(
     logic [15:0] sad;
     logic [4:0]  column;
   } node_t;
+
+  // Tag pipeline valids
+  logic                stage_valid [STAGES];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [STAGES-1:0][TAG_BITS-1:0] stage_tag;
+  /* verilator lint_on MULTIDRIVEN */
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STAGES; s++) begin
+      if (reset) begin
+        stage_valid[s] <= 1'b0;
+      end else begin
+        stage_valid[s] <= (s == 0) ? in_valid : stage_valid[s-1];
+      end
+    end
+  end
+
+  // Stage clocks, each running only when a candidate enters the stage
+  logic [STAGES-1:0] stage_clk;
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
+    logic                stage_load;
+    logic [TAG_BITS-1:0] stage_input;
+
+    if (s == 0) begin : g_first
+      assign stage_load  = in_valid;
+      assign stage_input = in_tag;
+    end else begin : g_next
+      assign stage_load  = stage_valid[s-1];
+      assign stage_input = stage_tag[s-1];
+    end
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+
+    always_ff @(posedge stage_clk[s]) begin
+      stage_tag[s] <= stage_input;
+    end
+  end
 
   // Left wins ties, so the lower column (smaller dx) is kept.
   function automatic node_t pick(input node_t left, input node_t right);
@@ -65,27 +109,14 @@ module bgc_match_min #(
       end
 
       if (l % 2 == 0 || l == LEVELS) begin : g_register
-        always_ff @(posedge clk) begin
+        localparam int STAGE = (l % 2 == 0) ? l / 2 - 1 : STAGES - 1;
+
+        always_ff @(posedge stage_clk[STAGE]) begin
           node[n] <= merged;
         end
       end else begin : g_pass
         assign node[n] = merged;
       end
-    end
-  end
-
-  // Tag pipeline
-  logic                stage_valid [STAGES];
-  logic [TAG_BITS-1:0] stage_tag   [STAGES];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < STAGES; s++) begin
-      if (reset) begin
-        stage_valid[s] <= 1'b0;
-      end else begin
-        stage_valid[s] <= (s == 0) ? in_valid : stage_valid[s-1];
-      end
-      stage_tag[s] <= (s == 0) ? in_tag : stage_tag[s-1];
     end
   end
 

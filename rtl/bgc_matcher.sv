@@ -7,6 +7,7 @@ module bgc_matcher #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         frame_start,
   input  logic         match_enable,
   input  logic         frame_abort,
@@ -109,14 +110,28 @@ module bgc_matcher #(
   end
 
   // Budget after the last pixel
-  always_ff @(posedge clk) begin
-    if (reset || frame_start || frame_abort) begin
+  logic budget_clear;
+  logic budget_load;
+  logic budget_clk;
+
+  assign budget_clear = reset || frame_start || frame_abort;
+  assign budget_load  = budget_clear || frame_last_pixel || budget_count != 20'd0;
+
+  bgc_clock_gate u_budget_gate (
+    .clk         (clk),
+    .enable      (budget_load),
+    .test_enable (scan_en),
+    .gated_clk   (budget_clk)
+  );
+
+  always_ff @(posedge budget_clk) begin
+    if (budget_clear) begin
       last_pixel_seen <= 1'b0;
       budget_count    <= 20'd0;
     end else if (frame_last_pixel) begin
       last_pixel_seen <= 1'b1;
       budget_count    <= {match_budget, 4'd0};
-    end else if (budget_count != 20'd0) begin
+    end else begin
       budget_count <= budget_count - 20'd1;
     end
   end
@@ -177,11 +192,15 @@ module bgc_matcher #(
   logic         rows_ready;
   logic         buffer_free;
   logic         walk_last_column;
+  logic         walk_live;
+  logic         block_take;
 
   // Block descriptors
-  logic [7:0]   slot_x         [8];
-  logic [7:0]   slot_y         [8];
-  logic         slot_row_start [8];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][7:0] slot_x;
+  logic [7:0][7:0] slot_y;
+  logic [7:0]      slot_row_start;
+  /* verilator lint_on MULTIDRIVEN */
 
   assign luma_base        = mem_base + 12'd2;
   assign row_pitch        = width_half[10:4];
@@ -197,7 +216,9 @@ module bgc_matcher #(
 
   // Requests wait in a two-entry queue, so the memory port's ready moves
   // only the queue and the outstanding count, never the grid walk.
-  logic [37:0] request_entry [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][37:0] request_entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic        request_read;
   logic        request_write;
   logic [1:0]  request_queued;
@@ -212,10 +233,20 @@ module bgc_matcher #(
 
   assign {rd_req_addr, rd_req_len} = request_entry[request_read];
 
-  always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_entry[request_write] <= {luma_base, 3'b000, frame_parity ^ request_window, 1'b0,
-                                       request_beat + 18'(request_half), request_len};
+  // Request entry clocks
+  for (genvar k = 0; k < 2; k++) begin : g_request_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_push && request_write == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_entry[k] <= {luma_base, 3'b000, frame_parity ^ request_window, 1'b0,
+                           request_beat + 18'(request_half), request_len};
     end
   end
 
@@ -247,6 +278,9 @@ module bgc_matcher #(
     wait_settled     <= fetch_state == FETCH_WAIT;
   end
 
+  assign walk_live  = !(reset || !running);
+  assign block_take = fetch_state == FETCH_WAIT && rows_ready && buffer_free && wait_settled;
+
   always_ff @(posedge clk) begin
     if (reset || !running) begin
       fetch_state <= FETCH_WALK;
@@ -275,55 +309,103 @@ module bgc_matcher #(
         end
 
         FETCH_WAIT: begin
-          row_base <= 18'({row_product_high, 4'd0}) + 18'(row_product_low);
-          if (rows_ready && buffer_free && wait_settled) begin
-            fetch_state                <= FETCH_BLOCK;
-            slot_x[issue_seq]          <= block_x[7:0];
-            slot_y[issue_seq]          <= block_y[7:0];
-            slot_row_start[issue_seq]  <= block_row_start;
-            request_beat               <= row_base + 18'(block_x[7:1]);
-            request_count              <= 6'd0;
-            request_half               <= 1'b0;
+          if (block_take) begin
+            fetch_state <= FETCH_BLOCK;
           end
         end
 
         FETCH_BLOCK: begin
-          if (request_push) begin
-            request_count <= request_count + 6'd1;
-            if (request_count == 6'd15) begin
-              fetch_state   <= FETCH_WINDOW;
-              request_count <= 6'd0;
-              request_beat  <= row_base - 18'(width_half) + 18'(8'(block_x[7:0] - 8'd1) >> 1);
-            end else begin
-              request_beat <= request_beat + 18'(row_pitch);
-            end
+          if (request_push && request_count == 6'd15) begin
+            fetch_state <= FETCH_WINDOW;
           end
         end
 
         FETCH_WINDOW: begin
-          if (request_push) begin
-            if (request_split) begin
-              request_half <= 1'b1;
-            end else begin
-              request_half  <= 1'b0;
-              request_beat  <= request_beat + 18'(row_pitch);
-              request_count <= request_count + 6'd1;
-              if (request_count == 6'd47) begin
-                fetch_state <= FETCH_WALK;
-                issue_seq   <= issue_seq + 3'd1;
-                walk_column <= walk_last_column ? 5'd0 : walk_column + 5'd1;
-                walk_row    <= walk_last_column ? walk_row + 5'd1 : walk_row;
-                block_x     <= walk_last_column ? 12'(grid_x0) : block_x + 12'(grid_column_step);
-                block_y     <= walk_last_column ? block_y + 12'(grid_row_step) : block_y;
-                row_open    <= walk_last_column ? 1'b1 : row_open;
-              end
-            end
+          if (request_push && !request_split && request_count == 6'd47) begin
+            fetch_state <= FETCH_WALK;
+            issue_seq   <= issue_seq + 3'd1;
+            walk_column <= walk_last_column ? 5'd0 : walk_column + 5'd1;
+            walk_row    <= walk_last_column ? walk_row + 5'd1 : walk_row;
+            block_x     <= walk_last_column ? 12'(grid_x0) : block_x + 12'(grid_column_step);
+            block_y     <= walk_last_column ? block_y + 12'(grid_row_step) : block_y;
+            row_open    <= walk_last_column ? 1'b1 : row_open;
           end
         end
 
         default: begin
         end
       endcase
+    end
+  end
+
+  // Block row base clock
+  logic row_base_clk;
+
+  bgc_clock_gate u_row_base_gate (
+    .clk         (clk),
+    .enable      (walk_live && fetch_state == FETCH_WAIT),
+    .test_enable (scan_en),
+    .gated_clk   (row_base_clk)
+  );
+
+  always_ff @(posedge row_base_clk) begin
+    row_base <= 18'({row_product_high, 4'd0}) + 18'(row_product_low);
+  end
+
+  // Request position clock
+  logic fetch_clk;
+
+  bgc_clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (walk_live && (block_take || request_push)),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
+    case (fetch_state)
+      FETCH_BLOCK: begin
+        request_count <= (request_count == 6'd15) ? 6'd0 : request_count + 6'd1;
+        if (request_count == 6'd15) begin
+          request_beat <= row_base - 18'(width_half) + 18'(8'(block_x[7:0] - 8'd1) >> 1);
+        end else begin
+          request_beat <= request_beat + 18'(row_pitch);
+        end
+      end
+
+      FETCH_WINDOW: begin
+        if (request_split) begin
+          request_half <= 1'b1;
+        end else begin
+          request_half  <= 1'b0;
+          request_beat  <= request_beat + 18'(row_pitch);
+          request_count <= request_count + 6'd1;
+        end
+      end
+
+      default: begin
+        request_beat  <= row_base + 18'(block_x[7:1]);
+        request_count <= 6'd0;
+        request_half  <= 1'b0;
+      end
+    endcase
+  end
+
+  // Block descriptor clocks
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    logic slot_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (walk_live && block_take && issue_seq == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_x[k]         <= block_x[7:0];
+      slot_y[k]         <= block_y[7:0];
+      slot_row_start[k] <= block_row_start;
     end
   end
 
@@ -346,6 +428,19 @@ module bgc_matcher #(
     end else begin
       beat_valid <= running && rd_data_valid;
     end
+  end
+
+  // Read beat clock
+  logic beat_clk;
+
+  bgc_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (running && rd_data_valid),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_data <= rd_data;
   end
 
@@ -389,23 +484,37 @@ module bgc_matcher #(
     end else if (!search_active) begin
       if (search_seq != data_seq) begin
         search_active <= 1'b1;
-        search_pass   <= 3'd0;
-        search_oy     <= 6'd0;
-        search_row    <= 4'd0;
-        search_buffer <= search_seq[0];
-        search_offset <= !slot_x[search_seq][0];
       end
-    end else if (issue) begin
+    end else if (issue_last) begin
+      search_active <= 1'b0;
+      search_seq    <= search_seq + 3'd1;
+    end
+  end
+
+  // Search position clock
+  logic search_clk;
+
+  bgc_clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (walk_live && (search_active ? issue : search_seq != data_seq)),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
+    if (!search_active) begin
+      search_pass   <= 3'd0;
+      search_oy     <= 6'd0;
+      search_row    <= 4'd0;
+      search_buffer <= search_seq[0];
+      search_offset <= !slot_x[search_seq][0];
+    end else begin
       search_row <= search_row + 4'd1;
       if (search_row == 4'd15) begin
         search_oy <= (search_oy == 6'd32) ? 6'd0 : search_oy + 6'd1;
         if (search_oy == 6'd32) begin
           search_pass <= search_pass + 3'd1;
         end
-      end
-      if (issue_last) begin
-        search_active <= 1'b0;
-        search_seq    <= search_seq + 3'd1;
       end
     end
   end
@@ -480,6 +589,51 @@ module bgc_matcher #(
       valid_3    <= valid_2;
       valid_4    <= valid_3;
     end
+  end
+
+  // Row stage clocks, shared with the SAD columns
+  logic read_clk;
+  logic stage_1_clk;
+  logic stage_2_clk;
+  logic stage_3_clk;
+  logic stage_4_clk;
+
+  bgc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  bgc_clock_gate u_stage_1_gate (
+    .clk         (clk),
+    .enable      (valid_read),
+    .test_enable (scan_en),
+    .gated_clk   (stage_1_clk)
+  );
+
+  bgc_clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clk)
+  );
+
+  bgc_clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (stage_3_clk)
+  );
+
+  bgc_clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (scan_en),
+    .gated_clk   (stage_4_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     tag_read.first     <= search_row == 4'd0;
     tag_read.last      <= search_row == 4'd15;
     tag_read.pass      <= search_pass;
@@ -487,9 +641,21 @@ module bgc_matcher #(
     tag_read.block_end <= issue_last;
     tag_read.buffer    <= search_buffer;
     tag_read.offset    <= search_offset;
+  end
+
+  always_ff @(posedge stage_1_clk) begin
     tag_1 <= tag_read;
+  end
+
+  always_ff @(posedge stage_2_clk) begin
     tag_2 <= tag_1;
+  end
+
+  always_ff @(posedge stage_3_clk) begin
     tag_3 <= tag_2;
+  end
+
+  always_ff @(posedge stage_4_clk) begin
     tag_4 <= tag_3;
   end
 
@@ -518,7 +684,7 @@ module bgc_matcher #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_1_clk) begin
     segment   <= segment_next;
     block_row <= {queue_rdata[1], queue_rdata[0]};
   end
@@ -531,10 +697,11 @@ module bgc_matcher #(
 
   for (genvar c = 0; c < SAD_COLUMNS; c++) begin : g_column
     bgc_match_column u_column (
-      .clk        (clk),
+      .pair_clk   (stage_2_clk),
+      .quad_clk   (stage_3_clk),
+      .sad_clk    (stage_4_clk),
       .block_row  (block_row),
       .window_row (segment[8*c +: 128]),
-      .accumulate (valid_3),
       .restart    (tag_3.first),
       .sad        (column_sad[c])
     );
@@ -561,6 +728,7 @@ module bgc_matcher #(
   ) u_min (
     .clk        (clk),
     .reset      (reset || !running),
+    .scan_en    (scan_en),
     .leaf_valid (column_final),
     .leaf_sad   (column_sad),
     .in_valid   (valid_4 && tag_4.last),
@@ -585,12 +753,20 @@ module bgc_matcher #(
                                || tree_sad < best_sad
                                || (tree_sad == best_sad && tree_oy < best_oy));
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      best_sad <= tree_sad;
-      best_oy  <= tree_oy;
-      best_ox  <= 6'(tree_pass) * 6'(SAD_COLUMNS) + 6'(tree_column);
-    end
+  // Best candidate clock
+  logic best_clk;
+
+  bgc_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_sad <= tree_sad;
+    best_oy  <= tree_oy;
+    best_ox  <= 6'(tree_pass) * 6'(SAD_COLUMNS) + 6'(tree_column);
   end
 
   // --------------------------------------------------------------------------
@@ -606,6 +782,19 @@ module bgc_matcher #(
       vector_valid <= emit && !leave_run;
       emit_seq     <= emit ? emit_seq + 3'd1 : emit_seq;
     end
+  end
+
+  // Vector clock
+  logic vector_clk;
+
+  bgc_clock_gate u_vector_gate (
+    .clk         (clk),
+    .enable      (emit),
+    .test_enable (scan_en),
+    .gated_clk   (vector_clk)
+  );
+
+  always_ff @(posedge vector_clk) begin
     vector_x         <= {slot_x[emit_seq], 4'd8};
     vector_y         <= {slot_y[emit_seq], 4'd8};
     vector_dx        <= best_ox - 6'd16;

@@ -5,6 +5,7 @@
 module bgc_mem_core (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // link handshake
   input  logic [1:0]   noc_phase,
@@ -184,7 +185,17 @@ module bgc_mem_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Read request clock
+  logic rd_request_clk;
+
+  bgc_clock_gate u_rd_request_gate (
+    .clk         (clk),
+    .enable      (rd_grant),
+    .test_enable (scan_en),
+    .gated_clk   (rd_request_clk)
+  );
+
+  always_ff @(posedge rd_request_clk) begin
     rd_request_client <= rd_ready1;
     rd_request_cmd    <= rd_ready1 ? {rd1_req_addr, rd1_req_len} : {rd0_req_addr, rd0_req_len};
   end
@@ -291,7 +302,9 @@ module bgc_mem_core (
   logic         rd_ram_valid_next;
   logic         rd_ram_client;
   logic         rd_ram_last;
-  logic [255:0] rd_buffer_data [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][255:0] rd_buffer_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic         rd_buffer_write;
   logic         rd_buffer_read;
   logic         rd_buffer_read_next;
@@ -389,10 +402,17 @@ module bgc_mem_core (
   // for the 256 output multiplexers alone, so their load stays off the
   // control logic.
   for (genvar k = 0; k < 2; k++) begin : g_buffer
-    always_ff @(posedge clk) begin
-      if (rd_move & (rd_buffer_write == 1'(k))) begin
-        rd_buffer_data[k] <= rd_ram_data;
-      end
+    logic buffer_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rd_move & (rd_buffer_write == 1'(k))),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      rd_buffer_data[k] <= rd_ram_data;
     end
   end
 
@@ -486,7 +506,17 @@ module bgc_mem_core (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Write request clock
+  logic wr_request_clk;
+
+  bgc_clock_gate u_wr_request_gate (
+    .clk         (clk),
+    .enable      (wr_grant),
+    .test_enable (scan_en),
+    .gated_clk   (wr_request_clk)
+  );
+
+  always_ff @(posedge wr_request_clk) begin
     wr_request_client <= wr_ready1;
     wr_request_cmd    <= wr_ready1 ? {wr1_req_addr, wr1_req_len} : {wr0_req_addr, wr0_req_len};
   end
@@ -546,11 +576,19 @@ module bgc_mem_core (
     wr_ram_enable <= wr_data_accept;
   end
 
-  always_ff @(posedge clk) begin
-    if (wr_data_accept) begin
-      wr_ram_addr <= wr_alloc[5:0];
-      wr_ram_data <= wr_order_head[3] ? wr1_data : wr0_data;
-    end
+  // Write stage clock
+  logic wr_stage_clk;
+
+  bgc_clock_gate u_wr_stage_gate (
+    .clk         (clk),
+    .enable      (wr_data_accept),
+    .test_enable (scan_en),
+    .gated_clk   (wr_stage_clk)
+  );
+
+  always_ff @(posedge wr_stage_clk) begin
+    wr_ram_addr <= wr_alloc[5:0];
+    wr_ram_data <= wr_order_head[3] ? wr1_data : wr0_data;
   end
 
   // The published pointer follows the allocation pointer by one cycle, so it

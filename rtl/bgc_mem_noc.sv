@@ -5,6 +5,7 @@
 module bgc_mem_noc (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         rst_n,
 
   // link handshake
@@ -114,11 +115,19 @@ module bgc_mem_noc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_load) begin
-      ar_addr <= rd_cmd_data[37:3];
-      ar_len  <= rd_cmd_data[2:0];
-    end
+  // Read address clock
+  logic ar_clk;
+
+  bgc_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    ar_addr <= rd_cmd_data[37:3];
+    ar_len  <= rd_cmd_data[2:0];
   end
 
   assign m_axi_arvalid = ar_valid & rst_n;
@@ -153,13 +162,21 @@ module bgc_mem_noc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_accept) begin
-      rd_ram_data <= m_axi_rdata;
-      rd_ram_addr <= rd_alloc[5:0];
-      r_last      <= m_axi_rlast;
-      r_error     <= |m_axi_rresp;
-    end
+  // Read data clock
+  logic r_clk;
+
+  bgc_clock_gate u_r_gate (
+    .clk         (clk),
+    .enable      (r_accept),
+    .test_enable (scan_en),
+    .gated_clk   (r_clk)
+  );
+
+  always_ff @(posedge r_clk) begin
+    rd_ram_data <= m_axi_rdata;
+    rd_ram_addr <= rd_alloc[5:0];
+    r_last      <= m_axi_rlast;
+    r_error     <= |m_axi_rresp;
   end
 
   assign rd_ram_enable   = r_valid;
@@ -234,11 +251,19 @@ module bgc_mem_noc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_load) begin
-      aw_addr <= wr_cmd_data[37:3];
-      aw_len  <= wr_cmd_data[2:0];
-    end
+  // Write address clock
+  logic aw_clk;
+
+  bgc_clock_gate u_aw_gate (
+    .clk         (clk),
+    .enable      (aw_load),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    aw_addr <= wr_cmd_data[37:3];
+    aw_len  <= wr_cmd_data[2:0];
   end
 
   assign m_axi_awvalid = aw_valid & rst_n;
@@ -339,12 +364,20 @@ module bgc_mem_noc (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_move) begin
-      w_out_data   <= wr_ram_data;
-      w_out_last   <= w_stage_last;
-      w_out_strobe <= ~draining;
-    end
+  // Write data clock
+  logic w_out_clk;
+
+  bgc_clock_gate u_w_out_gate (
+    .clk         (clk),
+    .enable      (w_move),
+    .test_enable (scan_en),
+    .gated_clk   (w_out_clk)
+  );
+
+  always_ff @(posedge w_out_clk) begin
+    w_out_data   <= wr_ram_data;
+    w_out_last   <= w_stage_last;
+    w_out_strobe <= ~draining;
   end
 
   assign m_axi_wvalid = w_out_valid & rst_n;

@@ -8,6 +8,7 @@ module bgc_mem_port (
   input  logic         core_reset,
   input  logic         noc_reset,
   input  logic         rst_noc_n,
+  input  logic         scan_en,
 
   // core-domain status
   output logic         link_up,
@@ -126,6 +127,7 @@ module bgc_mem_port (
   bgc_mem_core u_core (
     .clk               (clk_core),
     .reset             (core_reset),
+    .scan_en           (scan_en),
     .noc_phase         (noc_phase),
     .core_phase        (core_phase),
     .clear             (core_clear),
@@ -190,6 +192,7 @@ module bgc_mem_port (
   bgc_mem_noc u_noc (
     .clk               (clk_noc),
     .reset             (noc_reset),
+    .scan_en           (scan_en),
     .rst_n             (rst_noc_n),
     .core_phase        (core_phase),
     .noc_phase         (noc_phase),
@@ -241,6 +244,7 @@ module bgc_mem_port (
   bgc_cmd_fifo #(
     .WIDTH (38)
   ) u_rd_cmd (
+    .scan_en    (scan_en),
     .push_clk   (clk_core),
     .push_clear (core_clear),
     .push       (rd_cmd_push),
@@ -256,6 +260,7 @@ module bgc_mem_port (
   bgc_cmd_fifo #(
     .WIDTH (38)
   ) u_wr_cmd (
+    .scan_en    (scan_en),
     .push_clk   (clk_core),
     .push_clear (core_clear),
     .push       (wr_cmd_push),

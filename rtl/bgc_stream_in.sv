@@ -5,6 +5,7 @@
 module bgc_stream_in (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
 
   // input stream
   input  logic [31:0]  s_axis_tdata,
@@ -58,7 +59,9 @@ module bgc_stream_in (
   // Input buffer
   // --------------------------------------------------------------------------
   // Entry: {configuration, start of frame, tdata}.
-  logic [33:0] buffer_entry [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][33:0] buffer_entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  buffer_count;
   logic        buffer_read;
   logic        buffer_write;
@@ -183,9 +186,18 @@ module bgc_stream_in (
 
   // Every accepted beat is written to the free entry, even one that goes
   // straight to the unpacker, so the input sideband reaches no enable.
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_entry[buffer_write] <= incoming;
+  for (genvar k = 0; k < 2; k++) begin : g_buffer_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && buffer_write == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      buffer_entry[k] <= incoming;
     end
   end
 
@@ -236,16 +248,25 @@ module bgc_stream_in (
   end
 
   // A free unpacker loads the input beat when the buffer has no pixel beat
-  // for it, and only the valid bit tells whether it was taken.
-  always_ff @(posedge clk) begin
-    if (unpack_free) begin
-      if (head_valid && !head_config) begin
-        unpack_data <= head[31:0];
-        unpack_sof  <= head[32];
-      end else begin
-        unpack_data <= incoming[31:0];
-        unpack_sof  <= incoming[32];
-      end
+  // for it, and only the valid bit tells whether it was taken. Its clock
+  // runs only while a beat is offered or waits, which leaves the sideband
+  // out of the enable as well.
+  logic unpack_clk;
+
+  bgc_clock_gate u_unpack_gate (
+    .clk         (clk),
+    .enable      (unpack_free && (head_valid || s_axis_tvalid)),
+    .test_enable (scan_en),
+    .gated_clk   (unpack_clk)
+  );
+
+  always_ff @(posedge unpack_clk) begin
+    if (head_valid && !head_config) begin
+      unpack_data <= head[31:0];
+      unpack_sof  <= head[32];
+    end else begin
+      unpack_data <= incoming[31:0];
+      unpack_sof  <= incoming[32];
     end
   end
 
@@ -298,15 +319,23 @@ module bgc_stream_in (
   // --------------------------------------------------------------------------
   // Pixel register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (pixel_advance) begin
-      pixel_first      <= sof_take;
-      pixel_row_first  <= (pixel_x == 12'd0);
-      pixel_value      <= unpack_data[8*unpack_index +: 8];
-      pixel_row_last   <= row_last;
-      pixel_frame_last <= frame_last;
-      pixel_x_low      <= pixel_x[3:0];
-    end
+  // Pixel register clock
+  logic pixel_clk;
+
+  bgc_clock_gate u_pixel_gate (
+    .clk         (clk),
+    .enable      (unpack_emit),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_clk)
+  );
+
+  always_ff @(posedge pixel_clk) begin
+    pixel_first      <= sof_take;
+    pixel_row_first  <= (pixel_x == 12'd0);
+    pixel_value      <= unpack_data[8*unpack_index +: 8];
+    pixel_row_last   <= row_last;
+    pixel_frame_last <= frame_last;
+    pixel_x_low      <= pixel_x[3:0];
   end
 
   always_ff @(posedge clk) begin
@@ -328,7 +357,9 @@ module bgc_stream_in (
   // whether or not it moves, so the advance and the link reach only the
   // control below. A beat that waits rewrites its own slot, and a word is
   // only ever loaded while no write is pending.
-  logic [31:0]  luma_collect [7];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [6:0][31:0] luma_collect;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   collect_slot;
   logic         collect_write;
   logic         word_write;
@@ -355,15 +386,36 @@ module bgc_stream_in (
   assign wr_req_len    = 3'd0;
   assign wr_data_valid = luma_pending && !luma_request && link_open;
 
-  always_ff @(posedge clk) begin
-    if (collect_write) begin
-      luma_collect[collect_slot] <= unpack_data;
+  // Collect slot clocks
+  for (genvar k = 0; k < 7; k++) begin : g_luma_collect
+    logic slot_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (collect_write && collect_slot == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      luma_collect[k] <= unpack_data;
     end
-    if (word_write) begin
-      wr_data     <= {unpack_data, luma_collect[6], luma_collect[5], luma_collect[4], luma_collect[3],
-                      luma_collect[2], luma_collect[1], luma_collect[0]};
-      wr_req_addr <= {mem_base + 12'd2, 3'd0, frame_parity, luma_offset};
-    end
+  end
+
+  // Luma word clock
+  logic word_clk;
+
+  bgc_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_write),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    wr_data     <= {unpack_data, luma_collect[6], luma_collect[5], luma_collect[4], luma_collect[3],
+                    luma_collect[2], luma_collect[1], luma_collect[0]};
+    wr_req_addr <= {mem_base + 12'd2, 3'd0, frame_parity, luma_offset};
   end
 
   assign luma_inflight_next = luma_inflight + {5'd0, luma_load} - {5'd0, wr_done};

@@ -5,6 +5,7 @@
 module bgc_stream_out (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // pixel codes in raster order
   input  logic        code_valid,
@@ -34,15 +35,26 @@ module bgc_stream_out (
 
   assign beat_end = code_valid && (code_lane == 2'd3);
 
+  // Output data clock
+  logic data_clk;
+
+  bgc_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (code_valid),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    case (code_lane)
+      2'd0:    m_axis_tdata[7:0]   <= {5'd0, code};
+      2'd1:    m_axis_tdata[15:8]  <= {5'd0, code};
+      2'd2:    m_axis_tdata[23:16] <= {5'd0, code};
+      default: m_axis_tdata[31:24] <= {5'd0, code};
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (code_valid) begin
-      case (code_lane)
-        2'd0:    m_axis_tdata[7:0]   <= {5'd0, code};
-        2'd1:    m_axis_tdata[15:8]  <= {5'd0, code};
-        2'd2:    m_axis_tdata[23:16] <= {5'd0, code};
-        default: m_axis_tdata[31:24] <= {5'd0, code};
-      endcase
-    end
     if (code_valid && (code_lane == 2'd0)) begin
       beat_first <= code_first;
     end

@@ -7,6 +7,7 @@ module bgc_tile_cache #(
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
 
   // frame control
   input  logic                  frame_start,
@@ -106,14 +107,22 @@ module bgc_tile_cache #(
   assign take_first  = hold_valid ? hold_first : pixel_first;
   assign take_tag    = hold_valid ? hold_tag : pixel_tag;
 
-  always_ff @(posedge clk) begin
-    if (!hold_valid) begin
-      hold_inside <= pixel_inside;
-      hold_first  <= pixel_first;
-      hold_sx     <= pixel_sx;
-      hold_sy     <= pixel_sy;
-      hold_tag    <= pixel_tag;
-    end
+  // Hold clock
+  logic hold_clk;
+
+  bgc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (!hold_valid && pixel_valid),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_inside <= pixel_inside;
+    hold_first  <= pixel_first;
+    hold_sx     <= pixel_sx;
+    hold_sy     <= pixel_sy;
+    hold_tag    <= pixel_tag;
   end
 
   // --------------------------------------------------------------------------
@@ -163,17 +172,23 @@ module bgc_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_advance) begin
-      lookup_read    <= take_inside && !frame_restart;
-      lookup_offset  <= take_sx[3:0];
-      lookup_tag     <= take_tag;
-      lookup_segment <= pixel_change ? pixel_count_next : pixel_count;
-    end
-    if (lookup_advance && take_valid) begin
-      lane_last_segment <= pixel_change ? pixel_segment : pixel_previous;
-      lane_segment      <= pixel_change ? pixel_count_next : pixel_count;
-    end
+  // Lookup clock
+  logic lookup_clk;
+
+  bgc_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_advance && take_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  always_ff @(posedge lookup_clk) begin
+    lookup_read       <= take_inside && !frame_restart;
+    lookup_offset     <= take_sx[3:0];
+    lookup_tag        <= take_tag;
+    lookup_segment    <= pixel_change ? pixel_count_next : pixel_count;
+    lane_last_segment <= pixel_change ? pixel_segment : pixel_previous;
+    lane_segment      <= pixel_change ? pixel_count_next : pixel_count;
   end
 
   always_ff @(posedge clk) begin
@@ -195,7 +210,17 @@ module bgc_tile_cache #(
   logic [7:0]           transport_addr;
   logic [TAG_WIDTH-1:0] transport_tag;
 
-  always_ff @(posedge clk) begin
+  // Transport clock
+  logic transport_clk;
+
+  bgc_clock_gate u_transport_gate (
+    .clk         (clk),
+    .enable      (admit),
+    .test_enable (scan_en),
+    .gated_clk   (transport_clk)
+  );
+
+  always_ff @(posedge transport_clk) begin
     transport_read <= lookup_read;
     transport_bank <= lookup_offset[2:0];
     transport_addr <= {lookup_segment[6:0], lookup_offset[3]};
@@ -223,7 +248,9 @@ module bgc_tile_cache #(
   // read owns its bank for the cycle, and a fill beat for that bank pair
   // waits in the fill register.
   logic           fill_valid;
+  /* verilator lint_off MULTIDRIVEN */
   logic [255:0]   fill_data;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]     fill_beat;
   logic [6:0]     fill_slot;
   logic           fill_conflict;
@@ -259,7 +286,17 @@ module bgc_tile_cache #(
   logic [TAG_WIDTH-1:0] read_tag;
   logic [119:0]         selected;
 
-  always_ff @(posedge clk) begin
+  // Bank select clock
+  logic read_clk;
+
+  bgc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (transport_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_state  <= transport_read;
     read_select <= lane_read_bank;
     read_tag    <= transport_tag;
@@ -280,7 +317,17 @@ module bgc_tile_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Lane output clock
+  logic lane_clk;
+
+  bgc_clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     lane_has_state <= read_state;
     lane_state     <= selected;
     lane_tag       <= read_tag;
@@ -314,7 +361,17 @@ module bgc_tile_cache #(
   assign prefetch_row_last = prefetch_x == frame_width - 12'd1;
   assign prefetch_last     = prefetch_row_last && (prefetch_y == frame_height - 12'd1);
 
-  always_ff @(posedge clk) begin
+  // Prefetch position clock
+  logic position_clk;
+
+  bgc_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (reset || prefetch_kill || (prefetch_step && prefetch_advance)),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
     if (reset) begin
       prefetch_active <= 1'b0;
       prefetch_first  <= 1'b0;
@@ -325,7 +382,7 @@ module bgc_tile_cache #(
       prefetch_first  <= 1'b1;
       prefetch_x      <= 12'd0;
       prefetch_y      <= 12'd0;
-    end else if (prefetch_step && prefetch_advance) begin
+    end else begin
       prefetch_first <= 1'b0;
       if (prefetch_last) begin
         prefetch_active <= 1'b0;
@@ -354,6 +411,7 @@ module bgc_tile_cache #(
   ) u_prefetch_warp (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .advance     (prefetch_advance),
     .kill        (prefetch_kill),
     .model_a     (model_a),
@@ -400,15 +458,50 @@ module bgc_tile_cache #(
 
   always_ff @(posedge clk) begin
     read_base <= mem_base + {11'd0, !frame_parity};
-    if (prefetch_advance) begin
-      change_sy     <= warp_sy;
-      change_column <= warp_sx[11:4];
-      row_offset    <= change_sy * frame_width[11:5];
-      row_column    <= change_column;
-    end
-    if (prefetch_advance && warp_valid) begin
-      prefetch_last_segment <= warp_change ? warp_segment : warp_previous;
-    end
+  end
+
+  // Segment change clock
+  logic change_clk;
+
+  bgc_clock_gate u_change_gate (
+    .clk         (clk),
+    .enable      (prefetch_advance && warp_change),
+    .test_enable (scan_en),
+    .gated_clk   (change_clk)
+  );
+
+  always_ff @(posedge change_clk) begin
+    change_sy     <= warp_sy;
+    change_column <= warp_sx[11:4];
+  end
+
+  // Row offset clock
+  logic row_clk;
+
+  bgc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (prefetch_advance && change_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_offset <= change_sy * frame_width[11:5];
+    row_column <= change_column;
+  end
+
+  // Last prefetch segment clock
+  logic segment_clk;
+
+  bgc_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (prefetch_advance && warp_valid),
+    .test_enable (scan_en),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge segment_clk) begin
+    prefetch_last_segment <= warp_change ? warp_segment : warp_previous;
   end
 
   always_ff @(posedge clk) begin
@@ -431,7 +524,9 @@ module bgc_tile_cache #(
   // the prefetch pipeline enables. The first read of a frame waits until the
   // previous frame's state writes are acknowledged, because AXI does not
   // order a read behind a write to the same address.
-  logic [34:0] request_entry [4];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [3:0][34:0] request_entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]  request_read;
   logic [1:0]  request_write;
   logic [2:0]  request_count;
@@ -456,9 +551,19 @@ module bgc_tile_cache #(
   assign request_pop          = request_waiting && rd_req_ready;
   assign request_count_pushed = request_count + {2'd0, request_push};
 
-  always_ff @(posedge clk) begin
-    if (request_push) begin
-      request_entry[request_write] <= {read_base, {row_offset, 4'd0} + {12'd0, row_column, 3'd0}};
+  // Request entry clocks
+  for (genvar k = 0; k < 4; k++) begin : g_request_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_push && request_write == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_entry[k] <= {read_base, {row_offset, 4'd0} + {12'd0, row_column, 3'd0}};
     end
   end
 
@@ -549,20 +654,47 @@ module bgc_tile_cache #(
     assign fill_from_spare[k] = fill_control[k][0];
   end
 
-  always_ff @(posedge clk) begin
-    if (receive) begin
-      spare_data <= rd_data;
-      spare_slot <= receive_slot;
-      spare_beat <= receive_beat;
+  // Spare clock
+  logic spare_clk;
+
+  bgc_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (receive),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_data <= rd_data;
+    spare_slot <= receive_slot;
+    spare_beat <= receive_beat;
+  end
+
+  // Fill slice clocks. A slice is clocked only when it takes a beat, from
+  // the spare register or the port, and a take without either leaves the
+  // fill register empty, so its data is never read.
+  for (genvar k = 0; k < 8; k++) begin : g_fill_slice
+    logic slice_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_take[k] && (fill_from_spare[k] || receive)),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      fill_data[32*k +: 32] <= fill_from_spare[k] ? spare_data[32*k +: 32] : rd_data[32*k +: 32];
     end
-    for (int k = 0; k < 8; k++) begin
-      if (fill_take[k]) begin
-        fill_data[32*k +: 32] <= fill_from_spare[k] ? spare_data[32*k +: 32] : rd_data[32*k +: 32];
+
+    if (k == 0) begin : g_slot
+      always_ff @(posedge slice_clk) begin
+        fill_slot <= fill_from_spare[0] ? spare_slot : receive_slot;
       end
     end
-    if (fill_take[0]) begin
-      fill_slot <= fill_from_spare[0] ? spare_slot : receive_slot;
-    end
+  end
+
+  always_ff @(posedge clk) begin
     fill_beat <= fill_beat_next;
   end
 

@@ -5,6 +5,7 @@
 module bgc_update_lane (
   input  logic           clk,
   input  logic           reset,
+  input  logic           scan_en,
   input  logic           kill,
   input  logic           link_up,
 
@@ -121,7 +122,17 @@ module bgc_update_lane (
 
   assign level = {in_pixel, 4'd0};
 
-  always_ff @(posedge clk) begin
+  // Stage 1 clock
+  logic s1_clk;
+
+  bgc_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clk)
+  );
+
+  always_ff @(posedge s1_clk) begin
     s1_new   <= !in_has_state;
     s1_flags <= {in_x_low, in_frame_last, in_row_last, in_first};
     s1_level <= level;
@@ -168,7 +179,17 @@ module bgc_update_lane (
   logic              s2_weak        [3];
   logic [1:0]        s2_rank_matched[3];
 
-  always_ff @(posedge clk) begin
+  // Stage 2 clock
+  logic s2_clk;
+
+  bgc_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_new   <= s1_new;
     s2_flags <= s1_flags;
     s2_level <= s1_level;
@@ -238,7 +259,17 @@ module bgc_update_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 3 clock
+  logic s3_clk;
+
+  bgc_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clk)
+  );
+
+  always_ff @(posedge s3_clk) begin
     s3_new   <= s2_new;
     s3_first <= s2_flags[0];
     s3_x_low <= s2_flags[6:3];
@@ -328,7 +359,17 @@ module bgc_update_lane (
   assign rank[1]  = {1'b0, order_01} + {1'b0, !order_12};
   assign rank[2]  = {1'b0, order_02} + {1'b0, order_12};
 
-  always_ff @(posedge clk) begin
+  // Stage 4 clock
+  logic s4_clk;
+
+  bgc_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_first <= s3_first;
     s4_x_low <= s3_x_low;
     for (int i = 0; i < 3; i++) begin
@@ -378,7 +419,17 @@ module bgc_update_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Stage 5 clock
+  logic s5_clk;
+
+  bgc_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_first <= s4_first;
     s5_x_low <= s4_x_low;
     s5_state <= state_next;
@@ -412,7 +463,9 @@ module bgc_update_lane (
   // A segment's request is queued with its first beat and its eight beats
   // follow. A segment cut short by an abort is padded to eight beats,
   // because its request may already be accepted.
-  logic [239:0] fifo_entry [8];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [7:0][239:0] fifo_entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]   fifo_read;
   logic [2:0]   fifo_write;
   logic [3:0]   fifo_count;
@@ -427,7 +480,9 @@ module bgc_update_lane (
   logic [2:0]   segment_beat;
   logic [3:0]   pad;
 
-  logic [34:0]  request_entry [2];
+  /* verilator lint_off MULTIDRIVEN */
+  logic [1:0][34:0] request_entry;
+  /* verilator lint_on MULTIDRIVEN */
   logic         request_read;
   logic         request_write;
   logic [1:0]   request_count;
@@ -480,18 +535,63 @@ module bgc_update_lane (
   assign wr_data       = {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
   assign fifo_pop      = data_waiting && wr_data_ready;
 
-  always_ff @(posedge clk) begin
-    if (fifo_push) begin
-      fifo_entry[fifo_write] <= {s5_state, pair_state};
+  // Write-back entry clocks
+  for (genvar k = 0; k < 8; k++) begin : g_fifo_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_push && fifo_write == 3'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_entry[k] <= {s5_state, pair_state};
     end
-    if (pixel_in && !s5_x_low[0]) begin
-      pair_state <= s5_state;
-    end
-    if (pixel_in && s5_first) begin
-      base <= mem_base + {11'd0, frame_parity};
-    end
-    if (request_push) begin
-      request_entry[request_write] <= {base, segment, 3'd0};
+  end
+
+  // Even pixel of a beat
+  logic pair_clk;
+
+  bgc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pixel_in && !s5_x_low[0]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_state <= s5_state;
+  end
+
+  // Frame base
+  logic base_clk;
+
+  bgc_clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (pixel_in && s5_first),
+    .test_enable (scan_en),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
+    base <= mem_base + {11'd0, frame_parity};
+  end
+
+  // Request entry clocks
+  for (genvar k = 0; k < 2; k++) begin : g_request_entry
+    logic entry_clk;
+
+    bgc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request_push && request_write == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      request_entry[k] <= {base, segment, 3'd0};
     end
   end
 

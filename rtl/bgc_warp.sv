@@ -7,6 +7,7 @@ module bgc_warp #(
 ) (
   input  logic                        clk,
   input  logic                        reset,
+  input  logic                        scan_en,
   input  logic                        advance,
   input  logic                        kill,
 
@@ -60,25 +61,50 @@ module bgc_warp #(
   assign step_x     = acc_x + 41'(model_a);
   assign step_y     = acc_y + 41'(model_b);
 
-  always_ff @(posedge clk) begin
-    if (advance && in_valid) begin
-      if (in_first) begin
-        acc_x <= start_x;
-        acc_y <= start_y;
-        row_x <= start_x;
-        row_y <= start_y;
-      end else if (in_row_first) begin
-        acc_x <= next_row_x;
-        acc_y <= next_row_y;
-        row_x <= next_row_x;
-        row_y <= next_row_y;
-      end else begin
-        acc_x <= step_x;
-        acc_y <= step_y;
-      end
+  // Accumulator and row start clocks
+  logic stage_load;
+  logic row_load;
+  logic stage_clk;
+  logic row_clk;
+
+  assign stage_load = advance && in_valid;
+  assign row_load   = stage_load && (in_first || in_row_first);
+
+  bgc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  bgc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (in_first) begin
+      acc_x <= start_x;
+      acc_y <= start_y;
+    end else if (in_row_first) begin
+      acc_x <= next_row_x;
+      acc_y <= next_row_y;
+    end else begin
+      acc_x <= step_x;
+      acc_y <= step_y;
     end
-    if (advance) begin
-      stage_tag <= in_tag;
+    stage_tag <= in_tag;
+  end
+
+  always_ff @(posedge row_clk) begin
+    if (in_first) begin
+      row_x <= start_x;
+      row_y <= start_y;
+    end else begin
+      row_x <= next_row_x;
+      row_y <= next_row_y;
     end
   end
 
@@ -101,13 +127,21 @@ module bgc_warp #(
   assign inside_x = !acc_x[40] && (acc_x[39:28] == 12'd0) && (acc_x[27:16] < frame_width);
   assign inside_y = !acc_y[40] && (acc_y[39:28] == 12'd0) && (acc_y[27:16] < frame_height);
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      out_inside <= inside_x && inside_y;
-      out_sx     <= acc_x[27:16];
-      out_sy     <= acc_y[27:16];
-      out_tag    <= stage_tag;
-    end
+  // Source position clock
+  logic out_clk;
+
+  bgc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (advance && stage_valid),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_inside <= inside_x && inside_y;
+    out_sx     <= acc_x[27:16];
+    out_sy     <= acc_y[27:16];
+    out_tag    <= stage_tag;
   end
 
   always_ff @(posedge clk) begin

@@ -49,7 +49,7 @@ module bgc_matcher_tb;
   always #1 clk = ~clk;
 
   bgc_matcher #(.SAD_COLUMNS(SAD_COLUMNS)) dut (
-    .clk, .reset, .frame_start, .match_enable, .frame_abort,
+    .clk, .reset, .scan_en(1'b0), .frame_start, .match_enable, .frame_abort,
     .frame_width(12'(WIDTH)), .frame_height(12'(HEIGHT)), .mem_base, .frame_parity,
     .grid_x0, .grid_y0, .grid_columns, .grid_rows, .grid_column_step, .grid_row_step,
     .match_budget, .frame_last_pixel, .luma_rows_done, .link_up,

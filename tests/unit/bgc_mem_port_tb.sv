@@ -66,7 +66,7 @@ module bgc_mem_port_tb;
 
   bgc_mem_port dut (
     .clk_core (clk_core), .clk_noc (clk_noc),
-    .core_reset (core_reset), .noc_reset (noc_reset), .rst_noc_n (rst_noc_n),
+    .core_reset (core_reset), .noc_reset (noc_reset), .rst_noc_n (rst_noc_n), .scan_en (1'b0),
     .link_up (link_up), .link_abort (link_abort), .mem_error (mem_error),
     .rd0_req_valid (rd_req_valid[0]), .rd0_req_ready (rd_req_ready[0]), .rd0_req_addr (rd_req_addr[0]),
     .rd0_req_len (rd_req_len[0]), .rd0_data_valid (rd_data_valid[0]), .rd0_data_ready (rd_data_ready[0]),

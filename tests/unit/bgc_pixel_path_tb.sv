@@ -131,7 +131,7 @@ module bgc_pixel_path_tb;
   assign pipeline_busy = pixel_valid || warp_busy || tile_busy || lane_busy;
 
   bgc_stream_in u_stream_in (
-    .clk(clk), .reset(reset),
+    .clk(clk), .reset(reset), .scan_en(1'b0),
     .s_axis_tdata(s_tdata), .s_axis_tvalid(s_tvalid), .s_axis_tready(s_tready), .s_axis_tuser(s_tuser),
     .link_up(link_up), .link_abort(link_abort),
     .config_write(config_write), .config_addr(config_addr), .config_data(config_data),
@@ -147,7 +147,7 @@ module bgc_pixel_path_tb;
   );
 
   bgc_config u_config (
-    .clk(clk), .reset(reset),
+    .clk(clk), .reset(reset), .scan_en(1'b0),
     .config_write(config_write), .config_addr(config_addr), .config_data(config_data),
     .frame_begin(frame_begin), .frame_begin_abort(frame_begin_abort), .link_abort(link_abort),
     .mem_error(mem_error), .frame_output_end(frame_output_end),
@@ -166,7 +166,7 @@ module bgc_pixel_path_tb;
   );
 
   bgc_warp #(.TAG_WIDTH(15)) u_warp (
-    .clk(clk), .reset(reset), .advance(pixel_advance), .kill(frame_abort),
+    .clk(clk), .reset(reset), .scan_en(1'b0), .advance(pixel_advance), .kill(frame_abort),
     .model_a(model_a), .model_b(model_b), .model_tx(model_tx), .model_ty(model_ty),
     .frame_width(frame_width), .frame_height(frame_height),
     .in_valid(pixel_valid), .in_first(pixel_first), .in_row_first(pixel_row_first),
@@ -176,7 +176,7 @@ module bgc_pixel_path_tb;
   );
 
   bgc_tile_cache #(.TAG_WIDTH(15)) u_tile_cache (
-    .clk(clk), .reset(reset), .frame_start(frame_start), .frame_abort(frame_abort),
+    .clk(clk), .reset(reset), .scan_en(1'b0), .frame_start(frame_start), .frame_abort(frame_abort),
     .frame_restart(frame_restart), .link_up(link_up), .write_idle(write_idle),
     .frame_width(frame_width), .frame_height(frame_height), .mem_base(mem_base), .frame_parity(frame_parity),
     .model_a(model_a), .model_b(model_b), .model_tx(model_tx), .model_ty(model_ty),
@@ -190,7 +190,7 @@ module bgc_pixel_path_tb;
   );
 
   bgc_update_lane u_update_lane (
-    .clk(clk), .reset(reset), .kill(frame_abort), .link_up(link_up),
+    .clk(clk), .reset(reset), .scan_en(1'b0), .kill(frame_abort), .link_up(link_up),
     .alpha(lane_alpha), .rho(lane_rho), .match_factor(lane_match_factor), .new_variance(lane_new_variance),
     .new_weight(lane_new_weight), .background_weight(lane_background_weight),
     .min_variance(lane_min_variance), .mem_base(mem_base), .frame_parity(frame_parity),
@@ -205,7 +205,7 @@ module bgc_pixel_path_tb;
   );
 
   bgc_stream_out u_stream_out (
-    .clk(clk), .reset(reset), .code_valid(code_valid), .code(code), .code_first(code_first),
+    .clk(clk), .reset(reset), .scan_en(1'b0), .code_valid(code_valid), .code(code), .code_first(code_first),
     .code_row_last(code_row_last), .code_frame_last(code_frame_last), .code_lane(code_lane),
     .model_fallback(model_fallback), .memory_error(memory_error), .frame_output_end(frame_output_end),
     .m_axis_tdata(m_tdata), .m_axis_tvalid(m_tvalid), .m_axis_tlast(m_tlast), .m_axis_tuser(m_tuser)

@@ -56,6 +56,7 @@ module bgc_update_lane_tb;
   bgc_update_lane dut (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .kill             (1'b0),
     .link_up          (1'b1),
     .alpha            (alpha),

@@ -37,6 +37,7 @@ module bgc_warp_tb;
   ) dut (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (1'b0),
     .advance     (advance),
     .kill        (1'b0),
     .model_a     (model_a),
