@@ -121,7 +121,7 @@ Low where a limit case or a check is wrong. The findings are listed below.
        blanking.
      - Low
      - Blocks not searched by the stop are marked invalid, and the fitter takes
-       at most 60,000 cycles. The stop itself was moved by the fix of R12
+       at most 36,422 cycles. The stop itself was moved by the fix of R12
        (Interface Specification, section 6.4).
      - full_grid run.
    * - R10
@@ -150,9 +150,9 @@ Low where a limit case or a check is wrong. The findings are listed below.
        407,200 of frame and blanking, so the fit could not end before the next
        frame.
      - Medium
-     - The matcher stops 16 x MATCH_BUDGET cycles (40,000 by default) after
-       the last pixel, and the fitter then has 60,000 cycles (Interface
-       Specification, sections 3.3, 6.4 and 6.5).
+     - The matcher stops 16 x MATCH_BUDGET cycles (48,000 at the reset value)
+       after the last pixel, and the fitter then takes at most 36,422 cycles
+       (Interface Specification, sections 3.3, 6.4 and 6.5).
      - full_grid run. Cycle bound in the fitter's unit testbench.
    * - R13
      - A change of frame size kept the state of the old geometry, and the next

@@ -120,9 +120,10 @@ previous frame's last pixel aborts the previous frame (section 6.6).
 
 The time from the acceptance of a frame's last pixel beat to the acceptance
 of the next frame's first pixel beat is the vertical blanking. It must be at
-least 16 x MATCH_BUDGET + 60,000 core cycles, so that the matcher and fitter
-finish (section 6.4). With the reset value of MATCH_BUDGET this is 100,000
-core cycles.
+least 16 x MATCH_BUDGET + 36,422 core cycles, the matcher's budget followed by
+the fitter's bound (sections 6.4 and 6.5). With the reset value of
+MATCH_BUDGET this is 84,422 core cycles, so the minimum vertical blanking of
+100,000 core cycles leaves 15,578 cycles of margin.
 
 4. Output stream
 ================
@@ -187,7 +188,7 @@ Addr     Name             Reset       Fields
 0x05     FIT_CONTROL      0x100840    [7:0] hypotheses, [16:8] minimum inliers,
                                       [21:17] inlier threshold in quarter pixels
 0x06     FIT_SEED         0x00ACE1    [15:0] LFSR seed
-0x07     MATCH_BUDGET     0x0009C4    [15:0] matcher time after the last pixel, in units of
+0x07     MATCH_BUDGET     0x000BB8    [15:0] matcher time after the last pixel, in units of
                                       16 core cycles
 0x08     LANE_SHIFT       0x402445    [3:0] weight shift alpha, [7:4] mean and variance
                                       shift rho, [15:8] match factor K, [23:16] new-mode
@@ -200,7 +201,7 @@ Addr     Name             Reset       Fields
 
 The reset values give a 3840 x 2160 frame, a grid of 16 x 16 blocks with its
 first block at (16, 16) and steps of 240 and 128 pixels, 64 hypotheses, at
-least 8 inliers, a threshold of 2 pixels, and a matcher budget of 40,000
+least 8 inliers, a threshold of 2 pixels, and a matcher budget of 48,000
 cycles.
 
 Field rules:
@@ -339,9 +340,10 @@ block centre p_k and the matched position q_k = p_k + (dx, dy).
 6.5 Motion fitter
 -----------------
 
-The fitter starts when the matcher stops, and ends within 60,000 core cycles
-at 128 hypotheses and 256 vectors. Where N < 2 the fit
-fails. Otherwise it runs the configured number of hypotheses with a
+The fitter starts when the matcher stops. With H hypotheses it ends within
+256 + P x (H + 8) + 1,350 core cycles, where P is 128 for N up to 128 and 256
+otherwise, so at most 36,422 core cycles at 128 hypotheses and 256 vectors.
+Where N < 2 the fit fails. Otherwise it runs the configured number of hypotheses with a
 16-bit LFSR, which is loaded with FIT_SEED at the start of every fit.
 
 .. code-block:: text

@@ -414,26 +414,31 @@ SAD_COLUMNS  Passes  Block cycles  256 blocks  Grid row of 16 blocks
 ===========  ======  ============  ==========  =====================
 
 The matcher runs during the frame, fetching each block once its rows have been
-written and acknowledged, and stops 16 x MATCH_BUDGET cycles (40,000 by
-default) after the last pixel. The fitter then has 60,000 cycles, so the
-vertical blanking must be at least 100,000 cycles. A searchable block ends at
-least 16 lines above the bottom. At the chosen 8 columns a full grid row
-takes 42,240 cycles, slightly more than the default budget, so the last grid
-row must be ready before the frame ends. With the default grid at 3840 x 2160
-it is ready 208 lines early, which is over 1.7 million cycles at the 4K60 rate
-of 0.45 pixel a cycle.
+written and acknowledged, and stops 16 x MATCH_BUDGET cycles (48,000 at the
+reset value) after the last pixel. At the chosen 8 columns a full grid row
+takes 42,240 search cycles. A last row of 16 blocks that becomes ready only at
+the last pixel ends 42,842 cycles after it in a simulation of the matcher
+alone at a read latency of 200 core cycles (43,042 at 400), which includes the
+first block's fetch and the bubbles of the queue writes, so the reset value
+leaves about 5,000 cycles of margin. A searchable block ends at least 16 lines
+above the bottom, so the last row is usually ready earlier. With the default
+grid at 3840 x 2160 it is ready 208 lines early, which is over 1.7 million
+cycles at the 4K60 rate of 0.45 pixel a cycle. The fitter then takes at most
+36,422 cycles (below), so the vertical blanking must be at least
+16 x MATCH_BUDGET + 36,422 cycles, 84,422 at the reset value, against the
+minimum blanking of 100,000 cycles.
 
 At 3840 x 2160 with the default grid the matcher needs 675,840 of the
 8,294,400 cycles of a frame at one pixel a cycle, and the last grid row is
 ready 208 lines before the end. A small frame cannot hold a full grid. At 640 x 480 with steps
 of 32 and 16 pixels, the frame lasts 307,200 cycles and the first blocks are
-ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 40,000 =
-326,720 cycles, enough for about 123 blocks at 8 columns. The others are
+ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 48,000 =
+334,720 cycles, enough for about 126 blocks at 8 columns. The others are
 marked invalid and the fit uses the rest. The fitter scores one vector a cycle
 over a ring of P = 128 or 256 entries (N rounded up to a power of two), and
 takes at most 256 + P x (H + 8) + 1,350 cycles for H hypotheses. At 128
 hypotheses and 256 vectors this is 36,422 cycles (at most 36,295 measured in
-the fitter's unit bench over 12 seeds) against 60,000.
+the fitter's unit bench over 12 seeds).
 
 7.4 Area and outline
 --------------------

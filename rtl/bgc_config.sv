@@ -86,7 +86,7 @@ module bgc_config (
   localparam logic [21:0] RESET_GRID_SIZE       = 22'h041E10;
   localparam logic [21:0] RESET_FIT_CONTROL     = 22'h100840;
   localparam logic [15:0] RESET_FIT_SEED        = 16'hACE1;
-  localparam logic [15:0] RESET_MATCH_BUDGET    = 16'h09C4;
+  localparam logic [15:0] RESET_MATCH_BUDGET    = 16'h0BB8;
   localparam logic [23:0] RESET_LANE_SHIFT      = 24'h402445;
   localparam logic [15:0] RESET_LANE_WEIGHT     = 16'h0800;
   localparam logic [23:0] RESET_LANE_BACKGROUND = 24'h044000;
