@@ -108,12 +108,25 @@ module bgc_match_min #(
         assign merged = pick(g_level[l-1].node[2*n], g_level[l-1].node[2*n+1]);
       end
 
+      // A valid candidate of node n at level l has column {n, low l bits},
+      // so only the low bits are held, and the register has no constant
+      // bit, which a gated clock would leave unknown until its first load.
       if (l % 2 == 0 || l == LEVELS) begin : g_register
         localparam int STAGE = (l % 2 == 0) ? l / 2 - 1 : STAGES - 1;
 
+        logic         held_valid;
+        logic [15:0]  held_sad;
+        logic [l-1:0] held_column;
+
         always_ff @(posedge stage_clk[STAGE]) begin
-          node[n] <= merged;
+          held_valid  <= merged.valid;
+          held_sad    <= merged.sad;
+          held_column <= merged.column[l-1:0];
         end
+
+        assign node[n].valid  = held_valid;
+        assign node[n].sad    = held_sad;
+        assign node[n].column = 5'((n << l) | int'(held_column));
       end else begin : g_pass
         assign node[n] = merged;
       end

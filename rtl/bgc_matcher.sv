@@ -794,13 +794,23 @@ module bgc_matcher #(
     .gated_clk   (vector_clk)
   );
 
+  // The centres' constant low bits stay out of the registers. A gated
+  // flip-flop with a constant input is unknown until its first load, and
+  // synthesis replaces it by the constant, which the RTL comparison cannot
+  // pair with the RTL register.
+  logic [7:0] vector_block_x;
+  logic [7:0] vector_block_y;
+
   always_ff @(posedge vector_clk) begin
-    vector_x         <= {slot_x[emit_seq], 4'd8};
-    vector_y         <= {slot_y[emit_seq], 4'd8};
+    vector_block_x   <= slot_x[emit_seq];
+    vector_block_y   <= slot_y[emit_seq];
     vector_dx        <= best_ox - 6'd16;
     vector_dy        <= best_oy - 6'd16;
     vector_row_start <= slot_row_start[emit_seq];
   end
+
+  assign vector_x = {vector_block_x, 4'd8};
+  assign vector_y = {vector_block_y, 4'd8};
 
   assign all_done = fetch_state == FETCH_END && emit_seq == issue_seq && !emit;
 
