@@ -173,6 +173,34 @@ are instantiated in the RTL through ``bgc_clock_gate`` (``ICGx1_ASAP7_75t_R``)
 with the test-enable pin on ``scan_en``, so each gate is open in shift.
 Synthesis inserts no further clock gates.
 
+Every register group of eight or more flip-flops that holds its value while
+its unit idles is clocked through a gate of its own, whose enable is the
+group's load condition. Where the group has a reset value the domain's
+synchronous reset is part of the enable, because the flip-flops reset through
+their D inputs and a closed gate would keep them from resetting. Pipeline data
+registers load only with their stage's valid bit, and buffer entries only on
+their push, so the data of an empty stage or entry is never read. Free-running
+counters, state machines that change most cycles, synchronizers and the local
+copies of settings run on the ungated clock. The table below gives the share
+of flip-flops behind a gate in the synthesized netlist, by unit, as synthesis
+reports it in ``build/flow/reports/synth_gating.txt``.
+
+===================  ==========  ======  ======  =====
+Unit                 Flip-flops   Gated   Share  Gates
+===================  ==========  ======  ======  =====
+``u_config``                514     504   98.1%     12
+``u_stream_in``             724     629   86.9%     12
+``u_warp``                  221     219   99.1%      3
+``u_tile_cache``          1,301   1,213   93.2%     25
+``u_update_lane``         3,576   3,419   95.6%     17
+``u_stream_out``             20      12   60.0%      1
+``u_matcher``             2,049   1,922   93.8%     24
+``u_fitter``              5,470   4,610   84.3%     15
+``u_mem_port``            2,714   2,134   78.6%     27
+Reset synchronizers           6       0    0.0%      0
+Total                    16,595  14,662   88.4%    136
+===================  ==========  ======  ======  =====
+
 4.5 Clock trees
 ---------------
 
@@ -182,12 +210,13 @@ table below. The sink counts are those of the stitched design.
 =========  ==========  ===================================  =====================
 Clock      Flip-flops  Macro clock pins                     Gated branches
 =========  ==========  ===================================  =====================
-clk_core   15,703      ``clk`` of the 8 banks, 4 window     15 fitter clock gates,
-                       and 2 queue macros, ``wclk`` of the  each with a leaf tree
-                       write-data and ``rclk`` of the       of its own
+clk_core   15,703      ``clk`` of the 8 banks, 4 window     130 clock gates, each
+                       and 2 queue macros, ``wclk`` of the  with a leaf tree of
+                       write-data and ``rclk`` of the       its own
                        read-data macros
-clk_noc    846         ``wclk`` of the read-data and        none
-                       ``rclk`` of the write-data macros
+clk_noc    846         ``wclk`` of the read-data and        6 clock gates, each
+                       ``rclk`` of the write-data macros    with a leaf tree of
+                                                            its own
 =========  ==========  ===================================  =====================
 
 The trees use LVT buffers from BUFx4 to BUFx12 with a BUFx12 root. Clock wires
@@ -385,26 +414,31 @@ SAD_COLUMNS  Passes  Block cycles  256 blocks  Grid row of 16 blocks
 ===========  ======  ============  ==========  =====================
 
 The matcher runs during the frame, fetching each block once its rows have been
-written and acknowledged, and stops 16 x MATCH_BUDGET cycles (40,000 by
-default) after the last pixel. The fitter then has 60,000 cycles, so the
-vertical blanking must be at least 100,000 cycles. A searchable block ends at
-least 16 lines above the bottom. At the chosen 8 columns a full grid row
-takes 42,240 cycles, slightly more than the default budget, so the last grid
-row must be ready before the frame ends. With the default grid at 3840 x 2160
-it is ready 208 lines early, which is over 1.7 million cycles at the 4K60 rate
-of 0.45 pixel a cycle.
+written and acknowledged, and stops 16 x MATCH_BUDGET cycles (48,000 at the
+reset value) after the last pixel. At the chosen 8 columns a full grid row
+takes 42,240 search cycles. A last row of 16 blocks that becomes ready only at
+the last pixel ends 42,842 cycles after it in a simulation of the matcher
+alone at a read latency of 200 core cycles (43,042 at 400), which includes the
+first block's fetch and the bubbles of the queue writes, so the reset value
+leaves about 5,000 cycles of margin. A searchable block ends at least 16 lines
+above the bottom, so the last row is usually ready earlier. With the default
+grid at 3840 x 2160 it is ready 208 lines early, which is over 1.7 million
+cycles at the 4K60 rate of 0.45 pixel a cycle. The fitter then takes at most
+36,422 cycles (below), so the vertical blanking must be at least
+16 x MATCH_BUDGET + 36,422 cycles, 84,422 at the reset value, against the
+minimum blanking of 100,000 cycles.
 
 At 3840 x 2160 with the default grid the matcher needs 675,840 of the
 8,294,400 cycles of a frame at one pixel a cycle, and the last grid row is
 ready 208 lines before the end. A small frame cannot hold a full grid. At 640 x 480 with steps
 of 32 and 16 pixels, the frame lasts 307,200 cycles and the first blocks are
-ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 40,000 =
-326,720 cycles, enough for about 123 blocks at 8 columns. The others are
+ready after 32 lines (20,480 cycles), which leaves 307,200 - 20,480 + 48,000 =
+334,720 cycles, enough for about 126 blocks at 8 columns. The others are
 marked invalid and the fit uses the rest. The fitter scores one vector a cycle
 over a ring of P = 128 or 256 entries (N rounded up to a power of two), and
 takes at most 256 + P x (H + 8) + 1,350 cycles for H hypotheses. At 128
 hypotheses and 256 vectors this is 36,422 cycles (at most 36,295 measured in
-the fitter's unit bench over 12 seeds) against 60,000.
+the fitter's unit bench over 12 seeds).
 
 7.4 Area and outline
 --------------------
