@@ -80,10 +80,10 @@ module bgc_config (
   localparam logic [7:0] ADDR_LANE_BACKGROUND = 8'h0A;
   localparam logic [7:0] ADDR_CONTROL         = 8'h0B;
 
-  localparam logic [23:0] RESET_FRAME_SIZE      = 24'h438780;
+  localparam logic [23:0] RESET_FRAME_SIZE      = 24'h870F00;
   localparam logic [11:0] RESET_MEM_BASE        = 12'h000;
   localparam logic [15:0] RESET_GRID_ORIGIN     = 16'h0101;
-  localparam logic [21:0] RESET_GRID_SIZE       = 22'h041E10;
+  localparam logic [21:0] RESET_GRID_SIZE       = 22'h083E10;
   localparam logic [21:0] RESET_FIT_CONTROL     = 22'h100840;
   localparam logic [15:0] RESET_FIT_SEED        = 16'hACE1;
   localparam logic [15:0] RESET_MATCH_BUDGET    = 16'h0BB8;
