@@ -38,11 +38,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# Heights step by 2.16 um, where rows (0.27) meet M4 tracks (0.048), and
-# widths by 0.432 um, where sites (0.054) meet the M3 to M5 tracks.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {2.16 * round(sqrt($core_area / $aspect_ratio) / 2.16)}]
-set core_width [expr {0.432 * round($core_area / $core_height / 0.432)}]
+# The outline was sized at RTL freeze for 52% at 1.5:1, with heights in steps
+# of 2.16 um, where rows (0.27) meet M4 tracks (0.048), and widths in steps of
+# 0.432 um, where sites (0.054) meet the M3 to M5 tracks. It stays fixed, and
+# the utilization below follows the synthesized area.
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 

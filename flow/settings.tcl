@@ -10,6 +10,8 @@ source flow/kit.tcl
 set site               asap7sc7p5t
 set target_utilization 0.52
 set aspect_ratio       1.5
+# Core outline fixed at RTL freeze (run R06): 52% utilization at 1.5:1
+set frozen_core        {313.632 207.360}
 set min_core_height    182.0
 set core_margin        2.16
 set tap_cell           TAPCELL_ASAP7_75t_R

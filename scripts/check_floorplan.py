@@ -151,8 +151,16 @@ def check_outline(report, layout, settings, sizes, frozen=None):
     cells = sum(size_of(c, sizes)[0] * size_of(c, sizes)[1] for c in layout["components"] if not is_tap(c))
     utilization = cells / (width * height)
     target = settings["target_utilization"]
-    report.item(abs(utilization - target) <= 0.02, "utilization at the floorplan",
-                "%.1f%% of the core, cells with scan and macros (target %.0f%%)" % (100 * utilization, 100 * target))
+    if frozen:
+        # The outline was sized for the target at RTL freeze. A later change
+        # that shrinks the logic (the clock gates removed the hold
+        # multiplexers) leaves it emptier, so only growth past the target is
+        # a fault once the outline is frozen.
+        report.item(utilization <= target + 0.02, "utilization at the floorplan, frozen outline",
+                    "%.1f%% of the core, cells with scan and macros (sized for %.0f%% at RTL freeze)" % (100 * utilization, 100 * target))
+    else:
+        report.item(abs(utilization - target) <= 0.02, "utilization at the floorplan",
+                    "%.1f%% of the core, cells with scan and macros (target %.0f%%)" % (100 * utilization, 100 * target))
 
 
 def check_macros(report, layout, settings, sizes):
