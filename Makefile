@@ -104,7 +104,7 @@ pins:      $(FLOW)/pins.odb
 macros:    $(FLOW)/macros.odb
 pdn:       $(FLOW)/pdn.odb
 
-$(STAMPS)/floorplan.sha256: $(FLOW)/synth.v
+$(STAMPS)/floorplan.sha256: $(FLOW)/synth.v $(FLOW)/reports/synth_gating.txt
 $(STAMPS)/scan.sha256: $(FLOW)/floorplan.odb
 $(STAMPS)/pins.sha256: $(FLOW)/scan.odb
 $(STAMPS)/macros.sha256: $(FLOW)/pins.odb

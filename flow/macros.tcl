@@ -128,8 +128,10 @@ set matcher_east [expr {$x_east_column + $window_width}]
 # NoC crossing, south
 # ----------------------------------------------------------------------------
 # Read-data pairs on the west, near the rdata pins, write-data pairs east of
-# them. Each pair faces a channel for its NoC- and core-side registers.
-set x 0.0
+# them. Each pair faces a channel for its NoC- and core-side registers. The
+# row starts a tapped strip away from the west edge, so that no register file
+# stands in a core corner, where the supply is reached from two sides only.
+set x $fifo_west
 foreach {west east} {rd,0 rd,1 rd,2 rd,3 wr,0 wr,1 wr,2 wr,3} {
   place fifo,$west $x $fifo_south MY
   set x [snap_up [expr {$x + $fifo_width + $fifo_channel}] 0.432]
@@ -163,6 +165,7 @@ set strips [list \
   "queue to windows"             gap  [expr {$y_window1 - $y_queue - $queue_height}] \
   "queue to NoC crossing"        gap  [expr {$y_queue - $fifo_south - $fifo_height}] \
   "NoC crossing to south edge"   edge $fifo_south \
+  "NoC crossing to west edge"    edge $fifo_west \
   "NoC crossing to tile cache"   gap  [expr {$tile_cache_west - $fifo_east}] \
   "fifo channel"                 gap  $fifo_channel \
 ]

@@ -29,6 +29,7 @@ set fifo_channel  16.2
 set sad_channel   40.176
 set east_strip    15.12
 set fifo_south    17.28
+set fifo_west     15.12
 
 # ----------------------------------------------------------------------------
 # Power grid
