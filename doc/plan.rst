@@ -278,42 +278,107 @@ removed layers empty.
 6.2 Grid
 --------
 
-The grid uses the layers below. A strap of width w takes (w + s) / p routing
-tracks, where s is the minimum spacing and p the track pitch. The widths and
-pitches are the plan's starting values, the power-grid script holds the final
-ones, and the share is measured on the routed design.
+The grid uses the layers below. M6 and M7 straps take the widest width in the
+kit's width table (0.544 um). With the 0.072 um spacing of a wide wire, a strap
+centred on a track covers 11 tracks, so a pair takes 22 of the 150 M6 tracks
+in 9.6 um and 22 of the 90 M7 tracks in 5.76 um. The shares are those that the
+grid script and the routed design's grid check measure over the whole core.
 
-=====  ==========  ==========================  ==========  ===============  =====  =====
-Layer  Direction   Use                         Width (um)  Pair pitch (um)  Share  Limit
-=====  ==========  ==========================  ==========  ===============  =====  =====
-M1     horizontal  Rails on the cell rows      0.018       0.54
-M2     horizontal  Rails on the cell rows      0.018       0.54
-M5     vertical    Straps, macro M4 pins       0.12        2.16             13.3%
-M6     horizontal  Straps                      0.288       4.80             13.3%  15%
-M7     vertical    Straps, bump landing        0.544       5.12             22.5%  25%
-=====  ==========  ==========================  ==========  ===============  =====  =====
+=====  ==========  ================================  ==========  ==============================  =====  =====
+Layer  Direction   Use                               Width (um)  Pair pitch (um)                 Share  Limit
+=====  ==========  ================================  ==========  ==============================  =====  =====
+M1     horizontal  Rails on the cell rows            0.018       0.54
+M2     horizontal  Rails on the cell rows            0.018       0.54
+M5     vertical    Straps, macro M4 pins             0.12        5.4, 2.16 over SRAMs,
+                                                                 1.08 over register files
+M6     horizontal  Straps                            0.544       9.6                             14.8%  15%
+M7     vertical    Straps, bump landing, block pins  0.544       5.76                            24.5%  25%
+=====  ==========  ================================  ==========  ==============================  =====  =====
 
-On M6 and M7 (pitch 0.064 um, spacing 0.032 um) an M6 pair takes 2 x 5 of the
-75 tracks in 4.80 um, and an M7 pair 2 x 9 of the 80 tracks in 5.12 um. The
-macro supply pins are M4 bars across each macro, reached through V4 by the M5
-straps that pass over it and tied together on M6.
+Every crossing of two straps of one net carries a via array: V2 to V4 stacks
+from M5 to the M2 rails, 2 x 8 V5 cuts between M5 and M6, and 7 x 7 V6 cuts at
+an 80 nm pitch between M6 and M7, since the DRC deck wants 45 nm between V6
+cuts where the technology LEF allows 34 nm. Each macro's M4 supply bars are
+tied by V4 to every M5 strap that crosses them, and every M5 strap over a
+macro to every M6 strap that crosses it. Each register file (8.36 um wide) has
+seven or eight M5 straps of each net across it.
 
-6.3 Supply feed and IR drop
----------------------------
+M4 carries no straps. M4 straps at a density that leaves the cell pins their
+access (0.12 um every 10.8 um) would add 44 ohm/sq in the direction in which
+M6 gives 6.7 ohm/sq, less than 0.2 mV.
 
-Power enters from the SoC bumps, one VDD and one VSS bump in each 50 um x 50 um
-cell, the VSS lattice offset by half a pitch in both directions. Each bump
-lands on the M7 straps of its net under a 15 um pad. With a strap of each net
-every 5.12 um, any pad position covers at least two straps of its net. The core
-holds about 51,068 / 2,500 = 20 cells, so about 20 bumps feed each net, and no
-point is more than 25 x sqrt(2) = 35 um from a bump of either net. These
-landing points are the sources of the IR analysis.
+6.3 Supply feed
+---------------
 
-The macro power figures for IR are 4 mW per 256x128, 3 mW per 64x256 and 1.5 mW
-for each other macro, 59 mW in all. The tile-cache cluster carries 32 mW of it
-in about a third of the core and is the region to watch. Static drop is at most
-2.5% on each rail, 15.8 mV at 0.63 V. This is the block's share, and the drop
-in the SoC grid up to the bumps is budgeted at the top level.
+Power enters from the SoC bumps, 26 for each net, one per 2,500 um2 of the
+65,034 um2 core. No two bumps stand closer than 25 um, and every point of the
+core, corners and edges included, lies within 45 um of a bump of each net.
+Each bump's 15 um pad is centred on an M7 strap of its net and covers exactly
+three straps of that net (at -5.76, 0 and +5.76 um), and each of these is fed
+every 1 um along the pad's 15 um. These feed points are the sources of the IR
+analysis. The bumps stand in the rows below, nets alternating along each row
+and from row to row. The block draws no pad shape and nothing above M7.
+
+==================  ==============================================  =======  =======
+Row (y over core)   Columns                                         VDD      VSS
+==================  ==============================================  =======  =======
+18.5 um             each register file or abutting pair, then       6        5
+                    the evenly spread columns east of them
+44.0 um             each register file or abutting pair             2        3
+82, 132 and 185 um  12 columns evenly spread, 8 um from the edges   18       18
+==================  ==============================================  =======  =======
+
+The two rows over the NoC crossing put a bump of each net within about 13 um
+of every register file, because these files draw 29% of the supply current in
+6% of the core (section 6.4). The bump map of the block, generated from the
+routed grid's M7 straps, is given in the bgc Supply Bump Map. The farthest
+core point is 41.2 um from a VDD bump and 42.2 um from a VSS bump, and the
+closest two bumps stand 25.66 um apart.
+
+6.4 IR drop budget
+------------------
+
+Static drop is at most 2.5% on each rail, 17.5 mV at the 0.7 V of the typical
+corner at which the sign-off analysis runs. This is the block's share, and the
+drop in the SoC grid up to the bumps is budgeted at the top level. The
+analysis uses the workload's power at TT (185.9 mW), in which each macro
+carries its Liberty power plus the fixed figure of section 3 (4 mW per
+256x128, 3 mW per 64x256, 1.5 mW per other macro). A register file then draws
+6.75 mW over 234 um2 (28.8 W/mm2), ten times the core average of 2.86 W/mm2,
+and the cells between the macros about 0.92 W/mm2. At 0.7 V each net carries
+265.6 mA, 10.2 mA a bump.
+
+The budget is derived from the kit's resistances as the sign-off analysis
+takes them (M1 1.268, M2 0.832, M4 0.487, M5 0.463, M6 0.380 and M7
+0.401 ohm/sq; 17.2 ohm a V1 to V3 cut, 11.8 ohm a V4 or V5 cut, 8.2 ohm a V6
+cut). The M7 and M6 mesh with M5 and the rails acts as a sheet of about
+4 ohm/sq (4.25 ohm/sq in y on M7, 6.7 ohm/sq in x on M6). Around each bump it
+is taken as a disc of the area that the bump serves, fed over a radius of
+about 6 um by the three straps under the pad. M5 straps carry current between
+M6 crossings 9.6 um apart, and the rails between stacks 5.4 um apart. The
+sign-off attaches a macro's current at the middle of each M4 supply bar, so a
+register file's 18 bars (8.17 um, 5.07 ohm/um) each drop r I L / 8. The
+table gives the share of each part on one rail, derived and as the flow's own
+analysis measured it on the placed design with the final grid and bumps
+(run record R08).
+
+=============================  ================  ================  ================  ================
+Part of the drop (mV)          Core average      Cells between     Core corner       Register file
+                               (2.86 W/mm2)      bumps (0.92)      (0.92, 42 um)     (28.8 W/mm2)
+=============================  ================  ================  ================  ================
+Bump feed, M7 and M6 mesh      6.8               2.2               6.7               10.0 (budget)
+V6 and V5 arrays               0.2               0.1               0.1               0.7
+M5 straps                      1.0               0.3               0.3               2.1
+Stacks, rails or macro pins    0.8               0.3               0.3               3.2
+Total, derived                 8.8               2.9               7.4               16.0
+Measured, VDD / VSS            3.3 / 3.0 (mean)  3.0 / 1.3         4.2 / 5.5         11.5 / 9.8
+=============================  ================  ================  ================  ================
+
+The register files leave the least margin: their own connection (V5, M5, V4
+and the M4 bars) takes about 6 mV at any grid, so the mesh above them must
+stay under about 10 mV, which the two bump rows over the NoC crossing
+provide. The block queue macros (4.6 mW over 361 um2) are the worst point of
+the placed design, at 13.4 mV on VDD and 12.3 mV on VSS.
 
 7. Derived sizes and margins
 ============================

@@ -199,18 +199,25 @@ selftest-checks: $(KIT)/asap7_tech_7m.lef
 	  --sdc $(FAULTS)/clocks_unbalanced.sdc --max-skew clk_core=45 --max-latency clk_core=350,skew)
 
 # ----------------------------------------------------------------------------
-# Supply feed points
+# Supply feed points and bump map
 # ----------------------------------------------------------------------------
-# The committed feed points must be those of the routed grid. After a change of
-# the outline or the grid, copy the new file over signoff/bgc_power.toml.
-$(FLOW)/bgc_power.toml: $(FLOW)/final.gds
-	$(PYTHON) scripts/power_sources.py --def $(FLOW)/final.def --out $@
+# The committed feed points and bump map must be those of the routed grid.
+# After a change of the outline or the grid, make power-sources copies the new
+# files over the committed ones.
+$(FLOW)/bgc_power.toml $(FLOW)/bump_map.rst &: $(FLOW)/final.gds scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $(FLOW)/final.def --out $(FLOW)/bgc_power.toml --map $(FLOW)/bump_map.rst
 
-.PHONY: check-power-sources
-check-power-sources: $(FLOW)/bgc_power.toml
-	@if ! cmp -s $< signoff/bgc_power.toml; then \
-	  echo "FAIL power sources: signoff/bgc_power.toml differs from the routed grid's, see $<"; exit 1; fi
-	@echo "power sources: signoff/bgc_power.toml matches the routed grid"
+.PHONY: power-sources check-power-sources
+power-sources: $(FLOW)/bgc_power.toml $(FLOW)/bump_map.rst
+	cp $(FLOW)/bgc_power.toml signoff/bgc_power.toml
+	cp $(FLOW)/bump_map.rst doc/bump_map.rst
+
+check-power-sources: $(FLOW)/bgc_power.toml $(FLOW)/bump_map.rst
+	@if ! cmp -s $(FLOW)/bgc_power.toml signoff/bgc_power.toml; then \
+	  echo "FAIL power sources: signoff/bgc_power.toml differs from the routed grid's, see $(FLOW)/bgc_power.toml"; exit 1; fi
+	@if ! cmp -s $(FLOW)/bump_map.rst doc/bump_map.rst; then \
+	  echo "FAIL power sources: doc/bump_map.rst differs from the routed grid's, see $(FLOW)/bump_map.rst"; exit 1; fi
+	@echo "power sources: signoff/bgc_power.toml and doc/bump_map.rst match the routed grid"
 
 # ----------------------------------------------------------------------------
 # Sign-off

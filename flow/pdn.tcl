@@ -13,34 +13,40 @@ set dbu [$block getDbUnitsPerMicron]
 # ----------------------------------------------------------------------------
 # Standard-cell grid
 # ----------------------------------------------------------------------------
-# VDD and VSS straps alternate at half the pitch. M7 carries the bumps' feed
-# and is the block's supply pin layer.
+# M7 carries the bumps' feed and is the block's supply pin layer. The bump map
+# puts each pad centred on a strap of its net, so that it lands on three.
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M7}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width $m6_strap -spacing [expr {$m6_pitch / 2 - $m6_strap}] -pitch $m6_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing [expr {$m7_pitch / 2 - $m7_strap}] -pitch $m7_pitch -offset 1.000
+add_pdn_stripe -grid core -layer M5 -width $m5_strap -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_strap -spacing [expr {$m6_pitch / 2 - $m6_strap}] -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_strap -spacing [expr {$m7_pitch / 2 - $m7_strap}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# pdngen's default V6 arrays stand 34 nm apart, where the deck wants 45.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+# pdngen's default V6 cuts stand 34 nm apart, where the deck wants 45, so the
+# arrays are drawn at an 80 nm cut pitch both ways.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # ----------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ----------------------------------------------------------------------------
-# The macros' M4 supply rails are tied up by M5 straps over each macro, which
-# the core grid's M6 straps cross. Its halo is half the rows' cut, so that the
-# core straps still reach the last rail beside each macro.
+# Each macro's M4 supply bars are tied up by M5 straps over the macro, which the
+# core grid's M6 straps cross. The halo is half the rows' cut, so that the core
+# straps still reach the last rail beside each macro. The register files draw
+# the most power per area, so their straps stand twice as dense.
 set grid_halo [expr {$macro_halo / 2}]
-define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 MY} -voltage_domains CORE \
-  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+set halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
+foreach {grid cells pitch} [list \
+  srams    {fakeram_256x128 fakeram7_64x256 fakeram7_128x64} $macro_m5_pitch \
+  regfiles {fakeregfile_64x64}                               $regfile_m5_pitch] {
+  define_pdn_grid -name $grid -macro -cells $cells -orient {R0 MY} -voltage_domains CORE -halo $halo
+  add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.5
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
 
 pdngen
 global_connect

@@ -31,12 +31,22 @@ set fifo_south    17.28
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# A VDD and a VSS strap in each pitch take about 15 M6 tracks of 135 (0.288 um
-# straps) and 23 M7 tracks of 135 (0.544 um), under 15% and 25%.
-set m6_strap 0.288
-set m6_pitch 8.64
-set m7_strap 0.544
-set m7_pitch 8.64
+# VDD and VSS straps alternate at half the pitch. M6 and M7 take the widest
+# width of the kit's width table, and each strap is centred on a track, where
+# it takes 11 tracks with its 0.072 um wide-wire spacing: 22 of 150 M6 tracks
+# (14.7%) and 22 of 90 M7 tracks (24.4%). Offsets place the first strap centre
+# on a track, from the core's corner.
+set m5_strap          0.12
+set m5_pitch          5.4
+set m5_offset         0.300
+set m6_strap          0.544
+set m6_pitch          9.6
+set m6_offset         0.864
+set m7_strap          0.544
+set m7_pitch          5.76
+set m7_offset         0.864
+set macro_m5_pitch    2.16
+set regfile_m5_pitch  1.08
 
 # ----------------------------------------------------------------------------
 # Placement and routing layers

@@ -60,18 +60,18 @@ The RTL is frozen at its state of commit 52d11ab, and the core outline with it
 | Router violations | 0 | 0 | R07 run j, route and both ECO rounds |
 | Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 257.3 / 94.1 ps | check_clocks on R07 run j |
 | Clock insertion delay, SS | <= 350 ps (plan) | 465.0 / under 350 ps | check_clocks on R07 run j |
-| M6 / M7 grid track share | <= 15% / 25% | pass (11.1% / 16.4% measured in R06 run h; the grid is unchanged) | check_grid on R07 run j |
+| M6 / M7 grid track share | <= 15% / 25% | pass (11.1% / 16.4% in R07 run j; the reworked grid takes 14.8% / 24.5% on the placed design, R08) | check_grid on R07 run j |
 | SLVT share of cells | <= 28% | 16.0% routed | check_slvt on R07 run j |
 | M8, M9 and their vias | empty | empty | check_census on R07 run j |
 
 Open items, beyond what the table shows:
 
-- Static IR drop is far over 2.5% on both rails, worst at the NoC crossing
-  register files in the south-west corner. The plan's VSS bump lattice leaves
-  that corner about 60 um from its nearest VSS feed, and the VDD figure shows
-  that the grid, whose only bump-carrying layer is M7 (0.544 um straps at an
-  8.64 um pitch), is too resistive across the 50 um lattice. The grid and bump
-  plan have not yet been reworked.
+- Static IR drop is far over 2.5% on both rails in the last routed run (R07
+  run j), worst at the NoC crossing register files in the south-west corner.
+  The grid and the bump map have since been reworked (R08): on run j's placed
+  design, with sign-off's powers and feed points, the flow's own analysis
+  reads 13.4 mV (1.9%) on VDD and 12.3 mV (1.8%) on VSS. No routed run has
+  been made with them yet.
 - The RTL comparison proves all but 36 register next states, the variance
   fields of the update lane's sorted state word. Synthesis merges two equal
   flip-flops of `s4_variance_op` (bit 1 of operations 0 and 1, both loaded
