@@ -212,9 +212,11 @@ in the flow.
 - No routing or sign-off run was made with the new grid, so the routed drop,
   the routed track shares (check_grid) and the DRC of the new V6 arrays are
   not measured. The V6 cut spacing is 48 nm against the deck's 45 nm.
-- The placed design leaves out 18.1 mW of the routed design's instances. On
-  the routed design the drop is expected about 1 mV higher, about 14.5 mV
-  (2.1%) on VDD.
+- The placed design leaves out 18.1 mW of the routed design's instances. The
+  same analysis of B4's grid and bumps on run j's clock-tree database, which
+  holds 185.9 mW of them, reads 14.5 mV (2.07%) on VDD at ``g_queue[1]`` and
+  13.5 mV (1.93%) on VSS at ``clkbuf_7_0_0_clk_core_regs`` (78.7, 29.7). The
+  routed design is expected close to these figures.
 - ``g_rd_ram[0]`` still stands against the west edge, 17.3 um above the south
   edge, so the plan's rule that no register file stands in a core corner is
   not met. The macros were not moved, which would need a new placement. With
