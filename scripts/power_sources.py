@@ -20,11 +20,14 @@ SAMPLE_STEP = 0.5
 
 # The NoC crossing's register files draw about 29% of the supply current in 6%
 # of the core, so two rows of bumps stand over their row, 25.5 um apart, with
-# a bump of each net over every register file or abutting pair. The rows above
-# take every column. Heights are over the core's lower edge.
+# a bump of each net over every register file or abutting pair. The rows sit
+# below the files' centre, the lower one over the strip of crossing registers
+# south of them, so that the core's south-west corner, 15 um west of the first
+# file, stays within reach of both nets. The rows above take every column.
+# Heights are over the core's lower edge.
 REGFILE = "fakeregfile_64x64"
 REGFILE_SIZE = (8.36, 28.0)
-REGFILE_ROWS = (("VDD", -12.75), ("VSS", 12.75))
+REGFILE_ROWS = (("VDD", -17.75), ("VSS", 7.75))
 ROWS = ((82.0, "VDD"), (132.0, "VSS"), (185.0, "VDD"))
 
 HEADER = """\
@@ -144,6 +147,14 @@ def bump_map(core, die, straps, regfiles, size):
     places = [(low + high) / 2 for low, high in groups]
     regfile_centre = sum(y for _, y in regfiles) / len(regfiles) + height / 2
 
+    # The lower row over the files goes on east of them with the bumps that
+    # the count still wants, evenly spaced to the last column.
+    wanted = int(round((x_high - x_low) * (core[3] - y_low) / BUMP_AREA))
+    extra = 2 * wanted - 2 * len(places) - len(ROWS) * COLUMNS
+    east_end = columns[-1]
+    spacing = (east_end - places[-1]) / max(1, extra)
+    east = [places[-1] + spacing * (index + 1) for index in range(extra)]
+
     bumps = []
     def add_row(y, row_places, first):
         for index, place in enumerate(row_places):
@@ -153,7 +164,7 @@ def bump_map(core, die, straps, regfiles, size):
     for index, (first, offset) in enumerate(REGFILE_ROWS):
         row_places = list(places)
         if index == 0:
-            row_places += [x for x in columns if x > places[-1] + MIN_DISTANCE + EDGE_COLUMN]
+            row_places += east
         add_row(regfile_centre + offset, row_places, first)
     for height_over_core, first in ROWS:
         add_row(y_low + height_over_core, columns, first)
