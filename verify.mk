@@ -2,7 +2,7 @@
 # verify.mk  Reference model, bench cases and CI
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench-signoff ci
+.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -22,6 +22,35 @@ cases-check:
 # ----------------------------------------------------------------------------
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-rtl
+
+# ----------------------------------------------------------------------------
+# Long runs outside the sign-off bench
+# ----------------------------------------------------------------------------
+# Built as the sign-off bench is built, with the project's models of the
+# macros and of the kit's clock gate.
+LONG       := build/long
+SIM_MACROS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_128x64.sv sim/fakeregfile_64x64.sv
+VERILATE   := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+              -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4
+
+# Full grid at reset values: every block of the last grid row must be valid.
+# The second run writes GRID_SIZE with its specified reset value, so that
+# it times MATCH_BUDGET alone even where the design's own reset grid differs.
+grid-reset:
+	@mkdir -p $(LONG)
+	$(VERILATE) --Mdir $(LONG)/grid --top-module bgc_grid_tb -o grid $(SIM_MACROS) sim/ICGx1_ASAP7_75t_R.sv \
+	  $(BGC_RTL_FILES) tests/long/bgc_grid_tb.sv > $(LONG)/grid_build.log 2>&1
+	$(LONG)/grid/grid +verilator+seed+1 > $(LONG)/grid_reset.log 2>&1 || true
+	$(LONG)/grid/grid +verilator+seed+1 +write_grid > $(LONG)/grid_written.log 2>&1 || true
+	@grep -h "NOTE [0-9]* vectors\|BENCH" $(LONG)/grid_reset.log $(LONG)/grid_written.log
+	@for log in $(LONG)/grid_reset.log $(LONG)/grid_written.log; do \
+	  grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log || { echo "failed: $$log"; exit 1; }; done
+
+# Every case and reset run with the kit's clock gate model and with every
+# gate also open in its domain's reset must show the same value on every
+# output port in every cycle.
+gate-diff:
+	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
 
 # ----------------------------------------------------------------------------
 # CI

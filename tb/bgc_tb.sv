@@ -1291,6 +1291,89 @@ module bgc_tb;
   end
 
   // ==========================================================================
+  // Port signatures
+  // ==========================================================================
+
+  // With +signature, every cycle folds the outputs of its clock into a
+  // running signature, printed every 1,024 cycles and in the first four
+  // cycles after each release, so that two builds of the design can be
+  // compared cycle for cycle on every output port.
+  localparam logic [63:0] MIX              = 64'h9E37_79B9_7F4A_7C15;
+  localparam int          SIGNATURE_PERIOD = 1024;
+  localparam int          RELEASE_CYCLES   = 4;
+
+  logic        signature_run;
+  logic [63:0] core_signature;
+  logic [63:0] noc_signature;
+  longint      core_signature_cycle;
+  longint      noc_signature_cycle;
+  int          core_since_release;
+  int          noc_since_release;
+  logic        core_pins_low;
+  logic        noc_pins_low;
+
+  initial begin
+    signature_run = $test$plusargs("signature");
+    core_signature = '0;
+    noc_signature = '0;
+    core_signature_cycle = 0;
+    noc_signature_cycle = 0;
+    core_since_release = RELEASE_CYCLES;
+    noc_since_release = RELEASE_CYCLES;
+    core_pins_low = 1'b1;
+    noc_pins_low = 1'b1;
+  end
+
+  function automatic logic [63:0] fold(input logic [63:0] signature, input logic [447:0] ports);
+    logic [63:0] value;
+    value = signature;
+    for (int i = 0; i < 7; i++) begin
+      value = (value ^ ports[64*i +: 64]) * MIX;
+      value = value ^ (value >> 29);
+    end
+    return value;
+  endfunction
+
+  // A release of either pin restarts the count in both domains, because
+  // each reset reaches the other domain through the crossing.
+  always @(posedge clk_core) begin
+    if (signature_run) begin
+      core_signature = fold(core_signature, 448'({scan_out, s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tlast,
+                                                  m_axis_tuser}));
+      if ((!rst_core_n || !rst_noc_n) != core_pins_low) begin
+        core_pins_low = !rst_core_n || !rst_noc_n;
+        core_since_release = core_pins_low ? RELEASE_CYCLES : 0;
+      end
+      if (core_since_release < RELEASE_CYCLES) begin
+        $display("SIGNATURE core release %0d %h", core_signature_cycle, core_signature);
+        core_since_release = core_since_release + 1;
+      end else if (core_signature_cycle % SIGNATURE_PERIOD == 0) begin
+        $display("SIGNATURE core %0d %h", core_signature_cycle, core_signature);
+      end
+      core_signature_cycle = core_signature_cycle + 1;
+    end
+  end
+
+  always @(posedge clk_noc) begin
+    if (signature_run) begin
+      noc_signature = fold(noc_signature, 448'({m_axi_awaddr, m_axi_awlen, m_axi_awvalid, m_axi_wdata, m_axi_wstrb,
+                                                m_axi_wlast, m_axi_wvalid, m_axi_bready, m_axi_araddr, m_axi_arlen,
+                                                m_axi_arvalid, m_axi_rready}));
+      if ((!rst_core_n || !rst_noc_n) != noc_pins_low) begin
+        noc_pins_low = !rst_core_n || !rst_noc_n;
+        noc_since_release = noc_pins_low ? RELEASE_CYCLES : 0;
+      end
+      if (noc_since_release < RELEASE_CYCLES) begin
+        $display("SIGNATURE noc release %0d %h", noc_signature_cycle, noc_signature);
+        noc_since_release = noc_since_release + 1;
+      end else if (noc_signature_cycle % SIGNATURE_PERIOD == 0) begin
+        $display("SIGNATURE noc %0d %h", noc_signature_cycle, noc_signature);
+      end
+      noc_signature_cycle = noc_signature_cycle + 1;
+    end
+  end
+
+  // ==========================================================================
   // Figures and verdict
   // ==========================================================================
 
@@ -1349,6 +1432,10 @@ module bgc_tb;
       end
     end
     $display("FIGURE cycles %0d", core_cycle);
+    if (signature_run) begin
+      $display("SIGNATURE end core %0d %h noc %0d %h", core_signature_cycle, core_signature, noc_signature_cycle,
+               noc_signature);
+    end
     if (verdict == "" && failure_count != 0) begin
       verdict = $sformatf("%0d failures, the first: %s", failure_count, first_failure);
     end
