@@ -7,6 +7,8 @@ import argparse
 import pathlib
 import sys
 
+import numpy as np
+
 from bgc_model import (CONTROL, ERROR_READ, ERROR_WRITE, FIT_CONTROL, FIT_SEED, FRAME_SIZE, GRID_ORIGIN, GRID_SIZE,
                        KIND_BEAT, KIND_BOTH_RESETS, KIND_CORE_RESET, KIND_NOC_RESET, LANE_BACKGROUND, LANE_SHIFT,
                        LANE_WEIGHT, MATCH_BUDGET, MEM_BASE, IDENTITY, FrameConfig, InputLine, RESET_VALUES,
@@ -243,7 +245,7 @@ def reset_scene(count, seed):
 
 def case_reset_core():
     registers = settings(64, 64, 2, 2, min_inliers=3)
-    case = Case("reset_core", reset_scene(10, 21), registers)
+    case = Case("reset_core", reset_scene(14, 21), registers)
     case.full_config()
 
     # Reset in the middle of a frame
@@ -273,11 +275,31 @@ def case_reset_core():
         case.frame()
         case.blank()
 
+    # Reset values. Every register was written with other values before this
+    # reset and only FRAME_SIZE after it, so the lane, grid and fit settings
+    # of the last frames are the reset values. The first frame after the
+    # reset takes the reset frame size, and its first two lines of 3840
+    # pixels show the width before the next start of frame aborts it.
+    case.reset(KIND_CORE_RESET, 2)
+    wide = np.resize(case.image(), (2, 3840))
+    case.frame(wide, first_wait=0)
+    case.config([(FRAME_SIZE, frame_size(64, 64))], wait=1)
+    case.registers = dict(RESET_VALUES)
+    case.registers[FRAME_SIZE] = frame_size(64, 64)
+    for number in range(3):
+        case.frame()
+        case.wait(4000)
+
     def check(frames):
         sweep = 5 + RECOVERY_RESETS
-        assert [frame.index for frame in frames] == [0, 1, 2, 0, 1] + [0] * RECOVERY_RESETS + [0, 1, 2]
-        assert [frame.run_index for frame in frames if frame.aborted] == [2] + list(range(5, sweep))
+        assert [frame.index for frame in frames] == [0, 1, 2, 0, 1] + [0] * RECOVERY_RESETS + [0, 1, 2] \
+            + [0, 1, 2, 3]
+        assert [frame.run_index for frame in frames if frame.aborted] == [2] + list(range(5, sweep)) + [sweep + 3]
         assert frames[3].restart and frames[sweep].restart and warped_by_fit(frames[sweep + 2])
+        wide, first, *last = frames[sweep + 3:]
+        assert wide.config.width == 3840 and wide.aborted and first.restart
+        assert all(frame.config.lane == FrameConfig.from_registers(RESET_VALUES).lane for frame in last)
+        assert all(frame.fallback for frame in last)
     return case, check
 
 

@@ -34,7 +34,7 @@ module bgc_tb;
   localparam longint      RECOVERY_BOTH    = 12;
   localparam int          REPORTS_PER_KIND = 5;
   localparam int          MISMATCH_REPORTS = 100;
-  localparam logic [23:0] FRAME_SIZE_RESET = 24'h438780;
+  localparam logic [23:0] FRAME_SIZE_RESET = 24'h870F00;
 
   // input line kinds
   localparam int KIND_BEAT        = 0;
