@@ -158,6 +158,8 @@ module bgc_tb;
   // ==========================================================================
 
   logic            stall_run;
+  logic            hold_reads;
+  logic            hold_writes;
   logic            layout_check;
   logic [11:0]     mem_base;
   longint          state_limit;
@@ -172,6 +174,8 @@ module bgc_tb;
     .rst_n               (rst_noc_n),
     .rst_core_n          (rst_core_n),
     .stall_enable        (stall_run),
+    .hold_reads          (hold_reads),
+    .hold_writes         (hold_writes),
     .layout_check_enable (layout_check),
     .mem_base            (mem_base),
     .state_limit         (state_limit),
@@ -1291,6 +1295,105 @@ module bgc_tb;
   end
 
   // ==========================================================================
+  // Admission at its limit (NoC stall run)
+  // ==========================================================================
+
+  // In the third frame the read channel is held until the lane waits for
+  // state, then the write channel too, and then the reads are released. The
+  // lane takes the pixels behind a tile-cache miss into a write path that
+  // cannot drain, so its admission closes at its limit. A pixel whose code
+  // has left and whose state word is not yet written is held in the design.
+  localparam int     HOLD_FRAME        = 3;
+  localparam longint HOLD_START_BEAT   = 256;
+  localparam longint HOLD_WRITES_AT    = 3000;
+  localparam longint RELEASE_READS_AT  = 3500;
+  localparam longint RELEASE_WRITES_AT = 8000;
+  localparam longint SETTLED_CYCLES    = 2000;
+
+  int     hold_step;
+  longint hold_cycle;
+  longint miss_cycles;
+  longint held_pixels;
+  longint held_max;
+  longint held_at_release;
+  longint last_held_change;
+
+  initial begin
+    hold_reads = 1'b0;
+    hold_writes = 1'b0;
+    hold_step = 0;
+    hold_cycle = 0;
+    miss_cycles = 0;
+    held_pixels = 0;
+    held_max = 0;
+    held_at_release = 0;
+    last_held_change = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (stall_run) begin
+      held_pixels = 4 * output_beats - 2 * u_memory.state_beats_written;
+      case (hold_step)
+        0: begin
+          if (frames_started == HOLD_FRAME && frame_done >= HOLD_START_BEAT) begin
+            hold_reads <= 1'b1;
+            hold_cycle = core_cycle;
+            hold_step = 1;
+          end
+        end
+        1: begin
+          if (!s_axis_tready) begin
+            miss_cycles = miss_cycles + 1;
+          end
+          if (core_cycle - hold_cycle >= HOLD_WRITES_AT) begin
+            hold_writes <= 1'b1;
+            hold_step = 2;
+          end
+        end
+        2: begin
+          if (core_cycle - hold_cycle >= RELEASE_READS_AT) begin
+            hold_reads <= 1'b0;
+            held_max = 0;
+            hold_step = 3;
+          end
+        end
+        3: begin
+          if (held_pixels > held_max) begin
+            held_max = held_pixels;
+            last_held_change = core_cycle;
+          end
+          if (core_cycle - hold_cycle >= RELEASE_WRITES_AT) begin
+            held_at_release = held_pixels;
+            hold_writes <= 1'b0;
+            hold_step = 4;
+            $display("NOTE admission: %0d core cycles of tready low on missing state, then %0d pixels held with the write channel stopped, the last one taken %0d cycles before the release",
+                     miss_cycles, held_max, core_cycle - last_held_change);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The hold must have reached a tile-cache miss, and the held count must
+  // have stopped growing well before the release, which shows the
+  // admission closed rather than the run ending first.
+  function automatic string admission_verdict();
+    if (hold_step != 4) begin
+      return "the admission hold of the NoC stall run did not complete";
+    end
+    if (miss_cycles == 0) begin
+      return "the read hold of the NoC stall run never left the lane waiting for state";
+    end
+    if (held_at_release != held_max || hold_cycle + RELEASE_WRITES_AT - last_held_change < SETTLED_CYCLES) begin
+      return $sformatf("pixels held at the write release (%0d) still grew %0d cycles before it", held_max,
+                       hold_cycle + RELEASE_WRITES_AT - last_held_change);
+    end
+    return "";
+  endfunction
+
+  // ==========================================================================
   // Port signatures
   // ==========================================================================
 
@@ -1412,6 +1515,9 @@ module bgc_tb;
     end
     if (u_memory.unused_injections() != 0) begin
       $display("NOTE %0d armed error responses were never sent", u_memory.unused_injections());
+    end
+    if (verdict == "" && stall_run) begin
+      verdict = admission_verdict();
     end
     if (verdict == "" && latency_run) begin
       if (latency_samples == 0) begin

@@ -7,6 +7,8 @@ module bgc_tb_axi_memory (
   input  logic                   rst_n,
   input  logic                   rst_core_n,
   input  logic                   stall_enable,
+  input  logic                   hold_reads,
+  input  logic                   hold_writes,
   input  logic                   layout_check_enable,
   input  logic [11:0]            mem_base,
   input  longint                 state_limit,
@@ -44,6 +46,9 @@ module bgc_tb_axi_memory (
 
   // protocol failures, printed a few times at most
   int reports;
+
+  // state beats stored, for the count of pixels held in the design
+  longint state_beats_written;
 
   function automatic void memory_failure(input string message);
     if (reports < 20) begin
@@ -336,6 +341,7 @@ module bgc_tb_axi_memory (
     write_errors_sent = 0;
     state_bursts = 0;
     luma_bursts = 0;
+    state_beats_written = 0;
     now = 0;
     core_reset_seen = 1'b0;
     core_reset_cycle = 0;
@@ -516,6 +522,7 @@ module bgc_tb_axi_memory (
         write_word(write_address[write_head] + 35'(write_beat), data_word[data_head], data_strobe[data_head]);
         if (write_region[write_head] == REGION_STATE && data_strobe[data_head] != '0) begin
           check_state_beat(write_address[write_head] + 35'(write_beat), data_word[data_head]);
+          state_beats_written = state_beats_written + 1;
         end
         if (data_last[data_head] != (write_beat == int'(write_length[write_head]))) begin
           memory_failure($sformatf("AXI wlast %0d on beat %0d of a %0d-beat burst at %h", data_last[data_head],
@@ -598,11 +605,11 @@ module bgc_tb_axi_memory (
         end
         address_stretch = address_stretch - 1;
         data_stretch = data_stretch - 1;
-        awready <= address_open;
-        wready <= data_open;
+        awready <= address_open && !hold_writes;
+        wready <= data_open && !hold_writes;
       end else begin
-        awready <= 1'b1;
-        wready <= 1'b1;
+        awready <= !hold_writes;
+        wready <= !hold_writes;
       end
 
       // Short read address stalls let the matcher's one- and two-beat
@@ -613,9 +620,9 @@ module bgc_tb_axi_memory (
           read_stretch = read_open ? $urandom_range(600, 40) : $urandom_range(200, 20);
         end
         read_stretch = read_stretch - 1;
-        arready <= read_open;
+        arready <= read_open && !hold_reads;
       end else begin
-        arready <= 1'b1;
+        arready <= !hold_reads;
       end
 
       // activity seen by the tready check
