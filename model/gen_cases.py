@@ -424,7 +424,14 @@ def case_config():
         case.frame(case.image()[:, :96])
         case.blank()
 
+    # Early start of frame right behind a beat that leaves a state segment
+    # open, so the lane pads that segment while the restart frame starts
+    case.frame(case.image()[:, :96], beats=699)
+    case.frame(case.image()[:, :96], first_wait=PIXEL_WAIT)
+    case.blank()
+
     def check(frames):
+        assert frames[-2].aborted and frames[-1].restart and frames[-1].complete
         assert frames[2].config.lane.alpha == 1 and frames[2].config.lane.rho == 1
         assert frames[2].config.lane.w0 == 0x1800 and frames[2].config.hypotheses == 1
         assert frames[3].config.hypotheses == 128 and frames[3].config.seed == 0xACE1
