@@ -52,6 +52,18 @@ grid-reset:
 gate-diff:
 	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
 
+# Proofs of the mutants that no test can tell from the RTL. Not run in CI.
+FORMAL := build/formal
+MUTANT_PROOFS := mutant_93
+
+mutant-proofs:
+	@mkdir -p $(FORMAL)
+	$(PYTHON) tests/formal/make_mutants.py --out $(FORMAL)/src
+	@status=0; for proof in $(MUTANT_PROOFS); do \
+	  (cd tests/formal && timeout 1800 sby -f -d ../../$(FORMAL)/$$proof $$proof.sby > ../../$(FORMAL)/$$proof.log 2>&1); \
+	  grep -h "summary\|DONE" $(FORMAL)/$$proof.log; \
+	  grep -q "DONE (PASS" $(FORMAL)/$$proof.log || status=1; done; exit $$status
+
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
