@@ -221,6 +221,11 @@ module bgc_tb;
   logic        pairing_valid;
   longint      cycle_limit;
 
+  logic        signature_run;
+  logic [63:0] core_signature;
+  logic [63:0] noc_signature;
+  longint      core_signature_cycle;
+  longint      noc_signature_cycle;
   logic [63:0] input_line      [MAX_LINES];
   logic [63:0] expected_line   [MAX_LINES];
   int          input_count;
@@ -243,6 +248,12 @@ module bgc_tb;
   endfunction
 
   task automatic fail_check(input int kind, input string message);
+    // The run stops at its first failure, so the signatures of that cycle
+    // are printed for the gate comparison.
+    if (signature_run && failure_count == 0) begin
+      $display("SIGNATURE stop core %0d %h noc %0d %h", core_signature_cycle, core_signature, noc_signature_cycle,
+               noc_signature);
+    end
     if (check_reports[kind] < (kind == CHECK_MISMATCH ? MISMATCH_REPORTS : REPORTS_PER_KIND)) begin
       check_reports[kind] = check_reports[kind] + 1;
       report_failure(message);
@@ -1400,16 +1411,13 @@ module bgc_tb;
   // With +signature, every cycle folds the outputs of its clock into a
   // running signature, printed every 1,024 cycles and in the first four
   // cycles after each release, so that two builds of the design can be
-  // compared cycle for cycle on every output port.
+  // compared cycle for cycle on every output port. Payloads count only
+  // while their valid is high, because registers that hold data alone need
+  // no reset and may load anything while their unit is in reset.
   localparam logic [63:0] MIX              = 64'h9E37_79B9_7F4A_7C15;
   localparam int          SIGNATURE_PERIOD = 1024;
   localparam int          RELEASE_CYCLES   = 4;
 
-  logic        signature_run;
-  logic [63:0] core_signature;
-  logic [63:0] noc_signature;
-  longint      core_signature_cycle;
-  longint      noc_signature_cycle;
   int          core_since_release;
   int          noc_since_release;
   logic        core_pins_low;
@@ -1441,8 +1449,8 @@ module bgc_tb;
   // each reset reaches the other domain through the crossing.
   always @(posedge clk_core) begin
     if (signature_run) begin
-      core_signature = fold(core_signature, 448'({scan_out, s_axis_tready, m_axis_tdata, m_axis_tvalid, m_axis_tlast,
-                                                  m_axis_tuser}));
+      core_signature = fold(core_signature, 448'({scan_out, s_axis_tready, m_axis_tvalid,
+                                                  m_axis_tvalid ? {m_axis_tdata, m_axis_tlast, m_axis_tuser} : 36'd0}));
       if ((!rst_core_n || !rst_noc_n) != core_pins_low) begin
         core_pins_low = !rst_core_n || !rst_noc_n;
         core_since_release = core_pins_low ? RELEASE_CYCLES : 0;
@@ -1459,9 +1467,10 @@ module bgc_tb;
 
   always @(posedge clk_noc) begin
     if (signature_run) begin
-      noc_signature = fold(noc_signature, 448'({m_axi_awaddr, m_axi_awlen, m_axi_awvalid, m_axi_wdata, m_axi_wstrb,
-                                                m_axi_wlast, m_axi_wvalid, m_axi_bready, m_axi_araddr, m_axi_arlen,
-                                                m_axi_arvalid, m_axi_rready}));
+      noc_signature = fold(noc_signature, 448'({m_axi_awvalid, m_axi_awvalid ? {m_axi_awaddr, m_axi_awlen} : 48'd0,
+                                                m_axi_wvalid, m_axi_wvalid ? {m_axi_wdata, m_axi_wstrb, m_axi_wlast} : 289'd0,
+                                                m_axi_bready, m_axi_arvalid, m_axi_arvalid ? {m_axi_araddr, m_axi_arlen} : 48'd0,
+                                                m_axi_rready}));
       if ((!rst_core_n || !rst_noc_n) != noc_pins_low) begin
         noc_pins_low = !rst_core_n || !rst_noc_n;
         noc_since_release = noc_pins_low ? RELEASE_CYCLES : 0;
