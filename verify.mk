@@ -53,14 +53,16 @@ gate-diff:
 	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
 
 # Proofs of the mutants that no test can tell from the RTL. Not run in CI.
-FORMAL := build/formal
-MUTANT_PROOFS := mutant_93
+# A proof that times out fails the target.
+FORMAL        := build/formal
+MUTANT_PROOFS := reset_length mutant_93 stream_busy_in_reset
+PROOF_SECONDS := 600
 
 mutant-proofs:
 	@mkdir -p $(FORMAL)
 	$(PYTHON) tests/formal/make_mutants.py --out $(FORMAL)/src
 	@status=0; for proof in $(MUTANT_PROOFS); do \
-	  (cd tests/formal && timeout 1800 sby -f -d ../../$(FORMAL)/$$proof $$proof.sby > ../../$(FORMAL)/$$proof.log 2>&1); \
+	  (cd tests/formal && timeout $(PROOF_SECONDS) sby -f -d ../../$(FORMAL)/$$proof $$proof.sby > ../../$(FORMAL)/$$proof.log 2>&1); \
 	  grep -h "summary\|DONE" $(FORMAL)/$$proof.log; \
 	  grep -q "DONE (PASS" $(FORMAL)/$$proof.log || status=1; done; exit $$status
 
