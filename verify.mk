@@ -48,7 +48,7 @@ grid-reset:
 
 # Every case and reset run with the kit's clock gate model and with every
 # gate also open in its domain's reset must show the same value on every
-# output port in every cycle.
+# output port in every cycle, payloads while their valid is high.
 gate-diff:
 	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
 
