@@ -34,7 +34,7 @@ module bgc_tb;
   localparam longint      RECOVERY_BOTH    = 12;
   localparam int          REPORTS_PER_KIND = 5;
   localparam int          MISMATCH_REPORTS = 100;
-  localparam logic [23:0] FRAME_SIZE_RESET = 24'h438780;
+  localparam logic [23:0] FRAME_SIZE_RESET = 24'h870F00;
 
   // input line kinds
   localparam int KIND_BEAT        = 0;
@@ -158,6 +158,8 @@ module bgc_tb;
   // ==========================================================================
 
   logic            stall_run;
+  logic            hold_reads;
+  logic            hold_writes;
   logic            layout_check;
   logic [11:0]     mem_base;
   longint          state_limit;
@@ -172,6 +174,8 @@ module bgc_tb;
     .rst_n               (rst_noc_n),
     .rst_core_n          (rst_core_n),
     .stall_enable        (stall_run),
+    .hold_reads          (hold_reads),
+    .hold_writes         (hold_writes),
     .layout_check_enable (layout_check),
     .mem_base            (mem_base),
     .state_limit         (state_limit),
@@ -217,6 +221,11 @@ module bgc_tb;
   logic        pairing_valid;
   longint      cycle_limit;
 
+  logic        signature_run;
+  logic [63:0] core_signature;
+  logic [63:0] noc_signature;
+  longint      core_signature_cycle;
+  longint      noc_signature_cycle;
   logic [63:0] input_line      [MAX_LINES];
   logic [63:0] expected_line   [MAX_LINES];
   int          input_count;
@@ -239,6 +248,12 @@ module bgc_tb;
   endfunction
 
   task automatic fail_check(input int kind, input string message);
+    // The run stops at its first failure, so the signatures of that cycle
+    // are printed for the gate comparison.
+    if (signature_run && failure_count == 0) begin
+      $display("SIGNATURE stop core %0d %h noc %0d %h", core_signature_cycle, core_signature, noc_signature_cycle,
+               noc_signature);
+    end
     if (check_reports[kind] < (kind == CHECK_MISMATCH ? MISMATCH_REPORTS : REPORTS_PER_KIND)) begin
       check_reports[kind] = check_reports[kind] + 1;
       report_failure(message);
@@ -1291,6 +1306,186 @@ module bgc_tb;
   end
 
   // ==========================================================================
+  // Admission at its limit (NoC stall run)
+  // ==========================================================================
+
+  // In the third frame the read channel is held until the lane waits for
+  // state, then the write channel too, and then the reads are released. The
+  // lane takes the pixels behind a tile-cache miss into a write path that
+  // cannot drain, so its admission closes at its limit. A pixel whose code
+  // has left and whose state word is not yet written is held in the design.
+  localparam int     HOLD_FRAME        = 3;
+  localparam longint HOLD_START_BEAT   = 256;
+  localparam longint HOLD_WRITES_AT    = 3000;
+  localparam longint RELEASE_READS_AT  = 3500;
+  localparam longint RELEASE_WRITES_AT = 8000;
+  localparam longint SETTLED_CYCLES    = 2000;
+
+  int     hold_step;
+  longint hold_cycle;
+  longint miss_cycles;
+  longint held_pixels;
+  longint held_max;
+  longint held_at_release;
+  longint last_held_change;
+
+  initial begin
+    hold_reads = 1'b0;
+    hold_writes = 1'b0;
+    hold_step = 0;
+    hold_cycle = 0;
+    miss_cycles = 0;
+    held_pixels = 0;
+    held_max = 0;
+    held_at_release = 0;
+    last_held_change = 0;
+  end
+
+  always @(posedge clk_core) begin
+    if (stall_run) begin
+      held_pixels = 4 * output_beats - 2 * u_memory.state_beats_written;
+      case (hold_step)
+        0: begin
+          if (frames_started == HOLD_FRAME && frame_done >= HOLD_START_BEAT) begin
+            hold_reads <= 1'b1;
+            hold_cycle = core_cycle;
+            hold_step = 1;
+          end
+        end
+        1: begin
+          if (!s_axis_tready) begin
+            miss_cycles = miss_cycles + 1;
+          end
+          if (core_cycle - hold_cycle >= HOLD_WRITES_AT) begin
+            hold_writes <= 1'b1;
+            hold_step = 2;
+          end
+        end
+        2: begin
+          if (core_cycle - hold_cycle >= RELEASE_READS_AT) begin
+            hold_reads <= 1'b0;
+            held_max = 0;
+            hold_step = 3;
+          end
+        end
+        3: begin
+          if (held_pixels > held_max) begin
+            held_max = held_pixels;
+            last_held_change = core_cycle;
+          end
+          if (core_cycle - hold_cycle >= RELEASE_WRITES_AT) begin
+            held_at_release = held_pixels;
+            hold_writes <= 1'b0;
+            hold_step = 4;
+            $display("NOTE admission: %0d core cycles of tready low on missing state, then %0d pixels held with the write channel stopped, the last one taken %0d cycles before the release",
+                     miss_cycles, held_max, core_cycle - last_held_change);
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // The hold must have reached a tile-cache miss, and the held count must
+  // have stopped growing well before the release, which shows the
+  // admission closed rather than the run ending first.
+  function automatic string admission_verdict();
+    if (hold_step != 4) begin
+      return "the admission hold of the NoC stall run did not complete";
+    end
+    if (miss_cycles == 0) begin
+      return "the read hold of the NoC stall run never left the lane waiting for state";
+    end
+    if (held_at_release != held_max || hold_cycle + RELEASE_WRITES_AT - last_held_change < SETTLED_CYCLES) begin
+      return $sformatf("pixels held at the write release (%0d) still grew %0d cycles before it", held_max,
+                       hold_cycle + RELEASE_WRITES_AT - last_held_change);
+    end
+    return "";
+  endfunction
+
+  // ==========================================================================
+  // Port signatures
+  // ==========================================================================
+
+  // With +signature, every cycle folds the outputs of its clock into a
+  // running signature, printed every 1,024 cycles and in the first four
+  // cycles after each release, so that two builds of the design can be
+  // compared cycle for cycle on every output port. Payloads count only
+  // while their valid is high, because registers that hold data alone need
+  // no reset and may load anything while their unit is in reset.
+  localparam logic [63:0] MIX              = 64'h9E37_79B9_7F4A_7C15;
+  localparam int          SIGNATURE_PERIOD = 1024;
+  localparam int          RELEASE_CYCLES   = 4;
+
+  int          core_since_release;
+  int          noc_since_release;
+  logic        core_pins_low;
+  logic        noc_pins_low;
+
+  initial begin
+    signature_run = $test$plusargs("signature");
+    core_signature = '0;
+    noc_signature = '0;
+    core_signature_cycle = 0;
+    noc_signature_cycle = 0;
+    core_since_release = RELEASE_CYCLES;
+    noc_since_release = RELEASE_CYCLES;
+    core_pins_low = 1'b1;
+    noc_pins_low = 1'b1;
+  end
+
+  function automatic logic [63:0] fold(input logic [63:0] signature, input logic [447:0] ports);
+    logic [63:0] value;
+    value = signature;
+    for (int i = 0; i < 7; i++) begin
+      value = (value ^ ports[64*i +: 64]) * MIX;
+      value = value ^ (value >> 29);
+    end
+    return value;
+  endfunction
+
+  // A release of either pin restarts the count in both domains, because
+  // each reset reaches the other domain through the crossing.
+  always @(posedge clk_core) begin
+    if (signature_run) begin
+      core_signature = fold(core_signature, 448'({scan_out, s_axis_tready, m_axis_tvalid,
+                                                  m_axis_tvalid ? {m_axis_tdata, m_axis_tlast, m_axis_tuser} : 36'd0}));
+      if ((!rst_core_n || !rst_noc_n) != core_pins_low) begin
+        core_pins_low = !rst_core_n || !rst_noc_n;
+        core_since_release = core_pins_low ? RELEASE_CYCLES : 0;
+      end
+      if (core_since_release < RELEASE_CYCLES) begin
+        $display("SIGNATURE core release %0d %h", core_signature_cycle, core_signature);
+        core_since_release = core_since_release + 1;
+      end else if (core_signature_cycle % SIGNATURE_PERIOD == 0) begin
+        $display("SIGNATURE core %0d %h", core_signature_cycle, core_signature);
+      end
+      core_signature_cycle = core_signature_cycle + 1;
+    end
+  end
+
+  always @(posedge clk_noc) begin
+    if (signature_run) begin
+      noc_signature = fold(noc_signature, 448'({m_axi_awvalid, m_axi_awvalid ? {m_axi_awaddr, m_axi_awlen} : 48'd0,
+                                                m_axi_wvalid, m_axi_wvalid ? {m_axi_wdata, m_axi_wstrb, m_axi_wlast} : 289'd0,
+                                                m_axi_bready, m_axi_arvalid, m_axi_arvalid ? {m_axi_araddr, m_axi_arlen} : 48'd0,
+                                                m_axi_rready}));
+      if ((!rst_core_n || !rst_noc_n) != noc_pins_low) begin
+        noc_pins_low = !rst_core_n || !rst_noc_n;
+        noc_since_release = noc_pins_low ? RELEASE_CYCLES : 0;
+      end
+      if (noc_since_release < RELEASE_CYCLES) begin
+        $display("SIGNATURE noc release %0d %h", noc_signature_cycle, noc_signature);
+        noc_since_release = noc_since_release + 1;
+      end else if (noc_signature_cycle % SIGNATURE_PERIOD == 0) begin
+        $display("SIGNATURE noc %0d %h", noc_signature_cycle, noc_signature);
+      end
+      noc_signature_cycle = noc_signature_cycle + 1;
+    end
+  end
+
+  // ==========================================================================
   // Figures and verdict
   // ==========================================================================
 
@@ -1330,6 +1525,9 @@ module bgc_tb;
     if (u_memory.unused_injections() != 0) begin
       $display("NOTE %0d armed error responses were never sent", u_memory.unused_injections());
     end
+    if (verdict == "" && stall_run) begin
+      verdict = admission_verdict();
+    end
     if (verdict == "" && latency_run) begin
       if (latency_samples == 0) begin
         verdict = "no latency sample was taken";
@@ -1349,6 +1547,10 @@ module bgc_tb;
       end
     end
     $display("FIGURE cycles %0d", core_cycle);
+    if (signature_run) begin
+      $display("SIGNATURE end core %0d %h noc %0d %h", core_signature_cycle, core_signature, noc_signature_cycle,
+               noc_signature);
+    end
     if (verdict == "" && failure_count != 0) begin
       verdict = $sformatf("%0d failures, the first: %s", failure_count, first_failure);
     end
