@@ -69,4 +69,7 @@ mutant-proofs:
 # ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
-ci: model-test cases-check bench-signoff ci-flow
+# The sign-off checks on the RTL (six jobs) and the flow through placement
+# (eight threads) run side by side; one after the other they took 34 minutes.
+ci: model-test cases-check
+	$(MAKE) -j 2 --output-sync=target bench-signoff ci-flow

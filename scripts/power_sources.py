@@ -20,14 +20,14 @@ SAMPLE_STEP = 0.5
 
 # The NoC crossing's register files draw about 29% of the supply current in 6%
 # of the core, so two rows of bumps stand over their row, 25.5 um apart, with
-# a bump of each net over every register file or abutting pair. The rows sit
-# below the files' centre, the lower one over the strip of crossing registers
-# south of them, so that the core's south-west corner, 15 um west of the first
-# file, stays within reach of both nets. The rows above take every column.
-# Heights are over the core's lower edge.
+# a bump of each net over every register file or abutting pair. The files
+# start 15 um east of the core's west edge, so the upper row's first bump
+# stands in that strip instead, as low as the spacing to the lower row's first
+# bump allows, to keep the south-west corner within reach of both nets. The
+# rows above take every column. Heights are over the core's lower edge.
 REGFILE = "fakeregfile_64x64"
 REGFILE_SIZE = (8.36, 28.0)
-REGFILE_ROWS = (("VDD", -17.75), ("VSS", 7.75))
+REGFILE_ROWS = (("VDD", -12.75), ("VSS", 12.75))
 ROWS = ((82.0, "VDD"), (132.0, "VSS"), (185.0, "VDD"))
 
 HEADER = """\
@@ -165,7 +165,14 @@ def bump_map(core, die, straps, regfiles, size):
         row_places = list(places)
         if index == 0:
             row_places += east
-        add_row(regfile_centre + offset, row_places, first)
+            add_row(regfile_centre + offset, row_places, first)
+            continue
+        add_row(regfile_centre + offset, row_places[1:], NETS[1 - NETS.index(first)])
+        lower_net, lower_x, lower_y = bumps[0]
+        net = first
+        x = min(centres[net], key=lambda centre: abs(centre - (x_low + EDGE_COLUMN)))
+        rise = math.sqrt(max(0.0, (MIN_DISTANCE + 0.5) ** 2 - (lower_x - x) ** 2))
+        bumps.append((net, x, lower_y + rise))
     for height_over_core, first in ROWS:
         add_row(y_low + height_over_core, columns, first)
     return bumps
