@@ -289,7 +289,8 @@ puts "clock gates: $copies copies added, $removed empty leaf buffers removed"
 # the clock's leaf buffers. The candidates are the nets that feed leaf buffers
 # and the nets up to three levels above them. Through a candidate, the chain
 # has one buffer for each $macro_segment um from the candidate's driver to the
-# pin, evenly spaced, and the pin's arrival is estimated as the driver's
+# pin, evenly spaced, or up to two more where the pin would arrive early,
+# and the pin's arrival is estimated as the driver's
 # arrival, $stage_delay ps for each buffer but the last, the Elmore delay of
 # each M5 segment, and $macro_buffer_delay ps for the last buffer with the
 # macro pin's 25 fF (both delays read on run j's placement). The candidate
@@ -342,14 +343,16 @@ foreach item $macro_clocks {
     if {$driver eq "NULL"} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set length [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
-    set count [expr {max(1, int(ceil($length / $macro_segment)))}]
-    set segment [expr {$length / $count}]
-    set estimate [expr {[output_arrival [$driver getInst]] + ($count - 1) * $stage_delay \
-                        + $count * $wire_rc * $segment * $segment + $macro_buffer_delay}]
-    set error [expr {abs($estimate - $target)}]
-    if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
-      set best [list $feed $driver $count $length $estimate]
-      set best_error $error
+    set shortest [expr {max(1, int(ceil($length / $macro_segment)))}]
+    for {set count $shortest} {$count <= $shortest + 2} {incr count} {
+      set segment [expr {$length / $count}]
+      set estimate [expr {[output_arrival [$driver getInst]] + ($count - 1) * $stage_delay \
+                          + $count * $wire_rc * $segment * $segment + $macro_buffer_delay}]
+      set error [expr {abs($estimate - $target)}]
+      if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
+        set best [list $feed $driver $count $length $estimate]
+        set best_error $error
+      }
     }
   }
   lassign $best feed driver count length estimate
