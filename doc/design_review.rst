@@ -13,7 +13,9 @@ The plan was reviewed by reading before design work began, against the
 requirements alone. Each finding below was shown with a failing case worked
 through the plan, and each is fixed in the Halloysite-BGC Interface
 Specification or the Halloysite-BGC Design Plan. Findings R11 to R14 came
-from a second reading of the plan. A finding is High where data is lost or
+from a second reading of the plan, and R15 to R20 from a reading of the
+revised size, clock gating, tree balance, outline, bump feed and drop budget
+after the first full pass. A finding is High where data is lost or
 corrupted, Medium where the function degrades or a requirement is missed, and
 Low where a limit case or a check is wrong. The findings are listed below.
 
@@ -171,3 +173,68 @@ Low where a limit case or a check is wrong. The findings are listed below.
        7.1). The reset nets are timed as ordinary paths.
      - reset_core and reset_both runs, with resets at each phase of a transfer
        between the clocks. Timing sign-off of the reset nets.
+   * - R15
+     - The drop budget did not close with the first revised feed and grid:
+       a 15 um pad met one or two straps of its net, and a resistor model of
+       the straps within the M6 15% and M7 25% limits read 17.5 to 27 mV on
+       VDD and 19 to 38 mV on VSS against 17.5 mV.
+     - High
+     - Bump map designed with the M7 straps (a bump of each net over every
+       register-file group, pads centred on straps of their net, feed points
+       every 1 um along every strap under a pad), M6 and M7 straps at 14.8%
+       and 24.5% of their tracks, 7 x 7 V6 arrays, denser M5 over the register
+       files, and the budget of Design Plan, section 6.
+     - Flow's own drop analysis on the placed design (R08, R09); sign-off
+       ``ir`` on run l (R09).
+   * - R16
+     - Pads drawn on M7 would take 18% of its area and short the straps of the
+       other net under them.
+     - High
+     - The block draws no pad shape; the M7 straps under each pad are its feed
+       points (Integration Notes, power feed).
+     - check_grid's M7 share over every M7 supply shape; layer census of the
+       GDS.
+   * - R17
+     - With the clock gates closed, registers that reset through their D
+       inputs would not take their reset value.
+     - Medium
+     - Each gate's enable is its group's load condition or'ed with the
+       domain's synchronous reset (Design Plan, section 4.4).
+     - Gate comparison (``make gate-diff``): every case with the kit's gate
+       model against gates also open in reset, equal on every output in every
+       cycle; reset_core reads the gated configuration in the first cycle
+       after reset; four-state reset check on the netlists.
+   * - R18
+     - A skew check that counts a gate's clock pin as a sink fails on every
+       gated group: run j's worst pair, 257 ps, was a gate against its
+       enable register.
+     - Medium
+     - Skew is measured between register and macro clock pins; a gate is a
+       node of the tree in the place of a leaf buffer, and its enable path is
+       timed by the clock-gating checks.
+     - check_clocks, which cuts the gates' enable and test pins in its own
+       session and fails a gated flip-flop behind six buffers (R09); sign-off
+       timing of the gates' enable checks.
+   * - R19
+     - The 64x64 register files draw 6.4 W/mm2, and a 5.4 um M5 pitch often
+       left one strap of a net across their 8.36 um width; one stood in the
+       core's south-west corner.
+     - Medium
+     - Seven or eight M5 straps of each net across every register file, and
+       the file row 15.12 um from the west edge (Design Plan, sections 6 and
+       7).
+     - Drop at each register file in the flow's analysis (R08, R09) and in
+       sign-off's drop report of run l.
+   * - R20
+     - At the reset value of MATCH_BUDGET (40,000 cycles) the matcher would
+       stop before a full last grid row of 16 blocks at 8 SAD columns
+       (42,240 cycles) if the row were ready only at the last pixel.
+     - Low
+     - MATCH_BUDGET resets to 48,000 cycles, and the vertical-blanking rule
+       uses the fitter's own bound of 36,422 cycles, 84,422 cycles at the
+       reset values (Interface Specification, section 3.3). At the specified
+       reset grid the last row's blocks are ready 61,440 cycles before the
+       frame ends, and its last vector came 28,320 cycles after the last
+       pixel with either budget.
+     - ``make grid-reset``: full grid with GRID_SIZE at its reset value, all
+       256 blocks valid, the last row 16 of 16.

@@ -540,10 +540,9 @@ The planned size is corrected to the count at RTL freeze. At ``SAD_COLUMNS`` =
 cells with scan flip-flops, so the plan's size is 95,000 cells. The locked
 ``cells`` limit of 100,000 is this planned size rounded up, and the size check
 allows 1.5 times it. The clock gates of section 4.4, added after the freeze,
-replace the hold multiplexers of the gated registers, and the same RTL then
-synthesizes to about 80,000 cells (12,385 um2 with scan, run k of the R08
-record). The outline stays as frozen, and utilization at the floorplan is
-52.0% because the scan swap's area estimate is counted with the macros.
+replace the hold multiplexers of the gated registers, and the RTL then
+synthesizes to 79,975 cells (12,402 um2 with scan, run l of the R09 record).
+The outline stays as frozen, so utilization at the floorplan falls to 49.9%.
 
 8. Constraints
 ==============

@@ -43,13 +43,13 @@ j      R07     global rt  +4.6 ps                          -21.7 ps   0
 j      R07     route      -30.7 ps                         -35.4 ps   0         0
 j      R07     eco        -15.6 ps                         -16.6 ps   0         0
 j      R07     eco2       +5.8 ps               0          +4.7 ps    0         0
-k0     R08     global rt  -11.2 ps              -0.012 ns  -8.0 ps    0
-k      R08     global rt  -1.9 ps               -0.002 ns  -17.6 ps   0
+j0     R08     global rt  -11.2 ps              -0.012 ns  -8.0 ps    0
+j1     R08     global rt  -1.9 ps               -0.002 ns  -17.6 ps   0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
-An empty field was not measured at that stage. Runs k0 and k are global
+An empty field was not measured at that stage. Runs j0 and j1 are global
 routes of run j's clock-tree database with route.tcl's repairs but without
-pin access, k0 with run j's grid and k with the reworked grid of R08. Run i rebuilt run h's design
+pin access, j0 with run j's grid and j1 with the reworked grid of R08. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from
