@@ -2,7 +2,7 @@
 # verify.mk  Reference model, bench cases and CI
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs
+.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs unit-lane
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -51,6 +51,18 @@ grid-reset:
 # output port in every cycle, payloads while their valid is high.
 gate-diff:
 	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
+
+# Update lane alone, with aborts and write stalls, over three seeds
+UNIT := build/unit
+
+unit-lane:
+	@mkdir -p $(UNIT)
+	$(VERILATE) --Mdir $(UNIT)/lane --top-module bgc_update_lane_tb -o lane -Itests/unit sim/ICGx1_ASAP7_75t_R.sv \
+	  rtl/bgc_clock_gate.sv rtl/bgc_update_lane.sv tests/unit/bgc_update_lane_tb.sv > $(UNIT)/lane_build.log 2>&1
+	@for seed in 1 2 3; do \
+	  $(UNIT)/lane/lane +verilator+seed+$$seed > $(UNIT)/lane_seed$$seed.log 2>&1 || true; \
+	  grep -h "^cut segments\|BENCH" $(UNIT)/lane_seed$$seed.log; \
+	  grep -qx "BENCH PASS" $(UNIT)/lane_seed$$seed.log || { echo "failed: $(UNIT)/lane_seed$$seed.log"; exit 1; }; done
 
 # Proofs of the mutants that no test can tell from the RTL. Not run in CI.
 # A proof that times out fails the target.

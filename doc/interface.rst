@@ -420,6 +420,11 @@ frame is a restart frame. The output of the aborted frame stops at a beat
 that depends on the state of the pipeline, so any prefix of its beats may
 appear, and every beat that appears is correct.
 
+Its state writes stop in the same way. After an early start of frame, a
+state burst that has begun is completed to eight beats, and the beats of
+pixels that were not processed carry zero state words with ``wstrb`` all
+ones. No later frame reads the aborted frame's state.
+
 7. Resets
 =========
 

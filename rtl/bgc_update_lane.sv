@@ -462,13 +462,18 @@ module bgc_update_lane (
   // --------------------------------------------------------------------------
   // A segment's request is queued with its first beat and its eight beats
   // follow. A segment cut short by an abort is padded to eight beats,
-  // because its request may already be accepted.
+  // because its request may already be accepted. The pad beats never enter
+  // the FIFO. Their number is kept with the segment's last beat (fifo_pad)
+  // and counted out at the FIFO's output after that beat (pad), so they hold
+  // no entry and take no place in the admission count.
   /* verilator lint_off MULTIDRIVEN */
   logic [7:0][239:0] fifo_entry;
   /* verilator lint_on MULTIDRIVEN */
+  logic [7:0][2:0]   fifo_pad;
   logic [2:0]   fifo_read;
   logic [2:0]   fifo_write;
   logic [3:0]   fifo_count;
+  logic [3:0]   fifo_next;
   logic         fifo_push;
   logic         fifo_pop;
 
@@ -478,7 +483,7 @@ module bgc_update_lane (
   logic [19:0]  segment;
   logic         segment_open;
   logic [2:0]   segment_beat;
-  logic [3:0]   pad;
+  logic [2:0]   pad;
 
   /* verilator lint_off MULTIDRIVEN */
   logic [1:0][34:0] request_entry;
@@ -492,9 +497,18 @@ module bgc_update_lane (
   logic         data_waiting;
   logic [4:0]   data_credit;
 
+  logic         data_send;
+  logic         pad_out;
+  logic         pad_send;
+  logic         cut;
+  logic [2:0]   pad_due;
+  logic         pad_mark;
+  logic         pad_load;
+  logic [2:0]   pad_slot;
+  logic [2:0]   pad_value;
+
   logic         pixel_in;
   logic         beat_in;
-  logic         pad_in;
   logic [2:0]   beat_index;
   logic [4:0]   occupancy;
   logic         open_now;
@@ -509,31 +523,53 @@ module bgc_update_lane (
   // The memory port's readies and done select between counts formed ahead.
   assign bursts_kept    = wr_done ? bursts_outstanding - 6'd1 : bursts_outstanding;
   assign bursts_granted = wr_done ? bursts_outstanding : bursts_outstanding + 6'd1;
-  assign credit_kept    = fifo_pop ? data_credit - 5'd1 : data_credit;
-  assign credit_granted = fifo_pop ? data_credit + 5'd7 : data_credit + 5'd8;
+  assign credit_kept    = data_send ? data_credit - 5'd1 : data_credit;
+  assign credit_granted = data_send ? data_credit + 5'd7 : data_credit + 5'd8;
   assign fifo_kept      = fifo_count + {3'd0, fifo_push};
+  assign fifo_next      = fifo_pop ? fifo_kept - 4'd1 : fifo_kept;
 
   assign pixel_in   = s5_valid;
   assign beat_in    = pixel_in && s5_x_low[0];
   assign beat_index = s5_x_low[3:1];
-  assign pad_in     = (pad != 4'd0) && (fifo_count != 4'd8);
-  assign fifo_push  = beat_in || pad_in;
+  assign fifo_push  = beat_in;
   assign request_push = beat_in && (beat_index == 3'd0);
   assign open_now     = beat_in ? (beat_index != 3'd7) : segment_open;
   assign beat_now     = beat_in ? beat_index + 3'd1 : segment_beat;
 
+  // Pads of a cut segment
+  // The pad count is kept with the segment's last beat, the newest entry.
+  // Where that beat has left the FIFO, or leaves now, the count goes to the
+  // output counter, which is then zero because the last beat popped carried
+  // no count. An abort while pads are still due marks a later entry, so the
+  // pads of every abort keep their place in the order.
+  assign cut       = kill && open_now;
+  assign pad_due   = 3'(4'd8 - {1'b0, beat_now});
+  assign pad_mark  = cut && !beat_in && (fifo_next != 4'd0);
+  assign pad_load  = cut && !beat_in && (fifo_next == 4'd0);
+  assign pad_slot  = beat_in ? fifo_write : fifo_write - 3'd1;
+  assign pad_value = cut ? pad_due : 3'd0;
+
   // The raw link gates the valids for the port. The pops leave it out,
   // because the port's readies are low while its link is down, so the
   // counters below see only registers of this unit and the readies.
-  assign request_waiting = (request_count != 2'd0) && link_live;
-  assign data_waiting    = (fifo_count != 4'd0) && (data_credit != 5'd0) && link_live;
+  // Pads take no entry, so the FIFO can hold short segments of several
+  // aborted frames. A request is therefore offered only while its eight
+  // beats fit in the 5-bit data credit.
+  assign request_waiting = (request_count != 2'd0) && (data_credit <= 5'd23) && link_live;
+  assign pad_out         = pad != 3'd0;
+  assign data_waiting    = (pad_out || (fifo_count != 4'd0)) && (data_credit != 5'd0) && link_live;
   assign wr_req_valid  = request_waiting && link_up;
   assign wr_req_addr   = request_entry[request_read];
   assign wr_req_len    = 3'd7;
   assign request_pop   = request_waiting && wr_req_ready;
   assign wr_data_valid = data_waiting && link_up;
-  assign wr_data       = {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
-  assign fifo_pop      = data_waiting && wr_data_ready;
+  assign data_send     = data_waiting && wr_data_ready;
+  assign pad_send      = data_send && pad_out;
+  assign fifo_pop      = data_send && !pad_out;
+
+  // A pad beat carries a zero state word, three empty modes.
+  assign wr_data = pad_out ? 256'd0
+                           : {8'd0, fifo_entry[fifo_read][239:120], 8'd0, fifo_entry[fifo_read][119:0]};
 
   // Write-back entry clocks
   for (genvar k = 0; k < 8; k++) begin : g_fifo_entry
@@ -548,6 +584,24 @@ module bgc_update_lane (
 
     always_ff @(posedge entry_clk) begin
       fifo_entry[k] <= {s5_state, pair_state};
+    end
+  end
+
+  // Pad counts of the entries
+  logic pad_clk;
+
+  bgc_clock_gate u_pad_gate (
+    .clk         (clk),
+    .enable      (fifo_push || pad_mark),
+    .test_enable (scan_en),
+    .gated_clk   (pad_clk)
+  );
+
+  always_ff @(posedge pad_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (pad_slot == 3'(k)) begin
+        fifo_pad[k] <= pad_value;
+      end
     end
   end
 
@@ -604,7 +658,7 @@ module bgc_update_lane (
       segment       <= 20'd0;
       segment_open  <= 1'b0;
       segment_beat  <= 3'd0;
-      pad           <= 4'd0;
+      pad           <= 3'd0;
       bursts_outstanding <= 6'd0;
       request_read  <= 1'b0;
       request_write <= 1'b0;
@@ -617,7 +671,7 @@ module bgc_update_lane (
       if (fifo_pop) begin
         fifo_read <= fifo_read + 3'd1;
       end
-      fifo_count <= fifo_pop ? fifo_kept - 4'd1 : fifo_kept;
+      fifo_count <= fifo_next;
 
       if (kill) begin
         pair_valid <= 1'b0;
@@ -632,11 +686,17 @@ module bgc_update_lane (
         segment <= segment + 20'd1;
       end
 
+      if (pad_load) begin
+        pad <= pad_due;
+      end else if (pad_send) begin
+        pad <= pad - 3'd1;
+      end else if (fifo_pop) begin
+        pad <= fifo_pad[fifo_read];
+      end
+
       if (kill) begin
-        pad          <= pad - {3'd0, pad_in} + (open_now ? 4'd8 - {1'b0, beat_now} : 4'd0);
         segment_open <= 1'b0;
       end else begin
-        pad          <= pad - {3'd0, pad_in};
         segment_open <= open_now;
       end
       segment_beat <= beat_now;
@@ -654,23 +714,28 @@ module bgc_update_lane (
     end
   end
 
-  assign write_idle = (request_count == 2'd0) && (fifo_count == 4'd0) && !segment_open && (pad == 4'd0)
+  assign write_idle = (request_count == 2'd0) && (fifo_count == 4'd0) && !segment_open && !pad_out
                       && (bursts_outstanding == 6'd0);
 
-  // Admission counts every pixel the lane may still deliver. The ready is
-  // registered from the occupancy of the cycle before, so a pixel admitted
-  // at the tile cache's lookup stage finds up to nine pixels ahead of it that
-  // the ready did not count: eight in the transport, bank-select and lane
-  // output registers and in stages 1 to 5, and one that reached the pair
-  // register or the FIFO at the last edge. With itself that makes ten, and an
-  // occupancy of 6 plus 10 fills the 16 pixels of the FIFO exactly.
-  assign occupancy = {fifo_count, 1'b0} + {pad, 1'b0} + {4'd0, pair_valid};
+  // Admission counts the pixels held in the FIFO and the pair register.
+  // Pad beats hold no entry and are left out. The ready is registered from
+  // the occupancy of the cycle before, so a pixel admitted at the tile
+  // cache's lookup stage finds up to nine pixels ahead of it that the ready
+  // did not count: eight in the transport, bank-select and lane output
+  // registers and in stages 1 to 5, and one that reached the pair register or
+  // the FIFO at the last edge. With itself that makes ten, and an occupancy
+  // of 6 plus 10 fills the 16 pixels of the FIFO exactly, whatever the NoC
+  // takes. An abort clears every pixel in flight, so those ten come from one
+  // frame and hold at most one first beat of a segment. One free request
+  // entry at admission therefore keeps the two-entry request queue from
+  // overflowing.
+  assign occupancy = {fifo_count, 1'b0} + {4'd0, pair_valid};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= occupancy <= 5'd6;
+      in_ready <= (occupancy <= 5'd6) && (request_count <= 2'd1);
     end
   end
 

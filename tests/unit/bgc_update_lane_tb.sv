@@ -52,12 +52,13 @@ module bgc_update_lane_tb;
   logic         wr_done;
   logic         write_idle;
   logic         busy;
+  logic         kill;
 
   bgc_update_lane dut (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (1'b0),
-    .kill             (1'b0),
+    .kill             (kill),
     .link_up          (1'b1),
     .alpha            (alpha),
     .rho              (rho),
@@ -110,6 +111,24 @@ module bgc_update_lane_tb;
   logic [34:0]    burst_addr;
   int             burst_beat;
 
+  // Abort phase: beats due at the port in their order, pads as zero words
+  logic [255:0]   due_beats [$];
+  int             abort_phase = 0;
+  logic           service_only;
+  int             segment_beats = 0;
+  int             pads_due = 0;
+  int             pads_seen = 0;
+  int             aborts_cut = 0;
+  int             aborts_on_pads = 0;
+  int             stall_left = 0;
+  logic           stall_requests = 1'b0;
+  int             hold_left = 0;
+  logic           hold_trigger = 1'b0;
+  logic           hold_seen = 1'b0;
+  int             ready_low_cycles = 0;
+  int             credit_held = 0;
+  int             request_held = 0;
+
   function automatic logic [39:0] random_mode(input int pixel);
     int weight;
     int mean;
@@ -137,15 +156,45 @@ module bgc_update_lane_tb;
       wr_data_ready <= 1'b0;
       wr_done       <= 1'b0;
     end else begin
-      wr_req_ready  <= $urandom_range(0, 3) != 0;
-      wr_data_ready <= $urandom_range(0, 3) != 0;
+      if (hold_trigger != hold_seen) begin
+        hold_seen     <= hold_trigger;
+        hold_left     <= 300;
+        wr_req_ready  <= 1'b1;
+        wr_data_ready <= 1'b0;
+      end else if (abort_phase != 0 && hold_left > 0) begin
+        wr_req_ready  <= 1'b1;
+        wr_data_ready <= 1'b0;
+        hold_left     <= hold_left - 1;
+      end else if (abort_phase != 0 && service_only) begin
+        wr_req_ready  <= 1'b1;
+        wr_data_ready <= 1'b1;
+      end else if (abort_phase != 0 && stall_left > 0) begin
+        wr_req_ready  <= !stall_requests && ($urandom_range(0, 1) != 0);
+        wr_data_ready <= 1'b0;
+        stall_left    <= stall_left - 1;
+      end else begin
+        wr_req_ready  <= $urandom_range(0, 3) != 0;
+        wr_data_ready <= $urandom_range(0, 3) != 0;
+        if (abort_phase != 0 && $urandom_range(0, 63) == 0) begin
+          stall_left     <= int'($urandom_range(10, 80));
+          stall_requests <= $urandom_range(0, 3) == 0;
+        end
+      end
       wr_done       <= wr_req_valid && wr_req_ready;
     end
   end
 
   always @(posedge clk) begin
     if (!reset) begin
-      if (wr_req_valid && wr_req_ready) begin
+      if (wr_req_valid && wr_req_ready && abort_phase != 0) begin
+        // frames of at most 40 pixels hold segments 0 to 2
+        if (wr_req_len != 3'd7 || wr_req_addr[34:23] != 12'h124 || wr_req_addr[22:3] > 20'd2
+            || wr_req_addr[2:0] != 3'd0) begin
+          $error("abort phase: write request address %h length %0d", wr_req_addr, wr_req_len);
+          errors++;
+        end
+        pending_beats += 8;
+      end else if (wr_req_valid && wr_req_ready) begin
         if (wr_req_len != 3'd7 || wr_req_addr != {12'h123 + 12'd1, 20'(segment_seen), 3'd0}) begin
           $error("write request %0d: address %h length %0d", segment_seen, wr_req_addr, wr_req_len);
           errors++;
@@ -153,7 +202,24 @@ module bgc_update_lane_tb;
         segment_seen++;
         pending_beats += 8;
       end
-      if (wr_data_valid && wr_data_ready) begin
+      if (wr_data_valid && wr_data_ready && abort_phase != 0) begin
+        if (pending_beats == 0) begin
+          $error("write data ahead of its request");
+          errors++;
+        end
+        pending_beats--;
+        if (due_beats.size() == 0) begin
+          $error("abort phase: write beat %h with none due", wr_data);
+          errors++;
+        end else begin
+          if (wr_data != due_beats[0]) begin
+            $error("abort phase: write beat %h, expected %h", wr_data, due_beats[0]);
+            errors++;
+          end
+          pads_seen += int'(due_beats[0] == '0);
+          void'(due_beats.pop_front());
+        end
+      end else if (wr_data_valid && wr_data_ready) begin
         int pixel;
         if (pending_beats == 0) begin
           $error("write data ahead of its request");
@@ -168,7 +234,45 @@ module bgc_update_lane_tb;
         end
         beats_seen++;
       end
-      if (code_valid) begin
+      // Beats leave in the order they reach the write-back, and a segment
+      // cut by an abort is followed by zero pads up to eight beats.
+      if (abort_phase != 0) begin
+        if (dut.beat_in) begin
+          due_beats.push_back({8'd0, dut.s5_state, 8'd0, dut.pair_state});
+          segment_beats = (int'(dut.s5_x_low[3:1]) + 1) % 8;
+        end
+        if (kill && segment_beats != 0) begin
+          aborts_cut++;
+          aborts_on_pads += int'(pads_due != pads_seen);
+          pads_due += 8 - segment_beats;
+          for (int b = segment_beats; b < 8; b++) begin
+            due_beats.push_back('0);
+          end
+        end
+        if (kill) begin
+          segment_beats = 0;
+        end
+        if (dut.fifo_count == 4'd8 && dut.fifo_push && !dut.fifo_pop) begin
+          $error("write-back FIFO overflow");
+          errors++;
+        end
+        if (dut.request_count == 2'd2 && dut.request_push && !dut.request_pop) begin
+          $error("write request queue overflow");
+          errors++;
+        end
+        if (dut.request_pop && dut.data_credit > ((wr_data_valid && wr_data_ready) ? 5'd24 : 5'd23)) begin
+          $error("write data credit overflow");
+          errors++;
+        end
+        if (service_only && !in_ready) begin
+          ready_low_cycles++;
+        end
+        credit_held  += int'(dut.request_count != 2'd0 && dut.data_credit > 5'd23);
+        request_held += int'(dut.request_count == 2'd2);
+      end
+      if (code_valid && abort_phase != 0) begin
+        codes_seen++;
+      end else if (code_valid) begin
         if (code != expected_code[codes_seen] || code_lane != 2'(codes_seen) || code_first != (codes_seen == 0)) begin
           $error("code %0d: got %b lane %0d expected %b", codes_seen, code, code_lane, expected_code[codes_seen]);
           errors++;
@@ -201,6 +305,8 @@ module bgc_update_lane_tb;
     in_valid          = 1'b0;
     in_row_last       = 1'b0;
     in_frame_last     = 1'b0;
+    kill              = 1'b0;
+    service_only      = 1'b0;
     reset             = 1'b1;
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -240,6 +346,67 @@ module bgc_update_lane_tb;
       errors++;
     end
     $display("codes %0d, matched %0d, state beats %0d", codes_seen, matched_seen, beats_seen);
+
+    // Abort phase: short frames, each ended by an abort, first under a
+    // memory that takes every beat at once, then under random stalls.
+    for (int pass = 0; pass < 2; pass++) begin
+      @(negedge clk);
+      abort_phase  = 1;
+      service_only = pass == 0;
+      for (int frame = 0; frame < 800; frame++) begin
+        int length;
+        // A data stall over frames of one beat each, with requests still
+        // taken, fills the data credit.
+        if (pass == 1 && frame % 200 == 100) begin
+          hold_trigger = !hold_trigger;
+        end
+        length = (pass == 0) ? int'($urandom_range(1, 40)) : int'($urandom_range(1, 12));
+        if (pass == 1 && frame % 200 >= 100 && frame % 200 < 110) begin
+          length = 2;
+        end
+        for (int pixel = 0; pixel < length; pixel++) begin
+          @(negedge clk);
+          in_valid = 1'b0;
+          while (!in_ready || ($urandom_range(0, 3) == 0)) begin
+            @(negedge clk);
+          end
+          in_valid     = 1'b1;
+          in_has_state = $urandom_range(0, 1) != 0;
+          in_state     = {random_mode(pixel), random_mode(pixel), random_mode(pixel)};
+          in_pixel     = 8'($urandom_range(0, 255));
+          in_first     = pixel == 0;
+          in_x_low     = 4'(pixel);
+        end
+        @(negedge clk);
+        in_valid = 1'b0;
+        repeat ($urandom_range(0, 6) + ((length == 2) ? 6 : 0)) @(negedge clk);
+        kill = 1'b1;
+        @(negedge clk);
+        kill = 1'b0;
+      end
+      repeat (2000) @(posedge clk);
+      if (due_beats.size() != 0 || pending_beats != 0 || !write_idle) begin
+        $error("abort pass %0d: %0d beats still due, %0d requested beats pending, idle %0d", pass, due_beats.size(),
+               pending_beats, write_idle);
+        errors++;
+      end
+    end
+    if (ready_low_cycles != 0) begin
+      $error("in_ready low for %0d cycles after aborts under a memory that takes every beat", ready_low_cycles);
+      errors++;
+    end
+    if (credit_held == 0 || request_held == 0) begin
+      $error("stalls too short: request held for credit %0d cycles, request queue full %0d cycles", credit_held,
+             request_held);
+      errors++;
+    end
+    if (pads_seen != pads_due || aborts_on_pads == 0 || aborts_cut < 100) begin
+      $error("pads: %0d due, %0d seen, %0d cut segments, %0d aborts with pads still due", pads_due, pads_seen,
+             aborts_cut, aborts_on_pads);
+      errors++;
+    end
+    $display("cut segments %0d, aborts with pads still due %0d, pad beats %0d, held for credit %0d, queue full %0d",
+             aborts_cut, aborts_on_pads, pads_seen, credit_held, request_held);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -249,8 +416,9 @@ module bgc_update_lane_tb;
   end
 
   initial begin
-    #200000;
-    $display("BENCH FAIL watchdog");
+    #2000000;
+    $display("BENCH FAIL watchdog: abort phase %0d, ready %0d, FIFO %0d, pad %0d, credit %0d, requests %0d, due %0d",
+             abort_phase, in_ready, dut.fifo_count, dut.pad, dut.data_credit, dut.request_count, due_beats.size());
     $finish;
   end
 
