@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. r09_abort_pads.rst  Ready after an aborted frame
+.. r10_abort_pads.rst  Ready after an aborted frame
 .. ----------------------------------------------------------------------------
 
-==========================================
-R09 Ready after an aborted frame
-==========================================
+================================
+R10 Ready after an aborted frame
+================================
 
 1. Cause
 ========
