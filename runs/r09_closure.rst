@@ -14,10 +14,14 @@ decided them:
   database of run j (trials A to E3) or of runs k and l (G1 to H2), judged at
   the clock-tree stage on placement-estimated wires.
 - Run k: the gated RTL (commits b524604 and 06db725) from synthesis, stopped
-  in global routing because its floorplan had shrunk the outline (section 4).
-- Run l: ``make final`` and ``make signoff`` in a new checkout of commit
-  af8b5e1 with an empty build folder (the flow restarted from the macro stage
-  once, when the NoC crossing row and the grid changed, section 6).
+  in detailed routing because its floorplan had shrunk the outline (section
+  4).
+- Run l: ``make final`` in a new checkout with an empty build folder, at
+  commit c91e845, started again from the pin stage at c68359c when the NoC
+  crossing row and the grid changed, and stopped in detailed routing once the
+  bench had found the write-back fault of R10.
+- Run m: ``make final`` and the sign-off in a new checkout of commit 3d56f44
+  with an empty build folder (section 6).
 
 Every run used eight threads, the trials four.
 
@@ -176,10 +180,15 @@ over every file group, and the upper row's first bump stands in the new strip.
 The flow's own analysis on run l's placed design, with run j's instance powers
 matched by name (156 of 186 mW), read 13.2 mV on VDD and 13.8 mV on VSS.
 
-6. Run l
-========
+6. Runs l and m
+===============
 
-To be completed from run l's stages and sign-off.
+Run l reached global routing with no overflow (1,029,779 um of wire) and
+setup met after repair (+5.1 ps at SS), with 478 hold buffers and -0.8 ps of
+hold left for the ECO. Its clock tree read 79.3 ps of clk_core skew in
+check_clocks (section 2.2).
+
+Run m: to be completed.
 
 7. Not run, and open points
 ===========================
