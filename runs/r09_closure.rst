@@ -193,4 +193,17 @@ Run m: to be completed.
 7. Not run, and open points
 ===========================
 
-To be completed.
+- The clock trees miss the plan's targets at the clock-tree stage of every
+  gated trial: clk_core skew 71 to 92 ps at SS against 45 ps, with the gated
+  registers of the matcher's row stages the latest sinks. Three approaches
+  were judged (gate copies at the leaf feed, moved up by estimate, and placed
+  at the leaf buffer's place); none reached the target. A balance that allows
+  for the gate's own delay in the tree builder's clustering is the next step.
+- The macro chains and the gate feeds rest on delay figures read on one
+  placement (24, 35 and 46 ps at SS), not on a characterization.
+- Runs k and l were stopped in detailed routing, so their routed figures were
+  not measured.
+- Four mutants survive on the present RTL (sign-off's mutant check on commit
+  3d56f44: 28 of 30 and 18 of 20 caught, with survivors 1, 22, 94 and
+  106 noted). Proofs stand for No. 94 only in part (R08 mutants); Nos. 1, 22
+  and 106 have neither a killing test nor a proof.

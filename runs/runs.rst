@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R07) give the causes and fixes.
+to R10) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -45,11 +45,18 @@ j      R07     eco        -15.6 ps                         -16.6 ps   0         
 j      R07     eco2       +5.8 ps               0          +4.7 ps    0         0
 j0     R08     global rt  -11.2 ps              -0.012 ns  -8.0 ps    0
 j1     R08     global rt  -1.9 ps               -0.002 ns  -17.6 ps   0
+k      R09     place      +18.9 ps   +71.5 ps   0                                        12,385 um2
+k      R09     cts        +10.7 ps              0          +9.9 ps
+l      R09     place      +9.0 ps    +54.1 ps   0                                        12,402 um2
+l      R09     cts        +10.6 ps              0          +9.1 ps
+l      R09     global rt  +5.1 ps               0          -0.8 ps    0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
 routes of run j's clock-tree database with route.tcl's repairs but without
-pin access, j0 with run j's grid and j1 with the reworked grid of R08. Run i rebuilt run h's design
+pin access, j0 with run j's grid and j1 with the reworked grid of R08.
+Runs k and l are the gated RTL of R09; run k's outline had shrunk, and both
+were stopped in detailed routing (R09). Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from
