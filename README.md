@@ -10,96 +10,62 @@ previous frame pair.
 
 The block is one flat level on ASAP7 with a seven-metal stack (M1 to M7),
 with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
-94,000 standard cells (111,000 with taps, buffers and the clock trees).
+80,000 standard cells after synthesis with clock gating (R09).
 
 ![Placed layout](runs/bgc_place.png)
 
-The picture is the placed design of run h in R06, which run j kept
-(tile-cache banks east in blue, window and block-queue macros north-west in orange and yellow, NoC
-crossing register files south in green). The routed design of R07 run j is drawn in
-`runs/bgc_routed.png` (M3 to M7 in colour, from `make routed-picture`) and in
-`runs/bgc_layout.png` (the final stage's view of the GDS).
+The picture is the placed design of run m in R09 (tile-cache banks east,
+window and block-queue macros north-west, NoC crossing register files south,
+15 um from the west edge). The routed design of R07 run j is drawn in
+`runs/bgc_routed.png` and `runs/bgc_layout.png`.
 
 ## Status
 
-The design is **not signed off**. It has been taken to GDS three times. The
-reference for the figures below is run j of R07: the clock tree, both ECO
-rounds and the final stage of the flow at commit 88f29eb, restarted from the
-scan-stitched database of run h (the netlist, floorplan and placement of the
-frozen RTL), followed by `make signoff` (the full `signoff run` and the
-project's own checks) in this checkout. Run j ended SIGNOFF OPEN: 26 checks passed, and rtl, ir and clocks
-(the core port skew) are open, each under a pending row.
+The design is **not signed off**.
 
-Run i of R07 is `make signoff` from an empty build folder at commit 93d13bc
-(the flow of R06). It rebuilt the design from synthesis to GDS, and its
-sign-off run ended SIGNOFF OPEN with every miss on the pending list; its
-recorded figures equal those of run h2 within 2%. A build from an empty
-folder at the present commit has not been made: its synthesis and placement
-are those of run i, and run j made everything after them.
+This revision adds clock gating to every unit (88.4% of the flip-flops behind
+136 gates), fixes three RTL faults that the bench found (configuration reset
+values, the ready after an aborted frame, R10) and the update-lane encoding
+that kept the RTL comparison from proving every register, reworks the power
+grid and the bump map (R08), rebuilds the clock trees with the gates as
+leaves (R09), keeps the outline frozen at RTL freeze, and moves the NoC
+crossing's register files out of the core's south-west corner. These changes
+restart the flow from synthesis. RUN_M_STATUS
 
-The RTL is frozen at its state of commit 52d11ab, and the core outline with it
-(313.6 x 207.4 um, R06).
+The last complete sign-off is still run j of R07 (commit 88f29eb, before
+these changes). Figures below name their run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass | full sign-off, R07 run j |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | full sign-off, R07 run j |
-| Latency, unstalled | <= 18 core cycles | 15 | full sign-off, R07 run j |
-| Coverage, lines and branches | >= 90% | 99.1% / 98.0% | full sign-off, R07 run j |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 29 / 18 | full sign-off, R07 run j |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | full sign-off, R07 run j |
-| Equivalence, final to synthesized netlist | proved | proved | full sign-off, R07 run j |
-| Equivalence, final netlist to RTL | proved | 36 of 16,822 next states differ (cause found, R07) | full sign-off, R07 run j |
-| Setup and hold, every mode and corner | >= 0 | met (setup +5.8 ps at SS, hold +1.4 ps at FF) | full sign-off, R07 run j |
-| Slew, capacitance, fanout | <= 0.32 ns slew | met, worst 0.301 ns | full sign-off, R07 run j |
-| Static IR drop per rail | <= 2.5% | 9.9% VDD / 18.5% VSS | full sign-off, R07 run j |
-| DRC, LVS, placement, routing | pass | pass | full sign-off, R07 run j |
-| Power, workload at TT | (no limit) | 185.9 mW | full sign-off, R07 run j |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 64.3 / 20.2 ps | full sign-off, R07 run j |
-| Placed timing, SS with OCV, core / NoC | WNS >= -45 ps | -47.9 / +26.8 ps | R06 run h (same placement in run j) |
-| Router violations | 0 | 0 | R07 run j, route and both ECO rounds |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 257.3 / 94.1 ps | check_clocks on R07 run j |
-| Clock insertion delay, SS | <= 350 ps (plan) | 465.0 / under 350 ps | check_clocks on R07 run j |
-| M6 / M7 grid track share | <= 15% / 25% | pass (11.1% / 16.4% in R07 run j; the reworked grid takes 14.8% / 24.5% on the placed design, R08) | check_grid on R07 run j |
-| SLVT share of cells | <= 28% | 16.0% routed | check_slvt on R07 run j |
-| M8, M9 and their vias | empty | empty | check_census on R07 run j |
+| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | `--only design,bench` at commit 3d56f44 (R10) |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | same |
+| Latency, unstalled | <= 18 core cycles | 15 | same |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | `--only coverage,mutants` at commit 3d56f44 |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | same |
+| Equivalence, RTL to synthesized netlist | proved | pass, 66 of 54,084 points on random cycles only (fitter) | sign-off `rtl` on the synthesized netlist (R10) |
+| Static IR drop per rail | <= 2.5% | 13.2 mV (1.9%) VDD / 13.8 mV (2.0%) VSS, flow's analysis on the placed design, estimate | R09, run l placement |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | pdn stage, run m |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 91.5 / 52.4 ps at the clock-tree stage | check_clocks, run m |
+| Clock insertion delay, SS | <= 350 ps (plan) | 358.3 ps at the clock-tree stage | check_clocks, run m |
+| Outline | 67,310 um2, 1.49 to 1.51 | 317.952 x 211.680 um, 1.50 | floorplan, run m |
+RUN_M_ROWS
+Open items:
 
-Open items, beyond what the table shows:
-
-- Static IR drop is far over 2.5% on both rails in the last routed run (R07
-  run j), worst at the NoC crossing register files in the south-west corner.
-  The grid and the bump map have since been reworked (R08): on run j's placed
-  design, with sign-off's powers and feed points, the flow's own analysis
-  reads 13.4 mV (1.9%) on VDD and 12.3 mV (1.8%) on VSS. No routed run has
-  been made with them yet.
-- The RTL comparison proves all but 36 register next states, the variance
-  fields of the update lane's sorted state word. Synthesis merges two equal
-  flip-flops of `s4_variance_op` (bit 1 of operations 0 and 1, both loaded
-  from `s3_new`), and the flat comparison does not pair them; a scratch build
-  in which no two of those bits are equal proved every register (R07). The
-  fix (an encoding change in the RTL, or a synthesis setting that keeps equal
-  flip-flops apart) needs a full run and is not made.
-- Two of the 156 core port registers (`u_tile_cache.read_select[3]`,
-  `u_matcher.block_row[58]`) are clocked up to 64 ps after the mean, against
-  45.5 ps. The NoC port skew, 92 ps in run h, is 20 ps in run j since its
-  macro clock pins got a branch of their own (R07).
-- The clock trees miss the plan's skew and insertion targets (check_clocks).
-  The worst clk_core pair is the fitter's store clock gate against its enable
-  register; the tree builds no balanced gated branches.
-- Hold at FF is met by 1.4 ps only, on `m_axi_rdata[11]` into its capture
-  register, where the ECO's own timing had read at least 15 ps.
-- `make signoff` ends with an error while check_clocks fails, although the
-  miss is listed.
-- Three mutants survive (R03); each is shown to be indistinguishable under
-  the stimulus that the specification allows, with property checks that are
-  not part of the repository. The update lane's admission has no spare room,
-  and an RTL comment there misstates the count of pixels in flight.
-- The locked planned size of 100,000 cells is twice the specification's
-  estimate of about 50,000; the design has 94,433 cells after synthesis.
-- The DRC check runs the kit's deck on a sample of the die's windows (141 of
-  704), as its note says.
-- CI takes about 35 minutes (flow through placement about 25, RTL checks
-  about 10), over the 20-minute aim.
+- The clock trees miss the plan's skew and insertion targets. With the gates
+  as leaves, the latest sinks are gated registers of the matcher's row
+  stages; three approaches were judged and none met 45 ps (R09).
+- Four mutants survive (1, 22, 94, 106). Only No. 94 has a proof in the
+  repository, and one of its three proofs (`stream_busy_in_reset`) is
+  undecided after 600 s, so `make mutant-proofs` fails (R08 mutants).
+- The committed LEF abstract and Liberty models are those of run j; they are
+  renewed from the next complete run by `make update-views`.
+- The write-back padding (R10) writes a zero state word with all
+  strobes set for each pad beat; the interface specification was changed to
+  say so.
+- The DRC check runs the kit's deck on a sample of the die's windows, as its
+  note says.
+- CI now runs the RTL checks and the flow through placement side by side; its
+  time at this commit has not been measured yet (it was 34 minutes before).
 
 ## Use
 
