@@ -30,7 +30,9 @@ that kept the RTL comparison from proving every register, reworks the power
 grid and the bump map (R08), rebuilds the clock trees with the gates as
 leaves (R09), keeps the outline frozen at RTL freeze, and moves the NoC
 crossing's register files out of the core's south-west corner. These changes
-restart the flow from synthesis. RUN_M_STATUS
+restart the flow from synthesis. Run m (R09) rebuilt this design from an empty
+build folder at commit 3d56f44; the figures of its routed database and
+sign-off are added to the table as they are measured.
 
 The last complete sign-off is still run j of R07 (commit 88f29eb, before
 these changes). Figures below name their run.
@@ -48,7 +50,6 @@ these changes). Figures below name their run.
 | Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 91.5 / 52.4 ps at the clock-tree stage | check_clocks, run m |
 | Clock insertion delay, SS | <= 350 ps (plan) | 358.3 ps at the clock-tree stage | check_clocks, run m |
 | Outline | 67,310 um2, 1.49 to 1.51 | 317.952 x 211.680 um, 1.50 | floorplan, run m |
-RUN_M_ROWS
 Open items:
 
 - The clock trees miss the plan's skew and insertion targets. With the gates
