@@ -242,18 +242,26 @@ if {[llength $rerouted_names]} {
   set failed [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -verbose 1} message]
   set text [utl::teeStringEnd]
   if {$failed} {
-    if {![regexp {Pin (\S+)/[^/\s]+ does not have access point} $text -> blocked]} {
+    # The router names every pin it cannot reach before it stops, and all of
+    # them are freed at once: run m's first attempt named two, and freeing the
+    # first alone cost a second attempt of ten minutes.
+    set blocked_list [lmap {match name} [regexp -all -inline -line {Pin (\S+)/[^/\s]+ does not have access point} $text] {set name}]
+    set blocked_list [lsort -unique $blocked_list]
+    if {![llength $blocked_list]} {
       utl::error FLW 131 "ECO routing stopped: $message"
     }
-    set inst [$block findInst $blocked]
-    if {$inst eq "NULL"} {
-      utl::error FLW 132 "ECO routing stopped at $blocked, which is not in the database"
+    foreach blocked $blocked_list {
+      set inst [$block findInst $blocked]
+      if {$inst eq "NULL"} {
+        utl::error FLW 132 "ECO routing stopped at $blocked, which is not in the database"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        lappend rerouted_names [$net getName]
+      }
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      lappend rerouted_names [$net getName]
-    }
+    set blocked [join $blocked_list ", "]
     set rerouted_names [lsort -unique $rerouted_names]
     foreach name $rerouted_names {
       set net [$block findNet $name]
