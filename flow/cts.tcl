@@ -408,6 +408,18 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Test-enable nets of the gate copies
+# ----------------------------------------------------------------------------
+# Each gate copy's test pin joins its gate's scan-enable net, which in run m
+# then drove up to 240 pins and read 2.1 ns of slew at SS. Repair buffers a net
+# only while case analysis leaves it free (place.tcl), so the test inputs are
+# freed for this repair; the constraints below hold them again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
 # The constraints are read again with the tree in place and its wires
