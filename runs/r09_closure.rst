@@ -35,7 +35,7 @@ group of eight or more flip-flops that holds its value while its unit idles
 is now clocked through ``bgc_clock_gate``, whose enable is the group's load
 condition, or'ed with the domain's synchronous reset where the group has a
 reset value. The synthesis report (``build/flow/reports/synth_gating.txt``,
-run l) gives the share by unit:
+run m, with the write-back fix of R10) gives the share by unit:
 
 ===============  =======  =======  ======  =====
 Unit             Flops    Gated    Share   Gates
@@ -44,18 +44,18 @@ u_config             514      504   98.1%     12
 u_stream_in          724      629   86.9%     12
 u_warp               221      219   99.1%      3
 u_tile_cache       1,301    1,213   93.2%     25
-u_update_lane      3,576    3,419   95.6%     17
+u_update_lane      3,599    3,443   95.7%     18
 u_stream_out          20       12   60.0%      1
 u_matcher          2,049    1,922   93.8%     24
 u_fitter           5,470    4,610   84.3%     15
 u_mem_port         2,714    2,134   78.6%     27
 reset synchronizers    6        0    0.0%      0
-Total             16,595   14,662   88.4%    136
+Total             16,618   14,686   88.4%    137
 ===============  =======  =======  ======  =====
 
 The gates replace the hold multiplexers in front of the gated flip-flops, so
-the standard cells fell from 94,411 to 79,975 at the floorplan (12,401.6 um2
-with scan, against 13,775 um2). The workload's power before and after is in
+the standard cells fell from 94,411 to 79,724 at the floorplan of run m
+(12,381 um2 with scan, against 13,775 um2). The workload's power before and after is in
 section 7.
 
 2. Clock tree
@@ -141,6 +141,21 @@ a gated flip-flop behind six buffers, must fail it, and does (80.6 ps at FF,
 (setup) and 179.3 ps (hold) on clk_core at SS, the tile-cache banks against
 their registers, where it read 230.3 and 179.3 ps before.
 
+2.4 Test-enable nets of the gate copies
+---------------------------------------
+
+Run m's ECO rounds read up to 1,291 pins over the 0.32 ns slew limit, all test
+pins (SE) of gate copies::
+
+   u_fitter.u_store_gate.u_icg_leaf_237/SE  320.00 2116.54 -1796.54 (VIOLATED)
+
+Each copy's test pin joins its gate's scan-enable net, which then drove up to
+240 pins, and no repair buffers a net that case analysis holds. The clock-tree
+stage now frees ``scan_en`` and ``test_mode`` for one ``repair_design`` after
+the copies, as the placement stage does; on run m's stitched database that
+inserted 117 buffers on 41 nets and left no slew violation at the clock-tree
+stage (trial H3). Run m itself has the fault.
+
 3. Port hold reference
 ======================
 
@@ -188,7 +203,31 @@ setup met after repair (+5.1 ps at SS), with 478 hold buffers and -0.8 ps of
 hold left for the ECO. Its clock tree read 79.3 ps of clk_core skew in
 check_clocks (section 2.2).
 
-Run m: to be completed.
+Run m rebuilt the design of commit 3d56f44 from an empty build folder with
+``make final`` (8,581 s at eight threads) and then ran ``make signoff
+SIGNOFF_FLAGS=--record`` in the same folder, with the pending rows and the
+sign-off make rule of commit a079ecf, which change no stage's inputs. The
+flow's own timing at each stage, at SS for setup and the worse corner for
+hold:
+
+==========  =========  =========  =========  ==========================================
+Stage       Setup      Hold       Time       Remark
+==========  =========  =========  =========  ==========================================
+place       +0.4 ps               761 s      79,724 cells, 12,381 um2 with scan
+cts         +11.8 ps   -1.4 ps    215 s      1,652 gate copies, 650 clock buffers
+global rt   +5.0 ps    -3.8 ps               no overflow, 1,027,081 um of wire
+route       -14.6 ps   -31.5 ps   2,826 s    0 router violations; extracted
+eco         +1.6 ps    -5.5 ps    2,465 s    274 cells, 565 nets; three routing sessions
+eco2        +1.6 ps    +4.4 ps    1,428 s    188 cells, 370 nets; final extraction
+==========  =========  =========  =========  ==========================================
+
+The first ECO round's routing stopped twice on a scan-enable pin without an
+access point (DRT-1231); the router had named two pins in its first session
+and the script freed only the first, which cost a second session of ten
+minutes. It now frees every pin named. The ECO rounds also read 1,291 and
+1,200 pins over the slew limit, all test pins of gate copies (section 2.4).
+
+Sign-off of run m: to be completed.
 
 7. Not run, and open points
 ===========================
