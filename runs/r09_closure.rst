@@ -37,21 +37,21 @@ condition, or'ed with the domain's synchronous reset where the group has a
 reset value. The synthesis report (``build/flow/reports/synth_gating.txt``,
 run m, with the write-back fix of R10) gives the share by unit:
 
-===============  =======  =======  ======  =====
-Unit             Flops    Gated    Share   Gates
-===============  =======  =======  ======  =====
-u_config             514      504   98.1%     12
-u_stream_in          724      629   86.9%     12
-u_warp               221      219   99.1%      3
-u_tile_cache       1,301    1,213   93.2%     25
-u_update_lane      3,599    3,443   95.7%     18
-u_stream_out          20       12   60.0%      1
-u_matcher          2,049    1,922   93.8%     24
-u_fitter           5,470    4,610   84.3%     15
-u_mem_port         2,714    2,134   78.6%     27
-reset synchronizers    6        0    0.0%      0
-Total             16,618   14,686   88.4%    137
-===============  =======  =======  ======  =====
+====================  =======  =======  ======  =====
+Unit                    Flops    Gated   Share  Gates
+====================  =======  =======  ======  =====
+u_config                  514      504   98.1%     12
+u_stream_in               724      629   86.9%     12
+u_warp                    221      219   99.1%      3
+u_tile_cache            1,301    1,213   93.2%     25
+u_update_lane           3,599    3,443   95.7%     18
+u_stream_out               20       12   60.0%      1
+u_matcher               2,049    1,922   93.8%     24
+u_fitter                5,470    4,610   84.3%     15
+u_mem_port              2,714    2,134   78.6%     27
+Reset synchronizers         6        0    0.0%      0
+Total                  16,618   14,686   88.4%    137
+====================  =======  =======  ======  =====
 
 The gates replace the hold multiplexers in front of the gated flip-flops, so
 the standard cells fell from 94,411 to 79,724 at the floorplan of run m
