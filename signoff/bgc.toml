@@ -112,8 +112,8 @@ reason = "Gray-coded FIFO pointers and the write-response count; the top count b
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mem_port.read_error_gray", "u_mem_port.u_core.write_error_gray"]
-reason = "Gray-coded error response counts, read as sticky flags"
+from   = ["u_mem_port.read_error_gray", "u_mem_port.u_core.write_error_gray", "u_mem_port.u_noc.write_error_count[3]"]
+reason = "Gray-coded error response counts, read as sticky flags; synthesis merges the write count's top bit with the Gray code's, which is equal"
 
 [[crossing]]
 scheme = "qualified"
