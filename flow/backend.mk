@@ -284,10 +284,13 @@ check-power-sources: $(FLOW)/bgc_power.toml $(FLOW)/bump_map.rst
 # project's own checks. A failing step does not stop the others, so that each
 # gets a figure, and any failure fails the target.
 SIGNOFF_OUT := build/signoff/bgc
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the
+# recorded figures.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks selftest-checks check-power-sources || status=1; \
 	exit $$status
