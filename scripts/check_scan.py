@@ -54,6 +54,15 @@ endmodule
 """
 
 
+GATE_MODEL = """
+module %s (input CLK, input ENA, input SE, output GCLK);
+  reg enable_latched;
+  always @(*) if (!CLK) enable_latched = ENA | SE;
+  assign GCLK = CLK & enable_latched;
+endmodule
+"""
+
+
 def read_chains(path):
     chains = {}
     current = None
@@ -164,8 +173,16 @@ def main():
                               "connections": port_connections(netlist),
                               "pattern": os.path.abspath(pattern_file)})
 
+    # The clock tree sizes the gates, so every kit clock gate in the netlist
+    # gets the behaviour of the gate model, under its own name.
+    gate_models = os.path.join(arguments.work, "gates.v")
+    modelled = set(os.path.splitext(os.path.basename(path))[0] for path in glob.glob(arguments.models))
+    with open(gate_models, "w") as handle:
+        for name in sorted(set(re.findall(r"^\s*(ICG\w+)\s", netlist, re.M)) - modelled):
+            handle.write(GATE_MODEL % name)
+
     binary = os.path.join(arguments.work, "scan.vvp")
-    sources = [bench, models] + sorted(glob.glob(arguments.models)) + [arguments.netlist]
+    sources = [bench, models, gate_models] + sorted(glob.glob(arguments.models)) + [arguments.netlist]
     try:
         compiled = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_bench"] + sources,
                                   capture_output=True, text=True, timeout=3600)
