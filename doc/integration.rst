@@ -17,10 +17,12 @@ edge. Its ports and their behaviour are specified in the Halloysite-BGC
 Interface Specification, and its floorplan, clocking and grid in the
 Halloysite-BGC Design Plan.
 
-Every figure in these notes comes from run j of the R07 record (the flow at
-commit 88f29eb), unless it names another run. The block is not signed off.
-Static IR drop, the core port-register skew, the clock-tree targets and one
-equivalence item are open (section 9). Figures that rest on the fakeram macros' typical-only
+Figures in these notes come from run j of the R07 record (the flow at commit
+88f29eb) unless they name another run; the power grid, bump map and IR drop
+of section 6 come from run m of R09. The pin map, port timing and view sizes
+have not yet been read again on run m. The block is not signed off; the
+core port-register skew, the clock-tree targets, one equivalence item and the
+slew of the clock-gate copies' test pins are open (section 9). Figures that rest on the fakeram macros' typical-only
 Liberty are estimates and are marked so.
 
 2. Views
@@ -414,25 +416,24 @@ M7.
 6.2 IR drop and the top's share
 -------------------------------
 
-Sign-off reads the static drop at TT (0.7 V) with the workload's power of
-185.9 mW and the macro figures of the specification (4 mW for each 256x128,
+Sign-off reads the static drop at TT (0.7 V) with the workload's power
+and the macro figures of the specification (4 mW for each 256x128,
 3 mW for each 64x256, 1.5 mW for each other macro), with ideal supplies at the
 feed points. The power rests on the typical-only macro models and is an
 estimate.
 
-=====  ================  ===========================================  ================
-Rail   Drop              Worst point                                  Limit
-=====  ================  ===========================================  ================
-VDD    69.6 mV (9.94%)   ``u_mem_port.g_rd_ram[0]`` at (6.34, 33.36)  2.5% (17.5 mV)
-VSS    129.4 mV (18.5%)  ``u_mem_port.g_rd_ram[0]`` at (6.34, 33.36)  2.5% (17.5 mV)
-=====  ================  ===========================================  ================
+=====  ================  ================  ================
+Rail   Drop              Run               Limit
+=====  ================  ================  ================
+VDD    13.9 mV (1.99%)   run m of R09      2.5% (17.5 mV)
+VSS    13.8 mV (1.97%)   run m of R09      2.5% (17.5 mV)
+=====  ================  ================  ================
 
 The 2.5% limit holds for the drop from the bumps to the cells, and the drops
 of the top's grid and of the block add, so the limit is shared between them.
-In run j the block alone takes 9.94% on VDD and 18.5% on VSS, so no share of
-the 2.5% is left for the top, and the block is over the whole limit by 7.4
-and 16.0 points (run j, to be refreshed). The split between the levels is
-set again when the grid and bump map are reworked.
+With the block's 2.0% on each rail, 0.5% (3.6 mV) is left for the top's grid
+from the bumps to the feed points. The workload's power in run m was
+170.6 mW at TT, an estimate.
 
 7. Routing over the block
 =========================

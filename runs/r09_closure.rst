@@ -227,7 +227,65 @@ and the script freed only the first, which cost a second session of ten
 minutes. It now frees every pin named. The ECO rounds also read 1,291 and
 1,200 pins over the slew limit, all test pins of gate copies (section 2.4).
 
-Sign-off of run m: to be completed.
+Its sign-off ended::
+
+   SIGNOFF FAIL bgc (not signed off): 23 passed; failed: rtl, crossings; open: clocks, electrical, rebuilt; not applicable: lock, frozen, antenna, levels, faults, record
+
+========================  =====================  =====================
+Figure                    Run j (R07)            Run m
+========================  =====================  =====================
+Synthesized cells         94,433                 79,724
+Setup slack, SS           +5.8 ps                +1.6 ps
+Hold slack                +1.4 ps                +5.0 ps
+Power, workload at TT     185.9 mW               170.6 mW
+IR drop, VDD / VSS        9.94% / 18.5%          1.99% / 1.97%
+Core port skew, SS        64.3 ps                60.9 ps (19 of 156)
+clk_core skew, SS         257.3 ps               93.7 ps
+clk_core insertion, SS    465.0 ps               348.1 ps
+clk_noc skew, SS          94.1 ps                52.5 ps
+Wire length               940.5 mm               849.6 mm
+Slew pins over, SS        0                      1,193
+========================  =====================  =====================
+
+The skew figures of run j were read by check_clocks before its correction
+(gate pins counted as sinks, clock uncertainty included); run m's by the
+corrected check. The power and the drop rest on the typical-only macro models
+and are estimates. ``lock`` had no locked copy beside the run's folder, and
+``record`` wrote run m's figures to ``runs/signoff.csv``.
+
+The parasitics were extracted with the kit's rules on the seven-metal stack
+that the stack script wrote; the sign-off's extraction log and the flow's
+floorplan log, which loaded the technology of the database, read::
+
+   [INFO RCX-0435] Reading extraction model file /opt/orfs/flow/platforms/asap7/rcx_patterns.rules ...
+   [INFO ODB-0227] LEF file: build/kit/asap7_tech_7m.lef, created 24 layers, 6 vias
+
+The misses and what followed:
+
+- ``crossings``: ``u_mem_port.u_noc.write_error_count[3]`` into the core's
+  error synchronizer was unlisted. Synthesis merged it with
+  ``write_error_gray[3]``, which always holds the same value, as it already did
+  for the command FIFOs' counts. The configuration now lists it, and
+  ``signoff run --only crossings`` on run m's build passed.
+- ``rtl``: the final netlist differs from the RTL in 3 outputs
+  (``m_axis_tuser``), 501 register next states and the read enables of the
+  four read-data register files, and 98 RTL registers have no partner
+  (``u_mem_port.u_rd_cmd.read_select`` among them). The final netlist equals
+  the synthesized one (``equiv``), and the same comparison on the synthesized
+  netlist of this RTL passed in R10. The cause is not found; it stands in
+  ``signoff/pending``.
+- ``electrical``: the slew of the gate copies' test pins (section 2.4).
+- ``clocks``: core port skew, from the gated tree (section 2.2).
+- ``rebuilt``: the committed views were run j's; they are now run m's.
+
+The project's own checks: check_xprop, check_slvt (16.2%), check_grid (14.8%
+and 24.5%), check_census, check_util (53.8%) and check-power-sources passed.
+check_clocks failed (clk_core 93.7 ps at SS and 85.1 ps at FF; insertion
+348.1 ps and clk_noc 52.5 ps pass); as its func run failed, the shift-mode run
+of the same target was not reached. check_scan could not compile the netlist,
+because it modelled only the synthesized gate size; with a model for every
+gate size it passed on run m's final netlist (16 chains, 16,618 flip-flops).
+Every check failed its bad input in the self-test.
 
 7. Not run, and open points
 ===========================

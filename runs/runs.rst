@@ -50,13 +50,20 @@ k      R09     cts        +10.7 ps              0          +9.9 ps
 l      R09     place      +9.0 ps    +54.1 ps   0                                        12,402 um2
 l      R09     cts        +10.6 ps              0          +9.1 ps
 l      R09     global rt  +5.1 ps               0          -0.8 ps    0
+m      R09     place      +0.4 ps    +51.8 ps   0                                        12,381 um2
+m      R09     cts        +11.8 ps              0          -1.4 ps
+m      R09     global rt  +5.0 ps               0          -3.8 ps    0
+m      R09     route      -14.6 ps                         -31.5 ps   0         0
+m      R09     eco2       +1.6 ps               0          +4.4 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
 routes of run j's clock-tree database with route.tcl's repairs but without
 pin access, j0 with run j's grid and j1 with the reworked grid of R08.
 Runs k and l are the gated RTL of R09; run k's outline had shrunk, and both
-were stopped in detailed routing (R09). Run i rebuilt run h's design
+were stopped in detailed routing (R09). Run m rebuilt the gated RTL from an
+empty build folder and went through the sign-off (R09), which read +1.6 ps of
+setup and +5.0 ps of hold. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from

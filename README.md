@@ -24,49 +24,67 @@ window and block-queue macros north-west, NoC crossing register files south,
 The design is **not signed off**.
 
 This revision adds clock gating to every unit (88.4% of the flip-flops behind
-136 gates), fixes three RTL faults that the bench found (configuration reset
+137 gates), fixes three RTL faults that the bench found (configuration reset
 values, the ready after an aborted frame, R10) and the update-lane encoding
 that kept the RTL comparison from proving every register, reworks the power
 grid and the bump map (R08), rebuilds the clock trees with the gates as
 leaves (R09), keeps the outline frozen at RTL freeze, and moves the NoC
-crossing's register files out of the core's south-west corner. These changes
-restart the flow from synthesis. Run m (R09) rebuilt this design from an empty
-build folder at commit 3d56f44; the figures of its routed database and
-sign-off are added to the table as they are measured.
+crossing's register files out of the core's south-west corner.
 
-The last complete sign-off is still run j of R07 (commit 88f29eb, before
-these changes). Figures below name their run.
+The figures below come from run m of R09: `make final` and `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder at commit 3d56f44 (with the
+pending rows of a079ecf). Its sign-off ended SIGNOFF FAIL: 23 checks passed,
+rtl and crossings failed, and clocks, electrical and rebuilt were open under
+their pending rows. The crossings miss was a register that synthesis merged
+with the Gray code's equal top bit; the configuration now lists it, and
+`signoff run --only crossings` on run m's build then passed. Three fixes made
+after run m have not been through a complete run: the clock-tree stage
+repairs the gate copies' scan-enable nets (the slew miss), the ECO frees every
+pin without access at once, and check_scan models every clock gate size.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | `--only design,bench` at commit 3d56f44 (R10) |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | same |
-| Latency, unstalled | <= 18 core cycles | 15 | same |
-| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | `--only coverage,mutants` at commit 3d56f44 |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 | same |
-| Equivalence, RTL to synthesized netlist | proved | pass, 66 of 54,084 points on random cycles only (fitter) | sign-off `rtl` on the synthesized netlist (R10) |
-| Static IR drop per rail | <= 2.5% | 13.2 mV (1.9%) VDD / 13.8 mV (2.0%) VSS, flow's analysis on the placed design, estimate | R09, run l placement |
-| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | pdn stage, run m |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | 91.5 / 52.4 ps at the clock-tree stage | check_clocks, run m |
-| Clock insertion delay, SS | <= 350 ps (plan) | 358.3 ps at the clock-tree stage | check_clocks, run m |
-| Outline | 67,310 um2, 1.49 to 1.51 | 317.952 x 211.680 um, 1.50 | floorplan, run m |
-Open items:
+| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run m sign-off |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run m sign-off |
+| Latency, unstalled | <= 18 core cycles | 15 | run m sign-off |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | `--only coverage,mutants` at 3d56f44; run m sign-off passed |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | same |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run m sign-off |
+| Equivalence, final to synthesized netlist | proved | proved | run m sign-off |
+| Equivalence, final netlist to RTL | proved | **fails**: 501 of 16,699 next states, 98 RTL registers unpaired, cause not found | run m sign-off |
+| Setup and hold, every mode and corner | >= 0 | met, setup +1.6 ps at SS, hold +5.0 ps | run m sign-off |
+| Slew | <= 0.32 ns | **1,193 pins over**, all SE pins of gate copies (fixed in the flow since) | run m sign-off |
+| Static IR drop per rail | <= 2.5% | 13.9 mV (1.99%) VDD / 13.8 mV (1.97%) VSS, estimate | run m sign-off |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | check_grid, run m |
+| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run m sign-off |
+| Power, workload at TT | (no limit) | 170.6 mW (185.9 before gating, run j), estimate | run m sign-off |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | **60.9** / within | run m sign-off |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **93.7** / 52.5 ps | check_clocks, run m |
+| Clock insertion delay, SS | <= 350 ps (plan) | 348.1 ps | check_clocks, run m |
+| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run m sign-off |
+| SLVT share of cells | <= 28% | 16.2% | check_slvt, run m |
+| M8, M9 and their vias | empty | empty | check_census, run m |
+| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops (with the fixed script) | check_scan on run m's netlist |
 
-- The clock trees miss the plan's skew and insertion targets. With the gates
-  as leaves, the latest sinks are gated registers of the matcher's row
-  stages; three approaches were judged and none met 45 ps (R09).
+Open items, beyond the table:
+
+- The clock trees miss the plan's skew target and the core port skew. With
+  the gates as leaves, the latest sinks are gated registers of the matcher's
+  row stages; three approaches were judged and none met 45 ps (R09).
+- The comparison of run m's final netlist with the RTL fails, although the
+  final netlist equals the synthesized one and the RTL equalled the
+  synthesized netlist of the same RTL in R10; its cause is not found.
 - Four mutants survive (1, 22, 94, 106). Only No. 94 has a proof in the
   repository, and one of its three proofs (`stream_busy_in_reset`) is
   undecided after 600 s, so `make mutant-proofs` fails (R08 mutants).
-- The committed LEF abstract and Liberty models are those of run j; they are
-  renewed from the next complete run by `make update-views`.
-- The write-back padding (R10) writes a zero state word with all
-  strobes set for each pad beat; the interface specification was changed to
-  say so.
+- The committed views were renewed from run m; the flow has changed since.
+- The write-back padding (R10) writes a zero state word with all strobes set
+  for each pad beat; the interface specification was changed to say so, and
+  the change had no design review.
 - The DRC check runs the kit's deck on a sample of the die's windows, as its
   note says.
 - CI now runs the RTL checks and the flow through placement side by side; its
-  time at this commit has not been measured yet (it was 34 minutes before).
+  time at this commit has not been measured (it was 34 minutes before).
 
 ## Use
 
