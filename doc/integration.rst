@@ -498,25 +498,22 @@ Only the ``func`` and ``shift`` modes are signed off. A capture mode
 9. Open items
 =============
 
-The items below are open in run j and stand in ``signoff/pending``.
+The items below are open in run m of R09 and stand in ``signoff/pending``.
 
 =============================  ====================================================================
-Item                           State in run j
+Item                           State in run m
 =============================  ====================================================================
-Static IR drop                 9.94% on VDD and 18.5% on VSS against 2.5% (section 6.2), worst at
-                               the NoC crossing register file ``g_rd_ram[0]`` in the south-west
-                               corner. The grid and bump map are being reworked.
-Core port-register skew        Two of 156 ``clk_core`` port registers are clocked up to 64.3 ps
-                               from the mean at SS against 45.5 ps (``u_tile_cache.read_select[3]``,
-                               ``u_matcher.block_row[58]``). ``clk_noc`` passes at 20.2 ps.
-Clock trees                    ``clk_core`` skew 257.3 ps at SS against the plan's 45 ps and
-                               insertion delay 465.0 ps against 350 ps. ``clk_noc`` skew 94.1 ps
-                               against 62 ps (``make check-clocks``).
-RTL equivalence                36 of 16,822 register next states of the update lane are not
-                               paired by the flat comparison, because synthesis merged two equal
-                               flip-flops. The final netlist is proved equal to the synthesized one.
-Planned size                   The locked plan of 100,000 cells is twice the specification's
-                               estimate. The block has 94,433 cells after synthesis.
+Core port-register skew        19 of 156 ``clk_core`` port registers stand beyond 45.5 ps of the
+                               mean at SS, worst 60.9 ps (``u_matcher.tag_read[1]``). ``clk_noc``
+                               passes.
+Clock trees                    ``clk_core`` skew 93.7 ps at SS against the plan's 45 ps. Insertion
+                               delay (348.1 ps) and ``clk_noc`` skew (52.5 ps) pass
+                               (``make check-clocks``).
+RTL equivalence                The final netlist differs from the RTL in 501 register next states;
+                               it equals the synthesized netlist. The cause is not found.
+Slew                           1,193 test-enable pins of clock-gate copies over 0.32 ns; the flow
+                               now repairs those nets, which run m does not have.
+Views                          The committed views are run m's; the flow has changed since.
 =============================  ====================================================================
 
 The hand-off views carry four further limits. The setup figures of
