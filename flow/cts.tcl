@@ -306,57 +306,65 @@ puts "clock gates: $copies copies added, $removed empty leaf buffers removed"
 # there took 81 ps. A feed net with more than $feed_loads loads, or whose loads span
 # more than $feed_span um, is split in two halves along its longer side, each
 # driven by a copy of the net's driver at the centre of its loads, and the
-# halves are split again by the same rule, so that no stage is added.
-set feed_span  35
-set feed_loads 16
-set split_feeds 0
-set pending {}
+# halves are split again by the same rule, so that no stage is added. The
+# test-enable nets of the gate copies are split in the same way further down.
+proc split_nets {nets max_loads max_span} {
+  global block dbu
+  set splits 0
+  set pending $nets
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
+    set driver_inst [$driver getInst]
+    set input_net [[$driver_inst findITerm A] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {[llength $loads] < 4 || $input_net eq "NULL"} continue
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $max_span * $dbu && [llength $loads] <= $max_loads} continue
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set clone [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_split_$splits"]
+    set clone_net [odb::dbNet_create $block "[$net getName]_split_$splits"]
+    $clone_net setSigType [$net getSigType]
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach load [lrange $loads $half end] {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    lassign [centre [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]] x y
+    place_in_core $driver_inst $x $y
+    lassign [centre [lmap load [lrange $loads $half end] {lindex $load 0}]] x y
+    place_in_core $clone $x $y
+    lappend pending $net $clone_net
+    incr splits
+  }
+  return $splits
+}
+
+set feed_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm CLK] getNet]
-  if {$net ne "NULL" && [lsearch -exact $pending $net] < 0} {
-    lappend pending $net
+  if {$net ne "NULL" && [lsearch -exact $feed_nets $net] < 0} {
+    lappend feed_nets $net
   }
 }
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} continue
-  set driver_inst [$driver getInst]
-  set input_net [[$driver_inst findITerm A] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] < 4 || $input_net eq "NULL"} continue
-  set xs [lmap load $loads {lindex $load 1}]
-  set ys [lmap load $loads {lindex $load 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width + $height <= $feed_span * $dbu && [llength $loads] <= $feed_loads} continue
-  set axis [expr {$width >= $height ? 1 : 2}]
-  set loads [lsort -integer -index $axis $loads]
-  set half [expr {[llength $loads] / 2}]
-  set clone [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_split_$split_feeds"]
-  set clone_net [odb::dbNet_create $block "[$net getName]_split_$split_feeds"]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect $input_net
-  [$clone findITerm Y] connect $clone_net
-  foreach load [lrange $loads $half end] {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $clone_net
-  }
-  lassign [centre [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]] x y
-  place_in_core $driver_inst $x $y
-  lassign [centre [lmap load [lrange $loads $half end] {lindex $load 0}]] x y
-  place_in_core $clone $x $y
-  lappend pending $net $clone_net
-  incr split_feeds
-}
+set feed_loads 16
+set feed_span  35
+set split_feeds [split_nets $feed_nets $feed_loads $feed_span]
 puts "clock gates: $split_feeds feed nets split"
 
 # Each macro pin gets a short chain of buffers of the tree's own cell, the last
@@ -452,6 +460,202 @@ foreach item $macro_clocks {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+# Sign-off holds the registers on port paths within 5% of the period of their
+# clock's mean arrival. In run o the stream output registers on the east edge
+# arrived 61 ps after the mean of clk_core at SS, behind the tree's longest
+# branches, and routing added about 19 ps to the estimate made here. A leaf
+# cell (leaf buffer or gate copy) whose port registers arrive on average more
+# than $port_window of the period after the mean is fed again from a net higher
+# in the tree, through a chain of buffers estimated as for the macro pins, so
+# that they arrive at the mean. A leaf cell that also clocks other registers
+# keeps them, and a copy of it takes the port registers.
+set port_window 0.03
+set held_ports {rst_core_n rst_noc_n scan_en test_mode}
+
+proc port_registers {} {
+  global block held_ports
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in $held_ports || $name in $clock_ports || [string match scan_* $name]} continue
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set toward [expr {$forward ? "INPUT" : "OUTPUT"}]
+    set away [expr {$forward ? "OUTPUT" : "INPUT"}]
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne $toward} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDF* [$master getName]]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        if {[string match ICG* [$master getName]] || [$master isBlock]} continue
+        foreach other [$inst getITerms] {
+          if {[[$other getMTerm] getIoType] eq $away} {
+            lappend pending [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+
+proc clock_means {} {
+  global block
+  set sums [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set pin [get_pins "[$inst getName]/CLK"]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1} continue
+    dict lappend sums [get_full_name $clocks] [get_property $pin arrival_max_rise]
+  }
+  set means [dict create]
+  dict for {clock arrivals} $sums {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+estimate_parasitics -placement
+set means [clock_means]
+set groups [dict create]
+foreach inst [port_registers] {
+  set clock_iterm [$inst findITerm CLK]
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  dict lappend groups [[$driver getInst] getName] $clock_iterm
+}
+
+set handle [open $report_dir/cts_port_registers.txt w]
+puts $handle [format "%-52s %6s %9s %-34s %8s %9s %9s" "leaf cell" "regs" "late" "fed from" "buffers" "estimate" "mean"]
+set index 0
+dict for {leaf_name members} $groups {
+  set leaf [$block findInst $leaf_name]
+  set pin [get_pins "[[[lindex $members 0] getInst] getName]/CLK"]
+  set clock [get_property $pin clocks]
+  set mean [dict get $means [get_full_name $clock]]
+  set arrivals [lmap iterm $members {pin_arrival $iterm}]
+  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+  if {$late <= $port_window * [get_property $clock period]} continue
+
+  set gate [string match ICG* [[$leaf getMaster] getName]]
+  set input_pin [expr {$gate ? "CLK" : "A"}]
+  set output_pin [expr {$gate ? "GCLK" : "Y"}]
+  set input_net [[$leaf findITerm $input_pin] getNet]
+  set output_net [[$leaf findITerm $output_pin] getNet]
+  set offset [expr {$mean + $late - [pin_arrival [$leaf findITerm $input_pin]]}]
+  set loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  set shared [expr {$loads > [llength $members]}]
+  if {$shared} {
+    lassign [centre $members] leaf_x leaf_y
+  } else {
+    lassign [$leaf getLocation] leaf_x leaf_y
+  }
+
+  # Feed nearest the mean
+  set candidates [dict create]
+  set net $input_net
+  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net ne "NULL"} {
+      dict set candidates [$net getName] $net
+    }
+  }
+  set best ""
+  set best_error -1
+  dict for {name feed} $candidates {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set length [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
+    set shortest [expr {max(1, int(ceil($length / $macro_segment)))}]
+    for {set count $shortest} {$count <= $shortest + 2} {incr count} {
+      set segment [expr {$length / $count}]
+      set estimate [expr {[output_arrival [$driver getInst]] + $count * $stage_delay \
+                          + $count * $wire_rc * $segment * $segment + $offset}]
+      set error [expr {abs($estimate - $mean)}]
+      if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
+        set best [list $feed $driver $count $estimate]
+        set best_error $error
+      }
+    }
+  }
+  if {$best eq "" || $best_error >= $late} {
+    puts $handle [format "%-52s %6d %9.1f %-34s" $leaf_name [llength $members] $late "kept"]
+    continue
+  }
+
+  # Copy of a shared leaf cell
+  if {$shared} {
+    set master [expr {$gate ? [$db findMaster [gate_master [llength $members]]] : [$leaf getMaster]}]
+    set copy [odb::dbInst_create $block $master "${leaf_name}_port_$index"]
+    set net [odb::dbNet_create $block "[$output_net getName]_port_$index"]
+    $net setSigType CLOCK
+    if {$gate} {
+      [$copy findITerm ENA] connect [[$leaf findITerm ENA] getNet]
+      [$copy findITerm SE] connect [[$leaf findITerm SE] getNet]
+    }
+    [$copy findITerm $output_pin] connect $net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_in_core $copy $leaf_x $leaf_y
+    set leaf $copy
+  }
+
+  # Chain from the feed
+  lassign $best feed driver count estimate
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set master [[$driver getInst] getMaster]
+  set input $feed
+  for {set step 1} {$step <= $count} {incr step} {
+    set buffer [odb::dbInst_create $block $master "clkbuf_port_reg_${index}_$step"]
+    set net [odb::dbNet_create $block "clknet_port_reg_${index}_$step"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set fraction [expr {double($step) / $count}]
+    place_in_core $buffer [expr {round($driver_x + $fraction * ($leaf_x - $driver_x))}] [expr {round($driver_y + $fraction * ($leaf_y - $driver_y))}]
+    set input $net
+  }
+  set input_iterm [$leaf findITerm $input_pin]
+  $input_iterm disconnect
+  $input_iterm connect $input
+  puts $handle [format "%-52s %6d %9.1f %-34s %8d %9.1f %9.1f" $leaf_name [llength $members] $late [$feed getName] $count $estimate $mean]
+  incr index
+}
+close $handle
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Clock port buffers
 # ----------------------------------------------------------------------------
 # The tree's root stands at its sinks' centre, about 90 um from the clock pin
@@ -489,9 +693,59 @@ detailed_placement
 # then drove up to 240 pins and read 2.1 ns of slew at SS. Repair buffers a net
 # only while case analysis leaves it free (place.tcl), so the test inputs are
 # freed for this repair; the constraints below hold them again.
+#
+# Repair alone left buffers driving up to 141 test pins over 64 x 34 um, which
+# read 316 ps estimated here and 470 ps routed against the 320 ps limit (run o).
+# On run o's test-enable nets the routed slew was at most 1.0 times the slew
+# estimated here up to 25 loads, and up to 2.3 times it above 60 loads. The
+# repaired nets are split by the feed nets' rule to at most $test_loads pins
+# within $test_span um, and the test-enable trees are then repaired again to
+# $test_loads loads a net and $test_slew_margin% of slew margin while every
+# other net is held, since about 2,600 data pins lie within that margin and
+# route close to their estimate. The fanout limit lives in this session only,
+# and the constraints do not carry it.
+set test_loads       24
+set test_span        40
+set test_slew_margin 50
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+
+set test_nets {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  if {$net ne "NULL" && [lsearch -exact $test_nets $net] < 0} {
+    lappend test_nets $net
+  }
+}
+puts "test-enable nets: [split_nets $test_nets $test_loads $test_span] split"
+
+set test_tree [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm SE] getNet]
+  while {$net ne "NULL" && ![dict exists $test_tree [$net getName]]} {
+    dict set test_tree [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![dict exists $test_tree [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+set_max_fanout $test_loads [current_design]
+repair_design -slew_margin $test_slew_margin
+foreach net $held {
+  $net setDoNotTouch 0
+}
+puts "test-enable trees: [dict size $test_tree] nets repaired with [llength $held] nets held"
 detailed_placement
 
 # ----------------------------------------------------------------------------
