@@ -241,6 +241,24 @@ is then driven by a short chain of buffers, the last beside the pin, from the
 net of the tree whose estimated arrival at the pin is nearest the leaf
 buffers' median arrival.
 
+Registers on port paths must arrive within 5% of the period of their clock's
+mean arrival. They are found by tracing each signal port through logic to the
+first flip-flops. A leaf buffer or gate copy whose port registers arrive on
+average more than 3% of the period after the mean is fed by a chain of buffers
+from a higher net of the tree, chosen as for the macro pins so that its
+registers arrive at the mean. A leaf that also clocks other registers keeps
+them, and a copy of it takes the port registers. Routing added about 19 ps to
+the estimated lateness of the east-edge stream output registers in run o of
+R11, so the 3% leaves that much of the 5% limit.
+
+The gate copies' test-enable pins join their gate's scan-enable net. These
+nets are buffered in the clock-tree stage with the test inputs released from
+case analysis, and the result is split between copies of each driver to at
+most 24 loads within 40 um. The test-enable trees are then repaired again to
+at most 24 loads a net with half of the 320 ps slew limit as margin, while
+every other net is held. In run o, nets of over 60 loads routed up to 2.3 times
+the slew estimated at this stage, and nets of up to 25 loads at most 1.0 times.
+
 The insertion delay is held to 350 ps at SS. The 5% derates act on the part of
 the launch and capture paths that the tree does not share, so at 350 ps they
 cost at most about 35 ps, 4% of the core period. The skew between the sinks of
