@@ -211,11 +211,14 @@ check-census: $(FLOW)/final.gds
 check-util: $(FLOW)/final.gds
 	$(PYTHON) scripts/check_util.py --design $(FLOW)/final.odb --max-pct 70
 
+# Both modes are measured even when the first fails, and the target then fails.
 check-clocks: $(FLOW)/final.gds
-	$(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
-	  --sdc constraints/bgc_func.sdc $(CLOCK_LIMITS)
-	$(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
-	  --sdc constraints/bgc_shift.sdc $(CLOCK_LIMITS)
+	@status=0; \
+	for mode in func shift; do \
+	  $(PYTHON) scripts/check_clocks.py --design $(FLOW)/final.odb --spef $(FLOW)/final.spef \
+	    --sdc constraints/bgc_$$mode.sdc $(CLOCK_LIMITS) || status=1; \
+	done; \
+	exit $$status
 
 checks: check-scan check-xprop check-slvt check-grid check-census check-util check-clocks
 
