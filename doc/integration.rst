@@ -433,20 +433,20 @@ estimate.
 =====  ================  ================  ================
 Rail   Drop              Run               Limit
 =====  ================  ================  ================
-VDD    13.9 mV (1.98%)   run o of R11      2.5% (17.5 mV)
-VSS    13.8 mV (1.98%)   run o of R11      2.5% (17.5 mV)
+VDD    13.9 mV (1.99%)   run p of R12      2.5% (17.5 mV)
+VSS    13.8 mV (1.98%)   run p of R12      2.5% (17.5 mV)
 =====  ================  ================  ================
 
 The 2.5% limit holds for the drop from the bumps to the cells, and the drops
 of the top's grid and of the block add, so the limit is shared between them.
 With the block's 2.0% on each rail, 0.5% (3.6 mV) is left for the top's grid
-from the bumps to the feed points. The workload's power in run o was
-170.9 mW at TT, an estimate.
+from the bumps to the feed points. The workload's power in run p was
+171.2 mW at TT, an estimate.
 
 7. Routing over the block
 =========================
 
-The grid takes the M6 and M7 tracks below, as the power-grid stage of run o
+The grid takes the M6 and M7 tracks below, as the power-grid stage of run p
 measures them (``build/flow/reports/pdn_tracks.txt``). ``make check-grid``
 measures them again on the routed design. A track is taken where a supply
 strap, widened by its spacing, covers the track's centre line.
@@ -474,7 +474,7 @@ after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. The ASAP7 scan flip-flop has only a QN output, so each
 flip-flop inverts: a chain of odd length gives out the complement of what
 went in. The chains are listed below (``build/flow/scan_chains.txt`` of
-run o).
+run p).
 
 =========================  ============  ==========  =======
 Chains                     Clock         Flip-flops  Inverts
@@ -506,23 +506,26 @@ Only the ``func`` and ``shift`` modes are signed off. A capture mode
 9. Open items
 =============
 
-The items below are open in run o of R11 and stand in ``signoff/pending``.
+The items below are open in run p of R12. The first stands in
+``signoff/pending``, and the second is a target of the design plan that the
+project's own clock check measures.
 
 =============================  ====================================================================
-Item                           State in run o
+Item                           State in run p
 =============================  ====================================================================
-Core port-register skew        17 of 156 ``clk_core`` port registers stand beyond 45.5 ps of the
-                               mean at SS, worst 60.9 ps (``u_stream_out.m_axis_tdata[8]``).
-                               ``clk_noc`` passes.
-Clock trees                    ``clk_core`` skew 86.7 ps at SS against the plan's 45 ps. Insertion
-                               delay (331.4 ps) and ``clk_noc`` skew (55.0 ps) pass
-                               (``make check-clocks``).
-Slew                           276 test-enable pins of clock-gate copies over 0.32 ns at SS, worst
-                               0.47 ns.
 RTL equivalence                Within the full sign-off run the check reads the RTL a second,
                                optimised time and reports registers without a partner. Run alone
                                on the same final database it passes.
+Clock trees                    ``clk_core`` skew 88.1 ps at SS against the plan's 45 ps. Insertion
+                               delay (332.3 ps) and ``clk_noc`` skew (53.0 ps) pass
+                               (``make check-clocks``).
 =============================  ====================================================================
+
+The core port-register skew and the slew of the clock-gate copies' test
+pins, open in run o of R11, pass in run p. The port-register skew passes by
+0.55 ps at SS, at the last flip-flop of scan chain 5 (``u_fitter.store[80][0]``,
+which drives ``scan_out[5]``), so a top that budgets ``scan_out`` tightly
+should allow for it.
 
 The hand-off views carry four further limits. The setup figures of
 ``m_axi_wready`` and ``rst_noc_n`` rest on typical-only macro models at every

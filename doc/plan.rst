@@ -265,9 +265,10 @@ cost at most about 35 ps, 4% of the core period. The skew between the sinks of
 one clock is held to 5% of its period (45 ps on clk_core, 62 ps on clk_noc).
 The port budgets are given against each clock's mean arrival, so insertion
 delay itself costs nothing at the ports. Both figures are measured on the
-routed design at each corner by the project's clock check. In run o of R11
-the insertion delay met its target (331.4 ps) and the ``clk_core`` skew did
-not (86.7 ps at SS).
+routed design at each corner by the project's clock check. In run p of R12
+the insertion delay met its target (332.3 ps) and the ``clk_core`` skew did
+not (88.1 ps at SS), while the port registers of both clocks stood within
+their 5% (44.9 ps on ``clk_core`` and 33.7 ps on ``clk_noc`` at SS).
 
 5. Floorplan
 ============

@@ -14,69 +14,76 @@ with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
 
 ![Routed layout](runs/bgc_routed.png)
 
-The picture is the routed design of run o in R11 (signal wiring on M2 to M7;
+The picture is the routed design of run p in R12 (signal wiring on M2 to M7;
 tile-cache banks east, window and block-queue macros north-west, NoC
 crossing register files south, 15 um from the west edge). The placed design
-of the same run is drawn in `runs/bgc_place.png`, and the full layout with
-the power grid in `runs/bgc_layout.png`.
+of run o, whose placement run p repeats byte for byte, is drawn in
+`runs/bgc_place.png`, and the full layout of run p with the power grid in
+`runs/bgc_layout.png`.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is made from run o with three
-items open.
+The design is **not signed off**. Release 1.1 is made from run p with one
+sign-off item open, a fault of the sign-off tool, and the plan's clock-tree
+skew target missed.
 
-The figures below come from run o of R11: `make final` (2 h 15 min at eight
-threads) in a new checkout with an empty build folder at commit b2bff4e, then
-`make views`, and `make signoff SIGNOFF_FLAGS=--record` (1 h 21 min) on the
-same build folder at commit 2658cad, which adds only the Liberty models that
-`make views` wrote (no stage input changed). Its sign-off ended SIGNOFF
-FAIL: 24 checks passed, and the only failure was the pending row of the
-views, which that run had just made stale (the committed views passed
-`rebuilt`). Later commits change only records, documents and the pending
-list, which no longer holds that row. Open under their pending rows:
+The figures below come from run p of R12: `make final` (1 h 55 min at eight
+threads) and `make views` in a new checkout with an empty build folder at
+commit ba7a44f, then `make signoff SIGNOFF_FLAGS=--record` (1 h 9 min) on the
+same build folder at commit 9f2fa05, which adds only the Liberty models that
+`make views` wrote and the pending list (no stage input changed). Its
+sign-off ended SIGNOFF OPEN: 27 checks passed, and only `rtl` is open under
+its pending row. Later commits change only records and documents. Open:
 
-- `clocks`: the core port-register skew, 60.9 ps at SS against 45.5 ps,
-  worst at `u_stream_out.m_axis_tdata[8]` on the east edge. The project's
-  own `make check-clocks` also fails on the plan's 45 ps tree skew (86.7 ps
-  at SS, 93.7 ps in run m); insertion delay and the NoC tree pass. Its
-  second call, in the shift mode, does not run once the first has failed.
-  Every other own check (`make checks`, their bad-input self-tests and
-  `make check-power-sources`) passed on run o.
-- `electrical`: 276 test-enable pins of clock-gate copies over the 0.32 ns
-  slew limit (0.47 ns at worst, 1,193 at 2.1 ns in run m). The repair of
-  those nets at the clock-tree stage needs a fanout limit.
 - `rtl`: a `tool:` row. Within the full sign-off run the check reads the RTL
-  a second, optimised time and reports 98 registers without a partner. Run
+  a second, optimised time and reports 101 registers without a partner. Run
   alone on the same final database (`signoff run signoff/bgc.toml --only
-  rtl`) every item of the comparison passes, and only the pending row then
-  fails as stale (R11). That run stands in for the check.
+  rtl`) it passes, 7 of 7 items, with 66 of 54,084 points resting on random
+  cycles as its note says (R12). That run stands in for the check. Fewer
+  jobs in the full run (four in place of eight) did not change it.
+- The project's own `make check-clocks` fails on the plan's 45 ps tree skew
+  (88.1 ps at SS in both modes, 86.7 ps in run o); insertion delay and the
+  NoC tree pass. Every other own check (`make checks`, their bad-input
+  self-tests and `make check-power-sources`) passed on run p.
+
+The port-register skew and the slew of the clock-gate copies' test pins,
+open in run o, pass in run p after the clock-tree stage fed the late port
+leaves from higher in the tree and rebuilt the test-enable trees (R12). The
+port-register skew passes with 0.55 ps to spare, and setup at SS with
+0.149 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run o sign-off |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run o sign-off |
-| Latency, unstalled | <= 18 core cycles | 15 | run o sign-off |
-| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run o sign-off |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run o sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run o sign-off |
-| Equivalence, final to synthesized netlist | proved | proved | run o sign-off |
-| Equivalence, final netlist to RTL | proved | **open** in the full run (tool row); passes alone on the same database, with 66 of 54,084 points resting on random cycles as its note says | run o sign-off; `--only rtl` on run o |
-| Setup and hold, every mode and corner | >= 0 | met, setup +6.9 ps at SS, hold +5.0 ps at FF | run o sign-off |
-| Slew | <= 0.32 ns | **276 pins over**, all test-enable pins of gate copies | run o sign-off |
-| Static IR drop per rail | <= 2.5% | 13.9 mV (1.98%) VDD / 13.8 mV (1.98%) VSS, estimate | run o sign-off |
-| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | check_grid, run o |
-| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run o sign-off |
-| Power, workload at TT | (no limit) | 170.9 mW (185.9 before gating, run j), estimate | run o sign-off |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | **60.9** / within | run o sign-off |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **86.7** / 55.0 ps | check_clocks, run o |
-| Clock insertion delay, SS | <= 350 ps (plan) | 331.4 ps | check_clocks, run o |
-| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run o sign-off |
-| SLVT share of cells | <= 28% | 16.6% | check_slvt, run o |
-| M8, M9 and their vias | empty | empty | check_census, run o |
-| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops | check_scan, run o |
+| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run p sign-off |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run p sign-off |
+| Latency, unstalled | <= 18 core cycles | 15 | run p sign-off |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run p sign-off |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run p sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run p sign-off |
+| Equivalence, final to synthesized netlist | proved | proved | run p sign-off |
+| Equivalence, final netlist to RTL | proved | **open** in the full run (tool row); passes alone on the same database, with 66 of 54,084 points resting on random cycles as its note says | run p sign-off; `--only rtl` on run p |
+| Setup and hold, every mode and corner | >= 0 | met, setup +0.149 ps at SS, hold +4.6 ps at FF | run p sign-off |
+| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over | run p sign-off |
+| Static IR drop per rail | <= 2.5% | 13.9 mV (1.99%) VDD / 13.8 mV (1.98%) VSS, estimate | run p sign-off |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | check_grid, run p |
+| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run p sign-off |
+| Power, workload at TT | (no limit) | 171.2 mW (185.9 before gating, run j), estimate | run p sign-off |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 44.9 / 33.7 ps | run p sign-off |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **88.1** / 53.0 ps | check_clocks, run p |
+| Clock insertion delay, SS | <= 350 ps (plan) | 332.3 ps | check_clocks, run p |
+| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run p sign-off |
+| SLVT share of cells | <= 28% | 16.4% | check_slvt, run p |
+| M8, M9 and their vias | empty | empty | check_census, run p |
+| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops | check_scan, run p |
 
 Other open items and known weaknesses:
 
+- The clock-tree stage feeds late port registers that it finds by tracing
+  the stream and memory ports, and leaves out the scan ports. The sign-off
+  also counts the scan chains' first and last flip-flops, and its worst port
+  register is one of them (`u_fitter.store[80][0]`, the end of chain 5),
+  0.55 ps inside the limit.
+- Setup at SS is met by 0.149 ps and hold at FF by 4.6 ps in the sign-off.
 - Mutant No. 106 is caught by the unit bench `make unit-admission`, which
   the sign-off's mutant check does not run, so sign-off still lists it.
   Nos. 1, 22 and 94 are proved equivalent by `make mutant-proofs` (seven
@@ -91,32 +98,33 @@ Other open items and known weaknesses:
 - The bench runs take 43 s together, over the sign-off's 40 s guideline.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,253 s at commit e2017a1,
-  run with an empty HOME in a new checkout on an otherwise idle machine
-  (1,619 s at 5bdc8cf on the CI service), against 34 minutes before the RTL
-  checks and the flow through placement ran side by side and a 20-minute
-  aim.
+- CI (`.ci/run`, which calls `make ci`) passed in 1,136 s at commit 9f2fa05,
+  run with an empty HOME in a new checkout on this machine (1,253 s at
+  e2017a1), against 34 minutes before the RTL checks and the flow through
+  placement ran side by side and a 20-minute aim.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the design at the commit of this README, with the figures of
-run o. It delivers the RTL, the constraints of the `func` and `shift` modes,
+Release 1.1 is the design at the commit of this README, with the figures of
+run p. It delivers the RTL, the constraints of the `func` and `shift` modes,
 the flow that rebuilds every result from the committed files, and the
 hand-off views (integration notes, section 2):
 
 - committed: the LEF abstract `views/bgc.lef` and the Liberty models
-  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib`, which sign-off's
-  `rebuilt` compares with those that `make views` builds;
+  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run p, which
+  sign-off's `rebuilt` compares with those that `make views` builds;
 - built by `make views` into `build/views/`: the GDS on the seven-metal
   stack, the final netlist with and without supply pins, SPEF at SS, TT and
   FF, the integration constraints of each mode, and the technology LEF and
   layer map of the stack script.
 
-Known limits of the release: the three open sign-off items above, the
-skew target of the clock plan, the typical-only macro models, and the
-capture mode (`test_mode` 1, `scan_en` 0), which has no constraints and is
-not timed. The integration notes (`doc/integration.rst`) give the pin map,
-clocks and resets, port budgets, power feed and scan protocol.
+Known limits of the release: the open sign-off item above, the skew target
+of the clock plan, the typical-only macro models, and the capture mode
+(`test_mode` 1, `scan_en` 0), which has no constraints and is not timed. The
+integration notes (`doc/integration.rst`) give the pin map, clocks and
+resets, port budgets, power feed and scan protocol. Release 1.0 was made
+from run o of R11, with the port-register skew and the test pins' slew also
+open.
 
 ## Use
 
