@@ -9,7 +9,7 @@ R12 Test-enable slew, port-register skew and run p
 This record covers two clock-tree stage changes and the run that carries
 them:
 
-- Clock-tree trials t1 to t4 and x1: ``flow/cts.tcl`` variants from the
+- Clock-tree trials t1 to t6 and x1: ``flow/cts.tcl`` variants from the
   stitched database of run o (byte for byte that of run p), judged at the
   clock-tree stage on placement-estimated wires, at six or eight threads.
 - The ``rtl`` check within a full sign-off of run o at four jobs.
@@ -113,6 +113,8 @@ t3     t2, then the test-enable trees repaired with 50%   -6.8       179.4      
        margin, other nets held
 t4     t3 with a fanout limit of 24 in that repair        -6.8       185.2           56.0 / 73.2
 x1     t4, every leaf fed as the port leaves are, at 2%   -          -               55.0 / 72.3
+t5     t4, the trace also through the scan ports          +29.0      -               -
+t6     t5 with the window at 2% of the period             +21.3      -               -
 =====  =================================================  =========  ==============  ===============
 
 Trial t2's test-enable slew was read at the gate copies' SE pins only, the
@@ -131,6 +133,16 @@ after the mean. The worst pairs moved to other places
 (``u_mem_port.u_core.rd_buffer_data`` against ``u_tile_cache.fill_data``) and
 the skew fell by 0.9 ps, so it was not adopted. The tree's spread is broad,
 not a few late leaves.
+
+Trials t5 and t6 were made after run p's sign-off had shown that it counts
+the scan chains' first and last flip-flops among the port registers, which
+the trace of t4 leaves out (section 5.3). Their port skew counts those
+flip-flops too, on which t4 reads +29.0 ps. In t5 no chain end lay beyond
+the 3% window, because the worst, ``u_fitter.store[80][0]``, gains about
+20 ps only in routing. Trial t6 feeds it and three other single-register
+leaves of the matcher and fitter, and one ``clk_noc`` leaf, for 798 clock
+buffers against 783. Neither is in the flow of this revision or in run p,
+and t6 was judged at the clock-tree stage only.
 
 4. The rtl check at four jobs
 =============================
@@ -306,7 +318,8 @@ for ``check_clocks``; the sign-off verdict itself (OPEN) exits with 0.
 
 - The clock-tree stage's port-register trace leaves out the scan ports, so
   the chain ends are not fed; the worst sign-off port register is one of
-  them, 0.55 ps inside the limit.
+  them, 0.55 ps inside the limit. Trial t6 mends that at the clock-tree
+  stage and has not been routed.
 - Setup at SS is met by 0.149 ps in the sign-off and hold at FF by 4.6 ps,
   less than the margins that R09 aimed for.
 - The tree's skew target of the plan was not met; trial x1 was judged at the
