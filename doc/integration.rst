@@ -523,7 +523,7 @@ Clock trees                    ``clk_core`` skew 88.1 ps at SS against the plan'
 
 The core port-register skew and the slew of the clock-gate copies' test
 pins, open in run o of R11, pass in run p. The port-register skew passes by
-0.55 ps at SS, at the last flip-flop of scan chain 5 (``u_fitter.store[80][0]``,
+0.56 ps at SS, at the last flip-flop of scan chain 5 (``u_fitter.store[80][0]``,
 which drives ``scan_out[5]``), so a top that budgets ``scan_out`` tightly
 should allow for it.
 

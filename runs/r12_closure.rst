@@ -243,7 +243,7 @@ The two checks that run o had open now pass::
    PASS  electrical   13 of 13 items passed, 1491 s
    PASS  clocks       16 of 16 items passed, 2486 s
 
-``clocks`` passes with 0.55 ps to spare at SS. Its worst port register is
+``clocks`` passes with 0.56 ps to spare at SS. Its worst port register is
 ``u_fitter.store[80][0]`` at 308.4 ps against a mean of 263.5 ps (44.9 ps,
 limit 45.45 ps), the last flip-flop of scan chain 5, which drives
 ``scan_out[5]``. The sign-off counts 156 ``clk_core`` port registers, the
@@ -318,7 +318,7 @@ for ``check_clocks``; the sign-off verdict itself (OPEN) exits with 0.
 
 - The clock-tree stage's port-register trace leaves out the scan ports, so
   the chain ends are not fed; the worst sign-off port register is one of
-  them, 0.55 ps inside the limit. Trial t6 mends that at the clock-tree
+  them, 0.56 ps inside the limit. Trial t6 mends that at the clock-tree
   stage and has not been routed.
 - Setup at SS is met by 0.149 ps in the sign-off and hold at FF by 4.6 ps,
   less than the margins that R09 aimed for.

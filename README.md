@@ -49,7 +49,7 @@ its pending row. Later commits change only records and documents. Open:
 The port-register skew and the slew of the clock-gate copies' test pins,
 open in run o, pass in run p after the clock-tree stage fed the late port
 leaves from higher in the tree and rebuilt the test-enable trees (R12). The
-port-register skew passes with 0.55 ps to spare, and setup at SS with
+port-register skew passes with 0.56 ps to spare, and setup at SS with
 0.149 ps.
 
 | Target (specification) | Limit | Measured | Run |
@@ -82,7 +82,7 @@ Other open items and known weaknesses:
   the stream and memory ports, and leaves out the scan ports. The sign-off
   also counts the scan chains' first and last flip-flops, and its worst port
   register is one of them (`u_fitter.store[80][0]`, the end of chain 5),
-  0.55 ps inside the limit.
+  0.56 ps inside the limit.
 - Setup at SS is met by 0.149 ps and hold at FF by 4.6 ps in the sign-off.
 - Mutant No. 106 is caught by the unit bench `make unit-admission`, which
   the sign-off's mutant check does not run, so sign-off still lists it.
