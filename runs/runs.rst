@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R12) give the causes and fixes.
+to R13) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -67,6 +67,12 @@ p      R12     global rt  +5.6 ps               0          -3.8 ps    0
 p      R12     route      -32.9 ps                         -14.3 ps   0         0
 p      R12     eco        +0.2 ps                          -7.9 ps    0         0
 p      R12     eco2       +0.1 ps               0          +4.6 ps    0         0
+q      R13     place      +0.4 ps    +51.8 ps   0                                        12,381 um2
+q      R13     cts        +10.1 ps              0          +9.7 ps
+q      R13     global rt  +5.2 ps               0          -0.3 ps    0
+q      R13     route      -7.0 ps                          -21.0 ps   0         0
+q      R13     eco        +6.8 ps                          -0.4 ps    0         0
+q      R13     eco2       +6.8 ps               0          +3.4 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
@@ -75,7 +81,7 @@ pin access, j0 with run j's grid and j1 with the reworked grid of R08.
 Runs k and l are the gated RTL of R09; run k's outline had shrunk, and both
 were stopped in detailed routing (R09). Run m rebuilt the gated RTL from an
 empty build folder and went through the sign-off (R09), which read +1.6 ps of
-setup and +5.0 ps of hold. Runs o and p (R11, R12) repeat run m's synthesis
+setup and +5.0 ps of hold. Runs o, p and q (R11 to R13) repeat run m's synthesis
 and placement byte for byte with a changed clock-tree stage. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final

@@ -33,18 +33,25 @@ commit ba7a44f, then `make signoff SIGNOFF_FLAGS=--record` (1 h 9 min) on the
 same build folder at commit 9f2fa05, which adds only the Liberty models that
 `make views` wrote and the pending list (no stage input changed). Its
 sign-off ended SIGNOFF OPEN: 27 checks passed, and only `rtl` is open under
-its pending row. Later commits change only records and documents. Open:
+its pending row. Every stage input at the commit of this README equals
+that of 9f2fa05: the clock-tree change of run q (R13) was reverted. Open:
 
 - `rtl`: a `tool:` row. Within the full sign-off run the check reads the RTL
   a second, optimised time and reports 101 registers without a partner. Run
   alone on the same final database (`signoff run signoff/bgc.toml --only
   rtl`) it passes, 7 of 7 items, with 66 of 54,084 points resting on random
   cycles as its note says (R12). That run stands in for the check. Fewer
-  jobs in the full run (four in place of eight) did not change it.
+  jobs in the full run (four in place of eight) did not change it, and the
+  check passed when run with only the bench and equivalence checks, with
+  only `gatesim`, with only `mutants`, or alone beside a flow run (R13).
 - The project's own `make check-clocks` fails on the plan's 45 ps tree skew
   (88.1 ps at SS in both modes, 86.7 ps in run o); insertion delay and the
   NoC tree pass. Every other own check (`make checks`, their bad-input
-  self-tests and `make check-power-sources`) passed on run p.
+  self-tests and `make check-power-sources`) passed on run p. A fourth
+  approach, a balance of every leaf cell in the clock-tree stage, was built
+  from an empty build folder as run q of R13: it took the skew to 82.4 ps at
+  SS, but its sign-off found 36 scan-enable pins over the slew limit, which
+  run p meets, so the flow went back to run p's clock-tree stage.
 
 The port-register skew and the slew of the clock-gate copies' test pins,
 open in run o, pass in run p after the clock-tree stage fed the late port
@@ -82,7 +89,12 @@ Other open items and known weaknesses:
   the stream and memory ports, and leaves out the scan ports. The sign-off
   also counts the scan chains' first and last flip-flops, and its worst port
   register is one of them (`u_fitter.store[80][0]`, the end of chain 5),
-  0.56 ps inside the limit.
+  0.56 ps inside the limit. The leaf balance of run q (R13, not adopted)
+  covers them.
+- The clock-tree stage estimates wires from placement. On run p the routed
+  arrivals over the matcher came out up to 35 ps later than that estimate,
+  mostly through long branches on shared nets of the tree (R13), and the
+  skew target rests on that estimate.
 - Setup at SS is met by 0.149 ps and hold at FF by 4.6 ps in the sign-off.
 - Mutant No. 106 is caught by the unit bench `make unit-admission`, which
   the sign-off's mutant check does not run, so sign-off still lists it.
