@@ -110,9 +110,10 @@ Other open items and known weaknesses:
 - The bench runs take 43 s together, over the sign-off's 40 s guideline.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,136 s at commit 9f2fa05,
-  run with an empty HOME in a new checkout on this machine (1,253 s at
-  e2017a1), against 34 minutes before the RTL checks and the flow through
+- CI (`.ci/run`, which calls `make ci`) passed in 1,136 s at commit 9f2fa05
+  and in 1,094 s at 4e44d9e (whose CI inputs equal those of this README's
+  commit), run with an empty HOME in a new checkout on this machine (1,253 s
+  at e2017a1), against 34 minutes before the RTL checks and the flow through
   placement ran side by side and a 20-minute aim.
 
 ## Release 1.1
