@@ -271,10 +271,11 @@ not (88.1 ps at SS), while the port registers of both clocks stood within
 their 5% (44.9 ps on ``clk_core`` and 33.7 ps on ``clk_noc`` at SS).
 Run q of R13 added a balance of every leaf cell and kept split copies within
 30 um of the driver above. It reached 82.4 ps of ``clk_core`` skew and 34.1
-ps of port-register skew, but its sign-off found 36 scan-enable pins over the
-slew limit, so the flow keeps run p's tree. On run p the clock-tree stage's
-placement estimate missed the routed arrivals over the matcher by up to
-35 ps, which bounds what a balance on that estimate can reach.
+ps of port-register skew, but its sign-off found 36 pins of the scan-enable
+tree over the slew limit, so the flow keeps run p's tree. On run p the
+clock-tree stage's placement estimate missed the routed arrivals over the
+matcher by up to 35 ps, which bounds what a balance on that estimate can
+reach.
 
 5. Floorplan
 ============

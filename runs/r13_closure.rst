@@ -18,8 +18,8 @@ This record covers:
   build folder at commit 4e44d9e, and ``make signoff SIGNOFF_FLAGS=--record``
   on the same build folder at commit ce2d94f (section 4), at eight threads.
 
-Run q's sign-off failed on 36 scan-enable pins over the slew limit, which run
-p meets, so the flow went back to run p's clock-tree stage (commit 6d59650)
+Run q's sign-off failed on 36 pins of the scan-enable tree over the slew
+limit, which run p meets, so the flow went back to run p's clock-tree stage (commit 6d59650)
 and the release stays on run p. Commit 4e44d9e remains on branch ``skew``.
 
 1. Where run p's skew sat
@@ -269,8 +269,9 @@ The sign-off ended::
 
    fail slew/func/SS: 36 pins over; worst load_slew12264/A 0.4132 ns (at most 0.32), u_matcher.beat_data[254]$_DFF_P_/SE 0.413 ns (at most 0.32)
 
-The 36 pins hang on a scan-enable buffer net of the placement's repair in the
-matcher (``net12269``, 37 loads, driven by ``load_slew12269``). Both ECO
+The 36 pins are on the ``scan_en`` buffer tree in the matcher: 32 scan-enable
+pins of ``u_matcher.beat_data`` flip-flops and the inputs of 4 buffers of the
+tree, on nets such as ``net12269`` (37 loads, driven by ``load_slew12269``). Both ECO
 rounds read slew misses on the routed database (104 and then 36 pins) and
 estimated them mended after their edits, but the net still read 413 ps
 after its last routing. Run p had no slew miss at sign-off, its second ECO
@@ -321,19 +322,19 @@ keep. Run q's ``runs/signoff.csv`` and pictures are not committed.
 ------------------------
 
 ``make -k checks selftest-checks check-power-sources`` ran after the sign-off
-command on run q. The lines read before this record was written::
+command on run q. Every check passed but ``check_clocks``, and every check
+failed its bad input::
 
    PASS check_scan: 16 chains, 16618 flip-flops, every bit seen at scan_out
    PASS check_slvt: SLVT share 16.5% is at most 28.0%
    PASS check_grid: every layer within its limit
    PASS check_census: M8, M9, V7, V8, V9, Pad are empty in bgc
    PASS check_util: utilization 54.1% is at most 70.0%
+   FAIL check_clocks: clk_core skew 69.1 ps at fast, over 45.0; clk_core skew 82.4 ps at slow, over 45.0   (func)
+   FAIL check_clocks: clk_core skew 55.8 ps at fast, over 45.0; clk_core skew 69.6 ps at slow, over 45.0   (shift)
+   power sources: signoff/bgc_power.toml and doc/bump_map.rst match the routed grid
 
-``check_xprop`` passed too. ``check_clocks`` on the final database in mode
-``func``, run by hand with the limits of ``make check-clocks``, failed on the
-``clk_core`` skew (82.4 ps at SS, 69.1 ps at FF) as section 4.2 gives; the
-shift-mode reading, the bad-input self-tests and the power-source check of
-run q had not finished when this record was written, and are not reported.
+``check_xprop`` passed too. ``make signoff`` exited with status 2.
 
 5. Not checked
 ==============

@@ -50,8 +50,9 @@ that of 9f2fa05: the clock-tree change of run q (R13) was reverted. Open:
   self-tests and `make check-power-sources`) passed on run p. A fourth
   approach, a balance of every leaf cell in the clock-tree stage, was built
   from an empty build folder as run q of R13: it took the skew to 82.4 ps at
-  SS, but its sign-off found 36 scan-enable pins over the slew limit, which
-  run p meets, so the flow went back to run p's clock-tree stage.
+  SS, but its sign-off found 36 pins of the scan-enable tree over the slew
+  limit, which run p meets, so the flow went back to run p's clock-tree
+  stage.
 
 The port-register skew and the slew of the clock-gate copies' test pins,
 open in run o, pass in run p after the clock-tree stage fed the late port
