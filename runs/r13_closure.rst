@@ -19,8 +19,8 @@ This record covers:
   on the same build folder at commit ce2d94f (section 4), at eight threads.
 
 Run q's sign-off failed on 36 pins of the scan-enable tree over the slew
-limit, which run p meets, so the flow went back to run p's clock-tree stage (commit 6d59650)
-and the release stays on run p. Commit 4e44d9e remains on branch ``skew``.
+limit, which run p meets, so the flow went back to run p's clock-tree stage
+(commit 6d59650) and the release stays on run p. Commit 4e44d9e remains on branch ``skew``.
 
 1. Where run p's skew sat
 =========================
