@@ -20,7 +20,8 @@ This record covers:
 
 Run q's sign-off failed on 36 pins of the scan-enable tree over the slew
 limit, which run p meets, so the flow went back to run p's clock-tree stage
-(commit 6d59650) and the release stays on run p. Commit 4e44d9e remains on branch ``skew``.
+(commit 6d59650) and the release stays on run p. Commit 4e44d9e stays in the
+history.
 
 1. Where run p's skew sat
 =========================
