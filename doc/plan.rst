@@ -232,24 +232,32 @@ net that feeds the leaf buffer and placed at the registers' centre. A group of
 fewer than four registers joins the nearest group of the same gate whose centre
 lies within 30 um. A feed net that the copies leave with more than 16 loads, or
 spread over more than 35 um, is split between copies of its driver, each at the
-centre of its half, so that no stage is added.
+centre of its half but no farther than 30 um from the driver of the net above,
+so that no stage is added and the net above gains no long branch. In run p of
+R12 two such branches of 64 and 128 um, on nets that also fed the rest of their
+subtrees, routed 17 to 25 ps slower than estimated and made those subtrees the
+latest of the tree.
 
 The tree builder puts macro clock pins on a tree of their own, which clocks
 them well ahead of their flip-flops and costs hold buffers on every macro
 input. The macro pins are therefore cut off before the tree is built, and each
 is then driven by a short chain of buffers, the last beside the pin, from the
-net of the tree whose estimated arrival at the pin is nearest the leaf
-buffers' median arrival.
+net of the tree, up to five levels above the leaf buffers' feed nets, whose
+estimated arrival at the pin is nearest the leaf buffers' median arrival.
 
 Registers on port paths must arrive within 5% of the period of their clock's
-mean arrival. They are found by tracing each signal port through logic to the
-first flip-flops. A leaf buffer or gate copy whose port registers arrive on
-average more than 3% of the period after the mean is fed by a chain of buffers
-from a higher net of the tree, chosen as for the macro pins so that its
-registers arrive at the mean. A leaf that also clocks other registers keeps
-them, and a copy of it takes the port registers. Routing added about 19 ps to
-the estimated lateness of the east-edge stream output registers in run o of
-R11, so the 3% leaves that much of the 5% limit.
+mean arrival, and every pair of sinks within 5% of the period of each other.
+After the macro chains, each leaf buffer or gate copy is judged by the mean
+estimated arrival of its registers against the mean of all registers of its
+clock. One that arrives more than 2% of the period late is fed by a chain of
+buffers from a net up to six levels higher in the tree, chosen as for the macro
+pins so that its registers arrive at the mean; the chain's first buffer stands
+beside the feed net's driver. One that arrives more than 2% early gets a chain
+of BUFx4 cells at its input, one for each 15 ps, while its latest register
+stays within 2% after the mean. This replaces the trace of R12, which fed only
+the leaves of registers on signal-port paths beyond 3%, and left out the scan
+chains' first and last flip-flops that sign-off counts among the port
+registers.
 
 The gate copies' test-enable pins join their gate's scan-enable net. These
 nets are buffered in the clock-tree stage with the test inputs released from
@@ -271,11 +279,16 @@ not (88.1 ps at SS), while the port registers of both clocks stood within
 their 5% (44.9 ps on ``clk_core`` and 33.7 ps on ``clk_noc`` at SS).
 Run q of R13 added a balance of every leaf cell and kept split copies within
 30 um of the driver above. It reached 82.4 ps of ``clk_core`` skew and 34.1
-ps of port-register skew, but its sign-off found 36 pins of the scan-enable
-tree over the slew limit, so the flow keeps run p's tree. On run p the
-clock-tree stage's placement estimate missed the routed arrivals over the
-matcher by up to 35 ps, which bounds what a balance on that estimate can
-reach.
+ps of port-register skew, but its sign-off found 36 pins of one scan-enable
+net over the slew limit. That miss came from the timing ECO, not from the
+tree: round 1 had driven the 37 pins from one end through 5.2 kohm of routed
+wire, and round 2's ``repair_design``, which buffers by placement estimates,
+left the net as it was. The ECO now splits every net that has a load within
+15% of the slew limit on the extracted wires into groups of at most 12 pins
+within 12 um, each driven by a buffer at its centre, before ``repair_design``
+runs, and the flow takes run q's tree again. The clock-tree stage's placement
+estimate missed the routed arrivals over the matcher by up to 35 ps in run p,
+which bounds what a balance on that estimate can reach.
 
 5. Floorplan
 ============

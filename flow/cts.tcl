@@ -308,6 +308,25 @@ puts "clock gates: $copies copies added, $removed empty leaf buffers removed"
 # driven by a copy of the net's driver at the centre of its loads, and the
 # halves are split again by the same rule, so that no stage is added. The
 # test-enable nets of the gate copies are split in the same way further down.
+# A copy on a clock net stands no farther than $feed_reach um from the driver
+# of the net above, so that the long wire is its own: in run p two copies 64
+# and 128 um away, on nets that also fed the rest of their subtrees, routed 17
+# to 25 ps slower than estimated and made those subtrees the latest.
+set feed_reach 30
+proc within_reach {upstream x y} {
+  global dbu feed_reach
+  if {$upstream eq "NULL"} {
+    return [list $x $y]
+  }
+  lassign [$upstream getAvgXY] found ux uy
+  set length [expr {abs($x - $ux) + abs($y - $uy)}]
+  set reach [expr {$feed_reach * $dbu}]
+  if {$length <= $reach} {
+    return [list $x $y]
+  }
+  set fraction [expr {double($reach) / $length}]
+  return [list [expr {round($ux + $fraction * ($x - $ux))}] [expr {round($uy + $fraction * ($y - $uy))}]]
+}
 proc split_nets {nets max_loads max_span} {
   global block dbu
   set splits 0
@@ -344,9 +363,12 @@ proc split_nets {nets max_loads max_span} {
       $iterm disconnect
       $iterm connect $clone_net
     }
+    set upstream [expr {[$net getSigType] eq "CLOCK" ? [$input_net getFirstOutput] : "NULL"}]
     lassign [centre [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]] x y
+    lassign [within_reach $upstream $x $y] x y
     place_in_core $driver_inst $x $y
     lassign [centre [lmap load [lrange $loads $half end] {lindex $load 0}]] x y
+    lassign [within_reach $upstream $x $y] x y
     place_in_core $clone $x $y
     lappend pending $net $clone_net
     incr splits
@@ -370,7 +392,7 @@ puts "clock gates: $split_feeds feed nets split"
 # Each macro pin gets a short chain of buffers of the tree's own cell, the last
 # beside the pin, from a net of the tree chosen so that the pin arrives with
 # the clock's leaf buffers. The candidates are the nets that feed leaf buffers
-# and the nets up to three levels above them. Through a candidate, the chain
+# and the nets up to five levels above them. Through a candidate, the chain
 # has one buffer for each $macro_segment um from the candidate's driver to the
 # pin, evenly spaced, or up to two more where the pin would arrive early,
 # and the pin's arrival is estimated as the driver's
@@ -403,7 +425,7 @@ foreach item $macro_clocks {
   foreach leaf [leaf_buffers $old_net] {
     lappend arrivals [output_arrival $leaf]
     set net [[$leaf findITerm A] getNet]
-    for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
       dict set candidates [$net getName] $net
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
@@ -460,60 +482,24 @@ foreach item $macro_clocks {
 close $handle
 
 # ----------------------------------------------------------------------------
-# Port registers
+# Leaf balance
 # ----------------------------------------------------------------------------
 # Sign-off holds the registers on port paths within 5% of the period of their
-# clock's mean arrival. In run o the stream output registers on the east edge
-# arrived 61 ps after the mean of clk_core at SS, behind the tree's longest
-# branches, and routing added about 19 ps to the estimate made here. A leaf
-# cell (leaf buffer or gate copy) whose port registers arrive on average more
-# than $port_window of the period after the mean is fed again from a net higher
-# in the tree, through a chain of buffers estimated as for the macro pins, so
-# that they arrive at the mean. A leaf cell that also clocks other registers
-# keeps them, and a copy of it takes the port registers.
-set port_window 0.03
-set held_ports {rst_core_n rst_noc_n scan_en test_mode}
-
-proc port_registers {} {
-  global block held_ports
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set found [dict create]
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {$name in $held_ports || $name in $clock_ports || [string match scan_* $name]} continue
-    set forward [expr {[$bterm getIoType] eq "INPUT"}]
-    set toward [expr {$forward ? "INPUT" : "OUTPUT"}]
-    set away [expr {$forward ? "OUTPUT" : "INPUT"}]
-    set pending [list [$bterm getNet]]
-    set seen [dict create]
-    while {[llength $pending]} {
-      set pending [lassign $pending net]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne $toward} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[string match SDF* [$master getName]]} {
-          dict set found [$inst getName] $inst
-          continue
-        }
-        if {[string match ICG* [$master getName]] || [$master isBlock]} continue
-        foreach other [$inst getITerms] {
-          if {[[$other getMTerm] getIoType] eq $away} {
-            lappend pending [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return [dict values $found]
-}
+# clock's mean arrival, and the clock plan holds every pair of sinks within 5%.
+# Each leaf cell (leaf buffer or gate copy) is judged by the mean arrival of its
+# registers against the mean of all registers of its clock, on placement
+# estimates. One that arrives more than $leaf_window of the period late is fed
+# again from a net up to six levels higher in the tree, through a chain of
+# buffers estimated as for the macro pins, so that its registers arrive at the
+# mean. The chain's first buffer stands beside the feed's driver, so that the
+# feed net, which also carries the rest of its subtree, gains no long branch.
+# One that arrives more than the same window early gets a chain of $pad_buffer
+# cells at its input, one for each $pad_delay ps, as long as its latest
+# register stays within the window. In a trial from run p's stitched database
+# the port registers traced from the signal and scan ports stood within 22.7
+# ps of the mean on global-route parasitics after this stage, where run p's
+# stood up to 44.9 ps from it at sign-off.
+set leaf_window 0.02
 
 proc pin_arrival {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
@@ -536,123 +522,197 @@ proc clock_means {} {
   return $means
 }
 
-estimate_parasitics -placement
-set means [clock_means]
-set groups [dict create]
-foreach inst [port_registers] {
-  set clock_iterm [$inst findITerm CLK]
-  set driver [[$clock_iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  dict lappend groups [[$driver getInst] getName] $clock_iterm
-}
-
-set handle [open $report_dir/cts_port_registers.txt w]
-puts $handle [format "%-52s %6s %9s %-34s %8s %9s %9s" "leaf cell" "regs" "late" "fed from" "buffers" "estimate" "mean"]
-set index 0
-dict for {leaf_name members} $groups {
-  set leaf [$block findInst $leaf_name]
-  set pin [get_pins "[[[lindex $members 0] getInst] getName]/CLK"]
-  set clock [get_property $pin clocks]
-  set mean [dict get $means [get_full_name $clock]]
-  set arrivals [lmap iterm $members {pin_arrival $iterm}]
-  set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-  if {$late <= $port_window * [get_property $clock period]} continue
-
-  set gate [string match ICG* [[$leaf getMaster] getName]]
-  set input_pin [expr {$gate ? "CLK" : "A"}]
-  set output_pin [expr {$gate ? "GCLK" : "Y"}]
-  set input_net [[$leaf findITerm $input_pin] getNet]
-  set output_net [[$leaf findITerm $output_pin] getNet]
-  set offset [expr {$mean + $late - [pin_arrival [$leaf findITerm $input_pin]]}]
-  set loads 0
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  set shared [expr {$loads > [llength $members]}]
-  if {$shared} {
-    lassign [centre $members] leaf_x leaf_y
-  } else {
-    lassign [$leaf getLocation] leaf_x leaf_y
-  }
-
-  # Feed nearest the mean
-  set candidates [dict create]
-  set net $input_net
-  for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net ne "NULL"} {
-      dict set candidates [$net getName] $net
-    }
-  }
-  set best ""
-  set best_error -1
-  dict for {name feed} $candidates {
-    set driver [$feed getFirstOutput]
+proc feed_late_leaves {registers window report prefix} {
+  global block db dbu macro_segment stage_delay wire_rc
+  set means [clock_means]
+  set groups [dict create]
+  foreach inst $registers {
+    set clock_iterm [$inst findITerm CLK]
+    set driver [[$clock_iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set length [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
-    set shortest [expr {max(1, int(ceil($length / $macro_segment)))}]
-    for {set count $shortest} {$count <= $shortest + 2} {incr count} {
-      set segment [expr {$length / $count}]
-      set estimate [expr {[output_arrival [$driver getInst]] + $count * $stage_delay \
-                          + $count * $wire_rc * $segment * $segment + $offset}]
-      set error [expr {abs($estimate - $mean)}]
-      if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
-        set best [list $feed $driver $count $estimate]
-        set best_error $error
+    dict lappend groups [[$driver getInst] getName] $clock_iterm
+  }
+
+  set handle [open $report w]
+  puts $handle [format "%-52s %6s %9s %-34s %8s %9s %9s" "leaf cell" "regs" "late" "fed from" "buffers" "estimate" "mean"]
+  set index 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findInst $leaf_name]
+    set pin [get_pins "[[[lindex $members 0] getInst] getName]/CLK"]
+    set clock [get_property $pin clocks]
+    set mean [dict get $means [get_full_name $clock]]
+    set arrivals [lmap iterm $members {pin_arrival $iterm}]
+    set late [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+    if {$late <= $window * [get_property $clock period]} continue
+
+    set gate [string match ICG* [[$leaf getMaster] getName]]
+    set input_pin [expr {$gate ? "CLK" : "A"}]
+    set output_pin [expr {$gate ? "GCLK" : "Y"}]
+    set input_net [[$leaf findITerm $input_pin] getNet]
+    set output_net [[$leaf findITerm $output_pin] getNet]
+    set offset [expr {$mean + $late - [pin_arrival [$leaf findITerm $input_pin]]}]
+    set loads 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
-  }
-  if {$best eq "" || $best_error >= $late} {
-    puts $handle [format "%-52s %6d %9.1f %-34s" $leaf_name [llength $members] $late "kept"]
-    continue
-  }
-
-  # Copy of a shared leaf cell
-  if {$shared} {
-    set master [expr {$gate ? [$db findMaster [gate_master [llength $members]]] : [$leaf getMaster]}]
-    set copy [odb::dbInst_create $block $master "${leaf_name}_port_$index"]
-    set net [odb::dbNet_create $block "[$output_net getName]_port_$index"]
-    $net setSigType CLOCK
-    if {$gate} {
-      [$copy findITerm ENA] connect [[$leaf findITerm ENA] getNet]
-      [$copy findITerm SE] connect [[$leaf findITerm SE] getNet]
+    set shared [expr {$loads > [llength $members]}]
+    if {$shared} {
+      lassign [centre $members] leaf_x leaf_y
+    } else {
+      lassign [$leaf getLocation] leaf_x leaf_y
     }
-    [$copy findITerm $output_pin] connect $net
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    place_in_core $copy $leaf_x $leaf_y
-    set leaf $copy
-  }
 
-  # Chain from the feed
-  lassign $best feed driver count estimate
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set master [[$driver getInst] getMaster]
-  set input $feed
-  for {set step 1} {$step <= $count} {incr step} {
-    set buffer [odb::dbInst_create $block $master "clkbuf_port_reg_${index}_$step"]
-    set net [odb::dbNet_create $block "clknet_port_reg_${index}_$step"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $net
-    set fraction [expr {double($step) / $count}]
-    place_in_core $buffer [expr {round($driver_x + $fraction * ($leaf_x - $driver_x))}] [expr {round($driver_y + $fraction * ($leaf_y - $driver_y))}]
-    set input $net
+    # Feed nearest the mean
+    set candidates [dict create]
+    set net $input_net
+    for {set level 0} {$level < 6 && $net ne "NULL"} {incr level} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      if {$net ne "NULL"} {
+        dict set candidates [$net getName] $net
+      }
+    }
+    set best ""
+    set best_error -1
+    dict for {name feed} $candidates {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set length [expr {(abs($driver_x - $leaf_x) + abs($driver_y - $leaf_y)) / double($dbu)}]
+      set shortest [expr {max(1, int(ceil($length / $macro_segment)))}]
+      for {set count $shortest} {$count <= $shortest + 2} {incr count} {
+        set segment [expr {$length / $count}]
+        set estimate [expr {[output_arrival [$driver getInst]] + $count * $stage_delay \
+                            + $count * $wire_rc * $segment * $segment + $offset}]
+        set error [expr {abs($estimate - $mean)}]
+        if {$best_error < 0 || $error < $best_error - 1.0 || ($error < $best_error + 1.0 && $count < [lindex $best 2])} {
+          set best [list $feed $driver $count $estimate]
+          set best_error $error
+        }
+      }
+    }
+    if {$best eq "" || $best_error >= $late} {
+      puts $handle [format "%-52s %6d %9.1f %-34s" $leaf_name [llength $members] $late "kept"]
+      continue
+    }
+
+    # Copy of a shared leaf cell
+    if {$shared} {
+      set master [expr {$gate ? [$db findMaster [gate_master [llength $members]]] : [$leaf getMaster]}]
+      set copy [odb::dbInst_create $block $master "${leaf_name}_${prefix}_$index"]
+      set net [odb::dbNet_create $block "[$output_net getName]_${prefix}_$index"]
+      $net setSigType CLOCK
+      if {$gate} {
+        [$copy findITerm ENA] connect [[$leaf findITerm ENA] getNet]
+        [$copy findITerm SE] connect [[$leaf findITerm SE] getNet]
+      }
+      [$copy findITerm $output_pin] connect $net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_in_core $copy $leaf_x $leaf_y
+      set leaf $copy
+    }
+
+    # Chain from the feed
+    lassign $best feed driver count estimate
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set master [[$driver getInst] getMaster]
+    set input $feed
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_${prefix}_${index}_$step"]
+      set net [odb::dbNet_create $block "clknet_${prefix}_${index}_$step"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      set fraction [expr {double($step - 1) / $count}]
+      place_in_core $buffer [expr {round($driver_x + $fraction * ($leaf_x - $driver_x))}] [expr {round($driver_y + $fraction * ($leaf_y - $driver_y))}]
+      set input $net
+    }
+    set input_iterm [$leaf findITerm $input_pin]
+    $input_iterm disconnect
+    $input_iterm connect $input
+    puts $handle [format "%-52s %6d %9.1f %-34s %8d %9.1f %9.1f" $leaf_name [llength $members] $late [$feed getName] $count $estimate $mean]
+    incr index
   }
-  set input_iterm [$leaf findITerm $input_pin]
-  $input_iterm disconnect
-  $input_iterm connect $input
-  puts $handle [format "%-52s %6d %9.1f %-34s %8d %9.1f %9.1f" $leaf_name [llength $members] $late [$feed getName] $count $estimate $mean]
-  incr index
+  close $handle
+  return $index
 }
-close $handle
+
+proc all_registers_db {} {
+  global block
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+estimate_parasitics -placement
+puts "late leaves: [feed_late_leaves [all_registers_db] $leaf_window $report_dir/cts_late_leaves.txt late] leaf cells fed"
+estimate_parasitics -placement
+
+set pad_buffer   BUFx4_ASAP7_75t_SL
+set pad_delay    15
+set pad_master   [$db findMaster $pad_buffer]
+proc pad_early_leaves {window report prefix} {
+  global block pad_master pad_delay
+  set means [clock_means]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} continue
+    set clock_iterm [$inst findITerm CLK]
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict lappend groups [[$driver getInst] getName] $clock_iterm
+  }
+  set handle [open $report w]
+  puts $handle [format "%-52s %6s %9s %9s %8s" "leaf cell" "regs" "early" "room" "buffers"]
+  set padded 0
+  dict for {leaf_name members} $groups {
+    set leaf [$block findInst $leaf_name]
+    set master_name [[$leaf getMaster] getName]
+    set gate [string match ICG* $master_name]
+    if {!$gate && ![is_clock_buffer $leaf]} continue
+    set clock [get_property [get_pins "[[[lindex $members 0] getInst] getName]/CLK"] clocks]
+    set mean [dict get $means [get_full_name $clock]]
+    set limit [expr {$window * [get_property $clock period]}]
+    set arrivals [lmap iterm $members {pin_arrival $iterm}]
+    set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$early <= $limit} continue
+    set room [expr {$mean + $limit - [tcl::mathfunc::max {*}$arrivals]}]
+    set count [expr {int(round(min($early, $room) / double($pad_delay)))}]
+    puts $handle [format "%-52s %6d %9.1f %9.1f %8d" $leaf_name [llength $members] $early $room $count]
+    if {$count < 1} continue
+    set input_pin [expr {$gate ? "CLK" : "A"}]
+    set input_iterm [$leaf findITerm $input_pin]
+    set input [$input_iterm getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    for {set step 1} {$step <= $count} {incr step} {
+      set buffer [odb::dbInst_create $block $pad_master "clkbuf_${prefix}_${padded}_$step"]
+      set net [odb::dbNet_create $block "clknet_${prefix}_${padded}_$step"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      place_in_core $buffer $leaf_x $leaf_y
+      set input $net
+    }
+    $input_iterm disconnect
+    $input_iterm connect $input
+    incr padded
+  }
+  close $handle
+  return $padded
+}
+
+estimate_parasitics -placement
+puts "early leaves: [pad_early_leaves $leaf_window $report_dir/cts_early_leaves.txt pad] leaf cells padded"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -747,6 +807,7 @@ foreach net $held {
 }
 puts "test-enable trees: [dict size $test_tree] nets repaired with [llength $held] nets held"
 detailed_placement
+
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree

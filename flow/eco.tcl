@@ -71,6 +71,22 @@ set port_hold_margin [expr {$round == 1 ? 10 : 15}]
 set slew_margin 15
 set cap_margin  15
 
+# repair_design cannot mend a slew miss that lies in a routed wire's
+# resistance. It buffers by placement estimates, and it times each net that it
+# changes without wires until the next extraction (EST-0027). In run q of R13 a
+# BUFx16f_ASAP7_75t_R that round 1 had placed at the east end of 37 scan-enable
+# pins drove them through 5.2 kohm of routed wire: round 2 read 413 to 443 ps at
+# the far pins on the extracted wires and left the net as it was, and
+# sign-off read the same. So before repair_design, every net with a load over
+# the limit less the margin on the extracted wires has its loads split into
+# groups of at most split_fanout pins within split_span um (each way), and a
+# buffer at each group's centre drives the group. The net keeps only the new
+# buffers, and it and the groups' nets are routed again.
+set slew_limit   320.0
+set split_fanout 12
+set split_span   12.0
+set split_buffer BUFx4f_ASAP7_75t_R
+
 # Fillers of every threshold voltage, since the placer fills next to each cell
 # with its own implant. Decaps stay out of the ECO, because a decap's M1
 # obstruction beside a routed cell can take away the last access point of its pin.
@@ -123,6 +139,92 @@ proc electrical_misses {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
+# Nets that have a pin over the slew limit less the margin on the current
+# parasitics. The limit is tightened in the design for the report and set back
+# to the Liberty limit of the standard cells; the macros' tighter limit stays
+# theirs either way. The parsed report must name as many pins as the count.
+proc slow_nets {limit margin} {
+  set misses [sta::max_slew_violation_count]
+  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
+  set count [sta::max_slew_violation_count]
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators -max_count 1000000 -no_line_splits -digits 1
+  set text [utl::redirectStringEnd]
+  set_max_transition $limit [current_design]
+  if {[sta::max_slew_violation_count] != $misses} {
+    utl::error FLW 133 "slew misses changed from $misses to [sta::max_slew_violation_count] when the limit was set back"
+  }
+  set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+ \(VIOLATED\)$} $text] {set pin}]]
+  if {[llength $pins] != $count} {
+    utl::error FLW 134 "slew report named [llength $pins] pins for $count misses"
+  }
+  set nets {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports $name]]
+    }
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# Groups of {x y pin} items, halved along the longer side until each group
+# has at most max_count pins within max_span um each way.
+proc pin_groups {items max_count max_span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $items] == 1 || ([llength $items] <= $max_count && $dx <= $max_span && $dy <= $max_span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$dx >= $dy ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+                 [pin_groups [lrange $sorted $half end] $max_count $max_span]]
+}
+
+# The nets and pins are the timer's objects, since odb's names of bussed
+# instances carry escapes that the timer does not read.
+proc split_slow_nets {nets} {
+  global round split_fanout split_span split_buffer
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set buffers 0
+  foreach net $nets {
+    set name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND CLOCK}} {
+      puts "slew split: $name left to repair_design"
+      continue
+    }
+    set items {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend items [list [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}] \
+                          [expr {0.5 * ([$box yMin] + [$box yMax]) / $dbu}] $pin]
+    }
+    if {![llength $items]} continue
+    set groups [pin_groups $items $split_fanout $split_span]
+    foreach group $groups {
+      incr buffers
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      insert_buffer -buffer_cell $split_buffer -load_pins [lmap item $group {lindex $item 2}] \
+        -location [list $x $y] -buffer_name eco${round}_slew_$buffers -net_name eco${round}_slew_net_$buffers
+    }
+    set left [llength [get_pins -of_objects $net -filter "direction == input"]]
+    if {$left != [llength $groups]} {
+      utl::error FLW 135 "slew split: $name keeps $left loads for [llength $groups] new buffers"
+    }
+    puts "slew split: $name, [llength $items] loads in [llength $groups] groups"
+  }
+  return $buffers
+}
+
 if {$step eq "edit"} {
   set before [worst_slacks]
   set setup_pins [violating_pins max]
@@ -149,8 +251,12 @@ if {$step eq "edit"} {
     remove_fillers
     global_route -start_incremental
 
-    # Slew and capacitance first, so that timing repair sees the new drivers.
-    if {[lindex $electrical 0] || [lindex $electrical 1]} {
+    # Slew and capacitance first, so that timing repair sees the new drivers:
+    # the routed nets with slow loads are split, then repair_design mends the
+    # rest.
+    set split [split_slow_nets [slow_nets $slew_limit $slew_margin]]
+    puts "slew split: $split buffers"
+    if {$split || [lindex $electrical 0] || [lindex $electrical 1]} {
       repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     }
 
