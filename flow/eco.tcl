@@ -88,12 +88,12 @@ set split_span   12.0
 set split_buffer BUFx4f_ASAP7_75t_R
 
 # A split adds a buffer stage, and the ECO times the new nets without wires,
-# so only nets whose driver has at least split_slack ps of setup slack are
-# split (a constant net, such as scan enable in either mode, has no slack
-# bound). The rest stay with repair_design. In run r of R14, splits on
-# nets with less slack stacked two buffers behind a flip-flop output at
-# 263 ps of slew and left -37.7 ps of setup after the final extraction.
-set split_slack 50.0
+# so only nets that no timing path crosses are split: constant nets, such as
+# scan enable in either mode, which were the miss of run q. Timed nets stay
+# with repair_design. In run r of R14, splits on timed nets stacked two
+# buffers behind a flip-flop output at 263 ps of slew and left -37.7 ps of
+# setup after the final extraction, and in run s a bound of 50 ps of setup
+# slack on the driver still let one such split read -23.8 ps after routing.
 
 # Fillers of every threshold voltage, since the placer fills next to each cell
 # with its own implant. Decaps stay out of the ECO, because a decap's M1
@@ -200,7 +200,7 @@ proc pin_groups {items max_count max_span} {
 # The nets and pins are the timer's objects, since odb's names of bussed
 # instances carry escapes that the timer does not read.
 proc split_slow_nets {nets} {
-  global round split_fanout split_span split_buffer split_slack
+  global round split_fanout split_span split_buffer
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set buffers 0
   foreach net $nets {
@@ -211,8 +211,7 @@ proc split_slow_nets {nets} {
     }
     set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
     set slacks [lmap driver $drivers {get_property $driver slack_max}]
-    if {![llength $drivers] || [llength [lsearch -all -inline -not -exact $slacks INF]]
-        && [tcl::mathfunc::min {*}[lsearch -all -inline -not -exact $slacks INF]] < $split_slack} {
+    if {![llength $drivers] || [llength [lsearch -all -inline -not -exact $slacks INF]]} {
       puts "slew split: $name left to repair_design (driver slack $slacks)"
       continue
     }
