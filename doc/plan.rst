@@ -283,10 +283,13 @@ ps of port-register skew, but its sign-off found 36 pins of one scan-enable
 net over the slew limit. That miss came from the timing ECO, not from the
 tree: round 1 had driven the 37 pins from one end through 5.2 kohm of routed
 wire, and round 2's ``repair_design``, which buffers by placement estimates,
-left the net as it was. The ECO now splits every net that has a load within
-15% of the slew limit on the extracted wires into groups of at most 12 pins
-within 12 um, each driven by a buffer at its centre, before ``repair_design``
-runs, and the flow takes run q's tree again. The clock-tree stage's placement
+left the net as it was. The ECO now splits every untimed net (a constant
+net such as scan enable) that has a load within 15% of the slew limit on the
+extracted wires into groups of at most 12 pins within 12 um, each driven by a
+buffer at its centre, before ``repair_design`` runs. Timed nets stay with
+``repair_design``: splits on them cost 37.7 ps of setup in run r of R14, and
+with a bound of 50 ps of driver slack they still left 9 pins over the slew
+limit in run s. The flow takes run q's tree again. The clock-tree stage's placement
 estimate missed the routed arrivals over the matcher by up to 35 ps in run p,
 which bounds what a balance on that estimate can reach.
 

@@ -290,10 +290,15 @@ SIGNOFF_OUT := build/signoff/bgc
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the
 # recorded figures.
 SIGNOFF_FLAGS ?=
+# Within the full run at eight jobs (R11 to R13) and at four (R12), the rtl
+# check turned to its optimised reading about 50 minutes in and failed, while
+# it passed in runs with only some of the other checks. The run takes every
+# core of the machine (15), so that its queue drains sooner.
+SIGNOFF_JOBS ?= 15
 
 .PHONY: signoff
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks selftest-checks check-power-sources || status=1; \
 	exit $$status

@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R13) give the causes and fixes.
+to R14) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -73,6 +73,14 @@ q      R13     global rt  +5.2 ps               0          -0.3 ps    0
 q      R13     route      -7.0 ps                          -21.0 ps   0         0
 q      R13     eco        +6.8 ps                          -0.4 ps    0         0
 q      R13     eco2       +6.8 ps               0          +3.4 ps    0         0
+r      R14     place      +0.4 ps    +51.8 ps   0                                        12,381 um2
+r      R14     cts        +10.1 ps              0          +9.7 ps
+r      R14     global rt  +5.2 ps               0          -0.3 ps    0
+r      R14     route      -7.0 ps                          -21.0 ps   0         0
+r      R14     eco        -28.3 ps                         -0.8 ps    0         0
+r      R14     eco2       -37.7 ps              -0.04 ns   +5.0 ps    0         0
+s      R14     eco        -23.8 ps                         -0.8 ps    0         0
+s      R14     eco2       +6.7 ps               0          +5.0 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
@@ -81,7 +89,7 @@ pin access, j0 with run j's grid and j1 with the reworked grid of R08.
 Runs k and l are the gated RTL of R09; run k's outline had shrunk, and both
 were stopped in detailed routing (R09). Run m rebuilt the gated RTL from an
 empty build folder and went through the sign-off (R09), which read +1.6 ps of
-setup and +5.0 ps of hold. Runs o, p and q (R11 to R13) repeat run m's synthesis
+setup and +5.0 ps of hold. Runs o to r (R11 to R14) repeat run m's synthesis
 and placement byte for byte with a changed clock-tree stage. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
