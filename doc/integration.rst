@@ -17,12 +17,17 @@ edge. Its ports and their behaviour are specified in the Halloysite-BGC
 Interface Specification, and its floorplan, clocking and grid in the
 Halloysite-BGC Design Plan.
 
-Figures in these notes come from run p of R12 (``make final`` at commit
-ba7a44f) unless they name another run. The block is not signed off. The
-clock-tree skew target and, as a fault of the sign-off tool, the RTL
-comparison within the full sign-off run are open (section 9). Figures that
-rest on the fakeram macros' typical-only Liberty are estimates and are marked
-so.
+Figures in these notes come from run t of R14 (``make final`` and ``make
+views`` at commit 99941af) unless they name another run. Run t took the
+stages from synthesis to routing from run r of R14 (commit ae042d9), whose
+inputs to them are the same, and ran the stages from the timing ECO on. The
+block is not signed off. The sign-off of run t had not ended when these
+notes were brought to run t, so the mean arrivals, the port margins, the
+port hold slack, the IR drop, the power and the open items are still those
+of run p of R12 (``make final`` at commit ba7a44f). In run p the clock-tree
+skew target and, as a fault of the sign-off tool, the RTL comparison within
+the full sign-off run are open (section 9). Figures that rest on the fakeram
+macros' typical-only Liberty are estimates and are marked so.
 
 2. Views
 ========
@@ -36,14 +41,14 @@ the three Liberty models are also committed under ``views/`` by ``make
 update-views``, and sign-off compares the committed files with those just
 built. Each of the four opens with a line that names the make target that
 wrote it. The GDS, the netlists and the SPEF are built and never committed.
-The sizes are those of run p of R12 (``make final`` and ``make views`` at
-commit ba7a44f). Its Liberty models are the committed ones (commit 9f2fa05),
+The sizes are those of run t of R14 (``make final`` and ``make views`` at
+commit 99941af). Its Liberty models are the committed ones (commit 909abc5),
 and its abstract equals the committed one, which did not change.
 
 ======================  ===================================================  ==========  ========
 File                    Contents                                             Committed   Size
 ======================  ===================================================  ==========  ========
-``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          197.7 MB
+``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          198.5 MB
                         stack script's layer map
 ``bgc.lef``             Abstract: die, pins, supply pins on the M7 straps,   ``views/``  126 kB
                         obstructions over M1 to M7
@@ -52,9 +57,9 @@ File                    Contents                                             Com
 ``bgc_ff.lib``          Timing model, ``func`` mode, FF                      ``views/``  640 kB
 ``bgc.v``               Final netlist                                        no          12.4 MB
 ``bgc_pg.v``            Final netlist with supply pins, for LVS              no          15.3 MB
-``bgc_ss.spef``         Parasitics, SS                                       no          188.9 MB
-``bgc_tt.spef``         Parasitics, TT                                       no          188.9 MB
-``bgc_ff.spef``         Parasitics, FF                                       no          188.9 MB
+``bgc_ss.spef``         Parasitics, SS                                       no          190.8 MB
+``bgc_tt.spef``         Parasitics, TT                                       no          190.8 MB
+``bgc_ff.spef``         Parasitics, FF                                       no          190.8 MB
 ``bgc_func.sdc``        Integration constraints, functional mode             no          8.1 kB
 ``bgc_shift.sdc``       Integration constraints, scan shift mode             no          7.7 kB
 ``asap7_tech_7m.lef``   Seven-metal technology LEF from the stack script     no          17.5 kB
@@ -74,7 +79,7 @@ check-census``) finds those layers empty.
 The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``,
 which obstructs the whole die on every layer that the block uses. Both
 netlists leave out the cells that have supply pins only (taps and fill), as
-the sign-off export does, and in run p they equal the sign-off export's
+the sign-off export does, and in run t they equal the sign-off export's
 netlists byte for byte.
 
 Each SPEF is extracted in a session of its own corner with sign-off's rules:
@@ -107,17 +112,17 @@ pins are clock pins of registers inside the block, so the files time the
 block's own netlist, alone or flat in the top under its instance path. A top
 that uses the Liberty models needs none of them.
 
-The steps took the times below on run p's database, one session at a time.
-The whole of ``make views`` took 8 min 11 s.
+The steps took the times below on run t's database, one session at a time.
+The whole of ``make views`` took 9 min 41 s.
 
 ================================  ============================
 Step                              Time (s)
 ================================  ============================
-Abstract and both netlists        28
-SPEF, SS / TT / FF                37 / 36 / 34
-Constraints, ``func``             125, and 8 for the check
-Constraints, ``shift``            96, and 8 for the check
-Liberty, SS / TT / FF             37 / 39 / 40
+Abstract and both netlists        31
+SPEF, SS / TT / FF                40 / 40 / 45
+Constraints, ``func``             148, and 11 for the check
+Constraints, ``shift``            109, and 11 for the check
+Liberty, SS / TT / FF             46 / 48 / 50
 ================================  ============================
 
 3. Outline and pins
@@ -127,7 +132,7 @@ The die is 317.952 x 211.680 um with the core 2.16 um inside it. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge, on M4 on the west and
 east edges and on M5 on the north and south edges. The table below is written
 by ``scripts/integration_tables.py`` (``make integration-tables``) from
-``build/flow/final.def`` of run p. Positions are pin centres along the edge,
+``build/flow/final.def`` of run t. Positions are pin centres along the edge,
 measured from the die's south-west corner (x on the north and south edges, y
 on the west and east edges), in order along the edge from the south-west.
 
@@ -184,7 +189,7 @@ east   m_axis_tvalid       output  M4     1     -                               
 
 The two clocks are asynchronous and meet only in the memory port's crossing.
 Their insertion delays from the clock port to the registers are listed below
-from the Liberty models of run p (``min_clock_tree_path`` and
+from the Liberty models of run t (``min_clock_tree_path`` and
 ``max_clock_tree_path``), together with the mean arrival at the registers that
 the port budgets count from. The mean is taken over the clock arrivals of
 every flip-flop on the clock in the sign-off timing of run p (``func`` mode).
@@ -193,12 +198,12 @@ every flip-flop on the clock in the sign-off timing of run p (``func`` mode).
 Clock         Corner  Insertion delay, min / max  Mean arrival at the registers
                       (Liberty model, ps)         (sign-off, ps)
 ============  ======  ==========================  =============================
-``clk_core``  SS      218.9 / 348.4               263.5
-``clk_core``  TT      177.6 / 293.0               213.0
-``clk_core``  FF      157.2 / 265.2               187.7
-``clk_noc``   SS      180.0 / 270.9               222.6
-``clk_noc``   TT      143.8 / 226.7               180.7
-``clk_noc``   FF      125.2 / 205.2               159.7
+``clk_core``  SS      226.9 / 333.9               263.5
+``clk_core``  TT      185.5 / 277.4               213.0
+``clk_core``  FF      164.4 / 250.3               187.7
+``clk_noc``   SS      177.9 / 244.3               222.6
+``clk_noc``   TT      142.8 / 201.0               180.7
+``clk_noc``   FF      123.8 / 180.3               159.7
 ============  ======  ==========================  =============================
 
 The block was signed off with a setup uncertainty of 27 ps on ``clk_core``
@@ -214,7 +219,7 @@ runs, which the functional clocks (1.1 GHz and 800 MHz) and the shift clocks
 Both resets are active low and asynchronous at the pin. Each is synchronized
 into its own domain by three flip-flops on assertion and on release. The raw
 pin also gates its domain's handshake outputs, through the combinational arcs
-of the Liberty models (239 to 284 ps at SS and 4 fF in run p), so no transfer
+of the Liberty models (240 to 293 ps at SS and 4 fF in run t), so no transfer
 is offered or accepted while the pin is low. The sign-off constraints bound
 every path from a reset pin to 900 ps and give it no hold relation.
 
@@ -305,7 +310,7 @@ setup figure at SS, the largest hold figure at FF, the latest output at SS
 and the earliest at FF, both at 4 fF. Constant outputs (address bits 4:0, the upper
 length bits and the zero bits of each pixel code) have no arcs. It is written by
 ``scripts/integration_tables.py`` from ``views/bgc_ss.lib`` and
-``views/bgc_ff.lib``, the models of run p. Every port arc starts or ends at a
+``views/bgc_ff.lib``, the models of run t. Every port arc starts or ends at a
 flip-flop, except those of ``m_axi_wready`` and ``rst_noc_n``, which reach the
 read enable of the four write-data register files. Their setup figures rest
 on the macros' typical-only Liberty and are estimates. The clock arcs of
@@ -316,48 +321,48 @@ two are the latest outputs of the memory port.
 ==================  ==========  =============  ============  ==================  ====================
 Port                Related     Setup SS (ps)  Hold FF (ps)  Latest out SS (ps)  Earliest out FF (ps)
 ==================  ==========  =============  ============  ==================  ====================
-m_axi_araddr[39:5]  clk_noc     -              -             398.4               225.7
-m_axi_arlen[2:0]    clk_noc     -              -             369.7               236.6
-m_axi_arready       clk_noc     -62.9          111.4         -                   -
-m_axi_arvalid       clk_noc     -              -             438.1               269.6
-m_axi_arvalid       rst_noc_n   -              -             259.3               151.3
-m_axi_awaddr[39:5]  clk_noc     -              -             353.3               203.2
-m_axi_awlen[2:0]    clk_noc     -              -             331.7               205.2
-m_axi_awready       clk_noc     -49.9          107.1         -                   -
-m_axi_awvalid       clk_noc     -              -             422.8               260.5
-m_axi_awvalid       rst_noc_n   -              -             257.5               150.1
-m_axi_bready        clk_noc     -              -             749.0               470.9
-m_axi_bready        rst_noc_n   -              -             257.2               153.7
-m_axi_bresp[1:0]    clk_noc     -35.6          104.8         -                   -
-m_axi_bvalid        clk_noc     -64.6          110.9         -                   -
-m_axi_rdata[255:0]  clk_noc     -12.1          118.3         -                   -
-m_axi_rlast         clk_noc     -52.5          103.2         -                   -
-m_axi_rready        clk_noc     -              -             769.9               481.7
-m_axi_rready        rst_noc_n   -              -             278.1               164.2
-m_axi_rresp[1:0]    clk_noc     -49.2          110.4         -                   -
-m_axi_rvalid        clk_noc     214.2          111.1         -                   -
-m_axi_wdata[255:0]  clk_noc     -              -             467.0               186.5
-m_axi_wlast         clk_noc     -              -             379.8               241.7
-m_axi_wready        clk_noc     216.2          102.4         -                   -
-m_axi_wstrb[31:0]   clk_noc     -              -             518.8               280.1
-m_axi_wvalid        clk_noc     -              -             408.1               255.3
-m_axi_wvalid        rst_noc_n   -              -             255.1               153.3
-m_axis_tdata[26:0]  clk_core    -              -             401.3               236.6
-m_axis_tlast        clk_core    -              -             443.2               275.6
-m_axis_tuser[2:0]   clk_core    -              -             441.5               271.7
-m_axis_tvalid       clk_core    -              -             438.3               278.8
-m_axis_tvalid       rst_core_n  -              -             239.3               138.3
-rst_core_n          clk_core    -118.4         -             -                   -
-rst_noc_n           clk_noc     339.7          -             -                   -
-s_axis_tdata[31:0]  clk_core    4.7            142.4         -                   -
-s_axis_tready       clk_core    -              -             539.5               326.7
-s_axis_tready       rst_core_n  -              -             283.7               152.6
-s_axis_tuser[1:0]   clk_core    128.6          138.8         -                   -
-s_axis_tvalid       clk_core    163.1          74.6          -                   -
-scan_in[13:0]       clk_core    -54.9          142.8         -                   -
-scan_in[15:14]      clk_noc     2.7            109.6         -                   -
-scan_out[13:0]      clk_core    -              -             534.1               270.3
-scan_out[15:14]     clk_noc     -              -             480.2               276.8
+m_axi_araddr[39:5]  clk_noc     -              -             383.1               214.7
+m_axi_arlen[2:0]    clk_noc     -              -             353.6               212.5
+m_axi_arready       clk_noc     -57.5          104.9         -                   -
+m_axi_arvalid       clk_noc     -              -             426.1               259.2
+m_axi_arvalid       rst_noc_n   -              -             263.4               154.1
+m_axi_awaddr[39:5]  clk_noc     -              -             361.4               202.3
+m_axi_awlen[2:0]    clk_noc     -              -             329.4               204.1
+m_axi_awready       clk_noc     -23.4          100.0         -                   -
+m_axi_awvalid       clk_noc     -              -             417.6               261.6
+m_axi_awvalid       rst_noc_n   -              -             261.6               152.7
+m_axi_bready        clk_noc     -              -             741.4               464.5
+m_axi_bready        rst_noc_n   -              -             259.9               155.8
+m_axi_bresp[1:0]    clk_noc     -78.6          104.2         -                   -
+m_axi_bvalid        clk_noc     -33.3          99.5          -                   -
+m_axi_rdata[255:0]  clk_noc     -10.6          112.6         -                   -
+m_axi_rlast         clk_noc     -67.3          106.8         -                   -
+m_axi_rready        clk_noc     -              -             761.8               475.0
+m_axi_rready        rst_noc_n   -              -             280.3               166.0
+m_axi_rresp[1:0]    clk_noc     -45.5          104.5         -                   -
+m_axi_rvalid        clk_noc     212.6          96.7          -                   -
+m_axi_wdata[255:0]  clk_noc     -              -             483.1               185.4
+m_axi_wlast         clk_noc     -              -             388.9               248.2
+m_axi_wready        clk_noc     223.1          105.5         -                   -
+m_axi_wstrb[31:0]   clk_noc     -              -             522.4               283.6
+m_axi_wvalid        clk_noc     -              -             404.9               256.6
+m_axi_wvalid        rst_noc_n   -              -             259.0               156.0
+m_axis_tdata[26:0]  clk_core    -              -             411.6               243.6
+m_axis_tlast        clk_core    -              -             451.7               279.7
+m_axis_tuser[2:0]   clk_core    -              -             471.2               275.4
+m_axis_tvalid       clk_core    -              -             447.3               283.1
+m_axis_tvalid       rst_core_n  -              -             240.2               139.2
+rst_core_n          clk_core    -131.9         -             -                   -
+rst_noc_n           clk_noc     347.7          -             -                   -
+s_axis_tdata[31:0]  clk_core    16.6           148.9         -                   -
+s_axis_tready       clk_core    -              -             566.1               343.7
+s_axis_tready       rst_core_n  -              -             293.3               157.7
+s_axis_tuser[1:0]   clk_core    155.9          126.8         -                   -
+s_axis_tvalid       clk_core    153.2          84.7          -                   -
+scan_in[13:0]       clk_core    -55.9          146.7         -                   -
+scan_in[15:14]      clk_noc     21.1           96.1          -                   -
+scan_out[13:0]      clk_core    -              -             531.7               266.0
+scan_out[15:14]     clk_noc     -              -             479.4               272.4
 ==================  ==========  =============  ============  ==================  ====================
 
 A model and a budget meet as follows, with T the period, L the mean arrival
@@ -366,9 +371,10 @@ accepts an arrival up to T - S after the clock edge at the port and the
 budget names L + D. An output meets it where C is below T + L - D. For hold,
 an input may change from L after the edge at FF, which must lie beyond the
 hold figure, and an output may change no earlier than L. The margins below
-are computed so from the table above and the mean arrivals of run p, for the
-worst port of each interface. The ``m_axi_*`` input margin rests on the setup
-figure of ``m_axi_wready`` and is an estimate.
+are those of run p, computed so from its models and mean arrivals for the
+worst port of each interface, and do not yet reflect the table above. The
+``m_axi_*`` input margin rests on the setup figure of ``m_axi_wready`` and is
+an estimate.
 
 ==================================  ===========================  ====================
 Interface                           Setup margin, SS (ps)        Hold margin, FF (ps)
@@ -387,8 +393,8 @@ every arc, so the models give the block's delays without them, and the top
 applies its own. The block was signed off with 0.95 and 1.05 on cells and
 nets and 0.90 and 1.10 on the macros, and with them the worst hold slack at
 the ports is 4.6 ps at FF in run p (``scan_in[2]``). The reset pins
-carry setup arcs (-118.4 ps for ``rst_core_n`` and 339.7 ps for ``rst_noc_n``
-at SS in run p's models), because the block times them as clocked paths under
+carry setup arcs (-131.9 ps for ``rst_core_n`` and 347.7 ps for ``rst_noc_n``
+at SS in run t's models), because the block times them as clocked paths under
 the 900 ps bound. The top should treat both pins as asynchronous and bound
 them in the same way.
 
@@ -446,7 +452,7 @@ from the bumps to the feed points. The workload's power in run p was
 7. Routing over the block
 =========================
 
-The grid takes the M6 and M7 tracks below, as the power-grid stage of run p
+The grid takes the M6 and M7 tracks below, as the power-grid stage of run t
 measures them (``build/flow/reports/pdn_tracks.txt``). ``make check-grid``
 measures them again on the routed design. A track is taken where a supply
 strap, widened by its spacing, covers the track's centre line.
@@ -474,7 +480,7 @@ after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. The ASAP7 scan flip-flop has only a QN output, so each
 flip-flop inverts: a chain of odd length gives out the complement of what
 went in. The chains are listed below (``build/flow/scan_chains.txt`` of
-run p).
+run t).
 
 =========================  ============  ==========  =======
 Chains                     Clock         Flip-flops  Inverts
