@@ -21,13 +21,10 @@ Figures in these notes come from run t of R14 (``make final`` and ``make
 views`` at commit 99941af) unless they name another run. Run t took the
 stages from synthesis to routing from run r of R14 (commit ae042d9), whose
 inputs to them are the same, and ran the stages from the timing ECO on. The
-block is not signed off. The sign-off of run t had not ended when these
-notes were brought to run t, so the mean arrivals, the port margins, the
-port hold slack, the IR drop, the power and the open items are still those
-of run p of R12 (``make final`` at commit ba7a44f). In run p the clock-tree
-skew target and, as a fault of the sign-off tool, the RTL comparison within
-the full sign-off run are open (section 9). Figures that rest on the fakeram
-macros' typical-only Liberty are estimates and are marked so.
+sign-off command passes on run t, but the block is not signed off, because
+the clock-tree skew target that the project's own clock check measures is
+open (section 9). Figures that rest on the fakeram macros' typical-only
+Liberty are estimates and are marked so.
 
 2. Views
 ========
@@ -86,7 +83,7 @@ Each SPEF is extracted in a session of its own corner with sign-off's rules:
 the kit's ``rcx_patterns.rules`` (one rule set for every corner) and the cut
 resistances of the seven-metal technology LEF (V1 to V3 17.2 ohm, V4 and V5
 11.8 ohm, V6 8.2 ohm), which the script checks. The three files therefore
-differ only in their date line, and in run p they equal sign-off's SPEF in
+differ only in their date line, and in run t they equal sign-off's SPEF in
 the same way.
 
 Each Liberty model is written by ``write_timing_model`` in a session that has
@@ -192,18 +189,18 @@ Their insertion delays from the clock port to the registers are listed below
 from the Liberty models of run t (``min_clock_tree_path`` and
 ``max_clock_tree_path``), together with the mean arrival at the registers that
 the port budgets count from. The mean is taken over the clock arrivals of
-every flip-flop on the clock in the sign-off timing of run p (``func`` mode).
+every flip-flop on the clock in the sign-off timing of run t (``func`` mode).
 
 ============  ======  ==========================  =============================
 Clock         Corner  Insertion delay, min / max  Mean arrival at the registers
                       (Liberty model, ps)         (sign-off, ps)
 ============  ======  ==========================  =============================
-``clk_core``  SS      226.9 / 333.9               263.5
-``clk_core``  TT      185.5 / 277.4               213.0
-``clk_core``  FF      164.4 / 250.3               187.7
-``clk_noc``   SS      177.9 / 244.3               222.6
-``clk_noc``   TT      142.8 / 201.0               180.7
-``clk_noc``   FF      123.8 / 180.3               159.7
+``clk_core``  SS      226.9 / 333.9               273.0
+``clk_core``  TT      185.5 / 277.4               220.8
+``clk_core``  FF      164.4 / 250.3               194.5
+``clk_noc``   SS      177.9 / 244.3               214.4
+``clk_noc``   TT      142.8 / 201.0               172.3
+``clk_noc``   FF      123.8 / 180.3               151.4
 ============  ======  ==========================  =============================
 
 The block was signed off with a setup uncertainty of 27 ps on ``clk_core``
@@ -371,20 +368,19 @@ accepts an arrival up to T - S after the clock edge at the port and the
 budget names L + D. An output meets it where C is below T + L - D. For hold,
 an input may change from L after the edge at FF, which must lie beyond the
 hold figure, and an output may change no earlier than L. The margins below
-are those of run p, computed so from its models and mean arrivals for the
-worst port of each interface, and do not yet reflect the table above. The
-``m_axi_*`` input margin rests on the setup figure of ``m_axi_wready`` and is
-an estimate.
+are computed so from the table above and the mean arrivals of run t, for the
+worst port of each interface. The ``m_axi_*`` input margin rests on the setup
+figure of ``m_axi_wready`` and is an estimate.
 
 ==================================  ===========================  ====================
 Interface                           Setup margin, SS (ps)        Hold margin, FF (ps)
 ==================================  ===========================  ====================
-``s_axis_*`` inputs                 117.4 (``tvalid``)           45.3 (``tdata``)
-``s_axis_tready``, ``m_axis_*``     178.0 (``s_axis_tready``)    48.9 (``tdata``)
-``m_axi_*`` inputs                  311.2 (``wready``)           41.4 (``rdata``)
-``m_axi_*`` outputs                 202.7 (``rready``)           26.8 (``wdata``)
-``scan_in[13:0]``                   335.4                        44.9
-``scan_out[13:0]``                  183.4                        82.6
+``s_axis_*`` inputs                 115.1 (``tuser``)            45.6 (``tdata``)
+``s_axis_tready``, ``m_axis_*``     160.9 (``s_axis_tready``)    49.1 (``tdata``)
+``m_axi_*`` inputs                  312.5 (``wready``)           38.8 (``rdata``)
+``m_axi_*`` outputs                 202.6 (``rready``)           34.0 (``wdata``)
+``scan_in[13:0]``                   326.9                        47.8
+``scan_out[13:0]``                  195.3                        71.5
 ==================================  ===========================  ====================
 
 The margins hold the clock uncertainty, the OCV derates and the block's own
@@ -392,7 +388,7 @@ slack. ``write_timing_model`` leaves the derates and the uncertainty out of
 every arc, so the models give the block's delays without them, and the top
 applies its own. The block was signed off with 0.95 and 1.05 on cells and
 nets and 0.90 and 1.10 on the macros, and with them the worst hold slack at
-the ports is 4.6 ps at FF in run p (``scan_in[2]``). The reset pins
+the ports is 3.9 ps at FF in run t (``s_axis_tdata[10]``). The reset pins
 carry setup arcs (-131.9 ps for ``rst_core_n`` and 347.7 ps for ``rst_noc_n``
 at SS in run t's models), because the block times them as clocked paths under
 the 900 ps bound. The top should treat both pins as asynchronous and bound
@@ -439,23 +435,24 @@ estimate.
 =====  ================  ================  ================
 Rail   Drop              Run               Limit
 =====  ================  ================  ================
-VDD    13.9 mV (1.99%)   run p of R12      2.5% (17.5 mV)
-VSS    13.8 mV (1.98%)   run p of R12      2.5% (17.5 mV)
+VDD    14.0 mV (2.00%)   run t of R14      2.5% (17.5 mV)
+VSS    13.8 mV (1.97%)   run t of R14      2.5% (17.5 mV)
 =====  ================  ================  ================
 
 The 2.5% limit holds for the drop from the bumps to the cells, and the drops
 of the top's grid and of the block add, so the limit is shared between them.
-With the block's 2.0% on each rail, 0.5% (3.6 mV) is left for the top's grid
-from the bumps to the feed points. The workload's power in run p was
-171.2 mW at TT, an estimate.
+With the block's 2.0% on each rail, 0.5% is left for the top's grid from the
+bumps to the feed points (3.5 mV on VDD and 3.7 mV on VSS). The workload's
+power in run t was 171.6 mW at TT, an estimate.
 
 7. Routing over the block
 =========================
 
 The grid takes the M6 and M7 tracks below, as the power-grid stage of run t
 measures them (``build/flow/reports/pdn_tracks.txt``). ``make check-grid``
-measures them again on the routed design. A track is taken where a supply
-strap, widened by its spacing, covers the track's centre line.
+measures them again on the routed design and finds the same counts in run t.
+A track is taken where a supply strap, widened by its spacing, covers the
+track's centre line.
 
 =====  =======================  ==============  ============  ======  =====
 Layer  Straps                   Pitch of a      Tracks        Share   Limit
@@ -512,26 +509,26 @@ Only the ``func`` and ``shift`` modes are signed off. A capture mode
 9. Open items
 =============
 
-The items below are open in run p of R12. The first stands in
-``signoff/pending``, and the second is a target of the design plan that the
-project's own clock check measures.
+Sign-off of run t ends with ``SIGNOFF PASS bgc: 28 passed; not applicable:
+lock, frozen, antenna, levels, faults, record``. The item below is the one
+open in run t. It stands in ``signoff/pending`` and is a target of the design
+plan that the project's own clock check measures.
 
 =============================  ====================================================================
-Item                           State in run p
+Item                           State in run t
 =============================  ====================================================================
-RTL equivalence                Within the full sign-off run the check reads the RTL a second,
-                               optimised time and reports registers without a partner. Run alone
-                               on the same final database it passes.
-Clock trees                    ``clk_core`` skew 88.1 ps at SS against the plan's 45 ps. Insertion
-                               delay (332.3 ps) and ``clk_noc`` skew (53.0 ps) pass
+Clock trees                    ``clk_core`` skew 82.4 ps at SS in ``func`` mode (69.6 ps in
+                               ``shift`` mode) against the plan's 45 ps. Insertion delay
+                               (325.3 ps) and ``clk_noc`` skew (47.8 ps) pass
                                (``make check-clocks``).
 =============================  ====================================================================
 
-The core port-register skew and the slew of the clock-gate copies' test
-pins, open in run o of R11, pass in run p. The port-register skew passes by
-0.56 ps at SS, at the last flip-flop of scan chain 5 (``u_fitter.store[80][0]``,
-which drives ``scan_out[5]``), so a top that budgets ``scan_out`` tightly
-should allow for it.
+The RTL comparison, open in run p as a fault of the sign-off tool, passes
+within the full sign-off run of run t, although 66 of its 54,084 compare
+points rest on 20,000 random cycles rather than a proof. The port-register
+skew passes in run t. At SS the ``clk_core`` port registers lie within
+34.0 ps of their mean against 45.45 ps (widest at ``u_matcher.tag_read[10]``),
+and the ``clk_noc`` port registers within 18.1 ps against 62.5 ps.
 
 The hand-off views carry four further limits. The setup figures of
 ``m_axi_wready`` and ``rst_noc_n`` rest on typical-only macro models at every
