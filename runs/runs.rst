@@ -81,6 +81,8 @@ r      R14     eco        -28.3 ps                         -0.8 ps    0         
 r      R14     eco2       -37.7 ps              -0.04 ns   +5.0 ps    0         0
 s      R14     eco        -23.8 ps                         -0.8 ps    0         0
 s      R14     eco2       +6.7 ps               0          +5.0 ps    0         0
+t      R14     eco        +6.7 ps                          -0.7 ps    0         0
+t      R14     eco2       +6.7 ps               0          +2.9 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
@@ -89,8 +91,11 @@ pin access, j0 with run j's grid and j1 with the reworked grid of R08.
 Runs k and l are the gated RTL of R09; run k's outline had shrunk, and both
 were stopped in detailed routing (R09). Run m rebuilt the gated RTL from an
 empty build folder and went through the sign-off (R09), which read +1.6 ps of
-setup and +5.0 ps of hold. Runs o to r (R11 to R14) repeat run m's synthesis
-and placement byte for byte with a changed clock-tree stage. Run i rebuilt run h's design
+setup and +5.0 ps of hold. Runs o, p and q (R11 to R13) repeat run m's synthesis
+and placement byte for byte with a changed clock-tree stage. Runs r, s and t
+(R14) repeat run q's clock-tree and routed databases byte for byte with a
+changed ECO stage; run s reran the ECO in run r's build folder and run t in
+a copy of it. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from

@@ -14,89 +14,88 @@ with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
 
 ![Routed layout](runs/bgc_routed.png)
 
-The picture is the routed design of run p in R12 (signal wiring on M2 to M7;
+The picture is the routed design of run t in R14 (signal wiring on M2 to M7;
 tile-cache banks east, window and block-queue macros north-west, NoC
 crossing register files south, 15 um from the west edge). The placed design
-of run o, whose placement run p repeats byte for byte, is drawn in
-`runs/bgc_place.png`, and the full layout of run p with the power grid in
+of run o is drawn in `runs/bgc_place.png`, and the full layout of run p with the power grid in
 `runs/bgc_layout.png`.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 is made from run p with one
-sign-off item open, a fault of the sign-off tool, and the plan's clock-tree
-skew target missed.
+The full sign-off of run t ends **SIGNOFF PASS** at level `bgc`. The
+project's own clock check still misses the plan's clock-tree skew target,
+so the block is not closed against every project check (below).
 
-The figures below come from run p of R12: `make final` (1 h 55 min at eight
-threads) and `make views` in a new checkout with an empty build folder at
-commit ba7a44f, then `make signoff SIGNOFF_FLAGS=--record` (1 h 9 min) on the
-same build folder at commit 9f2fa05, which adds only the Liberty models that
-`make views` wrote and the pending list (no stage input changed). Its
-sign-off ended SIGNOFF OPEN: 27 checks passed, and only `rtl` is open under
-its pending row. Every stage input at the commit of this README equals
-that of 9f2fa05: the clock-tree change of run q (R13) was reverted. Open:
+The figures below come from run t of R14. Its stages up to routing were built
+from an empty build folder at commit ae042d9 (run r, 1 h 10 min to the end
+of routing at eight threads), and `make final` (1 h 17 min) and `make views`
+at commit 99941af redid every later stage in a copy of that build folder,
+whose stage inputs up to routing are the same. `make signoff
+SIGNOFF_FLAGS=--record` (44 min at 15 jobs) then ran on the same build folder
+at commit 909abc5, which adds only the Liberty models that `make views` wrote,
+and no stage input changed between it and the commit of this README.
+The sign-off ended:
 
-- `rtl`: a `tool:` row. Within the full sign-off run the check reads the RTL
-  a second, optimised time and reports 101 registers without a partner. Run
-  alone on the same final database (`signoff run signoff/bgc.toml --only
-  rtl`) it passes, 7 of 7 items, with 66 of 54,084 points resting on random
-  cycles as its note says (R12). That run stands in for the check. Fewer
-  jobs in the full run (four in place of eight) did not change it, and the
-  check passed when run with only the bench and equivalence checks, with
-  only `gatesim`, with only `mutants`, or alone beside a flow run (R13).
+    SIGNOFF PASS bgc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+Run t takes the clock tree of run q (R13) and a timing ECO that splits the
+untimed scan-enable net whose routed slew failed run q's sign-off. The
+`rtl` check, open as a fault of the tool in every earlier full sign-off at
+eight and at four jobs, passed within the full run at 15 jobs (2,086 s, 7 of
+7 items, with 66 of 54,084 points resting on random cycles as its note
+says); its pending row was removed for this run.
+
+Open:
+
 - The project's own `make check-clocks` fails on the plan's 45 ps tree skew
-  (88.1 ps at SS in both modes, 86.7 ps in run o); insertion delay and the
-  NoC tree pass. Every other own check (`make checks`, their bad-input
-  self-tests and `make check-power-sources`) passed on run p. A fourth
-  approach, a balance of every leaf cell in the clock-tree stage, was built
-  from an empty build folder as run q of R13: it took the skew to 82.4 ps at
-  SS, but its sign-off found 36 pins of the scan-enable tree over the slew
-  limit, which run p meets, so the flow went back to run p's clock-tree
-  stage.
-
-The port-register skew and the slew of the clock-gate copies' test pins,
-open in run o, pass in run p after the clock-tree stage fed the late port
-leaves from higher in the tree and rebuilt the test-enable trees (R12). The
-port-register skew passes with 0.56 ps to spare, and setup at SS with
-0.149 ps.
+  (82.4 ps at SS in mode `func`, 69.1 ps at FF); insertion delay (325.3 ps)
+  and the NoC tree (47.8 ps) pass. Every other own check (`make checks`, their bad-input self-tests and
+  `make check-power-sources`) passed on run t, and `make signoff` exited
+  non-zero because of `check_clocks`. This target
+  stays in `signoff/pending` with its best figure and cause after four
+  approaches (R09, R11, R12, and the leaf balance of R13 that run t keeps).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run p sign-off |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run p sign-off |
-| Latency, unstalled | <= 18 core cycles | 15 | run p sign-off |
-| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run p sign-off |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run p sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run p sign-off |
-| Equivalence, final to synthesized netlist | proved | proved | run p sign-off |
-| Equivalence, final netlist to RTL | proved | **open** in the full run (tool row); passes alone on the same database, with 66 of 54,084 points resting on random cycles as its note says | run p sign-off; `--only rtl` on run p |
-| Setup and hold, every mode and corner | >= 0 | met, setup +0.149 ps at SS, hold +4.6 ps at FF | run p sign-off |
-| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over | run p sign-off |
-| Static IR drop per rail | <= 2.5% | 13.9 mV (1.99%) VDD / 13.8 mV (1.98%) VSS, estimate | run p sign-off |
-| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% | check_grid, run p |
-| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run p sign-off |
-| Power, workload at TT | (no limit) | 171.2 mW (185.9 before gating, run j), estimate | run p sign-off |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 44.9 / 33.7 ps | run p sign-off |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **88.1** / 53.0 ps | check_clocks, run p |
-| Clock insertion delay, SS | <= 350 ps (plan) | 332.3 ps | check_clocks, run p |
-| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run p sign-off |
-| SLVT share of cells | <= 28% | 16.4% | check_slvt, run p |
-| M8, M9 and their vias | empty | empty | check_census, run p |
-| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops | check_scan, run p |
+| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run t sign-off |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run t sign-off |
+| Latency, unstalled | <= 18 core cycles | 15 | run t sign-off |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run t sign-off |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run t sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run t sign-off |
+| Equivalence, final to synthesized netlist | proved | proved | run t sign-off |
+| Equivalence, final netlist to RTL | proved | pass, 7 of 7 items, with 66 of 54,084 points resting on random cycles as its note says | run t sign-off |
+| Setup and hold, every mode and corner | >= 0 | met, setup +6.7 ps at SS, hold +2.9 ps at FF | run t sign-off |
+| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over (worst slew 0.289 ns at SS) | run t sign-off |
+| Static IR drop per rail | <= 2.5% | 14.0 mV (2.00%) VDD / 13.8 mV (1.97%) VSS, estimate | run t sign-off |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% (grid of run p, unchanged) | check_grid, run t |
+| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run t sign-off |
+| Power, workload at TT | (no limit) | 171.6 mW (185.9 before gating, run j), estimate | run t sign-off |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 34.0 / 18.1 ps | run t sign-off |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **82.4** / 47.8 ps | check_clocks, run t |
+| Clock insertion delay, SS | <= 350 ps (plan) | 325.3 ps | check_clocks, run t |
+| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run t sign-off |
+| SLVT share of cells | <= 28% | 16.5% | check_slvt, run t |
+| M8, M9 and their vias | empty | empty | check_census, run t |
+| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops | check_scan, run t |
 
 Other open items and known weaknesses:
 
-- The clock-tree stage feeds late port registers that it finds by tracing
-  the stream and memory ports, and leaves out the scan ports. The sign-off
-  also counts the scan chains' first and last flip-flops, and its worst port
-  register is one of them (`u_fitter.store[80][0]`, the end of chain 5),
-  0.56 ps inside the limit. The leaf balance of run q (R13, not adopted)
-  covers them.
+- The `rtl` check passed within the full sign-off at 15 jobs, where at eight
+  and at four jobs (R11 to R13) it turned to an optimised second reading
+  about 50 minutes in and failed. Why the job count decides it is not known;
+  `make signoff` now runs at 15 jobs (`SIGNOFF_JOBS`).
+- Run t was not built in one piece from an empty build folder: its stages up
+  to routing come from run r's empty build folder at ae042d9, with the same
+  inputs, and the ECO and final stages were redone in a copy (R14).
+- The timing ECO splits only untimed nets (the scan-enable nets); every timed
+  slew miss rests on `repair_design`, which plans on placement estimates.
+  Splits of timed nets cost setup (run r) or slew (run s) after routing.
+- Hold at FF is met by 2.9 ps and setup at SS by 6.7 ps in the sign-off.
 - The clock-tree stage estimates wires from placement. On run p the routed
   arrivals over the matcher came out up to 35 ps later than that estimate,
   mostly through long branches on shared nets of the tree (R13), and the
   skew target rests on that estimate.
-- Setup at SS is met by 0.149 ps and hold at FF by 4.6 ps in the sign-off.
 - Mutant No. 106 is caught by the unit bench `make unit-admission`, which
   the sign-off's mutant check does not run, so sign-off still lists it.
   Nos. 1, 22 and 94 are proved equivalent by `make mutant-proofs` (seven
@@ -108,37 +107,37 @@ Other open items and known weaknesses:
   the change had no design review.
 - The DRC check runs the kit's deck on a sample of the die's windows, as its
   note says.
-- The bench runs take 43 s together, over the sign-off's 40 s guideline.
+- The bench runs take 44 s together, over the sign-off's 40 s guideline.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,136 s at commit 9f2fa05
-  and in 1,094 s at 4e44d9e (whose CI inputs equal those of this README's
-  commit), run with an empty HOME in a new checkout on this machine (1,253 s
-  at e2017a1), against 34 minutes before the RTL checks and the flow through
-  placement ran side by side and a 20-minute aim.
+- CI (`.ci/run`, which calls `make ci`) passed in 1,094 s at 4e44d9e and in
+  1,136 s at 9f2fa05, run with an empty HOME in a new checkout on this
+  machine. It was not run at the commit of this README, which differs from
+  4e44d9e in the timing ECO, the sign-off target's job count, the views,
+  the pending list and the documents.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the design at the commit of this README, with the figures of
-run p. It delivers the RTL, the constraints of the `func` and `shift` modes,
+Release 1.2 is the design at the commit of this README, with the figures of
+run t. It delivers the RTL, the constraints of the `func` and `shift` modes,
 the flow that rebuilds every result from the committed files, and the
 hand-off views (integration notes, section 2):
 
 - committed: the LEF abstract `views/bgc.lef` and the Liberty models
-  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run p, which
+  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run t, which
   sign-off's `rebuilt` compares with those that `make views` builds;
 - built by `make views` into `build/views/`: the GDS on the seven-metal
   stack, the final netlist with and without supply pins, SPEF at SS, TT and
   FF, the integration constraints of each mode, and the technology LEF and
   layer map of the stack script.
 
-Known limits of the release: the open sign-off item above, the skew target
-of the clock plan, the typical-only macro models, and the capture mode
-(`test_mode` 1, `scan_en` 0), which has no constraints and is not timed. The
-integration notes (`doc/integration.rst`) give the pin map, clocks and
-resets, port budgets, power feed and scan protocol. Release 1.0 was made
-from run o of R11, with the port-register skew and the test pins' slew also
-open.
+Known limits of the release: the skew target of the clock plan, the
+typical-only macro models, and the capture mode (`test_mode` 1, `scan_en`
+0), which has no constraints and is not timed. The integration notes
+(`doc/integration.rst`) give the pin map, clocks and resets, port budgets,
+power feed and scan protocol. The notes give the figures of run t. Release 1.1 was made from run p of
+R12, with `rtl` open as a fault of the tool, and release 1.0 from run o of
+R11.
 
 ## Use
 
