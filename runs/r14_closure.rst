@@ -326,7 +326,7 @@ insertion delay 325.3 ps, ``clk_noc`` 47.8 ps, and the same worst pair
 ``signoff run signoff/bgc.toml --only lock`` in the project's own checkout at
 the landing commit::
 
-   LOCKRESULT
+   PASS  lock         2 of 2 items passed, 0 s
 
 8. Not checked
 ==============
