@@ -179,12 +179,20 @@ module bgc_config (
   // --------------------------------------------------------------------------
   // Registers in force
   // --------------------------------------------------------------------------
+  logic [4:0] columns;
+  logic [4:0] rows;
+  logic [5:0] column_step;
+  logic [5:0] row_step;
   logic [7:0] hypotheses;
   logic [3:0] alpha;
   logic [3:0] rho;
   logic [7:0] new_variance;
   logic [7:0] min_variance;
 
+  assign columns      = (shadow_grid_size[4:0] > 5'd16) ? 5'd16 : shadow_grid_size[4:0];
+  assign rows         = (shadow_grid_size[9:5] > 5'd16) ? 5'd16 : shadow_grid_size[9:5];
+  assign column_step  = (shadow_grid_size[15:10] == 6'd0) ? 6'd1 : shadow_grid_size[15:10];
+  assign row_step     = (shadow_grid_size[21:16] == 6'd0) ? 6'd1 : shadow_grid_size[21:16];
   assign hypotheses = (shadow_fit_control[7:0] == 8'd0) ? 8'd1
                     : (shadow_fit_control[7:0] > 8'd128) ? 8'd128
                     : shadow_fit_control[7:0];
@@ -232,10 +240,10 @@ module bgc_config (
       mem_base               <= shadow_mem_base;
       grid_x0                <= shadow_grid_origin[7:0];
       grid_y0                <= shadow_grid_origin[15:8];
-      grid_columns           <= shadow_grid_size[4:0];
-      grid_rows              <= shadow_grid_size[9:5];
-      grid_column_step       <= shadow_grid_size[15:10];
-      grid_row_step          <= shadow_grid_size[21:16];
+      grid_columns           <= columns;
+      grid_rows              <= rows;
+      grid_column_step       <= column_step;
+      grid_row_step          <= row_step;
       fit_hypotheses         <= hypotheses;
       fit_min_inliers        <= shadow_fit_control[16:8];
       fit_threshold          <= shadow_fit_control[21:17];
@@ -261,7 +269,8 @@ module bgc_config (
   logic parity_next;
 
   assign restart = restart_pending || link_abort || shadow_restart || frame_begin_abort
-                   || (shadow_frame_size != {frame_height, frame_width});
+                   || (shadow_frame_size != {frame_height, frame_width})
+                   || (shadow_mem_base != mem_base);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -328,12 +337,27 @@ module bgc_config (
   // --------------------------------------------------------------------------
   // Memory-error flag
   // --------------------------------------------------------------------------
+  // The flag ends with the frame being output, at its last beat or at its
+  // abort. An error in the blanking is kept for the next frame, also across
+  // a NoC reset, which aborts no frame there.
+  logic frame_open;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_open <= 1'b0;
+    end else if (frame_start) begin
+      frame_open <= 1'b1;
+    end else if (frame_output_end || frame_abort) begin
+      frame_open <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       memory_error <= 1'b0;
     end else if (mem_error) begin
       memory_error <= 1'b1;
-    end else if (frame_output_end) begin
+    end else if (frame_output_end || (frame_abort && frame_open)) begin
       memory_error <= 1'b0;
     end
   end

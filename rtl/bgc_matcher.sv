@@ -169,7 +169,7 @@ module bgc_matcher #(
   fetch_state_t fetch_state;
   logic [4:0]   walk_column;
   logic [4:0]   walk_row;
-  logic [11:0]  block_x;        // block origin / 16, at most 255 + 31 x 63
+  logic [11:0]  block_x;        // block origin / 16, at most 255 + 16 x 63
   logic [11:0]  block_y;
   logic         row_open;
   logic         block_row_start;

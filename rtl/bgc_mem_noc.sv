@@ -147,18 +147,21 @@ module bgc_mem_noc (
   // ------------------------------------------------------------------------
   // Every beat is registered and written to the read data RAM in the next
   // cycle. The core reserved the space when it issued the burst.
-  logic       r_accept;
+  //
+  // Only r_valid takes the handshake, because rready carries the raw reset
+  // pin. The data registers load on every rvalid, and the counts advance
+  // from r_valid, so a fall of the pin can drop a beat but never tear a
+  // count.
   logic [6:0] rd_alloc;
+  logic [6:0] rd_alloc_next;
   logic [3:0] read_error_count;
   logic [3:0] read_error_next;
-
-  assign r_accept = m_axi_rvalid & m_axi_rready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       r_valid <= 1'b0;
     end else begin
-      r_valid <= r_accept;
+      r_valid <= m_axi_rvalid & m_axi_rready;
     end
   end
 
@@ -167,21 +170,23 @@ module bgc_mem_noc (
 
   bgc_clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (r_accept),
+    .enable      (m_axi_rvalid & ~reset),
     .test_enable (scan_en),
     .gated_clk   (r_clk)
   );
 
   always_ff @(posedge r_clk) begin
     rd_ram_data <= m_axi_rdata;
-    rd_ram_addr <= rd_alloc[5:0];
     r_last      <= m_axi_rlast;
     r_error     <= |m_axi_rresp;
   end
 
   assign rd_ram_enable   = r_valid;
+  assign rd_ram_addr     = rd_alloc[5:0];
+  assign rd_alloc_next   = rd_alloc + {6'd0, r_valid};
   assign read_error_next = read_error_count + {3'd0, r_valid & r_error};
 
+  // The pointer is published on the edge that writes the beat.
   always_ff @(posedge clk) begin
     if (clear) begin
       rd_alloc          <= 7'd0;
@@ -189,8 +194,8 @@ module bgc_mem_noc (
       read_error_count  <= 4'd0;
       read_error_gray   <= 4'd0;
     end else begin
-      rd_alloc          <= rd_alloc + {6'd0, r_accept};
-      rd_ram_write_gray <= rd_alloc ^ (rd_alloc >> 1);
+      rd_alloc          <= rd_alloc_next;
+      rd_ram_write_gray <= rd_alloc_next ^ (rd_alloc_next >> 1);
       read_error_count  <= read_error_next;
       read_error_gray   <= read_error_next ^ (read_error_next >> 1);
     end
@@ -310,7 +315,10 @@ module bgc_mem_noc (
     .head      (len_head)
   );
 
-  assign w_out_pop    = w_out_valid & m_axi_wready & rst_n;
+  // The pop leaves out the raw reset pin, which gates wvalid alone. A beat
+  // popped while the pin is low belongs to traffic that the NoC reset
+  // discards at both ends.
+  assign w_out_pop    = w_out_valid & m_axi_wready;
   assign w_move       = w_stage_valid & (~w_out_valid | w_out_pop);
   assign w_issue      = len_valid & (~w_stage_valid | ~w_out_valid | w_out_pop);
   assign w_issue_last = w_beat == len_head;

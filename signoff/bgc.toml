@@ -139,4 +139,4 @@ reason = "NoC reset pin, synchronized on assertion and release"
 [[crossing]]
 scheme = "other"
 from   = ["rst_noc_n"]
-reason = "the raw pin gates the AXI handshakes, so it reaches the NoC registers that load on a handshake; at assertion the synchronized reset clears them two cycles later, and at release the handshake outputs are already held low by the synchronized reset"
+reason = "the raw pin gates the five AXI handshake outputs, and through them it reaches four single-bit registers of the NoC half and no other register: ar_valid through arvalid, aw_valid through awvalid, r_valid through rready and b_valid through bready. A fall between clock edges only decides whether one handshake completes at that edge, so each of these flip-flops takes its old or its new value, and it has a full NoC cycle to settle before anything reads it. Every count, pointer, FIFO, RAM enable and clock-gate enable of the NoC half advances from these flip-flops and never from the pin, so a fall can drop a beat but never tear a count. The read data registers load on every rvalid and the write data stage pops on wready alone, and a beat popped while the pin is low belongs to the traffic that the NoC reset discards at both ends. The synchronizer passes the fall on its third edge, so the synchronized reset clears the four registers on the fourth edge, and until then the gated outputs neither offer nor accept a transfer. At release the synchronized reset holds every register for three more edges, and the handshake outputs stay low until it ends"
