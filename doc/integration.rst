@@ -236,14 +236,14 @@ the current frame. The NoC side first finishes every AXI transaction already
 issued (read data is accepted and dropped, remaining write beats go out with
 ``m_axi_wstrb`` zero, every write response is awaited) and only then joins
 the reset of the crossing. ``s_axis_tready`` stays low until the crossing is
-clear, at most 16 core cycles after the later of the release and the last
+clear, at most 18 core cycles after the later of the release and the last
 drained response, and the next frame is a restart frame.
 
 A NoC reset alone must be asserted together with the NoC interconnect's
 reset. It discards every outstanding transaction at both ends and aborts the
 current frame. ``s_axis_tready`` can stay high for up to 20 core cycles after
 the pin falls, and beats accepted then belong to the aborted frame and are
-discarded. It rises at most 11 core cycles after the release, pixel beats are
+discarded. It rises at most 16 core cycles after the release, pixel beats are
 then discarded up to the next start of frame, and that frame is a restart
 frame. The configuration registers keep their values.
 
@@ -260,7 +260,7 @@ Specification, section 7.
    clocks run (40 ns at the functional frequencies).
 4. Release ``rst_noc_n`` with the NoC interconnect's reset, and
    ``rst_core_n`` before, with or after it. ``s_axis_tready`` rises at most
-   12 core cycles after the later release.
+   15 core cycles after the later release.
 5. Send configuration packets, then the first frame. The first frame after
    the resets is a restart frame and carries the fallback flag.
 

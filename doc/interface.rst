@@ -491,34 +491,42 @@ reset).
 ==================  ======================================  ===========
 Reset               Reference                               Core cycles
 ==================  ======================================  ===========
-``rst_core_n``      Release or last drained response        16
-``rst_noc_n``       Release                                 11
-Both                Later release                           12
+``rst_core_n``      Release or last drained response        18
+``rst_noc_n``       Release                                 16
+Both                Later release                           15
 ==================  ======================================  ===========
 
 The reset synchronizer of a domain releases on its third edge, so the domain
 takes its first step on the fourth. A step of one side is captured by the
 other side's synchronizer on its first edge after the step and is acted on
 two edges later. ``link_up`` and the registered ``s_axis_tready`` follow one
-and two core edges after the core side sees the NoC side running.
+and two core edges after the core side sees the NoC side running. A release
+or step inside the setup window of a synchronizer's first stage can be
+captured one edge later, so every synchronizer on the path, the reset
+synchronizers included, can add one cycle of its receiving clock. The
+figures include this slip.
 
-With both resets, the core side steps out of CLEARED on its fourth edge. The
-NoC side sees that and is back in RUN within three NoC cycles (3.75 ns),
-which the core captures by its fifth edge after its own step, so
-``s_axis_tready`` rises on edge 4 + 5 + 3 = 12.
+With both resets, the core side steps out of CLEARED by its fifth edge. The
+NoC side sees that and is back in RUN within four NoC cycles (5 ns), which
+the core captures by its seventh edge after its own step, so
+``s_axis_tready`` rises by edge 5 + 7 + 3 = 15.
 
 With ``rst_noc_n`` alone, the core side already waits in LEAVE. The NoC side
-steps out of CLEARED on its fourth edge and is in RUN on its fifth, at most
-6.25 ns after the release. The core captures that by its eighth edge after
-the release, and ``s_axis_tready`` rises on edge 8 + 3 = 11.
+steps out of CLEARED by its fifth edge and is in RUN one edge later, at most
+7.5 ns after the release. The core captures that by its 11th edge after the
+release. The input then still holds the pixel beats of the aborted frame
+that were waiting when the link went down: the unpacker's beat, stalled for
+state, and under a spaced source at most one beat in the input buffer. They
+are discarded one a cycle only once the link is up in the stream input, and
+``s_axis_tready`` waits for them, so it rises by edge 11 + 3 + 2 = 16.
 
 With ``rst_core_n`` alone, the NoC side holds two NoC cycles after the last
-response, the core side sees the hold and clears, and the NoC side sees that,
-leaves and returns to RUN. On the two clock grids this ends at most eight NoC
-cycles after the response. Those 10 ns are exactly 11 core cycles, so the
-core captures the change on its 12th edge after the response, or on its 13th
-where the two edges meet, and ``s_axis_tready`` rises on edge 13 + 3 = 16.
-The time of the drain itself depends on the NoC and is not included.
+response, the core side sees the hold and clears, and the NoC side sees
+that, leaves and returns to RUN. On the two clock grids this ends at most
+nine NoC cycles after the response. The core captures those 11.25 ns (12.4
+core cycles) by its 15th edge after the response, and ``s_axis_tready``
+rises by edge 15 + 3 = 18. The time of the drain itself depends on the NoC
+and is not included.
 
 8. Errors
 =========
