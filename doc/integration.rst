@@ -217,7 +217,9 @@ Both resets are active low and asynchronous at the pin. Each is synchronized
 into its own domain by three flip-flops on assertion and on release. The raw
 pin also gates its domain's handshake outputs, through the combinational arcs
 of the Liberty models (240 to 293 ps at SS and 4 fF in run t), so no transfer
-is offered or accepted while the pin is low. The sign-off constraints bound
+is offered or accepted while the pin is low. The stream source and sink are
+reset with ``rst_core_n``, because the pin lowers ``s_axis_tready`` and
+``m_axis_tvalid`` at any point of the cycle. The sign-off constraints bound
 every path from a reset pin to 900 ps and give it no hold relation.
 
 =================  =======================================  ===================================
@@ -232,12 +234,14 @@ Reset              Minimum length                           Handshake outputs ga
 =================  =======================================  ===================================
 
 A core reset alone returns every register to its reset value and abandons
-the current frame. The NoC side first finishes every AXI transaction already
-issued (read data is accepted and dropped, remaining write beats go out with
-``m_axi_wstrb`` zero, every write response is awaited) and only then joins
-the reset of the crossing. ``s_axis_tready`` stays low until the crossing is
-clear, at most 18 core cycles after the later of the release and the last
-drained response, and the next frame is a restart frame.
+the current frame. The NoC side goes on issuing queued commands until it
+sees the reset, at most five core and three NoC cycles after the pin falls.
+It then finishes every AXI transaction issued (read data is accepted and
+dropped, write beats go out with ``m_axi_wstrb`` zero, every write response
+is awaited) and only then joins the reset of the crossing.
+``s_axis_tready`` stays low until the crossing is clear, at most 18 core
+cycles after the later of the release and the last drained response, and
+the next frame is a restart frame.
 
 A NoC reset alone must be asserted together with the NoC interconnect's
 reset. It discards every outstanding transaction at both ends and aborts the

@@ -437,7 +437,9 @@ flip-flop of that domain synchronously. The raw pin also gates the domain's
 handshake outputs (``s_axis_tready`` and ``m_axis_tvalid`` by
 ``rst_core_n``; ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and
 ``rready`` by ``rst_noc_n``), so no transfer is offered or accepted while
-the pin is low. In test mode the synchronizers are bypassed.
+the pin is low. The gate acts at any point of the cycle, so the stream
+source and sink must be reset with ``rst_core_n``. In test mode the
+synchronizers are bypassed.
 
 Each reset must be held low for at least 32 cycles of ``clk_core`` and 32
 cycles of ``clk_noc`` (40 ns with the functional clocks). Both may be
@@ -460,9 +462,14 @@ synchronized handshake.
 
 A core reset alone returns every register to its reset value and abandons the
 current frame. The NoC side first finishes every AXI transaction already
-issued: read data is accepted and dropped, remaining write beats are sent
-with ``wstrb`` zero, and every write response is awaited. It then joins the reset handshake. ``s_axis_tready``
-rises once the crossing is clear, and the next frame is a restart frame.
+issued and then joins the reset handshake. Read data is accepted and
+dropped, remaining write beats are sent with ``wstrb`` zero, and every write
+response is awaited. Commands queued before the reset took effect are still
+issued until the NoC side sees the reset, at most five core and three NoC
+cycles after the pin falls (synchronizer slip included), and are drained
+like the others. A write beat offered before then keeps its strobes.
+``s_axis_tready`` rises once the crossing is clear, and the next frame is a
+restart frame.
 
 A NoC reset alone (asserted together with the NoC interconnect's reset)
 discards every outstanding transaction at both ends and aborts the current
