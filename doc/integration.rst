@@ -246,10 +246,12 @@ the next frame is a restart frame.
 A NoC reset alone must be asserted together with the NoC interconnect's
 reset. It discards every outstanding transaction at both ends and aborts the
 current frame. ``s_axis_tready`` can stay high for up to 20 core cycles after
-the pin falls, and beats accepted then belong to the aborted frame and are
-discarded. It rises at most 16 core cycles after the release, pixel beats are
-then discarded up to the next start of frame, and that frame is a restart
-frame. The configuration registers keep their values.
+the pin falls. Pixel data accepted then is discarded. Configuration beats
+accepted then still write their registers, and a start of frame accepted
+then is counted. ``s_axis_tready`` rises at most 16 core cycles after the
+release, pixel beats are then discarded up to the next start of frame, and
+that frame is a restart frame. The configuration registers keep their
+values.
 
 4.3 Power-up
 ------------

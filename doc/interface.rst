@@ -475,7 +475,9 @@ A NoC reset alone (asserted together with the NoC interconnect's reset)
 discards every outstanding transaction at both ends and aborts the current
 frame. The core domain sees it through the synchronized handshake, so
 ``s_axis_tready`` can stay high for up to 20 core cycles after the pin
-falls; beats accepted then belong to the aborted frame and are discarded. The output of the aborted frame stops, ``s_axis_tready`` stays low
+falls. Pixel data accepted then is discarded. Configuration beats accepted
+then still write their registers, and a start of frame accepted then is
+counted. The output of the aborted frame stops, ``s_axis_tready`` stays low
 until both halves of the crossing have left reset, pixel beats are then
 discarded until the next start of frame, and that frame is a restart frame.
 Configuration registers keep their values.
