@@ -154,8 +154,8 @@ Bits     Meaning
 =======  ===================================================================
 
 The latency from the acceptance of a pixel beat to the output beat that
-carries its codes is at most 18 core cycles, where no stall occurs between
-them.
+carries its codes is at most 18 core cycles, where ``s_axis_tready`` stays
+high from the acceptance of the beat to its output beat.
 
 5. Configuration
 ================
@@ -299,8 +299,8 @@ previous frame or its frame is a restart frame (section 6.6), starts a new model
 (W0, P, max(V0, VMIN)), modes 1 and 2 are zero, and its code is 0x06
 (matched mode 3, foreground 0).
 
-Every pixel of every frame writes its new state word to its own position
-(x, y) in the frame's state buffer.
+Every pixel of a frame that is not aborted (section 6.7) writes its new state
+word to its own position (x, y) in the frame's state buffer.
 
 6.4 Block matcher
 -----------------
@@ -420,10 +420,11 @@ frame is a restart frame. The output of the aborted frame stops at a beat
 that depends on the state of the pipeline, so any prefix of its beats may
 appear, and every beat that appears is correct.
 
-Its state writes stop in the same way. After an early start of frame, a
-state burst that has begun is completed to eight beats, and the beats of
-pixels that were not processed carry zero state words with ``wstrb`` all
-ones. No later frame reads the aborted frame's state.
+The state writes stop at a point of their own, which may come before the
+last output beat. After an early start of frame, a state burst that has
+begun is completed to eight beats, and its beats after that point carry zero
+state words with ``wstrb`` all ones. No later frame reads the aborted frame's
+state.
 
 7. Resets
 =========
@@ -542,7 +543,9 @@ and is not included.
 
 A read or write response other than OKAY sets the memory-error flag
 (``m_axis_tuser[2]``) from the next output beat after the response reaches
-the core domain until the end of that frame. Where no frame is being output,
+the core domain until the end of that frame. The flag is set on every output
+beat of that frame that leaves more than one NoC cycle and six core cycles
+after the handshake of the error response. Where no frame is being output,
 the flag is carried on the beats of the next frame. Responses to transactions
 that a reset drains or discards do not set the flag. Processing continues
 with the data received; read data of an erroring beat is used as it is.
