@@ -639,6 +639,7 @@ Hold uncertainty                     8 ps              8 ps
 ``s_axis_*``, ``m_axis_*`` output    455 / 0 ps        2,000 / 0 ps
 ``m_axi_*`` input and output         500 / 0 ps        2,000 / 0 ps
 North ports, input / output          365 / 455 ps      2,000 / 2,000 ps
+Reset pins                           0.9 ns bound      held at 1
 Crossing bound                       0.9 ns            0.9 ns
 ===================================  ================  ================
 
@@ -647,12 +648,8 @@ nets are derated by 0.95 early and 1.05 late, and the fakeram macros by 0.90
 and 1.10 because their Liberty is typical only. Crossings between the clocks
 are bounded with ``set_max_delay`` and excluded from hold with
 ``set_false_path -hold``, and no clock groups are used. The raw reset pins
-carry the north-port input budget on their paths into the synchronizers and
-through the gates to the handshake outputs. From ``rst_core_n`` to
-``s_axis_tready`` and ``m_axis_tvalid`` this leaves 909 - 365 - 455 - 27 =
-62 ps for a route from the north edge to the west and east edges, the tightest
-path of the block.
-From ``rst_noc_n`` to the AXI valids it leaves 1,250 - 365 - 500 - 38 = 347 ps.
+get no arrival. Every path from them, into the synchronizers and through the
+gates to the handshake outputs, is bounded to 900 ps with no hold relation.
 Case analysis holds ``test_mode`` and ``scan_en`` at the values of each mode.
 SLVT cells are at most 28% of the cells.
 
