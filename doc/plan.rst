@@ -126,10 +126,15 @@ no asynchronous reset. Synchronizing the assertion as well keeps a reset that
 falls between clock edges from reaching the synchronous reset inputs untimed,
 and the reset nets are timed as ordinary paths.
 
-The raw pin only gates the domain's handshake outputs: ``s_axis_tready`` and
+The raw pin gates the domain's handshake outputs: ``s_axis_tready`` and
 ``m_axis_tvalid`` by ``rst_core_n``, and ``awvalid``, ``wvalid``, ``arvalid``,
 ``bready`` and ``rready`` by ``rst_noc_n``. Each gate sits next to its output
-pin, so that the raw reset net, and not the gated signal, crosses the die. Each
+pin, so that the raw reset net, and not the gated signal, crosses the die.
+Through those handshakes ``rst_noc_n`` also reaches four single-bit
+flip-flops, ``ar_valid``, ``aw_valid``, ``r_valid`` and ``b_valid``, which
+record whether a handshake completed. Every count, pointer, FIFO and
+clock-gate enable of the NoC half advances from them and never from the pin,
+so a fall between clock edges can drop a beat but cannot tear a count. Each
 reset is held low for at least 32 cycles of each clock (40 ns with the
 functional clocks), which covers the synchronizer and the pixel pipeline. Where
 the crossing needs longer, its handshake holds it in reset after the pin is
