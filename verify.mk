@@ -2,7 +2,7 @@
 # verify.mk  Reference model, bench cases and CI
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs unit-lane unit-admission
+.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs unit-lane unit-admission reset-cone
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -90,9 +90,20 @@ mutant-proofs:
 	  grep -q "DONE (PASS" $(FORMAL)/$$proof.log || status=1; done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Raw NoC reset
+# ----------------------------------------------------------------------------
+# The raw rst_noc_n may reach single-bit flip-flops and the gated handshake
+# outputs, but no register of two or more bits and no clock-gate enable,
+# where a fall inside the setup window could tear a count.
+RESET_CONE_OUT ?= build/formal/reset_cone
+
+reset-cone:
+	$(PYTHON) tests/formal/reset_cone.py --out $(RESET_CONE_OUT) $(BGC_RTL_FILES)
+
+# ----------------------------------------------------------------------------
 # CI
 # ----------------------------------------------------------------------------
 # The sign-off checks on the RTL (six jobs) and the flow through placement
 # (eight threads) run side by side; one after the other they took 34 minutes.
-ci: model-test cases-check
+ci: model-test cases-check reset-cone
 	$(MAKE) -j 2 --output-sync=target bench-signoff ci-flow
