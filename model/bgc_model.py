@@ -53,6 +53,9 @@ KIND_ERROR = 4
 
 ERROR_READ = 1
 ERROR_WRITE = 2
+ERROR_STATE_READ = 3
+ERROR_DECODE = 4
+ERROR_SET_ONE = 8
 
 SENTINEL = 0xFFFF_FFFF_FFFF_FFFF
 
@@ -86,8 +89,9 @@ def reset_line(kind, wait, length=32, phase=0):
     return InputLine(kind, wait, (length & 0xFFFF) | ((phase & 0xFF) << 16))
 
 
-def error_line(kind, index, wait=0):
-    return InputLine(KIND_ERROR, wait, kind | (index << 8))
+def error_line(kind, index, wait=0, decode=False, buffer_set=0):
+    return InputLine(KIND_ERROR, wait, kind | (ERROR_DECODE if decode else 0) | (ERROR_SET_ONE if buffer_set else 0)
+                     | (index << 8))
 
 
 @dataclass
@@ -571,6 +575,7 @@ class Frame:
     restart_causes: list = field(default_factory=list)
     errors: list = None
     error_dont_care: list = None
+    sources: np.ndarray = None
 
     @property
     def parity(self):
@@ -613,12 +618,18 @@ class BgcModel:
             elif line.kind in (KIND_CORE_RESET, KIND_NOC_RESET, KIND_BOTH_RESETS):
                 self._reset(line.kind)
             elif line.kind == KIND_ERROR:
-                self.errors.append((line.tdata & 3, line.tdata >> 8))
+                self.errors.append(self._error_line(line))
             else:
                 raise ValueError(f"unknown line kind {line.kind}")
         self._end_of_input()
         apply_memory_errors(self.frames, self.errors)
         return self.frames
+
+    def _error_line(self, line):
+        reading = self.current is not None and not self.current.complete and not self.current.restart
+        return ErrorResponse(kind=line.tdata & 3, index=line.tdata >> 8,
+                             buffer_set=int(bool(line.tdata & ERROR_SET_ONE)), first_frame=len(self.frames),
+                             inside_reader=reading)
 
     def _config_beat(self, line):
         address = (line.tdata >> 24) & 0xFF
@@ -701,6 +712,7 @@ class BgcModel:
             words = self.memory.read(config.state_address(1 - frame.parity), width * height * 16).reshape(-1, 16)
             source = np.where(inside, sy * width + sx, 0)
             weight, mean, variance = unpack_state(words[source])
+            frame.sources = np.where(inside, source, -1)
 
         # Lane
         new_weight, new_mean, new_variance, codes = update_lane(weight, mean, variance, pixels, config.lane)
@@ -743,6 +755,32 @@ class BgcModel:
 
 ERROR_WINDOW_BEATS = 256
 READ_ERROR_INDEX_LIMIT = 64
+STATE_ERROR_OPEN_BEATS = 16
+STATE_ERROR_ABORT_MARGIN = 64
+
+
+@dataclass
+class ErrorResponse:
+    kind: int
+    index: int
+    buffer_set: int = 0
+    first_frame: int = 0
+    inside_reader: bool = False
+
+
+def first_state_reader(frames, error):
+    """Frame and pixel that first need state segment error.index of set error.buffer_set."""
+    if error.inside_reader:
+        raise ValueError("a state read error armed inside a frame that reads state cannot be placed")
+    for frame in frames[error.first_frame:]:
+        if frame.restart or frame.sources is None or 1 - frame.parity != error.buffer_set:
+            continue
+        pixels = np.flatnonzero(frame.sources // 16 == error.index)
+        if pixels.size == 0:
+            raise ValueError(f"frame {frame.run_index} reads set {error.buffer_set} but no pixel needs segment "
+                             f"{error.index}")
+        return frame, int(pixels[0])
+    raise ValueError(f"no frame reads segment {error.index} of set {error.buffer_set}")
 
 
 def apply_memory_errors(frames, errors):
@@ -754,9 +792,17 @@ def apply_memory_errors(frames, errors):
     pixel count needed to issue n + 1 bursts, and the next 256 beats are left
     open for burst order and response latency. The frame's last response
     always arrives in blanking, so the whole next frame carries the flag.
-    A read error is accepted only among the first responses of the run,
-    which come from the first frame that reads state, and the first half of
-    that frame is left open.
+    A read error by index is accepted only among the first responses of the
+    run, which come from the first frame that reads state, and the first half
+    of that frame is left open.
+
+    A state read error answers the first read of one state segment after the
+    line, which is made by the first later frame that reads its buffer set.
+    The read is issued after that frame starts and answered before the first
+    pixel that needs the segment leaves, so the flag is open up to 16 beats
+    after that pixel's beat and set from there. An aborted frame must take 64
+    more beats before its abort, so that the response reaches the core while
+    the frame is output and the flag ends with it.
     """
     for frame in frames:
         beats = len(frame.codes) // 4 if frame.codes is not None else 0
@@ -770,18 +816,18 @@ def apply_memory_errors(frames, errors):
         for beat in range(max(0, start), min(beats, start + open_beats)):
             frame.error_dont_care[beat] = True
 
-    for kind, index in errors:
-        if kind == ERROR_WRITE:
+    for error in errors:
+        if error.kind == ERROR_WRITE:
             first = 0
             for number, frame in enumerate(frames):
                 if frame.aborted:
                     raise ValueError("write error after an aborted frame has no predictable frame")
-                if index < first + frame.write_bursts:
+                if error.index < first + frame.write_bursts:
                     break
                 first += frame.write_bursts
             else:
-                raise ValueError(f"write error {index} is beyond the writes of the run")
-            position = index - first
+                raise ValueError(f"write error {error.index} is beyond the writes of the run")
+            position = error.index - first
             if position == frame.write_bursts - 1:
                 if number + 1 < len(frames):
                     flag_from(frames[number + 1], 0, 0)
@@ -791,16 +837,24 @@ def apply_memory_errors(frames, errors):
             if start + ERROR_WINDOW_BEATS >= frame.beat_count:
                 raise ValueError("write error too close to the end of its frame to place")
             flag_from(frame, start, ERROR_WINDOW_BEATS + 4)
-        elif kind == ERROR_READ:
+        elif error.kind == ERROR_READ:
             readers = [frame for frame in frames if not frame.restart]
-            if index >= READ_ERROR_INDEX_LIMIT or not readers or readers[0].aborted:
+            if error.index >= READ_ERROR_INDEX_LIMIT or not readers or readers[0].aborted:
                 raise ValueError("read error cannot be placed")
             if any(frame.aborted for frame in frames[:readers[0].run_index]):
                 raise ValueError("read error after an aborted frame cannot be placed")
             reader = readers[0]
             flag_from(reader, 0, reader.beat_count // 2)
+        elif error.kind == ERROR_STATE_READ:
+            reader, pixel = first_state_reader(frames, error)
+            settled = pixel // 4 + STATE_ERROR_OPEN_BEATS
+            if reader.aborted and settled + STATE_ERROR_ABORT_MARGIN > len(reader.errors):
+                raise ValueError(f"frame {reader.run_index} is aborted too soon after the state read error")
+            if settled >= reader.beat_count:
+                raise ValueError("state read error too close to the end of its frame to place")
+            flag_from(reader, 0, settled)
         else:
-            raise ValueError(f"unknown error kind {kind}")
+            raise ValueError(f"unknown error kind {error.kind}")
 
 
 # ----------------------------------------------------------------------------

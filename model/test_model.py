@@ -9,9 +9,9 @@ import numpy as np
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
-from bgc_model import (IDENTITY, FRAME_SIZE, LANE_SHIFT, RESET_VALUES, FrameConfig,  # noqa: E402
-                       InputLine, LaneParameters, Vector, config_beat, fit_model, hypothesis, lfsr_step, refit,
-                       run_model, update_lane, update_pixel, warp_frame)
+from bgc_model import (ERROR_STATE_READ, GRID_SIZE, IDENTITY, FRAME_SIZE, LANE_SHIFT, MEM_BASE,  # noqa: E402
+                       RESET_VALUES, FrameConfig, InputLine, LaneParameters, Vector, config_beat, error_line,
+                       fit_model, hypothesis, lfsr_step, refit, run_model, update_lane, update_pixel, warp_frame)
 
 RESET_LANE = FrameConfig.from_registers(RESET_VALUES).lane
 
@@ -157,3 +157,57 @@ def test_configuration_field_rules():
     assert (config.columns, config.rows, config.column_step, config.row_step) == (16, 16, 15, 8)
     assert (config.hypotheses, config.min_inliers, config.threshold, config.seed) == (64, 8, 8, 0xACE1)
     assert (config.lane.alpha, config.lane.rho) == (1, 1)
+
+
+def test_grid_size_field_rules():
+    registers = dict(RESET_VALUES)
+    registers[GRID_SIZE] = 17 | (31 << 5)
+    config = FrameConfig.from_registers(registers)
+    assert (config.columns, config.rows, config.column_step, config.row_step) == (16, 16, 1, 1)
+    registers[GRID_SIZE] = 16 | (3 << 5) | (63 << 10) | (2 << 16)
+    config = FrameConfig.from_registers(registers)
+    assert (config.columns, config.rows, config.column_step, config.row_step) == (16, 3, 63, 2)
+
+
+# ----------------------------------------------------------------------------
+# Frame sequence and error flag
+# ----------------------------------------------------------------------------
+
+def still_frames(count, writes=None, beats=None):
+    """Lines for count still 32 x 16 frames; writes maps a frame number to configuration written before it."""
+    image = (np.arange(32 * 16) * 7 % 251).astype(np.uint8)
+    lines = [config_beat(FRAME_SIZE, 32 | (16 << 12), True)]
+    for frame in range(count):
+        for address, value in (writes or {}).get(frame, []):
+            lines.append(config_beat(address, value, True))
+        stop = len(image) // 4 if beats is None or frame not in beats else beats[frame]
+        for beat in range(stop):
+            tdata = int.from_bytes(bytes(image[4 * beat:4 * beat + 4]), "little")
+            lines.append(InputLine(0, 4, tdata, (beat + 1) % 8 == 0, beat == 0, False))
+    return lines
+
+
+def test_memory_base_alone_restarts():
+    _, frames, _, _ = run_model(still_frames(4, writes={2: [(MEM_BASE, 0x101)], 3: [(MEM_BASE, 0x101)]}))
+    assert [frame.restart for frame in frames] == [True, False, True, False]
+    assert frames[2].restart_causes == ["base"] and all(code == 0x06 for code in frames[2].codes)
+    assert frames[3].model == IDENTITY and frames[3].fallback
+
+
+def test_state_read_error_flags_its_frame_only():
+    # Segment 10 holds pixels 160 to 175, the first of them in beat 40 of a frame that reads set 1
+    lines = [error_line(ERROR_STATE_READ, 10, buffer_set=1)] + still_frames(5, beats={2: 120})
+    _, frames, beats, _ = run_model(lines)
+    assert frames[2].aborted and frames[3].restart
+    assert all(frames[2].errors) and frames[2].error_dont_care == [True] * 56 + [False] * 64
+    assert not any(any(frame.errors) for frame in frames[:2] + frames[3:])
+
+
+def test_state_read_error_refused_close_to_abort():
+    lines = [error_line(ERROR_STATE_READ, 10, buffer_set=1)] + still_frames(4, beats={2: 119})
+    try:
+        run_model(lines)
+    except ValueError as error:
+        assert "aborted too soon" in str(error)
+    else:
+        raise AssertionError("an error close to the abort was placed")

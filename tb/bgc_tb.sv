@@ -35,6 +35,8 @@ module bgc_tb;
   localparam int          REPORTS_PER_KIND = 5;
   localparam int          MISMATCH_REPORTS = 100;
   localparam logic [23:0] FRAME_SIZE_RESET = 24'h870F00;
+  localparam int          MAX_CASES        = 8;
+  localparam longint      CASE_GAP         = 3_000;
 
   // input line kinds
   localparam int KIND_BEAT        = 0;
@@ -230,6 +232,12 @@ module bgc_tb;
   logic [63:0] expected_line   [MAX_LINES];
   int          input_count;
   int          expected_count;
+  logic [63:0] case_line       [MAX_LINES];
+  logic        case_boundary   [MAX_LINES];
+  string       case_names      [MAX_CASES];
+  int          case_count;
+  int unsigned read_error_base;
+  int unsigned write_error_base;
   int          expected_frame  [MAX_LINES];
   int          expected_beat   [MAX_LINES];
   int          next_frame_line [MAX_LINES];
@@ -283,6 +291,46 @@ module bgc_tb;
     return 1'b1;
   endfunction
 
+  // A run may name several cases, separated by commas. They run one after
+  // the other, each from a reset of both domains, as if alone.
+  function automatic void split_cases(input string names);
+    int first;
+    case_count = 0;
+    first = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        if (case_count < MAX_CASES && i > first) begin
+          case_names[case_count] = names.substr(first, i - 1);
+          case_count = case_count + 1;
+        end
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // Appends one case file, up to its end line, to the input or the
+  // expected lines from position count.
+  function automatic int append_case(input string path, input logic expected, input int count);
+    int total;
+    for (int i = 0; i < MAX_LINES; i++) begin
+      case_line[i] = SENTINEL;
+    end
+    $readmemh(path, case_line);
+    total = count;
+    for (int i = 0; i < MAX_LINES && case_line[i] !== SENTINEL; i++) begin
+      if (total >= MAX_LINES - 1) begin
+        return -1;
+      end
+      if (expected) begin
+        expected_line[total] = case_line[i];
+      end else begin
+        input_line[total] = case_line[i];
+      end
+      total = total + 1;
+    end
+    return total;
+  endfunction
+
   initial begin : setup
     string  input_path;
     string  expected_path;
@@ -303,33 +351,38 @@ module bgc_tb;
     stall_run = test_name == "noc_stall";
     latency_run = test_name == "latency";
     workload_run = test_name == "workload";
+    read_error_base = 0;
+    write_error_base = 0;
 
-    if (test_name == "") begin
+    split_cases(test_name);
+    if (case_count == 0) begin
       finish_run("no +test=NAME given");
-    end
-    input_path = {"tests/cases/", test_name, "/input.hex"};
-    expected_path = {"tests/cases/", test_name, "/expected.hex"};
-    if (!file_exists(input_path) || !file_exists(expected_path)) begin
-      finish_run({"case files of ", test_name, " are missing"});
     end
     for (int i = 0; i < MAX_LINES; i++) begin
       input_line[i] = SENTINEL;
       expected_line[i] = SENTINEL;
+      case_boundary[i] = 1'b0;
     end
-    $readmemh(input_path, input_line);
-    $readmemh(expected_path, expected_line);
-    input_count = -1;
-    expected_count = -1;
-    for (int i = MAX_LINES - 1; i >= 0; i--) begin
-      if (input_line[i] === SENTINEL) begin
-        input_count = i;
+    input_count = 0;
+    expected_count = 0;
+    for (int k = 0; k < case_count; k++) begin
+      input_path = {"tests/cases/", case_names[k], "/input.hex"};
+      expected_path = {"tests/cases/", case_names[k], "/expected.hex"};
+      if (!file_exists(input_path) || !file_exists(expected_path)) begin
+        finish_run({"case files of ", case_names[k], " are missing"});
       end
-      if (expected_line[i] === SENTINEL) begin
-        expected_count = i;
+
+      // reset of both domains between cases
+      if (k > 0) begin
+        input_line[input_count] = {24'(CASE_GAP), 4'(KIND_BOTH_RESETS), 20'd0, 16'(MINIMUM_RESET)};
+        case_boundary[input_count] = 1'b1;
+        input_count = input_count + 1;
       end
-    end
-    if (input_count < 0 || expected_count < 0) begin
-      finish_run({"case files of ", test_name, " have no end line"});
+      input_count = append_case(input_path, 1'b0, input_count);
+      expected_count = append_case(expected_path, 1'b1, expected_count);
+      if (input_count < 0 || expected_count < 0) begin
+        finish_run({"the cases of ", test_name, " hold more than ", $sformatf("%0d", MAX_LINES), " lines"});
+      end
     end
 
     // frame and beat of every expected line
@@ -545,7 +598,9 @@ module bgc_tb;
 
   task automatic start_frame(input longint now);
     logic aborted;
+    logic base_changed;
     aborted = in_frame;
+    base_changed = pending_base_valid && pending_base != mem_base;
     // A restart frame reads no luma, so a requested restart may follow its
     // frame closely; that frame's luma is then checked before the buffer set
     // is written again.
@@ -572,7 +627,8 @@ module bgc_tb;
       mem_base = pending_base;
       pending_base_valid = 1'b0;
     end
-    frame_restart = restart_pending || control_restart || aborted || frame_size != previous_size;
+    frame_restart = restart_pending || control_restart || aborted || frame_size != previous_size
+                    || base_changed;
     previous_size = frame_size;
     restart_pending = 1'b0;
     control_restart = 1'b0;
@@ -1198,6 +1254,11 @@ module bgc_tb;
     end
     if (drive_state == DRIVE_RESET && !reset_busy) begin
       completion_cycle = core_cycle;
+      // Error numbers of a case count from its own first response.
+      if (case_boundary[reset_line]) begin
+        read_error_base = u_memory.read_responses;
+        write_error_base = u_memory.write_responses;
+      end
       if (beat_presented) begin
         line_number = presented_line;
         drive_state = DRIVE_BEAT;
@@ -1250,7 +1311,9 @@ module bgc_tb;
         reset_requests = reset_requests + 1;
         drive_state = DRIVE_RESET;
       end else if (kind == 4'(KIND_ERROR)) begin
-        u_memory.arm_error(int'(entry[1:0]), int'(entry[31:8]));
+        u_memory.arm_error(int'(entry[1:0]), int'(entry[31:8])
+                           + (entry[1:0] == 2'd1 ? read_error_base : entry[1:0] == 2'd2 ? write_error_base : 0),
+                           entry[2], entry[3]);
         completion_cycle = core_cycle;
         line_number = line_number + 1;
         drive_state = DRIVE_NEXT;

@@ -72,6 +72,7 @@ module bgc_tb_axi_memory (
   localparam longint unsigned NONE            = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [1:0]      OKAY            = 2'b00;
   localparam logic [1:0]      SLVERR          = 2'b10;
+  localparam logic [1:0]      DECERR          = 2'b11;
 
   // ==========================================================================
   // Sparse memory: open-addressed table of 256-bit words by beat address
@@ -91,6 +92,10 @@ module bgc_tb_axi_memory (
       slot = (slot + 1) % TABLE_SIZE;
     end
     return slot;
+  endfunction
+
+  function automatic logic word_written(input logic [34:0] key);
+    return table_used[find_slot(key)];
   endfunction
 
   function automatic logic [255:0] read_word(input logic [34:0] key);
@@ -137,7 +142,7 @@ module bgc_tb_axi_memory (
   int              read_count;
   int              read_beat;
   logic            read_started;
-  logic            read_error;
+  logic [1:0]      read_status;
 
   // write addresses
   logic [34:0]     write_address [QUEUE_SIZE];
@@ -162,7 +167,7 @@ module bgc_tb_axi_memory (
   int              response_head;
   int              response_count;
   logic            response_started;
-  logic            response_error;
+  logic [1:0]      response_status;
 
   // ==========================================================================
   // Error injection
@@ -170,8 +175,12 @@ module bgc_tb_axi_memory (
 
   int unsigned read_inject  [INJECT_SIZE];
   logic        read_armed   [INJECT_SIZE];
+  logic        read_keyed   [INJECT_SIZE];
+  logic [34:0] read_key     [INJECT_SIZE];
+  logic [1:0]  read_reply   [INJECT_SIZE];
   int unsigned write_inject [INJECT_SIZE];
   logic        write_armed  [INJECT_SIZE];
+  logic [1:0]  write_reply  [INJECT_SIZE];
   int          read_inject_count;
   int          write_inject_count;
   int unsigned read_responses;
@@ -179,18 +188,27 @@ module bgc_tb_axi_memory (
   int unsigned read_errors_sent;
   int unsigned write_errors_sent;
 
-  // Called by the testbench for an error-injection line of the case.
-  task automatic arm_error(input int kind, input int unsigned index);
-    if (kind == 1 && read_inject_count < INJECT_SIZE) begin
+  // Called by the testbench for an error-injection line of the case. Kind 1
+  // answers the read burst of the given number, kind 2 the write response
+  // of the given number, and kind 3 the next read burst of state segment
+  // index of the given buffer set, at the base in force when armed.
+  task automatic arm_error(input int kind, input int unsigned index, input logic decode, input logic buffer_set);
+    logic [39:0] address;
+    if ((kind == 1 || kind == 3) && read_inject_count < INJECT_SIZE) begin
+      address = {mem_base, 28'd0} + (buffer_set ? 40'h00_1000_0000 : 40'd0) + 40'(index) * 40'd256;
       read_inject[read_inject_count] = index;
       read_armed[read_inject_count] = 1'b1;
+      read_keyed[read_inject_count] = kind == 3;
+      read_key[read_inject_count] = address[39:5];
+      read_reply[read_inject_count] = decode ? DECERR : SLVERR;
       read_inject_count = read_inject_count + 1;
-      if (index < read_responses) begin
+      if (kind == 1 && index < read_responses) begin
         $display("NOTE read error %0d armed after %0d read responses, so it is never sent", index, read_responses);
       end
     end else if (kind == 2 && write_inject_count < INJECT_SIZE) begin
       write_inject[write_inject_count] = index;
       write_armed[write_inject_count] = 1'b1;
+      write_reply[write_inject_count] = decode ? DECERR : SLVERR;
       write_inject_count = write_inject_count + 1;
       if (index < write_responses) begin
         $display("NOTE write error %0d armed after %0d write responses, so it is never sent", index, write_responses);
@@ -200,28 +218,28 @@ module bgc_tb_axi_memory (
     end
   endtask
 
-  function automatic logic take_read_error(input int unsigned index);
-    logic hit;
-    hit = 1'b0;
+  function automatic logic [1:0] take_read_error(input int unsigned index, input logic [34:0] key);
+    logic [1:0] reply;
+    reply = OKAY;
     for (int i = 0; i < read_inject_count; i++) begin
-      if (read_armed[i] && read_inject[i] == index) begin
+      if (read_armed[i] && (read_keyed[i] ? read_key[i] == key : read_inject[i] == index)) begin
         read_armed[i] = 1'b0;
-        hit = 1'b1;
+        reply = read_reply[i];
       end
     end
-    return hit;
+    return reply;
   endfunction
 
-  function automatic logic take_write_error(input int unsigned index);
-    logic hit;
-    hit = 1'b0;
+  function automatic logic [1:0] take_write_error(input int unsigned index);
+    logic [1:0] reply;
+    reply = OKAY;
     for (int i = 0; i < write_inject_count; i++) begin
       if (write_armed[i] && write_inject[i] == index) begin
         write_armed[i] = 1'b0;
-        hit = 1'b1;
+        reply = write_reply[i];
       end
     end
-    return hit;
+    return reply;
   endfunction
 
   function automatic int unused_injections();
@@ -365,7 +383,7 @@ module bgc_tb_axi_memory (
     read_count = 0;
     read_beat = 0;
     read_started = 1'b0;
-    read_error = 1'b0;
+    read_status = OKAY;
     write_head = 0;
     write_count = 0;
     write_beat = 0;
@@ -374,7 +392,7 @@ module bgc_tb_axi_memory (
     response_head = 0;
     response_count = 0;
     response_started = 1'b0;
-    response_error = 1'b0;
+    response_status = OKAY;
     ar_waiting = 1'b0;
     aw_waiting = 1'b0;
     w_waiting = 1'b0;
@@ -554,17 +572,22 @@ module bgc_tb_axi_memory (
       end else if (read_count > 0 && now + 1 >= read_issued[read_head] + LATENCY) begin
         if (!read_started) begin
           read_started = 1'b1;
-          read_error = take_read_error(read_responses);
+          read_status = take_read_error(read_responses, read_address[read_head]);
           read_responses = read_responses + 1;
-          if (read_error) begin
+          if (read_status != OKAY) begin
             read_errors_sent = read_errors_sent + 1;
-            $display("NOTE read error sent on read burst %0d at %h", read_responses - 1,
-                     {read_address[read_head], 5'd0});
+            $display("NOTE read error %s sent on read burst %0d at %h", read_status == DECERR ? "DECERR" : "SLVERR",
+                     read_responses - 1, {read_address[read_head], 5'd0});
           end
+        end
+        // Every word that the design reads was written earlier in the run.
+        if (!word_written(read_address[read_head] + 35'(read_beat))) begin
+          memory_failure($sformatf("AXI read of never-written memory at %h",
+                                   {read_address[read_head] + 35'(read_beat), 5'd0}));
         end
         rvalid <= 1'b1;
         rdata <= read_word(read_address[read_head] + 35'(read_beat));
-        rresp <= read_error ? SLVERR : OKAY;
+        rresp <= read_status;
         rlast <= (read_beat == int'(read_length[read_head]));
       end else begin
         rvalid <= 1'b0;
@@ -579,15 +602,15 @@ module bgc_tb_axi_memory (
       end else if (response_count > 0 && now + 1 >= response_due[response_head]) begin
         if (!response_started) begin
           response_started = 1'b1;
-          response_error = take_write_error(write_responses);
+          response_status = take_write_error(write_responses);
           write_responses = write_responses + 1;
-          if (response_error) begin
+          if (response_status != OKAY) begin
             write_errors_sent = write_errors_sent + 1;
             $display("NOTE write error sent on write burst %0d", write_responses - 1);
           end
         end
         bvalid <= 1'b1;
-        bresp <= response_error ? SLVERR : OKAY;
+        bresp <= response_status;
       end else begin
         bvalid <= 1'b0;
         bresp <= 2'(random_word[4:3]);
