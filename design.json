@@ -71,11 +71,11 @@
       "+test=reset_core",
       "+test=reset_noc",
       "+test=reset_both",
-      "+test=config",
-      "+test=axi_error",
-      "+test=fallback",
+      "+test=config,mem_base",
+      "+test=axi_error,error_abort,error_reset,error_blank",
+      "+test=fallback,grid_step",
       "+test=limits",
-      "+test=full_grid",
+      "+test=full_grid,grid_columns,grid_rows",
       "+test=burst",
       "+test=noc_stall"
     ]

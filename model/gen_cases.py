@@ -9,10 +9,10 @@ import sys
 
 import numpy as np
 
-from bgc_model import (CONTROL, ERROR_READ, ERROR_WRITE, FIT_CONTROL, FIT_SEED, FRAME_SIZE, GRID_ORIGIN, GRID_SIZE,
-                       KIND_BEAT, KIND_BOTH_RESETS, KIND_CORE_RESET, KIND_NOC_RESET, LANE_BACKGROUND, LANE_SHIFT,
-                       LANE_WEIGHT, MATCH_BUDGET, MEM_BASE, IDENTITY, FrameConfig, InputLine, RESET_VALUES,
-                       config_beat, error_line, grid_blocks, reset_line, run_model, write_hex)
+from bgc_model import (CONTROL, ERROR_READ, ERROR_STATE_READ, ERROR_WRITE, FIT_CONTROL, FIT_SEED, FRAME_SIZE,
+                       GRID_ORIGIN, GRID_SIZE, KIND_BEAT, KIND_BOTH_RESETS, KIND_CORE_RESET, KIND_NOC_RESET,
+                       LANE_BACKGROUND, LANE_SHIFT, LANE_WEIGHT, MATCH_BUDGET, MEM_BASE, IDENTITY, FrameConfig,
+                       InputLine, RESET_VALUES, config_beat, error_line, grid_blocks, reset_line, run_model, write_hex)
 from scenes import CameraStep, FlickerPatch, MovingObject, Scene
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
@@ -156,8 +156,8 @@ class Case:
     def reset(self, kind, wait, length=RESET_LENGTH, phase=0):
         self.lines.append(reset_line(kind, self._take_wait(wait), length, phase))
 
-    def error(self, kind, index):
-        self.lines.append(error_line(kind, index))
+    def error(self, kind, index, decode=False, buffer_set=0):
+        self.lines.append(error_line(kind, index, decode=decode, buffer_set=buffer_set))
 
     def estimated_cycles(self):
         cycles = 2000
@@ -181,6 +181,10 @@ def moving_camera(width, height, frames, seed):
     objects = [MovingObject(8, 18, 12, 10, (4, 1)), MovingObject(width - 30, 40, 9, 14, (-3, -2), 200, 60)]
     patches = [FlickerPatch(300, 222, 12, 8)]
     return Scene(width, height, seed, steps, objects=objects, patches=patches)
+
+
+def still_scene(width, height, frames, seed):
+    return Scene(width, height, seed, [CameraStep()] * (frames - 1))
 
 
 def fit_of(frame):
@@ -568,8 +572,177 @@ def case_noc_stall():
     return case, check
 
 
+def case_mem_base():
+    width, height, count = 64, 48, 6
+    registers = settings(width, height, 2, 1, min_inliers=2, base=0x100)
+    steps = [CameraStep(pan=(2.0, 1.0))] * (count - 1)
+    case = Case("mem_base", Scene(width, height, 111, steps), registers)
+    case.full_config()
+    for number in range(3):
+        case.frame()
+        case.blank()
+
+    # A new base alone, with the frame size unchanged
+    case.config([(MEM_BASE, 0x101)])
+    for number in range(3):
+        case.frame()
+        case.blank()
+
+    def check(frames):
+        assert all(frame.complete for frame in frames) and warped_by_fit(frames[2])
+        assert frames[3].restart and frames[3].restart_causes == ["base"] and frames[3].config.mem_base == 0x101
+        assert not frames[4].restart and frames[4].fallback and frames[4].model == IDENTITY
+        assert warped_by_fit(frames[5])
+    return case, check
+
+
+def grid_clamp_case(name, width, height, columns, rows, seed):
+    """Still picture on a grid written with 17 columns or rows: one vector short of the minimum inliers."""
+    registers = settings(width, height, columns, rows)
+    vectors = searchable_blocks(registers)
+    written = columns * rows
+    registers[FIT_CONTROL] = fit_control(16, vectors + 1, 8)
+    registers[MATCH_BUDGET] = match_budget(written)
+    case = Case(name, still_scene(width, height, 3, seed), registers)
+    case.full_config()
+    for number in range(3):
+        case.frame()
+        case.blank()
+
+    def check(frames):
+        assert all(frame.complete for frame in frames) and vectors < written
+        assert len(frames[1].vectors) == vectors and not fit_of(frames[1]) and frames[2].fallback
+    return case, check
+
+
+# Two rows, so that a grid walked with all 17 columns gives a fit of 34
+# vectors that differ only in their rows
+def case_grid_columns():
+    return grid_clamp_case("grid_columns", 320, 64, 17, 2, 121)
+
+
+def case_grid_rows():
+    return grid_clamp_case("grid_rows", 64, 304, 1, 17, 122)
+
+
+BLOCK_MOTION = [(1, 0), (4, 1), (-1, 3), (2, -2)]
+
+
+def case_grid_step():
+    width, height = 64, 64
+    registers = settings(width, height, 2, 2, hypotheses=8, min_inliers=2, threshold=31)
+    case = Case("grid_step", still_scene(width, height, 1, 131), registers)
+
+    # The second picture moves each block of the 2 x 2 grid at steps of one
+    # by its own vector, which no similarity fits.
+    first = case.scene.render(0)
+    second = first.copy()
+    config = FrameConfig.from_registers(registers)
+    for (column, row, bx, by, searchable), (dx, dy) in zip(grid_blocks(config), BLOCK_MOTION):
+        second[by:by + 16, bx:bx + 16] = first[by + dy:by + dy + 16, bx + dx:bx + dx + 16]
+
+    # Steps of 0 in turn, each on the second picture after the first, whose
+    # frame then shows the fit. The last writes seven rows, of which two are
+    # searchable at a row step of one.
+    variants = [grid_size(2, 2, 0, 1), grid_size(2, 2, 1, 0), grid_size(2, 2, 0, 0), grid_size(2, 7, 1, 0)]
+    case.full_config()
+    case.frame(first)
+    case.blank()
+    for grid in variants:
+        case.config([(GRID_SIZE, grid)])
+        case.frame(second)
+        case.blank()
+        case.frame(first)
+        case.blank()
+
+    def check(frames):
+        assert len(frames) == 1 + 2 * len(variants) and all(frame.complete for frame in frames)
+        assert frames[0].restart and not any(frame.restart for frame in frames[1:])
+        fitted = frames[1].fit.model
+        for moved in frames[1::2]:
+            assert [(v.dx, v.dy) for v in moved.vectors] == BLOCK_MOTION
+            assert len(moved.fit.inliers) == 4 and moved.fit.model == fitted
+        for shown in frames[2::2]:
+            assert warped_by_fit(shown) and shown.model == fitted
+    return case, check
+
+
+# Pixel (16, 6) of a 64-pixel line, in beat 100 of its frame
+ERROR_SEGMENT = (6 * 64 + 16) // 16
+
+
+def error_frames(name, seed):
+    registers = settings(64, 48, 1, 1)
+    return Case(name, still_scene(64, 48, 6, seed), registers)
+
+
+def case_error_abort():
+    case = error_frames("error_abort", 141)
+    case.error(ERROR_STATE_READ, ERROR_SEGMENT, buffer_set=1)
+    case.full_config()
+    for number in range(2):
+        case.frame()
+        case.blank()
+    case.frame(beats=400)
+    for number in range(3):
+        case.frame()
+        case.blank()
+
+    def check(frames):
+        assert frames[2].aborted and all(frames[2].errors[200:]) and frames[3].restart
+        assert not any(any(frame.errors) for frame in frames[:2] + frames[3:])
+    return case, check
+
+
+def case_error_reset():
+    case = error_frames("error_reset", 142)
+    case.error(ERROR_STATE_READ, ERROR_SEGMENT, decode=True, buffer_set=1)
+    case.full_config()
+    for number in range(2):
+        case.frame()
+        case.blank()
+    image = case.image()
+    case.frame(image, beats=300)
+    case.reset(KIND_NOC_RESET, 2)
+    case.frame(image, beats=40, first_wait=0, start=False, first_beat=300)
+    case.wait(500)
+    for number in range(3):
+        case.frame()
+        case.blank()
+
+    def check(frames):
+        assert frames[2].aborted and all(frames[2].errors[200:]) and frames[3].restart
+        assert not any(any(frame.errors) for frame in frames[:2] + frames[3:])
+    return case, check
+
+
+def case_error_blank():
+    case = error_frames("error_blank", 143)
+    bursts = 3 * 64 * 48 // 32
+    case.error(ERROR_WRITE, 2 * bursts - 1)
+    case.full_config()
+    case.frame()
+    case.blank()
+
+    # The last write response of frame 1 arrives in blanking, then a NoC
+    # reset stops the matcher before the next start of frame.
+    case.frame()
+    case.reset(KIND_NOC_RESET, 3000)
+    case.wait(500)
+    for number in range(2):
+        case.frame()
+        case.blank()
+
+    def check(frames):
+        assert frames[2].restart and all(frames[2].errors) and not any(frames[2].error_dont_care)
+        assert not any(any(frame.errors) for frame in frames[:2] + frames[3:])
+    return case, check
+
+
 CASE_FUNCTIONS = [case_workload, case_latency, case_reset_core, case_reset_noc, case_reset_both, case_config,
-                  case_axi_error, case_fallback, case_limits, case_full_grid, case_burst, case_noc_stall]
+                  case_axi_error, case_fallback, case_limits, case_full_grid, case_burst, case_noc_stall,
+                  case_mem_base, case_grid_columns, case_grid_rows, case_grid_step, case_error_abort,
+                  case_error_reset, case_error_blank]
 
 # ----------------------------------------------------------------------------
 # Output
@@ -590,8 +763,15 @@ for debugging). The line formats are those of the testbench.
 input.hex and compares its output with expected.hex, and
 `python3 -m pytest model/test_model.py` runs the model's unit tests.
 
+A bench run may name several cases separated by commas (+test=A,B). The
+testbench runs them in that order, each from a reset of both domains 3,000
+cycles after the last input line of the case before, and numbers the read
+and write responses of each case from that reset. The memory keeps its
+contents across these resets.
+
 The testbench memory must carry out every access that it answers with an
 error response: write data is stored and read data is returned as stored.
+It fails every read of a word that no write of the run has stored.
 
 Memory error flag. The n-th write response is placed in its frame from the
 fixed burst count of each complete frame (W x H / 32 luma bursts and
@@ -599,10 +779,21 @@ W x H / 16 state bursts). Inside that frame the flag is expected clear up to
 four beats before the beat whose pixels first allow n + 1 bursts to be
 issued, don't-care over the next 260 beats, and set from there to the end of
 the frame. An error on a frame's last write response arrives in blanking and
-is expected set on every beat of the next frame. A read error is used only
-among the first 64 read responses of the run, which belong to the first frame
-that reads state; the first half of that frame is don't-care and the second
-half is expected set.
+is expected set on every beat of the next frame. A read error by number is
+used only among the first 64 read responses of the run, which belong to the
+first frame that reads state; the first half of that frame is don't-care and
+the second half is expected set.
+
+A state read error answers the first read burst of one 16-pixel state
+segment of one buffer set, at the base in force when it is armed, with
+SLVERR or DECERR. It is armed between frames and taken by the first later
+frame that reads that set. The burst is issued after that frame starts and
+answered before the first pixel that needs the segment leaves, so the flag
+is don't-care from the frame's first beat to 16 beats after that pixel's
+beat and expected set from there. A frame aborted after such an error must
+have taken 64 more pixel beats before its abort, so that the response
+reaches the core domain while the frame is output. The next frame is then
+expected clear.
 
 {table}
 """
