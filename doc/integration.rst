@@ -246,11 +246,13 @@ the next frame is a restart frame.
 A NoC reset alone must be asserted together with the NoC interconnect's
 reset. It discards every outstanding transaction at both ends and aborts the
 current frame. ``s_axis_tready`` can stay high for up to 20 core cycles after
-the pin falls. Pixel data accepted then is discarded. Configuration beats
-accepted then still write their registers, and a start of frame accepted
-then is counted. ``s_axis_tready`` rises at most 16 core cycles after the
-release, pixel beats are then discarded up to the next start of frame, and
-that frame is a restart frame. The configuration registers keep their
+the pin falls. Pixel data accepted then is discarded, apart from a
+start-of-frame beat. Configuration beats accepted then still write their
+registers, and a start of frame accepted then is counted. ``s_axis_tready``
+rises at most 18 core cycles after the release, pixel beats are then
+discarded up to the next start of frame, and that frame is a restart frame.
+A start-of-frame beat that still waits in the input when the core side sees
+the reset is that next start of frame. The configuration registers keep their
 values.
 
 4.3 Power-up

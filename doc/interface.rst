@@ -476,12 +476,15 @@ A NoC reset alone (asserted together with the NoC interconnect's reset)
 discards every outstanding transaction at both ends and aborts the current
 frame. The core domain sees it through the synchronized handshake, so
 ``s_axis_tready`` can stay high for up to 20 core cycles after the pin
-falls. Pixel data accepted then is discarded. Configuration beats accepted
-then still write their registers, and a start of frame accepted then is
-counted. The output of the aborted frame stops, ``s_axis_tready`` stays low
-until both halves of the crossing have left reset, pixel beats are then
-discarded until the next start of frame, and that frame is a restart frame.
-Configuration registers keep their values.
+falls. Pixel data accepted then is discarded, apart from a start-of-frame
+beat. Configuration beats accepted then still write their registers, and a
+start of frame accepted then is counted. The output of the aborted frame
+stops, ``s_axis_tready`` stays low until both halves of the crossing have
+left reset, pixel beats are then discarded until the next start of frame,
+and that frame is a restart frame. A start-of-frame beat that still waits in
+the input when the core side sees the reset, accepted before the fall or
+after it, is that next start of frame, and its pixels are the restart
+frame's first. Configuration registers keep their values.
 
 7.3 Recovery time
 -----------------
@@ -502,7 +505,7 @@ reset).
 Reset               Reference                               Core cycles
 ==================  ======================================  ===========
 ``rst_core_n``      Release or last drained response        18
-``rst_noc_n``       Release                                 16
+``rst_noc_n``       Release                                 18
 Both                Later release                           15
 ==================  ======================================  ===========
 
@@ -524,11 +527,14 @@ the core captures by its seventh edge after its own step, so
 With ``rst_noc_n`` alone, the core side already waits in LEAVE. The NoC side
 steps out of CLEARED by its fifth edge and is in RUN one edge later, at most
 7.5 ns after the release. The core captures that by its 11th edge after the
-release. The input then still holds the pixel beats of the aborted frame
-that were waiting when the link went down: the unpacker's beat, stalled for
-state, and under a spaced source at most one beat in the input buffer. They
-are discarded one a cycle only once the link is up in the stream input, and
-``s_axis_tready`` waits for them, so it rises by edge 11 + 3 + 2 = 16.
+release. The input then still holds the beats that were waiting when the
+link went down: the unpacker's beat, stalled for state, and under a spaced
+source at most one beat in the input buffer. Once the link is up in the
+stream input, the pixels of the aborted frame are discarded one a cycle, and
+a start-of-frame beat among them is unpacked one pixel a cycle as the
+restart frame's first beat. ``s_axis_tready`` waits for both, at most four
+cycles for the last pixel of one beat and a start-of-frame beat behind it,
+so it rises by edge 11 + 3 + 4 = 18.
 
 With ``rst_core_n`` alone, the NoC side holds two NoC cycles after the last
 response, the core side sees the hold and clears, and the NoC side sees
