@@ -116,6 +116,12 @@ set ::clock_tree_built 1
 read_mode_constraints func
 set_dont_use $dont_use_cells
 
+# The slew limit is set on the design before any count, so that every count
+# of slew misses in the stage is taken against one limit. With the Liberty
+# limits alone at the first count, setting the limit back after the report of
+# slow_nets counted one pin more in run u of R15 (FLW-0133).
+set_max_transition $slew_limit [current_design]
+
 proc worst_slacks {} {
   set slacks {}
   foreach corner {slow fast} {
