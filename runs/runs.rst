@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R14) give the causes and fixes.
+to R15) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -73,6 +73,12 @@ q      R13     global rt  +5.2 ps               0          -0.3 ps    0
 q      R13     route      -7.0 ps                          -21.0 ps   0         0
 q      R13     eco        +6.8 ps                          -0.4 ps    0         0
 q      R13     eco2       +6.8 ps               0          +3.4 ps    0         0
+u      R15     place      +5.9 ps    +26.1 ps   0                                        12,336 um2
+u      R15     cts        +10.2 ps              0          +9.4 ps
+u      R15     global rt  +6.7 ps               0          +4.9 ps    0
+u      R15     route      -14.4 ps                         -14.3 ps   0         0
+u      R15     eco        +1.7 ps                          +0.8 ps    0         0
+u      R15     eco2       +1.7 ps               0          +0.8 ps    0         0
 r      R14     place      +0.4 ps    +51.8 ps   0                                        12,381 um2
 r      R14     cts        +10.1 ps              0          +9.7 ps
 r      R14     global rt  +5.2 ps               0          -0.3 ps    0
@@ -95,7 +101,8 @@ setup and +5.0 ps of hold. Runs o, p and q (R11 to R13) repeat run m's synthesis
 and placement byte for byte with a changed clock-tree stage. Runs r, s and t
 (R14) repeat run q's clock-tree and routed databases byte for byte with a
 changed ECO stage; run s reran the ECO in run r's build folder and run t in
-a copy of it. Run i rebuilt run h's design
+a copy of it. Run u (R15) built the mended RTL of R15 from an empty build
+folder, and its eco2 round found nothing to mend. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from

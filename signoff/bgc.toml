@@ -110,8 +110,8 @@ reason = "reset state of each domain, request and acknowledge of the crossing's 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mem_port.rd_ram_write_gray", "u_mem_port.u_core.wr_ram_write_gray", "u_mem_port.u_rd_cmd.read_gray", "u_mem_port.u_wr_cmd.read_gray", "u_mem_port.u_rd_cmd.u_write_sync.d", "u_mem_port.u_wr_cmd.u_write_sync.d", "u_mem_port.u_core.u_wr_read_sync.d", "u_mem_port.u_core.u_wr_done_sync.d", "u_mem_port.u_rd_cmd.read_count[3]", "u_mem_port.u_rd_cmd.write_count[3]", "u_mem_port.u_wr_cmd.read_count[3]", "u_mem_port.u_wr_cmd.write_count[3]"]
-reason = "Gray-coded FIFO pointers and the write-response count; the top count bit is the Gray code's top bit"
+from   = ["u_mem_port.rd_ram_write_gray", "u_mem_port.u_core.wr_ram_write_gray", "u_mem_port.u_rd_cmd.read_gray", "u_mem_port.u_wr_cmd.read_gray", "u_mem_port.u_rd_cmd.u_write_sync.d", "u_mem_port.u_wr_cmd.u_write_sync.d", "u_mem_port.u_core.u_wr_read_sync.d", "u_mem_port.u_core.u_wr_done_sync.d", "u_mem_port.u_rd_cmd.read_count[3]", "u_mem_port.u_rd_cmd.write_count[3]", "u_mem_port.u_wr_cmd.read_count[3]", "u_mem_port.u_wr_cmd.write_count[3]", "u_mem_port.u_noc.write_done_count[5]"]
+reason = "Gray-coded FIFO pointers and the write-response count; the top count bit is the Gray code's top bit, and synthesis may merge the two registers"
 
 [[crossing]]
 scheme = "synchroniser"
