@@ -14,7 +14,7 @@ with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
 
 ![Routed layout](runs/bgc_routed.png)
 
-The picture is the routed design of run t in R14 (signal wiring on M2 to M7;
+The picture is the routed design of run u in R15 (signal wiring on M2 to M7;
 tile-cache banks east, window and block-queue macros north-west, NoC
 crossing register files south, 15 um from the west edge). The placed design
 of run o is drawn in `runs/bgc_place.png`, and the full layout of run p with the power grid in
@@ -22,76 +22,88 @@ of run o is drawn in `runs/bgc_place.png`, and the full layout of run p with the
 
 ## Status
 
-The full sign-off of run t ends **SIGNOFF PASS** at level `bgc`. The
+The full sign-off of run u ends **SIGNOFF PASS** at level `bgc`. The
 project's own clock check still misses the plan's clock-tree skew target,
 so the block is not closed against every project check (below).
 
-The figures below come from run t of R14. Its stages up to routing were built
-from an empty build folder at commit ae042d9 (run r, 1 h 10 min to the end
-of routing at eight threads), and `make final` (1 h 17 min) and `make views`
-at commit 99941af redid every later stage in a copy of that build folder,
-whose stage inputs up to routing are the same. `make signoff
-SIGNOFF_FLAGS=--record` (44 min at 15 jobs) then ran on the same build folder
-at commit 909abc5, which adds only the Liberty models that `make views` wrote,
-and no stage input changed between it and the commit of this README.
-The sign-off ended:
+The figures below come from run u of R15, the design with the mended RTL of
+R15 (MEM_BASE restart, GRID_SIZE field rules, memory-error flag after an
+aborted frame, and the raw NoC reset kept off the crossing's counts). Run u
+started as `make final views` in a new checkout with an empty build folder
+at commit 25865d1. Its first ECO round stopped on a guard of its own
+(FLW-0133), and after the fix of commit 0cc5f14 the same command went on in
+the same build folder. No input of the stages up to routing changed between
+the two commits, and synthesis, which ran again for the bench list in
+`design.json`, wrote the same netlist. The Liberty models were then
+committed (4356dfe), and `make signoff SIGNOFF_FLAGS=--record` (4,543 s at
+15 jobs, with the project's own checks) ran on the same build folder at
+commit 0cc4d0e, which adds one bit to a crossing entry. No stage input
+changed between that commit and the commit of this README. The sign-off
+ended:
 
     SIGNOFF PASS bgc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-Run t takes the clock tree of run q (R13) and a timing ECO that splits the
-untimed scan-enable net whose routed slew failed run q's sign-off. The
-`rtl` check, open as a fault of the tool in every earlier full sign-off at
-eight and at four jobs, passed within the full run at 15 jobs (2,086 s, 7 of
-7 items, with 66 of 54,084 points resting on random cycles as its note
-says); its pending row was removed for this run.
+Its first start, one commit earlier, had failed `crossings` on that bit
+(R15, section 5). The lock check (`signoff run --only lock`) passes at the
+commit of this README.
 
 Open:
 
 - The project's own `make check-clocks` fails on the plan's 45 ps tree skew
-  (82.4 ps at SS in mode `func`, 69.1 ps at FF); insertion delay (325.3 ps)
-  and the NoC tree (47.8 ps) pass. Every other own check (`make checks`, their bad-input self-tests and
-  `make check-power-sources`) passed on run t, and `make signoff` exited
-  non-zero because of `check_clocks`. This target
-  stays in `signoff/pending` with its best figure and cause after four
-  approaches (R09, R11, R12, and the leaf balance of R13 that run t keeps).
+  (69.4 ps at SS in mode `func`, 49.9 ps at FF, 47.9 ps at SS in mode
+  `shift`); insertion delay (317.0 ps) and the NoC tree (52.5 ps) pass.
+  Every other own check (`make checks`, their bad-input self-tests and
+  `make check-power-sources`) passed on run u, and `make signoff` exited
+  non-zero because of `check_clocks`. This target stays in
+  `signoff/pending` with its best figure and cause after four approaches
+  (R09, R11, R12, and the leaf balance of R13 that runs t and u keep).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, all 12 runs on the RTL | pass | pass, 16 of 16 items | run t sign-off |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run t sign-off |
-| Latency, unstalled | <= 18 core cycles | 15 | run t sign-off |
-| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run t sign-off |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run t sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run t sign-off |
-| Equivalence, final to synthesized netlist | proved | proved | run t sign-off |
-| Equivalence, final netlist to RTL | proved | pass, 7 of 7 items, with 66 of 54,084 points resting on random cycles as its note says | run t sign-off |
-| Setup and hold, every mode and corner | >= 0 | met, setup +6.7 ps at SS, hold +2.9 ps at FF | run t sign-off |
-| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over (worst slew 0.289 ns at SS) | run t sign-off |
-| Static IR drop per rail | <= 2.5% | 14.0 mV (2.00%) VDD / 13.8 mV (1.97%) VSS, estimate | run t sign-off |
-| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% (grid of run p, unchanged) | check_grid, run t |
-| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run t sign-off |
-| Power, workload at TT | (no limit) | 171.6 mW (185.9 before gating, run j), estimate | run t sign-off |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 34.0 / 18.1 ps | run t sign-off |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **82.4** / 47.8 ps | check_clocks, run t |
-| Clock insertion delay, SS | <= 350 ps (plan) | 325.3 ps | check_clocks, run t |
-| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run t sign-off |
-| SLVT share of cells | <= 28% | 16.5% | check_slvt, run t |
-| M8, M9 and their vias | empty | empty | check_census, run t |
-| Scan shift through every chain | pass | pass, 16 chains, 16,618 flip-flops | check_scan, run t |
+| Bench, 19 cases in 12 runs on the RTL | pass | pass, 16 of 16 items | run u sign-off |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run u sign-off |
+| Latency, with `s_axis_tready` high | <= 18 core cycles | 15 | run u sign-off |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run u sign-off |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run u sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run u sign-off |
+| Equivalence, final to synthesized netlist | proved | proved | run u sign-off |
+| Equivalence, final netlist to RTL | proved | pass, 7 of 7 items, with 66 of 54,069 points resting on random cycles as its note says | run u sign-off |
+| Setup and hold, every mode and corner | >= 0 | met, setup +1.7 ps at SS, hold +0.8 ps at FF | run u sign-off |
+| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over (worst slew 0.284 ns at SS) | run u sign-off |
+| Static IR drop per rail | <= 2.5% | 14.1 mV (2.02%) VDD / 13.8 mV (1.97%) VSS, estimate | run u sign-off |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% (grid of run p, unchanged) | check_grid, run u |
+| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run u sign-off |
+| Power, workload at TT | (no limit) | 171.3 mW (185.9 before gating, run j), estimate | run u sign-off |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 33.9 / 24.1 ps | run u sign-off |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **69.4** / 52.5 ps | check_clocks, run u |
+| Clock insertion delay, SS | <= 350 ps (plan) | 317.0 ps | check_clocks, run u |
+| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run u sign-off |
+| SLVT share of cells | <= 28% | 17.4% | check_slvt, run u |
+| M8, M9 and their vias | empty | empty | check_census, run u |
+| Scan shift through every chain | pass | pass, 16 chains, 16,612 flip-flops | check_scan, run u |
 
 Other open items and known weaknesses:
 
-- The `rtl` check passed within the full sign-off at 15 jobs, where at eight
-  and at four jobs (R11 to R13) it turned to an optimised second reading
-  about 50 minutes in and failed. Why the job count decides it is not known;
-  `make signoff` now runs at 15 jobs (`SIGNOFF_JOBS`).
-- Run t was not built in one piece from an empty build folder: its stages up
-  to routing come from run r's empty build folder at ae042d9, with the same
-  inputs, and the ECO and final stages were redone in a copy (R14).
+- Hold at FF is met by 0.8 ps and setup at SS by 1.7 ps in the sign-off.
+  The second ECO round mends only endpoints below zero, so it left both
+  as they were.
+- The `rtl` check passed within the full sign-off at 15 jobs (runs t and
+  u), where at eight and at four jobs (R11 to R13) it turned to an
+  optimised second reading about 50 minutes in and failed. Why the job
+  count decides it is not known; `make signoff` runs at 15 jobs
+  (`SIGNOFF_JOBS`).
+- Run u was not one uninterrupted `make`: its ECO stage stopped once on a
+  guard of the flow and went on after a fix, and its sign-off was started
+  again after a change of the crossing list (R15).
+- The recovery bound after `rst_noc_n` alone (Interface Specification 7.3)
+  rests on its derivation. A directed simulation outside the bench, with a
+  start-of-frame beat held across the reset, read 15 core cycles against
+  the derived 18, and synchronizer slip was not simulated (R15).
+- `make reset-cone` checks only `rst_noc_n`, on the RTL, and counts every
+  output bit of an arithmetic cell as reached.
 - The timing ECO splits only untimed nets (the scan-enable nets); every timed
   slew miss rests on `repair_design`, which plans on placement estimates.
   Splits of timed nets cost setup (run r) or slew (run s) after routing.
-- Hold at FF is met by 2.9 ps and setup at SS by 6.7 ps in the sign-off.
 - The clock-tree stage estimates wires from placement. On run p the routed
   arrivals over the matcher came out up to 35 ps later than that estimate,
   mostly through long branches on shared nets of the tree (R13), and the
@@ -99,32 +111,33 @@ Other open items and known weaknesses:
 - Mutant No. 106 is caught by the unit bench `make unit-admission`, which
   the sign-off's mutant check does not run, so sign-off still lists it.
   Nos. 1, 22 and 94 are proved equivalent by `make mutant-proofs` (seven
-  SymbiYosys proofs, all passing in 6 min 17 s at commit 020b99c; R11
-  mutants). The proofs start from zeros and two steps rest on reading the
-  RTL, as the record says.
+  SymbiYosys proofs, all passing on the RTL of 25865d1 in about 7 minutes;
+  R11 mutants). The proofs start from zeros and two steps rest on reading
+  the RTL, as the record says.
 - The write-back padding (R10) writes a zero state word with all strobes set
   for each pad beat; the interface specification was changed to say so, and
   the change had no design review.
 - The DRC check runs the kit's deck on a sample of the die's windows, as its
   note says.
-- The bench runs take 44 s together, over the sign-off's 40 s guideline.
+- The bench runs take 55 to 58 s together, over the sign-off's 40 s
+  guideline, so the gate-level and mutant checks are slower.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,094 s at 4e44d9e and in
-  1,136 s at 9f2fa05, run with an empty HOME in a new checkout on this
-  machine. It was not run at the commit of this README, which differs from
-  4e44d9e in the timing ECO, the sign-off target's job count, the views,
-  the pending list and the documents.
+- CI (`.ci/run`, which calls `make ci`) passed in 1,648 s at 8c9c32c, run
+  with an empty HOME in a new checkout on this machine beside a layout run
+  at low priority. It was not run at the commit of this README, which
+  differs from 8c9c32c in the timing ECO's slew limit, one crossing entry,
+  the views, the pending list and the documents.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is the design at the commit of this README, with the figures of
-run t. It delivers the RTL, the constraints of the `func` and `shift` modes,
+Release 1.3 is the design at the commit of this README, with the figures of
+run u. It delivers the RTL, the constraints of the `func` and `shift` modes,
 the flow that rebuilds every result from the committed files, and the
 hand-off views (integration notes, section 2):
 
 - committed: the LEF abstract `views/bgc.lef` and the Liberty models
-  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run t, which
+  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run u, which
   sign-off's `rebuilt` compares with those that `make views` builds;
 - built by `make views` into `build/views/`: the GDS on the seven-metal
   stack, the final netlist with and without supply pins, SPEF at SS, TT and
@@ -135,9 +148,9 @@ Known limits of the release: the skew target of the clock plan, the
 typical-only macro models, and the capture mode (`test_mode` 1, `scan_en`
 0), which has no constraints and is not timed. The integration notes
 (`doc/integration.rst`) give the pin map, clocks and resets, port budgets,
-power feed and scan protocol. The notes give the figures of run t. Release 1.1 was made from run p of
-R12, with `rtl` open as a fault of the tool, and release 1.0 from run o of
-R11.
+power feed and scan protocol, with the figures of run u. Release 1.2 was
+made from run t of R14, release 1.1 from run p of R12, with `rtl` open as a
+fault of the tool, and release 1.0 from run o of R11.
 
 ## Use
 
@@ -145,14 +158,17 @@ The test command (what CI runs) is:
 
     make ci
 
-It runs the model's own tests, `signoff run signoff/bgc.toml --only
+It runs the model's own tests, the check of the cases against the model, the
+reset-cone check of `rst_noc_n`, `signoff run signoff/bgc.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with its
 constraint, macro and supply checks, the floorplan check on the placed
 database, and `signoff run --early` on it.
 
 Other targets: `make cases` (regenerates the bench cases from the reference
-model), `make unit-lane` and `make unit-admission` (unit benches of the update
-lane), `make mutant-proofs` (the SymbiYosys proofs of the mutant survivors,
+model), `make reset-cone` (the registers and clock-gate enables that the raw
+`rst_noc_n` reaches within a cycle), `make unit-lane` and `make
+unit-admission` (unit benches of the update lane), `make grid-reset` and
+`make gate-diff` (long bench runs outside CI), `make mutant-proofs` (the SymbiYosys proofs of the mutant survivors,
 outside CI), `make place` (the flow to a timing-repaired placement), `make
 signoff` (the whole flow to GDS and the full sign-off run, which takes hours),
 `make views` (the hand-off views in `build/views/`, listed in the integration
