@@ -17,14 +17,17 @@ edge. Its ports and their behaviour are specified in the Halloysite-BGC
 Interface Specification, and its floorplan, clocking and grid in the
 Halloysite-BGC Design Plan.
 
-Figures in these notes come from run t of R14 (``make final`` and ``make
-views`` at commit 99941af) unless they name another run. Run t took the
-stages from synthesis to routing from run r of R14 (commit ae042d9), whose
-inputs to them are the same, and ran the stages from the timing ECO on. The
-sign-off command passes on run t, but the block is not signed off, because
-the clock-tree skew target that the project's own clock check measures is
-open (section 9). Figures that rest on the fakeram macros' typical-only
-Liberty are estimates and are marked so.
+Figures in these notes come from run u of R15 (``make final`` and ``make
+views`` at commit 0cc5f14, after a start at commit 25865d1) unless they name
+another run. Run u began with an empty build folder at commit 25865d1. Its
+timing ECO stopped once, and the build went on in the same folder at commit
+0cc5f14, which mends the ECO script. Synthesis ran again there and wrote the
+same netlist, so the stages up to routing kept their databases. The sign-off
+ran on that build folder at commit 0cc4d0e, which changes no stage input.
+The sign-off command passes on run u, but the block is not signed off,
+because the clock-tree skew target that the project's own clock check
+measures is open (section 9). Figures that rest on the fakeram macros'
+typical-only Liberty are estimates and are marked so.
 
 2. Views
 ========
@@ -38,25 +41,25 @@ the three Liberty models are also committed under ``views/`` by ``make
 update-views``, and sign-off compares the committed files with those just
 built. Each of the four opens with a line that names the make target that
 wrote it. The GDS, the netlists and the SPEF are built and never committed.
-The sizes are those of run t of R14 (``make final`` and ``make views`` at
-commit 99941af). Its Liberty models are the committed ones (commit 909abc5),
-and its abstract equals the committed one, which did not change.
+The sizes are those of run u of R15. Its Liberty models are the committed
+ones (commit 4356dfe), and its abstract equals the committed one, which did
+not change.
 
 ======================  ===================================================  ==========  ========
 File                    Contents                                             Committed   Size
 ======================  ===================================================  ==========  ========
-``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          198.5 MB
+``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          196.7 MB
                         stack script's layer map
 ``bgc.lef``             Abstract: die, pins, supply pins on the M7 straps,   ``views/``  126 kB
                         obstructions over M1 to M7
 ``bgc_ss.lib``          Timing model, ``func`` mode, SS 0.63 V 100 C         ``views/``  642 kB
 ``bgc_tt.lib``          Timing model, ``func`` mode, TT                      ``views/``  641 kB
 ``bgc_ff.lib``          Timing model, ``func`` mode, FF                      ``views/``  640 kB
-``bgc.v``               Final netlist                                        no          12.4 MB
-``bgc_pg.v``            Final netlist with supply pins, for LVS              no          15.3 MB
-``bgc_ss.spef``         Parasitics, SS                                       no          190.8 MB
-``bgc_tt.spef``         Parasitics, TT                                       no          190.8 MB
-``bgc_ff.spef``         Parasitics, FF                                       no          190.8 MB
+``bgc.v``               Final netlist                                        no          12.3 MB
+``bgc_pg.v``            Final netlist with supply pins, for LVS              no          15.1 MB
+``bgc_ss.spef``         Parasitics, SS                                       no          186.9 MB
+``bgc_tt.spef``         Parasitics, TT                                       no          186.9 MB
+``bgc_ff.spef``         Parasitics, FF                                       no          186.9 MB
 ``bgc_func.sdc``        Integration constraints, functional mode             no          8.1 kB
 ``bgc_shift.sdc``       Integration constraints, scan shift mode             no          7.7 kB
 ``asap7_tech_7m.lef``   Seven-metal technology LEF from the stack script     no          17.5 kB
@@ -76,14 +79,14 @@ check-census``) finds those layers empty.
 The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``,
 which obstructs the whole die on every layer that the block uses. Both
 netlists leave out the cells that have supply pins only (taps and fill), as
-the sign-off export does, and in run t they equal the sign-off export's
+the sign-off export does, and in run u they equal the sign-off export's
 netlists byte for byte.
 
 Each SPEF is extracted in a session of its own corner with sign-off's rules:
 the kit's ``rcx_patterns.rules`` (one rule set for every corner) and the cut
 resistances of the seven-metal technology LEF (V1 to V3 17.2 ohm, V4 and V5
 11.8 ohm, V6 8.2 ohm), which the script checks. The three files therefore
-differ only in their date line, and in run t they equal sign-off's SPEF in
+differ only in their date line, and in run u they equal sign-off's SPEF in
 the same way.
 
 Each Liberty model is written by ``write_timing_model`` in a session that has
@@ -109,17 +112,17 @@ pins are clock pins of registers inside the block, so the files time the
 block's own netlist, alone or flat in the top under its instance path. A top
 that uses the Liberty models needs none of them.
 
-The steps took the times below on run t's database, one session at a time.
-The whole of ``make views`` took 9 min 41 s.
+The steps took the times below on run u's database, one session at a time.
+The whole of ``make views`` took 13 min 23 s.
 
 ================================  ============================
 Step                              Time (s)
 ================================  ============================
-Abstract and both netlists        31
-SPEF, SS / TT / FF                40 / 40 / 45
-Constraints, ``func``             148, and 11 for the check
-Constraints, ``shift``            109, and 11 for the check
-Liberty, SS / TT / FF             46 / 48 / 50
+Abstract and both netlists        39
+SPEF, SS / TT / FF                52 / 52 / 54
+Constraints, ``func``             226, and 15 for the check
+Constraints, ``shift``            144, and 14 for the check
+Liberty, SS / TT / FF             72 / 67 / 68
 ================================  ============================
 
 3. Outline and pins
@@ -129,7 +132,7 @@ The die is 317.952 x 211.680 um with the core 2.16 um inside it. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge, on M4 on the west and
 east edges and on M5 on the north and south edges. The table below is written
 by ``scripts/integration_tables.py`` (``make integration-tables``) from
-``build/flow/final.def`` of run t. Positions are pin centres along the edge,
+``build/flow/final.def`` of run u. Positions are pin centres along the edge,
 measured from the die's south-west corner (x on the north and south edges, y
 on the west and east edges), in order along the edge from the south-west.
 
@@ -186,21 +189,21 @@ east   m_axis_tvalid       output  M4     1     -                               
 
 The two clocks are asynchronous and meet only in the memory port's crossing.
 Their insertion delays from the clock port to the registers are listed below
-from the Liberty models of run t (``min_clock_tree_path`` and
+from the Liberty models of run u (``min_clock_tree_path`` and
 ``max_clock_tree_path``), together with the mean arrival at the registers that
 the port budgets count from. The mean is taken over the clock arrivals of
-every flip-flop on the clock in the sign-off timing of run t (``func`` mode).
+every flip-flop on the clock in the sign-off timing of run u (``func`` mode).
 
 ============  ======  ==========================  =============================
 Clock         Corner  Insertion delay, min / max  Mean arrival at the registers
                       (Liberty model, ps)         (sign-off, ps)
 ============  ======  ==========================  =============================
-``clk_core``  SS      226.9 / 333.9               273.0
-``clk_core``  TT      185.5 / 277.4               220.8
-``clk_core``  FF      164.4 / 250.3               194.5
-``clk_noc``   SS      177.9 / 244.3               214.4
-``clk_noc``   TT      142.8 / 201.0               172.3
-``clk_noc``   FF      123.8 / 180.3               151.4
+``clk_core``  SS      230.0 / 326.2               273.2
+``clk_core``  TT      187.1 / 267.4               221.3
+``clk_core``  FF      165.8 / 237.7               195.1
+``clk_noc``   SS      186.2 / 257.0               221.8
+``clk_noc``   TT      149.1 / 212.0               176.8
+``clk_noc``   FF      130.4 / 190.2               154.3
 ============  ======  ==========================  =============================
 
 The block was signed off with a setup uncertainty of 27 ps on ``clk_core``
@@ -216,7 +219,7 @@ runs, which the functional clocks (1.1 GHz and 800 MHz) and the shift clocks
 Both resets are active low and asynchronous at the pin. Each is synchronized
 into its own domain by three flip-flops on assertion and on release. The raw
 pin also gates its domain's handshake outputs, through the combinational arcs
-of the Liberty models (240 to 293 ps at SS and 4 fF in run t), so no transfer
+of the Liberty models (240 to 276 ps at SS and 4 fF in run u), so no transfer
 is offered or accepted while the pin is low. The stream source and sink are
 reset with ``rst_core_n``, because the pin lowers ``s_axis_tready`` and
 ``m_axis_tvalid`` at any point of the cycle. The sign-off constraints bound
@@ -315,10 +318,10 @@ setup figure at SS, the largest hold figure at FF, the latest output at SS
 and the earliest at FF, both at 4 fF. Constant outputs (address bits 4:0, the upper
 length bits and the zero bits of each pixel code) have no arcs. It is written by
 ``scripts/integration_tables.py`` from ``views/bgc_ss.lib`` and
-``views/bgc_ff.lib``, the models of run t. Every port arc starts or ends at a
-flip-flop, except those of ``m_axi_wready`` and ``rst_noc_n``, which reach the
-read enable of the four write-data register files. Their setup figures rest
-on the macros' typical-only Liberty and are estimates. The clock arcs of
+``views/bgc_ff.lib``, the models of run u. Every port arc starts or ends at a
+flip-flop or a clock gate, except those of ``m_axi_wready``, which reach the
+read enable of the four write-data register files. Its setup figure rests
+on the macros' typical-only Liberty and is an estimate. The clock arcs of
 ``m_axi_rready`` and ``m_axi_bready`` start at the last stage of the NoC reset
 synchronizer and pass through the buffers that distribute the reset, so these
 two are the latest outputs of the memory port.
@@ -326,48 +329,48 @@ two are the latest outputs of the memory port.
 ==================  ==========  =============  ============  ==================  ====================
 Port                Related     Setup SS (ps)  Hold FF (ps)  Latest out SS (ps)  Earliest out FF (ps)
 ==================  ==========  =============  ============  ==================  ====================
-m_axi_araddr[39:5]  clk_noc     -              -             383.1               214.7
-m_axi_arlen[2:0]    clk_noc     -              -             353.6               212.5
-m_axi_arready       clk_noc     -57.5          104.9         -                   -
-m_axi_arvalid       clk_noc     -              -             426.1               259.2
-m_axi_arvalid       rst_noc_n   -              -             263.4               154.1
-m_axi_awaddr[39:5]  clk_noc     -              -             361.4               202.3
-m_axi_awlen[2:0]    clk_noc     -              -             329.4               204.1
-m_axi_awready       clk_noc     -23.4          100.0         -                   -
-m_axi_awvalid       clk_noc     -              -             417.6               261.6
-m_axi_awvalid       rst_noc_n   -              -             261.6               152.7
-m_axi_bready        clk_noc     -              -             741.4               464.5
-m_axi_bready        rst_noc_n   -              -             259.9               155.8
-m_axi_bresp[1:0]    clk_noc     -78.6          104.2         -                   -
-m_axi_bvalid        clk_noc     -33.3          99.5          -                   -
-m_axi_rdata[255:0]  clk_noc     -10.6          112.6         -                   -
-m_axi_rlast         clk_noc     -67.3          106.8         -                   -
-m_axi_rready        clk_noc     -              -             761.8               475.0
-m_axi_rready        rst_noc_n   -              -             280.3               166.0
-m_axi_rresp[1:0]    clk_noc     -45.5          104.5         -                   -
-m_axi_rvalid        clk_noc     212.6          96.7          -                   -
-m_axi_wdata[255:0]  clk_noc     -              -             483.1               185.4
-m_axi_wlast         clk_noc     -              -             388.9               248.2
-m_axi_wready        clk_noc     223.1          105.5         -                   -
-m_axi_wstrb[31:0]   clk_noc     -              -             522.4               283.6
-m_axi_wvalid        clk_noc     -              -             404.9               256.6
-m_axi_wvalid        rst_noc_n   -              -             259.0               156.0
-m_axis_tdata[26:0]  clk_core    -              -             411.6               243.6
-m_axis_tlast        clk_core    -              -             451.7               279.7
-m_axis_tuser[2:0]   clk_core    -              -             471.2               275.4
-m_axis_tvalid       clk_core    -              -             447.3               283.1
-m_axis_tvalid       rst_core_n  -              -             240.2               139.2
-rst_core_n          clk_core    -131.9         -             -                   -
-rst_noc_n           clk_noc     347.7          -             -                   -
-s_axis_tdata[31:0]  clk_core    16.6           148.9         -                   -
-s_axis_tready       clk_core    -              -             566.1               343.7
-s_axis_tready       rst_core_n  -              -             293.3               157.7
-s_axis_tuser[1:0]   clk_core    155.9          126.8         -                   -
-s_axis_tvalid       clk_core    153.2          84.7          -                   -
-scan_in[13:0]       clk_core    -55.9          146.7         -                   -
-scan_in[15:14]      clk_noc     21.1           96.1          -                   -
-scan_out[13:0]      clk_core    -              -             531.7               266.0
-scan_out[15:14]     clk_noc     -              -             479.4               272.4
+m_axi_araddr[39:5]  clk_noc     -              -             388.6               232.8
+m_axi_arlen[2:0]    clk_noc     -              -             369.8               233.2
+m_axi_arready       clk_noc     -3.1           82.1          -                   -
+m_axi_arvalid       clk_noc     -              -             434.4               255.0
+m_axi_arvalid       rst_noc_n   -              -             250.8               150.3
+m_axi_awaddr[39:5]  clk_noc     -              -             374.7               204.1
+m_axi_awlen[2:0]    clk_noc     -              -             356.9               216.8
+m_axi_awready       clk_noc     -33.0          88.5          -                   -
+m_axi_awvalid       clk_noc     -              -             420.6               250.5
+m_axi_awvalid       rst_noc_n   -              -             251.8               150.9
+m_axi_bready        clk_noc     -              -             779.4               491.5
+m_axi_bready        rst_noc_n   -              -             254.7               156.5
+m_axi_bresp[1:0]    clk_noc     -31.4          97.5          -                   -
+m_axi_bvalid        clk_noc     -50.4          94.0          -                   -
+m_axi_rdata[255:0]  clk_noc     -18.3          113.6         -                   -
+m_axi_rlast         clk_noc     -66.6          101.6         -                   -
+m_axi_rready        clk_noc     -              -             797.7               501.9
+m_axi_rready        rst_noc_n   -              -             275.0               166.6
+m_axi_rresp[1:0]    clk_noc     -26.0          95.3          -                   -
+m_axi_rvalid        clk_noc     106.4          100.1         -                   -
+m_axi_wdata[255:0]  clk_noc     -              -             477.5               195.3
+m_axi_wlast         clk_noc     -              -             378.2               224.8
+m_axi_wready        clk_noc     236.2          98.6          -                   -
+m_axi_wstrb[31:0]   clk_noc     -              -             540.1               278.1
+m_axi_wvalid        clk_noc     -              -             421.3               251.6
+m_axi_wvalid        rst_noc_n   -              -             251.8               150.8
+m_axis_tdata[26:0]  clk_core    -              -             459.2               248.4
+m_axis_tlast        clk_core    -              -             511.7               322.9
+m_axis_tuser[2:0]   clk_core    -              -             528.2               274.2
+m_axis_tvalid       clk_core    -              -             518.5               316.4
+m_axis_tvalid       rst_core_n  -              -             240.3               134.1
+rst_core_n          clk_core    -143.5         -             -                   -
+rst_noc_n           clk_noc     162.7          -             -                   -
+s_axis_tdata[31:0]  clk_core    -38.1          152.5         -                   -
+s_axis_tready       clk_core    -              -             554.0               337.8
+s_axis_tready       rst_core_n  -              -             276.3               154.4
+s_axis_tuser[1:0]   clk_core    126.9          142.1         -                   -
+s_axis_tvalid       clk_core    140.9          111.4         -                   -
+scan_in[13:0]       clk_core    -88.5          149.3         -                   -
+scan_in[15:14]      clk_noc     16.9           69.6          -                   -
+scan_out[13:0]      clk_core    -              -             540.9               271.6
+scan_out[15:14]     clk_noc     -              -             505.7               294.6
 ==================  ==========  =============  ============  ==================  ====================
 
 A model and a budget meet as follows, with T the period, L the mean arrival
@@ -376,19 +379,19 @@ accepts an arrival up to T - S after the clock edge at the port and the
 budget names L + D. An output meets it where C is below T + L - D. For hold,
 an input may change from L after the edge at FF, which must lie beyond the
 hold figure, and an output may change no earlier than L. The margins below
-are computed so from the table above and the mean arrivals of run t, for the
+are computed so from the table above and the mean arrivals of run u, for the
 worst port of each interface. The ``m_axi_*`` input margin rests on the setup
 figure of ``m_axi_wready`` and is an estimate.
 
 ==================================  ===========================  ====================
 Interface                           Setup margin, SS (ps)        Hold margin, FF (ps)
 ==================================  ===========================  ====================
-``s_axis_*`` inputs                 115.1 (``tuser``)            45.6 (``tdata``)
-``s_axis_tready``, ``m_axis_*``     160.9 (``s_axis_tready``)    49.1 (``tdata``)
-``m_axi_*`` inputs                  312.5 (``wready``)           38.8 (``rdata``)
-``m_axi_*`` outputs                 202.6 (``rready``)           34.0 (``wdata``)
-``scan_in[13:0]``                   326.9                        47.8
-``scan_out[13:0]``                  195.3                        71.5
+``s_axis_*`` inputs                 129.9 (``tvalid``)           42.6 (``tdata``)
+``s_axis_tready``, ``m_axis_*``     173.2 (``s_axis_tready``)    53.3 (``tdata``)
+``m_axi_*`` inputs                  292.0 (``wready``)           40.7 (``rdata``)
+``m_axi_*`` outputs                 174.1 (``rready``)           41.0 (``wdata``)
+``scan_in[13:0]``                   359.3                        45.8
+``scan_out[13:0]``                  186.3                        76.5
 ==================================  ===========================  ====================
 
 The margins hold the clock uncertainty, the OCV derates and the block's own
@@ -396,9 +399,9 @@ slack. ``write_timing_model`` leaves the derates and the uncertainty out of
 every arc, so the models give the block's delays without them, and the top
 applies its own. The block was signed off with 0.95 and 1.05 on cells and
 nets and 0.90 and 1.10 on the macros, and with them the worst hold slack at
-the ports is 3.9 ps at FF in run t (``s_axis_tdata[10]``). The reset pins
-carry setup arcs (-131.9 ps for ``rst_core_n`` and 347.7 ps for ``rst_noc_n``
-at SS in run t's models), because the block times them as clocked paths under
+the ports is 2.2 ps at FF in run u (``s_axis_tdata[28]``). The reset pins
+carry setup arcs (-143.5 ps for ``rst_core_n`` and 162.7 ps for ``rst_noc_n``
+at SS in run u's models), because the block times them as clocked paths under
 the 900 ps bound. The top should treat both pins as asynchronous and bound
 them in the same way.
 
@@ -420,8 +423,8 @@ with a bump of each net over every file or abutting pair, because those files
 draw about 29% of the supply current in 6% of the core. Three rows of twelve
 bumps cover the rest, the nets alternating along each row and from row to
 row. No two bumps stand closer than 25 um, and every point of the core lies
-within 45 um of a bump of each net (42.7 um for VDD and 43.9 um for VSS at
-the farthest points).
+within 45 um of a bump of each net (40.8 um for VDD and 42.2 um for VSS at
+the farthest points in run u).
 
 M7 carries the supply in straps of 0.544 um, a VDD and a VSS strap in every
 5.76 um, each centred on an M7 track. Each 15 um pad is centred on a strap of
@@ -443,22 +446,22 @@ estimate.
 =====  ================  ================  ================
 Rail   Drop              Run               Limit
 =====  ================  ================  ================
-VDD    14.0 mV (2.00%)   run t of R14      2.5% (17.5 mV)
-VSS    13.8 mV (1.97%)   run t of R14      2.5% (17.5 mV)
+VDD    14.1 mV (2.02%)   run u of R15      2.5% (17.5 mV)
+VSS    13.8 mV (1.97%)   run u of R15      2.5% (17.5 mV)
 =====  ================  ================  ================
 
 The 2.5% limit holds for the drop from the bumps to the cells, and the drops
 of the top's grid and of the block add, so the limit is shared between them.
-With the block's 2.0% on each rail, 0.5% is left for the top's grid from the
-bumps to the feed points (3.5 mV on VDD and 3.7 mV on VSS). The workload's
-power in run t was 171.6 mW at TT, an estimate.
+With the block's 2.0% on each rail, about 0.5% is left for the top's grid
+from the bumps to the feed points (3.4 mV on VDD and 3.7 mV on VSS). The
+workload's power in run u was 171.3 mW at TT, an estimate.
 
 7. Routing over the block
 =========================
 
-The grid takes the M6 and M7 tracks below, as the power-grid stage of run t
+The grid takes the M6 and M7 tracks below, as the power-grid stage of run u
 measures them (``build/flow/reports/pdn_tracks.txt``). ``make check-grid``
-measures them again on the routed design and finds the same counts in run t.
+measures them again on the routed design and finds the same counts in run u.
 A track is taken where a supply strap, widened by its spacing, covers the
 track's centre line.
 
@@ -485,17 +488,18 @@ after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. The ASAP7 scan flip-flop has only a QN output, so each
 flip-flop inverts: a chain of odd length gives out the complement of what
 went in. The chains are listed below (``build/flow/scan_chains.txt`` of
-run t).
+run u).
 
-=========================  ============  ==========  =======
-Chains                     Clock         Flip-flops  Inverts
-=========================  ============  ==========  =======
-1, 3, 5, 6, 8, 10, 12, 13  ``clk_core``  1,127 each  yes
-0, 2, 4, 7, 9, 11          ``clk_core``  1,126 each  no
-14, 15                     ``clk_noc``   423 each    yes
-=========================  ============  ==========  =======
+============================  ============  ==========  =======
+Chains                        Clock         Flip-flops  Inverts
+============================  ============  ==========  =======
+1, 3, 4, 6, 7, 9, 10, 12, 13  ``clk_core``  1,127 each  yes
+0, 2, 5, 8, 11                ``clk_core``  1,126 each  no
+14                            ``clk_noc``   419         yes
+15                            ``clk_noc``   420         no
+============================  ============  ==========  =======
 
-The chains hold 16,618 flip-flops, 15,772 on ``clk_core`` and 846 on
+The chains hold 16,612 flip-flops, 15,773 on ``clk_core`` and 839 on
 ``clk_noc``, so a load takes 1,127 shift cycles. A shift runs as follows:
 
 1. Set ``test_mode`` and ``scan_en`` to 1. ``test_mode`` bypasses the reset
@@ -517,31 +521,33 @@ Only the ``func`` and ``shift`` modes are signed off. A capture mode
 9. Open items
 =============
 
-Sign-off of run t ends with ``SIGNOFF PASS bgc: 28 passed; not applicable:
-lock, frozen, antenna, levels, faults, record``. The item below is the one
-open in run t. It stands in ``signoff/pending`` and is a target of the design
-plan that the project's own clock check measures.
+Sign-off of run u ends with ``SIGNOFF PASS bgc: 28 passed; not applicable:
+lock, frozen, antenna, levels, faults, record``. Of the project's own checks
+that ``make signoff`` runs after it, every one passes but the clock check, so
+``make signoff`` exits with status 2. The item below is the one open in run u.
+It stands in ``signoff/pending`` and is a target of the design plan that the
+project's own clock check measures.
 
 =============================  ====================================================================
-Item                           State in run t
+Item                           State in run u
 =============================  ====================================================================
-Clock trees                    ``clk_core`` skew 82.4 ps at SS in ``func`` mode (69.6 ps in
-                               ``shift`` mode) against the plan's 45 ps. Insertion delay
-                               (325.3 ps) and ``clk_noc`` skew (47.8 ps) pass
+Clock trees                    ``clk_core`` skew 69.4 ps at SS and 49.9 ps at FF in ``func`` mode
+                               (47.9 ps at SS in ``shift`` mode) against the plan's 45 ps.
+                               Insertion delay (317.0 ps) and ``clk_noc`` skew (52.5 ps) pass
                                (``make check-clocks``).
 =============================  ====================================================================
 
 The RTL comparison, open in run p as a fault of the sign-off tool, passes
-within the full sign-off run of run t, although 66 of its 54,084 compare
+within the full sign-off run of run u, although 66 of its 54,069 compare
 points rest on 20,000 random cycles rather than a proof. The port-register
-skew passes in run t. At SS the ``clk_core`` port registers lie within
-34.0 ps of their mean against 45.45 ps (widest at ``u_matcher.tag_read[10]``),
-and the ``clk_noc`` port registers within 18.1 ps against 62.5 ps.
+skew passes in run u. At SS the ``clk_core`` port registers lie within
+33.9 ps of their mean against 45.45 ps (widest at ``u_matcher.segment[1]``),
+and the ``clk_noc`` port registers within 24.1 ps against 62.5 ps.
 
-The hand-off views carry four further limits. The setup figures of
-``m_axi_wready`` and ``rst_noc_n`` rest on typical-only macro models at every
-corner. The models' input constraints are taken at a zero input transition.
-The fakeram macros are empty cells in the GDS. The integration constraints fix one reference
-register for each clock, chosen over the three corners together, while
+The hand-off views carry four further limits. The setup figure of
+``m_axi_wready`` rests on typical-only macro models at every corner. The
+models' input constraints are taken at a zero input transition. The fakeram
+macros are empty cells in the GDS. The integration constraints fix one
+reference register for each clock, chosen over the three corners together, while
 sign-off reads the constraints one corner at a time and may choose another
 register near the same mean.
