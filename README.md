@@ -123,11 +123,10 @@ Other open items and known weaknesses:
   guideline, so the gate-level and mutant checks are slower.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,648 s at 8c9c32c, run
-  with an empty HOME in a new checkout on this machine beside a layout run
-  at low priority. It was not run at the commit of this README, which
-  differs from 8c9c32c in the timing ECO's slew limit, one crossing entry,
-  the views, the pending list and the documents.
+- CI (`.ci/run`, which calls `make ci`) passed in 1,640 s at c41cb88, run
+  with an empty HOME in a new checkout on this machine, over the 20 minutes
+  that CI aims at. The commit of this README differs from c41cb88 only in
+  this README.
 
 ## Release 1.3
 
