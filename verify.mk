@@ -2,7 +2,7 @@
 # verify.mk  Reference model, bench cases and CI
 # ----------------------------------------------------------------------------
 
-.PHONY: model-test cases bench-signoff ci grid-reset gate-diff mutant-proofs unit-lane unit-admission reset-cone
+.PHONY: model-test cases bench-signoff ci grid-reset gate-diff read-rate mutant-proofs unit-lane unit-admission reset-cone
 
 # ----------------------------------------------------------------------------
 # Reference model
@@ -51,6 +51,11 @@ grid-reset:
 # output port in every cycle, payloads while their valid is high.
 gate-diff:
 	tests/gate_diff.sh $(LONG)/gate_diff "$(VERILATE)" $(BGC_RTL_FILES)
+
+# Input rate at the ports at full input rate and at 0.45 pixel a cycle, with
+# and without blocks matched during the frame, against read latency.
+read-rate:
+	tests/long/read_rate.sh $(LONG)/rate "$(VERILATE)" $(BGC_RTL_FILES)
 
 # Update lane alone, with aborts and write stalls, over three seeds
 UNIT := build/unit

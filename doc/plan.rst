@@ -522,26 +522,29 @@ reserved space, 64 beats of 32 bytes or 2,048 bytes in flight. With the 128
 NoC-cycle read latency alone, a beat's space is held for 128 x 1.25 = 160 ns,
 which gives 2,048 / 160 ns = 12.8 GB/s. The command and data crossings and the
 spread of beats within a burst hold it longer. The rates below were measured
-at the ports at 1.1 GHz and 800 MHz, with the identity warp, a memory that
-returns the first beat 128 NoC cycles after the AR handshake (or the latency
-given) and then a beat a cycle, and writes accepted at once.
+at the ports at 1.1 GHz and 800 MHz by ``make read-rate`` (R16), with the
+identity warp, a memory that returns the first beat 128 NoC cycles after the
+AR handshake (or the latency given) and then a beat a cycle, and writes
+accepted at once. The matcher's block reads share the read-data space.
 
-==================================================  ===================
-Input                                               Pixels a core cycle
-==================================================  ===================
-Full rate, lines of 1,024 and 3,840                 0.647
-Full rate, lines of 64 and 256                      0.625 to 0.630
-0.45 pixel a cycle, latency up to 180 NoC cycles    0.450
-0.45 pixel a cycle, latency 190 NoC cycles          0.429
-==================================================  ===================
+===============================================================  ===================
+Input                                                            Pixels a core cycle
+===============================================================  ===================
+Full rate, no block matched in the frame (lines of 64 to 3,840)  0.646 to 0.647
+Full rate, blocks matched during the frame                       0.609 to 0.625
+0.45 pixel a cycle, latency up to 180 NoC cycles                 0.450
+0.45 pixel a cycle, latency 190 NoC cycles, blocks matched       0.425
+0.45 pixel a cycle, latency 190 NoC cycles, no block matched     0.450
+===============================================================  ===================
 
 At 16 bytes a pixel, 0.647 pixel a cycle is 11.4 GB/s, a turnover of 180 ns
 (144 NoC cycles), so a slot is held about 16 NoC cycles beyond the latency.
-This is a margin of 20% over the 0.54 of a zoom of 1.2 (16% on short lines).
-The 9.56 GB/s of a zoom of 1.2 needs a turnover within 214 ns (171 NoC
-cycles), which allows a read latency of about 155 NoC cycles by this
-arithmetic. 4K60 without zoom allows about 180 as measured, against 190 by
-the same arithmetic. Beyond that the lane waits for state.
+This is a margin of 20% over the 0.54 of a zoom of 1.2, and 13% while blocks
+are matched. The 9.56 GB/s of a zoom of 1.2 needs a turnover within 214 ns
+(171 NoC cycles), which allows a read latency of about 155 NoC cycles by this
+arithmetic. 4K60 without zoom allows about 180 as measured with blocks
+matched, and 190 by the same arithmetic. Beyond that the lane waits for
+state.
 
 7.3 Matcher and fitter time
 ---------------------------

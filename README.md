@@ -166,8 +166,9 @@ database, and `signoff run --early` on it.
 Other targets: `make cases` (regenerates the bench cases from the reference
 model), `make reset-cone` (the registers and clock-gate enables that the raw
 `rst_noc_n` reaches within a cycle), `make unit-lane` and `make
-unit-admission` (unit benches of the update lane), `make grid-reset` and
-`make gate-diff` (long bench runs outside CI), `make mutant-proofs` (the SymbiYosys proofs of the mutant survivors,
+unit-admission` (unit benches of the update lane), `make grid-reset`,
+`make gate-diff` and `make read-rate` (long bench runs outside CI; the last
+gives the input rates of Design Plan 7.2, R16), `make mutant-proofs` (the SymbiYosys proofs of the mutant survivors,
 outside CI), `make place` (the flow to a timing-repaired placement), `make
 signoff` (the whole flow to GDS and the full sign-off run, which takes hours),
 `make views` (the hand-off views in `build/views/`, listed in the integration
