@@ -54,9 +54,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Round 2 works on few cells, so it takes margins for the new wires, which
-# are estimated until the final extraction.
+# are estimated until the final extraction. Round 1 mends the endpoints below
+# zero and round 2 those below its margins: the top's flat timing reads hold
+# inside a block a few ps worse than the block alone, and run u, whose round 2
+# mended only endpoints below zero, signed off at +0.8 ps of hold at FF.
+# Slacks and margins are in ps, the time unit of the session.
 set setup_margin  [expr {$round == 1 ? 0 : 5}]
 set hold_margin   [expr {$round == 1 ? 2 : 5}]
+set setup_mend_below [expr {$round == 1 ? 0 : $setup_margin}]
+set hold_mend_below  [expr {$round == 1 ? 0 : $hold_margin}]
 set hold_buffer   BUFx2_ASAP7_75t_R
 set hold_rounds   3
 
@@ -65,6 +71,10 @@ set hold_rounds   3
 # the tree. Run h read +4.8 ps on these at FF here and -2.3 ps in sign-off's
 # own extraction, so they get a wider margin of their own.
 set port_hold_margin [expr {$round == 1 ? 10 : 15}]
+
+# A buffer that mends only a margin must leave the endpoint this much setup
+# slack.
+set buffer_setup_floor 20.0
 
 # Slew and capacitance are mended in each round with a margin, since the routed
 # wires of run h left 88 pins over the 0.32 ns limit at SS in sign-off.
@@ -133,9 +143,9 @@ proc worst_slacks {} {
   return $slacks
 }
 
-proc violating_pins {min_max} {
+proc violating_pins {min_max {below 0}} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 10000 -endpoint_path_count 1 -slack_max $below] {
     lappend pins [get_full_name [$path_end pin]]
   }
   return [lsort -unique $pins]
@@ -143,10 +153,23 @@ proc violating_pins {min_max} {
 
 proc port_hold_pins {margin} {
   set pins {}
-  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+  foreach path_end [find_timing_paths -from [all_inputs] -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
     lappend pins [get_full_name [$path_end pin]]
   }
   return [lsort -unique $pins]
+}
+
+proc setup_slack {pin} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$path_end eq ""} {
+    return INF
+  }
+  return [expr {1e12 * [$path_end slack]}]
+}
+
+proc hold_slack {pin} {
+  set path_end [lindex [find_timing_paths -to $pin -path_delay min] 0]
+  return [expr {1e12 * [$path_end slack]}]
 }
 
 proc electrical_misses {} {
@@ -247,8 +270,8 @@ proc split_slow_nets {nets} {
 
 if {$step eq "edit"} {
   set before [worst_slacks]
-  set setup_pins [violating_pins max]
-  set hold_pins [violating_pins min]
+  set setup_pins [violating_pins max $setup_mend_below]
+  set hold_pins [violating_pins min $hold_mend_below]
   set port_pins [port_hold_pins $port_hold_margin]
   set electrical [electrical_misses]
   set handle [open $report_dir/$stage.txt w]
@@ -294,13 +317,22 @@ if {$step eq "edit"} {
     # repair_timing can leave a few hold endpoints in every round. A buffer on
     # each named endpoint's own load pin mends them. The buffer and net names are
     # given, because insert_buffer crashed while making up its own on a routed
-    # database.
+    # database. An endpoint that meets hold and misses only a margin gets a
+    # buffer only where its setup slack allows one.
     set inserted 0
+    set spared {}
     for {set pass 0} {$pass < $hold_rounds} {incr pass} {
-      set left [lsort -unique [concat [violating_pins min] [port_hold_pins $port_hold_margin]]]
+      set left [lsort -unique [concat [violating_pins min $hold_mend_below] [port_hold_pins $port_hold_margin]]]
+      set left [lmap pin $left {if {$pin in $spared} continue; set pin}]
       if {![llength $left]} break
       foreach pin $left {
         if {[get_ports -quiet $pin] ne ""} continue
+        set slack [setup_slack [get_pins $pin]]
+        if {[hold_slack [get_pins $pin]] >= 0 && $slack ne "INF" && $slack < $buffer_setup_floor} {
+          puts "hold margin: $pin left, setup slack [format %.1f $slack] ps"
+          lappend spared $pin
+          continue
+        }
         incr inserted
         insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $pin] \
           -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
@@ -421,7 +453,7 @@ if {[llength $rerouted_names]} {
   puts $handle [format "%-12s %10s" "cells" $changed_count]
   puts $handle [format "%-12s %10s" "nets" [llength $rerouted_names]]
   puts $handle [format "%-12s %10.1f %10.1f %10.1f %10.1f %10d %10d %10d %10d %10d" "estimated" {*}[worst_slacks] \
-    [llength [violating_pins max]] [llength [violating_pins min]] [llength [port_hold_pins $port_hold_margin]] {*}[electrical_misses]]
+    [llength [violating_pins max $setup_mend_below]] [llength [violating_pins min $hold_mend_below]] [llength [port_hold_pins $port_hold_margin]] {*}[electrical_misses]]
   close $handle
 }
 puts [exec cat $report_dir/$stage.txt]
