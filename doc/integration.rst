@@ -17,14 +17,14 @@ edge. Its ports and their behaviour are specified in the Halloysite-BGC
 Interface Specification, and its floorplan, clocking and grid in the
 Halloysite-BGC Design Plan.
 
-Figures in these notes come from run u of R15 (``make final`` and ``make
-views`` at commit 0cc5f14, after a start at commit 25865d1) unless they name
-another run. Run u began with an empty build folder at commit 25865d1. Its
-timing ECO stopped once, and the build went on in the same folder at commit
-0cc5f14, which mends the ECO script. Synthesis ran again there and wrote the
-same netlist, so the stages up to routing kept their databases. The sign-off
-ran on that build folder at commit 0cc4d0e, which changes no stage input.
-The sign-off command passes on run u, but the block is not signed off,
+Figures in these notes come from run v of R17 unless they name another run.
+Run v is ``make final views`` at commit b20147b, whose timing ECO mends
+every endpoint below its margins in its second round, on a copy of the build
+folder of run u of R15. The stages up to routing are run u's, which were built
+from an empty folder with the same stage inputs, and the ECO and every later
+stage ran again. The sign-off ran on that build folder at commit 8fdae75,
+which commits the Liberty models and changes no stage input.
+The sign-off command passes on run v, but the block is not signed off,
 because the clock-tree skew target that the project's own clock check
 measures is open (section 9). Figures that rest on the fakeram macros'
 typical-only Liberty are estimates and are marked so.
@@ -41,25 +41,25 @@ the three Liberty models are also committed under ``views/`` by ``make
 update-views``, and sign-off compares the committed files with those just
 built. Each of the four opens with a line that names the make target that
 wrote it. The GDS, the netlists and the SPEF are built and never committed.
-The sizes are those of run u of R15. Its Liberty models are the committed
-ones (commit 4356dfe), and its abstract equals the committed one, which did
+The sizes are those of run v of R17. Its Liberty models are the committed
+ones (commit 8fdae75), and its abstract equals the committed one, which did
 not change.
 
 ======================  ===================================================  ==========  ========
 File                    Contents                                             Committed   Size
 ======================  ===================================================  ==========  ========
-``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          196.7 MB
+``bgc.gds``             Layout on the seven-metal stack, streamed with the   no          196.8 MB
                         stack script's layer map
 ``bgc.lef``             Abstract: die, pins, supply pins on the M7 straps,   ``views/``  126 kB
                         obstructions over M1 to M7
 ``bgc_ss.lib``          Timing model, ``func`` mode, SS 0.63 V 100 C         ``views/``  642 kB
-``bgc_tt.lib``          Timing model, ``func`` mode, TT                      ``views/``  641 kB
+``bgc_tt.lib``          Timing model, ``func`` mode, TT                      ``views/``  640 kB
 ``bgc_ff.lib``          Timing model, ``func`` mode, FF                      ``views/``  640 kB
 ``bgc.v``               Final netlist                                        no          12.3 MB
 ``bgc_pg.v``            Final netlist with supply pins, for LVS              no          15.1 MB
-``bgc_ss.spef``         Parasitics, SS                                       no          186.9 MB
-``bgc_tt.spef``         Parasitics, TT                                       no          186.9 MB
-``bgc_ff.spef``         Parasitics, FF                                       no          186.9 MB
+``bgc_ss.spef``         Parasitics, SS                                       no          187.3 MB
+``bgc_tt.spef``         Parasitics, TT                                       no          187.3 MB
+``bgc_ff.spef``         Parasitics, FF                                       no          187.3 MB
 ``bgc_func.sdc``        Integration constraints, functional mode             no          8.1 kB
 ``bgc_shift.sdc``       Integration constraints, scan shift mode             no          7.7 kB
 ``asap7_tech_7m.lef``   Seven-metal technology LEF from the stack script     no          17.5 kB
@@ -79,14 +79,14 @@ check-census``) finds those layers empty.
 The abstract is OpenROAD's ``write_abstract_lef -bloat_occupied_layers``,
 which obstructs the whole die on every layer that the block uses. Both
 netlists leave out the cells that have supply pins only (taps and fill), as
-the sign-off export does, and in run u they equal the sign-off export's
+the sign-off export does, and in run v they equal the sign-off export's
 netlists byte for byte.
 
 Each SPEF is extracted in a session of its own corner with sign-off's rules:
 the kit's ``rcx_patterns.rules`` (one rule set for every corner) and the cut
 resistances of the seven-metal technology LEF (V1 to V3 17.2 ohm, V4 and V5
 11.8 ohm, V6 8.2 ohm), which the script checks. The three files therefore
-differ only in their date line, and in run u they equal sign-off's SPEF in
+differ only in their date line, and in run v they equal sign-off's SPEF in
 the same way.
 
 Each Liberty model is written by ``write_timing_model`` in a session that has
@@ -112,17 +112,17 @@ pins are clock pins of registers inside the block, so the files time the
 block's own netlist, alone or flat in the top under its instance path. A top
 that uses the Liberty models needs none of them.
 
-The steps took the times below on run u's database, one session at a time.
-The whole of ``make views`` took 13 min 23 s.
+The steps took the times below on run v's database, one session at a time,
+793 s in all.
 
 ================================  ============================
 Step                              Time (s)
 ================================  ============================
-Abstract and both netlists        39
-SPEF, SS / TT / FF                52 / 52 / 54
-Constraints, ``func``             226, and 15 for the check
-Constraints, ``shift``            144, and 14 for the check
-Liberty, SS / TT / FF             72 / 67 / 68
+Abstract and both netlists        47
+SPEF, SS / TT / FF                60 / 73 / 59
+Constraints, ``func``             189, and 12 for the check
+Constraints, ``shift``            144, and 10 for the check
+Liberty, SS / TT / FF             69 / 61 / 69
 ================================  ============================
 
 3. Outline and pins
@@ -132,7 +132,7 @@ The die is 317.952 x 211.680 um with the core 2.16 um inside it. Every
 signal pin is a 0.024 x 0.240 um shape at the die edge, on M4 on the west and
 east edges and on M5 on the north and south edges. The table below is written
 by ``scripts/integration_tables.py`` (``make integration-tables``) from
-``build/flow/final.def`` of run u. Positions are pin centres along the edge,
+``build/flow/final.def`` of run v. Positions are pin centres along the edge,
 measured from the die's south-west corner (x on the north and south edges, y
 on the west and east edges), in order along the edge from the south-west.
 
@@ -189,21 +189,21 @@ east   m_axis_tvalid       output  M4     1     -                               
 
 The two clocks are asynchronous and meet only in the memory port's crossing.
 Their insertion delays from the clock port to the registers are listed below
-from the Liberty models of run u (``min_clock_tree_path`` and
+from the Liberty models of run v (``min_clock_tree_path`` and
 ``max_clock_tree_path``), together with the mean arrival at the registers that
 the port budgets count from. The mean is taken over the clock arrivals of
-every flip-flop on the clock in the sign-off timing of run u (``func`` mode).
+every flip-flop on the clock in the sign-off timing of run v (``func`` mode).
 
 ============  ======  ==========================  =============================
 Clock         Corner  Insertion delay, min / max  Mean arrival at the registers
                       (Liberty model, ps)         (sign-off, ps)
 ============  ======  ==========================  =============================
-``clk_core``  SS      230.0 / 326.2               273.2
-``clk_core``  TT      187.1 / 267.4               221.3
-``clk_core``  FF      165.8 / 237.7               195.1
-``clk_noc``   SS      186.2 / 257.0               221.8
-``clk_noc``   TT      149.1 / 212.0               176.8
-``clk_noc``   FF      130.4 / 190.2               154.3
+``clk_core``  SS      229.4 / 326.1               273.0
+``clk_core``  TT      186.5 / 267.3               221.0
+``clk_core``  FF      165.1 / 237.6               194.8
+``clk_noc``   SS      186.5 / 257.8               222.1
+``clk_noc``   TT      149.3 / 212.6               177.1
+``clk_noc``   FF      130.6 / 190.7               154.5
 ============  ======  ==========================  =============================
 
 The block was signed off with a setup uncertainty of 27 ps on ``clk_core``
@@ -219,7 +219,7 @@ runs, which the functional clocks (1.1 GHz and 800 MHz) and the shift clocks
 Both resets are active low and asynchronous at the pin. Each is synchronized
 into its own domain by three flip-flops on assertion and on release. The raw
 pin also gates its domain's handshake outputs, through the combinational arcs
-of the Liberty models (240 to 276 ps at SS and 4 fF in run u), so no transfer
+of the Liberty models (240 to 282 ps at SS and 4 fF in run v), so no transfer
 is offered or accepted while the pin is low. The stream source and sink are
 reset with ``rst_core_n``, because the pin lowers ``s_axis_tready`` and
 ``m_axis_tvalid`` at any point of the cycle. The sign-off constraints bound
@@ -318,7 +318,7 @@ setup figure at SS, the largest hold figure at FF, the latest output at SS
 and the earliest at FF, both at 4 fF. Constant outputs (address bits 4:0, the upper
 length bits and the zero bits of each pixel code) have no arcs. It is written by
 ``scripts/integration_tables.py`` from ``views/bgc_ss.lib`` and
-``views/bgc_ff.lib``, the models of run u. Every port arc starts or ends at a
+``views/bgc_ff.lib``, the models of run v. Every port arc starts or ends at a
 flip-flop or a clock gate, except those of ``m_axi_wready``, which reach the
 read enable of the four write-data register files. Its setup figure rests
 on the macros' typical-only Liberty and is an estimate. The clock arcs of
@@ -329,48 +329,48 @@ two are the latest outputs of the memory port.
 ==================  ==========  =============  ============  ==================  ====================
 Port                Related     Setup SS (ps)  Hold FF (ps)  Latest out SS (ps)  Earliest out FF (ps)
 ==================  ==========  =============  ============  ==================  ====================
-m_axi_araddr[39:5]  clk_noc     -              -             388.6               232.8
-m_axi_arlen[2:0]    clk_noc     -              -             369.8               233.2
-m_axi_arready       clk_noc     -3.1           82.1          -                   -
-m_axi_arvalid       clk_noc     -              -             434.4               255.0
-m_axi_arvalid       rst_noc_n   -              -             250.8               150.3
-m_axi_awaddr[39:5]  clk_noc     -              -             374.7               204.1
-m_axi_awlen[2:0]    clk_noc     -              -             356.9               216.8
-m_axi_awready       clk_noc     -33.0          88.5          -                   -
-m_axi_awvalid       clk_noc     -              -             420.6               250.5
-m_axi_awvalid       rst_noc_n   -              -             251.8               150.9
-m_axi_bready        clk_noc     -              -             779.4               491.5
-m_axi_bready        rst_noc_n   -              -             254.7               156.5
-m_axi_bresp[1:0]    clk_noc     -31.4          97.5          -                   -
-m_axi_bvalid        clk_noc     -50.4          94.0          -                   -
-m_axi_rdata[255:0]  clk_noc     -18.3          113.6         -                   -
-m_axi_rlast         clk_noc     -66.6          101.6         -                   -
-m_axi_rready        clk_noc     -              -             797.7               501.9
-m_axi_rready        rst_noc_n   -              -             275.0               166.6
-m_axi_rresp[1:0]    clk_noc     -26.0          95.3          -                   -
-m_axi_rvalid        clk_noc     106.4          100.1         -                   -
-m_axi_wdata[255:0]  clk_noc     -              -             477.5               195.3
-m_axi_wlast         clk_noc     -              -             378.2               224.8
-m_axi_wready        clk_noc     236.2          98.6          -                   -
-m_axi_wstrb[31:0]   clk_noc     -              -             540.1               278.1
-m_axi_wvalid        clk_noc     -              -             421.3               251.6
+m_axi_araddr[39:5]  clk_noc     -              -             389.0               233.0
+m_axi_arlen[2:0]    clk_noc     -              -             370.1               233.4
+m_axi_arready       clk_noc     -3.4           82.4          -                   -
+m_axi_arvalid       clk_noc     -              -             437.2               256.4
+m_axi_arvalid       rst_noc_n   -              -             250.9               150.3
+m_axi_awaddr[39:5]  clk_noc     -              -             374.9               204.4
+m_axi_awlen[2:0]    clk_noc     -              -             357.3               217.0
+m_axi_awready       clk_noc     -33.2          88.6          -                   -
+m_axi_awvalid       clk_noc     -              -             421.5               250.9
+m_axi_awvalid       rst_noc_n   -              -             251.9               151.0
+m_axi_bready        clk_noc     -              -             779.3               491.5
+m_axi_bready        rst_noc_n   -              -             254.8               156.5
+m_axi_bresp[1:0]    clk_noc     -31.1          97.4          -                   -
+m_axi_bvalid        clk_noc     -50.6          94.1          -                   -
+m_axi_rdata[255:0]  clk_noc     -8.0           109.1         -                   -
+m_axi_rlast         clk_noc     -39.0          86.5          -                   -
+m_axi_rready        clk_noc     -              -             797.6               501.9
+m_axi_rready        rst_noc_n   -              -             275.1               166.7
+m_axi_rresp[1:0]    clk_noc     -33.9          99.3          -                   -
+m_axi_rvalid        clk_noc     106.5          100.2         -                   -
+m_axi_wdata[255:0]  clk_noc     -              -             477.8               195.5
+m_axi_wlast         clk_noc     -              -             376.5               224.3
+m_axi_wready        clk_noc     236.4          98.5          -                   -
+m_axi_wstrb[31:0]   clk_noc     -              -             541.3               278.7
+m_axi_wvalid        clk_noc     -              -             421.8               251.9
 m_axi_wvalid        rst_noc_n   -              -             251.8               150.8
-m_axis_tdata[26:0]  clk_core    -              -             459.2               248.4
-m_axis_tlast        clk_core    -              -             511.7               322.9
-m_axis_tuser[2:0]   clk_core    -              -             528.2               274.2
-m_axis_tvalid       clk_core    -              -             518.5               316.4
-m_axis_tvalid       rst_core_n  -              -             240.3               134.1
-rst_core_n          clk_core    -143.5         -             -                   -
-rst_noc_n           clk_noc     162.7          -             -                   -
-s_axis_tdata[31:0]  clk_core    -38.1          152.5         -                   -
-s_axis_tready       clk_core    -              -             554.0               337.8
-s_axis_tready       rst_core_n  -              -             276.3               154.4
-s_axis_tuser[1:0]   clk_core    126.9          142.1         -                   -
-s_axis_tvalid       clk_core    140.9          111.4         -                   -
-scan_in[13:0]       clk_core    -88.5          149.3         -                   -
-scan_in[15:14]      clk_noc     16.9           69.6          -                   -
-scan_out[13:0]      clk_core    -              -             540.9               271.6
-scan_out[15:14]     clk_noc     -              -             505.7               294.6
+m_axis_tdata[26:0]  clk_core    -              -             458.9               248.1
+m_axis_tlast        clk_core    -              -             511.6               322.6
+m_axis_tuser[2:0]   clk_core    -              -             527.9               273.8
+m_axis_tvalid       clk_core    -              -             518.3               316.1
+m_axis_tvalid       rst_core_n  -              -             240.4               134.1
+rst_core_n          clk_core    -143.4         -             -                   -
+rst_noc_n           clk_noc     162.5          -             -                   -
+s_axis_tdata[31:0]  clk_core    -11.9          147.6         -                   -
+s_axis_tready       clk_core    -              -             559.5               341.8
+s_axis_tready       rst_core_n  -              -             281.9               158.4
+s_axis_tuser[1:0]   clk_core    129.6          138.2         -                   -
+s_axis_tvalid       clk_core    141.0          111.5         -                   -
+scan_in[13:0]       clk_core    -48.9          133.0         -                   -
+scan_in[15:14]      clk_noc     21.4           70.0          -                   -
+scan_out[13:0]      clk_core    -              -             540.8               271.5
+scan_out[15:14]     clk_noc     -              -             507.1               294.8
 ==================  ==========  =============  ============  ==================  ====================
 
 A model and a budget meet as follows, with T the period, L the mean arrival
@@ -379,19 +379,19 @@ accepts an arrival up to T - S after the clock edge at the port and the
 budget names L + D. An output meets it where C is below T + L - D. For hold,
 an input may change from L after the edge at FF, which must lie beyond the
 hold figure, and an output may change no earlier than L. The margins below
-are computed so from the table above and the mean arrivals of run u, for the
+are computed so from the table above and the mean arrivals of run v, for the
 worst port of each interface. The ``m_axi_*`` input margin rests on the setup
 figure of ``m_axi_wready`` and is an estimate.
 
 ==================================  ===========================  ====================
 Interface                           Setup margin, SS (ps)        Hold margin, FF (ps)
 ==================================  ===========================  ====================
-``s_axis_*`` inputs                 129.9 (``tvalid``)           42.6 (``tdata``)
-``s_axis_tready``, ``m_axis_*``     173.2 (``s_axis_tready``)    53.3 (``tdata``)
-``m_axi_*`` inputs                  292.0 (``wready``)           40.7 (``rdata``)
-``m_axi_*`` outputs                 174.1 (``rready``)           41.0 (``wdata``)
-``scan_in[13:0]``                   359.3                        45.8
-``scan_out[13:0]``                  186.3                        76.5
+``s_axis_*`` inputs                 130.0 (``tvalid``)           47.2 (``tdata``)
+``s_axis_tready``, ``m_axis_*``     167.5 (``s_axis_tready``)    53.3 (``tdata``)
+``m_axi_*`` inputs                  291.5 (``wready``)           45.4 (``rdata``)
+``m_axi_*`` outputs                 174.5 (``rready``)           41.0 (``wdata``)
+``scan_in[13:0]``                   319.9                        61.8
+``scan_out[13:0]``                  186.2                        76.7
 ==================================  ===========================  ====================
 
 The margins hold the clock uncertainty, the OCV derates and the block's own
@@ -399,9 +399,9 @@ slack. ``write_timing_model`` leaves the derates and the uncertainty out of
 every arc, so the models give the block's delays without them, and the top
 applies its own. The block was signed off with 0.95 and 1.05 on cells and
 nets and 0.90 and 1.10 on the macros, and with them the worst hold slack at
-the ports is 2.2 ps at FF in run u (``s_axis_tdata[28]``). The reset pins
-carry setup arcs (-143.5 ps for ``rst_core_n`` and 162.7 ps for ``rst_noc_n``
-at SS in run u's models), because the block times them as clocked paths under
+the ports is 6.5 ps at FF in run v (``s_axis_tdata[7]``). The reset pins
+carry setup arcs (-143.4 ps for ``rst_core_n`` and 162.5 ps for ``rst_noc_n``
+at SS in run v's models), because the block times them as clocked paths under
 the 900 ps bound. The top should treat both pins as asynchronous and bound
 them in the same way.
 
@@ -424,7 +424,7 @@ draw about 29% of the supply current in 6% of the core. Three rows of twelve
 bumps cover the rest, the nets alternating along each row and from row to
 row. No two bumps stand closer than 25 um, and every point of the core lies
 within 45 um of a bump of each net (40.8 um for VDD and 42.2 um for VSS at
-the farthest points in run u).
+the farthest points in run v).
 
 M7 carries the supply in straps of 0.544 um, a VDD and a VSS strap in every
 5.76 um, each centred on an M7 track. Each 15 um pad is centred on a strap of
@@ -446,22 +446,23 @@ estimate.
 =====  ================  ================  ================
 Rail   Drop              Run               Limit
 =====  ================  ================  ================
-VDD    14.1 mV (2.02%)   run u of R15      2.5% (17.5 mV)
-VSS    13.8 mV (1.97%)   run u of R15      2.5% (17.5 mV)
+VDD    14.1 mV (2.02%)   run v of R17      2.5% (17.5 mV)
+VSS    13.8 mV (1.97%)   run v of R17      2.5% (17.5 mV)
 =====  ================  ================  ================
 
 The 2.5% limit holds for the drop from the bumps to the cells, and the drops
 of the top's grid and of the block add, so the limit is shared between them.
 With the block's 2.0% on each rail, about 0.5% is left for the top's grid
 from the bumps to the feed points (3.4 mV on VDD and 3.7 mV on VSS). The
-workload's power in run u was 171.3 mW at TT, an estimate.
+workload's power in run v was 171.3 mW at TT, an estimate.
 
 7. Routing over the block
 =========================
 
-The grid takes the M6 and M7 tracks below, as the power-grid stage of run u
-measures them (``build/flow/reports/pdn_tracks.txt``). ``make check-grid``
-measures them again on the routed design and finds the same counts in run u.
+The grid takes the M6 and M7 tracks below, as the power-grid stage of run u,
+which run v reuses, measures them (``build/flow/reports/pdn_tracks.txt``).
+``make check-grid`` measures them again on the routed design and finds the
+same counts in run v.
 A track is taken where a supply strap, widened by its spacing, covers the
 track's centre line.
 
@@ -488,7 +489,7 @@ after placement. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and no
 chain mixes clocks. The ASAP7 scan flip-flop has only a QN output, so each
 flip-flop inverts: a chain of odd length gives out the complement of what
 went in. The chains are listed below (``build/flow/scan_chains.txt`` of
-run u).
+run u, which run v reuses).
 
 ============================  ============  ==========  =======
 Chains                        Clock         Flip-flops  Inverts
@@ -521,28 +522,28 @@ Only the ``func`` and ``shift`` modes are signed off. A capture mode
 9. Open items
 =============
 
-Sign-off of run u ends with ``SIGNOFF PASS bgc: 28 passed; not applicable:
+Sign-off of run v ends with ``SIGNOFF PASS bgc: 28 passed; not applicable:
 lock, frozen, antenna, levels, faults, record``. Of the project's own checks
 that ``make signoff`` runs after it, every one passes but the clock check, so
-``make signoff`` exits with status 2. The item below is the one open in run u.
+``make signoff`` exits with status 2. The item below is the one open in run v.
 It stands in ``signoff/pending`` and is a target of the design plan that the
 project's own clock check measures.
 
 =============================  ====================================================================
-Item                           State in run u
+Item                           State in run v
 =============================  ====================================================================
 Clock trees                    ``clk_core`` skew 69.4 ps at SS and 49.9 ps at FF in ``func`` mode
-                               (47.9 ps at SS in ``shift`` mode) against the plan's 45 ps.
-                               Insertion delay (317.0 ps) and ``clk_noc`` skew (52.5 ps) pass
+                               (47.8 ps at SS in ``shift`` mode) against the plan's 45 ps.
+                               Insertion delay (316.9 ps) and ``clk_noc`` skew (52.6 ps) pass
                                (``make check-clocks``).
 =============================  ====================================================================
 
 The RTL comparison, open in run p as a fault of the sign-off tool, passes
-within the full sign-off run of run u, although 66 of its 54,069 compare
+within the full sign-off run of run v, although 66 of its 54,069 compare
 points rest on 20,000 random cycles rather than a proof. The port-register
-skew passes in run u. At SS the ``clk_core`` port registers lie within
-33.9 ps of their mean against 45.45 ps (widest at ``u_matcher.segment[1]``),
-and the ``clk_noc`` port registers within 24.1 ps against 62.5 ps.
+skew passes in run v. At SS the ``clk_core`` port registers lie within
+34.0 ps of their mean against 45.45 ps (widest at ``u_matcher.segment[1]``),
+and the ``clk_noc`` port registers within 24.4 ps against 62.5 ps.
 
 The hand-off views carry four further limits. The setup figure of
 ``m_axi_wready`` rests on typical-only macro models at every corner. The

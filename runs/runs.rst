@@ -11,7 +11,7 @@ in the functional mode with placement-estimated parasitics unless the stage
 says otherwise; hold, overflow and DRC have no figure until the stage that
 measures them is reached. From the clock tree on, WNS core is the worst setup
 slack of both clocks and hold is the worst at either corner. The records (R01
-to R15) give the causes and fixes.
+to R17) give the causes and fixes.
 
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 Run    Record  Stage      WNS core   WNS NoC    TNS        Hold       Overflow  DRC    Cell area
@@ -89,6 +89,8 @@ s      R14     eco        -23.8 ps                         -0.8 ps    0         
 s      R14     eco2       +6.7 ps               0          +5.0 ps    0         0
 t      R14     eco        +6.7 ps                          -0.7 ps    0         0
 t      R14     eco2       +6.7 ps               0          +2.9 ps    0         0
+v      R17     eco        +4.1 ps                          +0.8 ps    0         0
+v      R17     eco2       +6.0 ps               0          +2.9 ps    0         0
 =====  ======  =========  =========  =========  =========  =========  ========  =====  ==========
 
 An empty field was not measured at that stage. Runs j0 and j1 are global
@@ -102,7 +104,9 @@ and placement byte for byte with a changed clock-tree stage. Runs r, s and t
 (R14) repeat run q's clock-tree and routed databases byte for byte with a
 changed ECO stage; run s reran the ECO in run r's build folder and run t in
 a copy of it. Run u (R15) built the mended RTL of R15 from an empty build
-folder, and its eco2 round found nothing to mend. Run i rebuilt run h's design
+folder, and its eco2 round found nothing to mend. Run v (R17) reran run u's
+ECO with round 2 mending within its margins, in a copy of run u's build
+folder, so its earlier stages are run u's. Run i rebuilt run h's design
 from an empty build folder, and its final row is the flow's own timing of its
 last database. The route, eco and eco2 rows of runs h and j and the final
 rows of runs g and i are timed on parasitics extracted from

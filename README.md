@@ -14,7 +14,7 @@ with a 1.1 GHz core clock, an 800 MHz NoC clock, 22 SRAM macros and about
 
 ![Routed layout](runs/bgc_routed.png)
 
-The picture is the routed design of run u in R15 (signal wiring on M2 to M7;
+The picture is the routed design of run v in R17 (signal wiring on M2 to M7;
 tile-cache banks east, window and block-queue macros north-west, NoC
 crossing register files south, 15 um from the west edge). The placed design
 of run o is drawn in `runs/bgc_place.png`, and the full layout of run p with the power grid in
@@ -22,79 +22,81 @@ of run o is drawn in `runs/bgc_place.png`, and the full layout of run p with the
 
 ## Status
 
-The full sign-off of run u ends **SIGNOFF PASS** at level `bgc`. The
+The full sign-off of run v ends **SIGNOFF PASS** at level `bgc`. The
 project's own clock check still misses the plan's clock-tree skew target,
 so the block is not closed against every project check (below).
 
-The figures below come from run u of R15, the design with the mended RTL of
-R15 (MEM_BASE restart, GRID_SIZE field rules, memory-error flag after an
-aborted frame, and the raw NoC reset kept off the crossing's counts). Run u
-started as `make final views` in a new checkout with an empty build folder
-at commit 25865d1. Its first ECO round stopped on a guard of its own
-(FLW-0133), and after the fix of commit 0cc5f14 the same command went on in
-the same build folder. No input of the stages up to routing changed between
-the two commits, and synthesis, which ran again for the bench list in
-`design.json`, wrote the same netlist. The Liberty models were then
-committed (4356dfe), and `make signoff SIGNOFF_FLAGS=--record` (4,543 s at
-15 jobs, with the project's own checks) ran on the same build folder at
-commit 0cc4d0e, which adds one bit to a crossing entry. No stage input
-changed between that commit and the commit of this README. The sign-off
-ended:
+The figures below come from run v of R17, the design of R15 (mended RTL:
+MEM_BASE restart, GRID_SIZE field rules, memory-error flag after an aborted
+frame, and the raw NoC reset kept off the crossing's counts) with the
+timing ECO's second round mending every endpoint below its 5 ps margins
+(commit b20147b). Run v is `make final views` at commit b20147b, eight
+threads, in a new checkout on a copy of run u's build folder. The stages
+are redone when their inputs' content changes, so the stages up to routing
+are run u's (built from an empty folder in R15, with the same stage inputs)
+and the ECO and everything after it ran again. The Liberty models were then
+committed (8fdae75), and `make signoff SIGNOFF_FLAGS=--record` (5,713 s at
+15 jobs, with the project's own checks) ran on the same build folder at that
+commit. No stage input changed between that commit and the commit of this
+README. The sign-off ended:
 
     SIGNOFF PASS bgc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
-Its first start, one commit earlier, had failed `crossings` on that bit
-(R15, section 5). The lock check (`signoff run --only lock`) passes at the
-commit of this README.
+The lock check (`signoff run --only lock`) passes at the commit of this
+README.
 
 Open:
 
 - The project's own `make check-clocks` fails on the plan's 45 ps tree skew
-  (69.4 ps at SS in mode `func`, 49.9 ps at FF, 47.9 ps at SS in mode
-  `shift`); insertion delay (317.0 ps) and the NoC tree (52.5 ps) pass.
+  (69.4 ps at SS in mode `func`, 49.9 ps at FF, 47.8 ps at SS in mode
+  `shift`); insertion delay (316.9 ps) and the NoC tree (52.6 ps) pass.
   Every other own check (`make checks`, their bad-input self-tests and
-  `make check-power-sources`) passed on run u, and `make signoff` exited
+  `make check-power-sources`) passed on run v, and `make signoff` exited
   non-zero because of `check_clocks`. This target stays in
   `signoff/pending` with its best figure and cause after four approaches
-  (R09, R11, R12, and the leaf balance of R13 that runs t and u keep).
+  (R09, R11, R12, and the leaf balance of R13 that runs t, u and v keep).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Bench, 19 cases in 12 runs on the RTL | pass | pass, 16 of 16 items | run u sign-off |
-| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run u sign-off |
-| Latency, with `s_axis_tready` high | <= 18 core cycles | 15 | run u sign-off |
-| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run u sign-off |
-| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run u sign-off |
-| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run u sign-off |
-| Equivalence, final to synthesized netlist | proved | proved | run u sign-off |
-| Equivalence, final netlist to RTL | proved | pass, 7 of 7 items, with 66 of 54,069 points resting on random cycles as its note says | run u sign-off |
-| Setup and hold, every mode and corner | >= 0 | met, setup +1.7 ps at SS, hold +0.8 ps at FF | run u sign-off |
-| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over (worst slew 0.284 ns at SS) | run u sign-off |
-| Static IR drop per rail | <= 2.5% | 14.1 mV (2.02%) VDD / 13.8 mV (1.97%) VSS, estimate | run u sign-off |
-| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% (grid of run p, unchanged) | check_grid, run u |
-| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run u sign-off |
-| Power, workload at TT | (no limit) | 171.3 mW (185.9 before gating, run j), estimate | run u sign-off |
-| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 33.9 / 24.1 ps | run u sign-off |
-| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **69.4** / 52.5 ps | check_clocks, run u |
-| Clock insertion delay, SS | <= 350 ps (plan) | 317.0 ps | check_clocks, run u |
-| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run u sign-off |
-| SLVT share of cells | <= 28% | 17.4% | check_slvt, run u |
-| M8, M9 and their vias | empty | empty | check_census, run u |
-| Scan shift through every chain | pass | pass, 16 chains, 16,612 flip-flops | check_scan, run u |
+| Bench, 19 cases in 12 runs on the RTL | pass | pass, 16 of 16 items | run v sign-off |
+| Pixel rate of the workload run | >= 450 px / 1,000 cycles | 469 | run v sign-off |
+| Latency, with `s_axis_tready` high | <= 18 core cycles | 15 | run v sign-off |
+| Coverage, lines and branches | >= 90% | 99.0% / 97.8% | run v sign-off |
+| Mutants, all / control | 26 of 30 / 14 of 20 | 28 / 18 (survivors 1, 22, 94, 106) | run v sign-off |
+| Gate-level bench, synthesized and final netlists | pass | pass, 24 of 24 runs | run v sign-off |
+| Equivalence, final to synthesized netlist | proved | proved | run v sign-off |
+| Equivalence, final netlist to RTL | proved | pass, 7 of 7 items, with 66 of 54,069 points resting on random cycles as its note says | run v sign-off |
+| Setup and hold, every mode and corner | >= 0 | met, setup +6.0 ps at SS, hold +2.9 ps at FF | run v sign-off |
+| Slew, capacitance | <= 0.32 ns, Liberty | met, 0 pins over (worst slew 0.283 ns at SS) | run v sign-off |
+| Static IR drop per rail | <= 2.5% | 14.1 mV (2.02%) VDD / 13.8 mV (1.97%) VSS, estimate | run v sign-off |
+| M6 / M7 grid track share | <= 15% / 25% | 14.8% / 24.5% (grid of run p, unchanged) | check_grid, run v |
+| DRC, LVS, placement, routing, macros, grid | pass | pass (DRC on 141 of 704 windows) | run v sign-off |
+| Power, workload at TT | (no limit) | 171.3 mW (185.9 before gating, run j), estimate | run v sign-off |
+| Port-register clock skew, core / NoC, SS | <= 45.5 / 62.5 ps | 34.0 / 24.4 ps | run v sign-off |
+| Clock skew, clk_core / clk_noc, SS | <= 45 / 62 ps (plan) | **69.4** / 52.6 ps | check_clocks, run v |
+| Clock insertion delay, SS | <= 350 ps (plan) | 316.9 ps | check_clocks, run v |
+| Outline | <= 67,310 um2, 1.49 to 1.51 | 67,304 um2, 1.502 | run v sign-off |
+| SLVT share of cells | <= 28% | 17.3% | check_slvt, run v |
+| M8, M9 and their vias | empty | empty | check_census, run v |
+| Scan shift through every chain | pass | pass, 16 chains, 16,612 flip-flops | check_scan, run v |
 
 Other open items and known weaknesses:
 
-- Hold at FF is met by 0.8 ps and setup at SS by 1.7 ps in the sign-off.
-  The second ECO round mends only endpoints below zero, so it left both
-  as they were.
-- The `rtl` check passed within the full sign-off at 15 jobs (runs t and
-  u), where at eight and at four jobs (R11 to R13) it turned to an
+- Hold at FF is met by 2.9 ps, at one scan input, and setup at SS by
+  6.0 ps. The second ECO round now mends endpoints below 5 ps, but its new
+  wires are estimated until the final extraction, and that scan input came
+  out under the margin (R17). The worst hold from an input port is 6.5 ps
+  at FF. The top's flat timing may read hold inside the block a few ps
+  worse than the block alone.
+- The `rtl` check passed within the full sign-off at 15 jobs (runs t, u
+  and v), where at eight and at four jobs (R11 to R13) it turned to an
   optimised second reading about 50 minutes in and failed. Why the job
   count decides it is not known; `make signoff` runs at 15 jobs
   (`SIGNOFF_JOBS`).
-- Run u was not one uninterrupted `make`: its ECO stage stopped once on a
-  guard of the flow and went on after a fix, and its sign-off was started
-  again after a change of the crossing list (R15).
+- Run v is not a build from an empty folder: its stages up to routing are
+  run u's, reused by content. Run u itself was not one uninterrupted
+  `make`: its ECO stage stopped once on a guard of the flow and went on
+  after a fix (R15).
 - The recovery bound after `rst_noc_n` alone (Interface Specification 7.3)
   rests on its derivation. A directed simulation outside the bench, with a
   start-of-frame beat held across the reset, read 15 core cycles against
@@ -119,24 +121,24 @@ Other open items and known weaknesses:
   the change had no design review.
 - The DRC check runs the kit's deck on a sample of the die's windows, as its
   note says.
-- The bench runs take 55 to 58 s together, over the sign-off's 40 s
+- The bench runs take 55 to 61 s together, over the sign-off's 40 s
   guideline, so the gate-level and mutant checks are slower.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in 1,640 s at c41cb88, run
+- CI (`.ci/run`, which calls `make ci`) passed in CI_SECONDS s at CI_COMMIT, run
   with an empty HOME in a new checkout on this machine, over the 20 minutes
-  that CI aims at. The commit of this README differs from c41cb88 only in
+  that CI aims at. The commit of this README differs from CI_COMMIT only in
   this README.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the design at the commit of this README, with the figures of
-run u. It delivers the RTL, the constraints of the `func` and `shift` modes,
+Release 1.4 is the design at the commit of this README, with the figures of
+run v. It delivers the RTL, the constraints of the `func` and `shift` modes,
 the flow that rebuilds every result from the committed files, and the
 hand-off views (integration notes, section 2):
 
 - committed: the LEF abstract `views/bgc.lef` and the Liberty models
-  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run u, which
+  `views/bgc_ss.lib`, `bgc_tt.lib` and `bgc_ff.lib` of run v, which
   sign-off's `rebuilt` compares with those that `make views` builds;
 - built by `make views` into `build/views/`: the GDS on the seven-metal
   stack, the final netlist with and without supply pins, SPEF at SS, TT and
@@ -147,8 +149,8 @@ Known limits of the release: the skew target of the clock plan, the
 typical-only macro models, and the capture mode (`test_mode` 1, `scan_en`
 0), which has no constraints and is not timed. The integration notes
 (`doc/integration.rst`) give the pin map, clocks and resets, port budgets,
-power feed and scan protocol, with the figures of run u. Release 1.2 was
-made from run t of R14, release 1.1 from run p of R12, with `rtl` open as a
+power feed and scan protocol, with the figures of run v. Release 1.3 was
+made from run u of R15, release 1.2 from run t of R14, release 1.1 from run p of R12, with `rtl` open as a
 fault of the tool, and release 1.0 from run o of R11.
 
 ## Use
