@@ -125,9 +125,9 @@ Other open items and known weaknesses:
   guideline, so the gate-level and mutant checks are slower.
 - Power, IR drop and the paths through the fakeram macros rest on
   typical-only macro models and are estimates.
-- CI (`.ci/run`, which calls `make ci`) passed in CI_SECONDS s at CI_COMMIT, run
+- CI (`.ci/run`, which calls `make ci`) passed in 2,147 s at cdb86a8, run
   with an empty HOME in a new checkout on this machine, over the 20 minutes
-  that CI aims at. The commit of this README differs from CI_COMMIT only in
+  that CI aims at. The commit of this README differs from cdb86a8 only in
   this README.
 
 ## Release 1.4
